@@ -3,7 +3,7 @@ import itertools
 
 import numpy as np
 
-LATENCY_CONSTANT = 38
+LATENCY_CONSTANT = 35
 CUBE_ROOT_SEGMENTS = 64
 FLUSH_LINES = 5
 MINIMUM_BLANKING = 16
@@ -350,6 +350,7 @@ class LineControl:
         core_set = None
         dropping = False
         long_window = False
+        ignored_line = False
         last_start = None
         row_start = None
         flush_end = None
@@ -363,7 +364,7 @@ class LineControl:
 
             if self._in_reset(cycle):
                 state, frame, core_set = IDLE, None, None
-                dropping = long_window = False
+                dropping = long_window = ignored_line = False
                 last_start = row_start = flush_end = None
                 continue
 
@@ -387,11 +388,15 @@ class LineControl:
             # line starts
             if valid and line_start:
                 long_window = False
+                ignored_line = False
                 if dropping and not frame_start:
                     continue
                 if (state != IDLE and last_start is not None
                         and cycle - last_start < frame.width + MINIMUM_BLANKING):
                     self._flag(cycle, STATUS_SHORT_BLANKING)
+                    # The ignored line may start inside the active row, which still samples its
+                    # own W columns. Its pixels after that row raise no long_line.
+                    ignored_line = True
                     continue
 
                 if frame_start:
@@ -430,7 +435,7 @@ class LineControl:
                 continue
 
             # stray pixels
-            if valid and not in_row and long_window and state != IDLE:
+            if valid and not in_row and long_window and not ignored_line and state != IDLE:
                 self._flag(cycle, STATUS_LONG_LINE)
 
         return self
@@ -512,13 +517,13 @@ class CaseResult:
 
 
 def simulate(cycles, groups, points, core_resets=(), apb_resets=(), latency=LATENCY_CONSTANT,
-             segments=CUBE_ROOT_SEGMENTS):
+             segments=CUBE_ROOT_SEGMENTS, startup=0):
     """Expected outputs and final STATUS of one case.
 
-    groups[0] runs before cycle 0. points holds (cycle, group index) for the others. Read
-    actions get their expected data filled in.
+    groups[startup] runs before cycle 0. points holds (cycle, group index) for the others.
+    Read actions get their expected data filled in.
     """
-    timeline = [(0, 1, "group", 0)]
+    timeline = [(0, 1, "group", startup)]
     timeline += [(cycle, 1, "group", index) for cycle, index in points]
     timeline += [(start, 0, "apb_reset", length) for start, length in apb_resets]
     timeline += [(start, 2, "core_reset", length) for start, length in core_resets]

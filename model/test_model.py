@@ -1,6 +1,7 @@
 import os
 import random
 import sys
+import tempfile
 import unittest
 
 import numpy as np
@@ -8,6 +9,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import fdms_model as model  # noqa: E402
+import gen_cases  # noqa: E402
 
 
 def random_frame(seed, width, height):
@@ -430,6 +432,47 @@ class ErrorRuleTest(unittest.TestCase):
         self.assertEqual(result.status, 1 << model.STATUS_SHORT_BLANKING)
         self.assertTrue(np.array_equal(result.frames[0].raw, np.array(raw)))
 
+    def test_line_ignored_inside_row(self):
+        # A line starts at column 30 of row 1 and is ignored for short_blanking. Row 1 takes
+        # its first 34 pixels as columns 30 to 63, and none of its pixels raise long_line.
+        raw = random_frame(60, self.width, 4)
+        early = random_frame(61, self.width, 1)[0]
+        row_one = self.period
+        early_start = row_one + 30
+        row_two = early_start + self.period
+
+        def run(changes):
+            cycles = frame_cycles(raw[:2], self.width, 16)
+            cycles += [(0, 0, 0, 0)] * (row_two - len(cycles))
+            for x, value in enumerate(early):
+                cycles[early_start + x] = (1, int(x == 0), 0, value)
+            cycles += frame_cycles(raw[2:], self.width, 16, first=False)
+            cycles += [(0, 0, 0, 0)] * (7 * self.period)
+            for cycle, sample in changes:
+                cycles[cycle] = sample
+            return model.simulate(cycles, self.configure(4), [])
+
+        result = run([])
+        self.assertEqual(result.events, [(early_start, model.STATUS_SHORT_BLANKING)])
+        self.assertEqual(result.frames[0].row_starts, [0, row_one, row_two, row_two + self.period])
+        expected = np.array(raw)
+        expected[1, 30:] = early[:self.width - 30]
+        self.assertTrue(np.array_equal(result.frames[0].raw, expected))
+
+        # a gap inside row 1 is still short_line, and pixels of the ignored line after row 1,
+        # even past its own end, raise nothing
+        result = run([(early_start + 10, (0, 0, 0, 0)), (row_one + self.width + 5, (0, 0, 0, 0)),
+                      (early_start + self.width + 4, (1, 0, 0, 9))])
+        self.assertEqual(result.events, [(early_start, model.STATUS_SHORT_BLANKING),
+                                         (early_start + 10, model.STATUS_SHORT_LINE)])
+        self.assertEqual(result.frames[0].raw[1, 40], 0)
+
+        # the next accepted line start ends the ignored line
+        stray = row_two + self.width + 3
+        result = run([(stray, (1, 0, 0, 9))])
+        self.assertEqual(result.events, [(early_start, model.STATUS_SHORT_BLANKING),
+                                         (stray, model.STATUS_LONG_LINE)])
+
     def test_core_reset_cuts_output_and_set_returns(self):
         raw = random_frame(55, self.width, 6)
         cycles = frame_cycles(raw, self.width, 16) + [(0, 0, 0, 0)] * (5 * self.period)
@@ -485,11 +528,53 @@ class ErrorRuleTest(unittest.TestCase):
         self.assertEqual(model.simulate(cycles, groups, [(140, 1)]).frames[0].phase, 0)
 
 
+def read_words(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if not line.startswith("//")]
+
+
+def split_at(words, opcode):
+    parts, current = [], []
+    for word in words:
+        current.append(word)
+        if word >> 60 == opcode:
+            parts.append(current)
+            current = []
+    return parts, current
+
+
+def decode_stimulus(words):
+    cycles, points = [], []
+    for word in words[:-1]:
+        opcode = word >> 60
+        if opcode == 0xA:
+            cycles += [(0, 0, 0, 0)] * (word & 0xFFFFFFFF)
+        elif opcode == 0xB:
+            cycles.append(((word >> 10) & 1, (word >> 11) & 1, (word >> 12) & 1, word & 0x3FF))
+        elif opcode == 0xC:
+            points.append((len(cycles), word & ((1 << 60) - 1)))
+        else:
+            raise ValueError(f"stimulus word {word:016X}")
+    return cycles, points
+
+
+def decode_expected(words):
+    outputs = []
+    for word in words[:-1]:
+        opcode = word >> 60
+        if opcode == 0xA:
+            outputs += [None] * (word & 0xFFFFFFFF)
+        elif opcode == 0xB and (word >> 30) & 1:
+            outputs.append(((word >> 32) & 1, (word >> 31) & 1, (word >> 20) & 0x3FF,
+                            (word >> 10) & 0x3FF, word & 0x3FF))
+        else:
+            raise ValueError(f"expected word {word:016X}")
+    return outputs, words[-1] & 0xFF
+
+
 class CaseFileTest(unittest.TestCase):
 
     def test_files_are_current(self):
-        import tempfile
-        import gen_cases
         with tempfile.TemporaryDirectory() as directory:
             for name in gen_cases.CASES:
                 gen_cases.generate(name, directory)
@@ -498,38 +583,122 @@ class CaseFileTest(unittest.TestCase):
                             open(os.path.join(gen_cases.CASE_DIRECTORY, name + suffix)) as committed:
                         self.assertTrue(fresh.read() == committed.read(), name + suffix)
 
-    def test_stimulus_round_trip(self):
-        import gen_cases
-        stream = gen_cases.case_errors()
-        result = model.simulate(stream.cycles, stream.groups, stream.points)
-        cycles, points = [], []
-        for word in gen_cases.stimulus_words(stream):
-            opcode = word >> 60
-            if opcode == 0xA:
-                cycles += [(0, 0, 0, 0)] * (word & 0xFFFFFFFF)
-            elif opcode == 0xB:
-                cycles.append(((word >> 10) & 1, (word >> 11) & 1, (word >> 12) & 1, word & 0x3FF))
-            elif opcode == 0xC:
-                points.append((len(cycles), word & ((1 << 60) - 1)))
-            else:
-                self.assertEqual(opcode, 0xF)
-        self.assertEqual(cycles, stream.cycles)
-        offsets = gen_cases.configuration_offsets(stream)
-        self.assertEqual(points, [(cycle, offsets[group]) for cycle, group in stream.points])
+    def test_segments_round_trip(self):
+        with tempfile.TemporaryDirectory() as directory:
+            for name in ("errors", "apb", "reset_core", "reset_apb"):
+                case, results = gen_cases.generate(name, directory)
+                base = os.path.join(directory, name)
 
-        outputs = []
-        for word in gen_cases.expected_words(result.outputs, result.status):
-            opcode = word >> 60
-            if opcode == 0xA:
-                outputs += [None] * (word & 0xFFFFFFFF)
-            elif opcode == 0xB:
-                self.assertEqual((word >> 30) & 1, 1)
-                outputs.append(((word >> 32) & 1, (word >> 31) & 1, (word >> 20) & 0x3FF,
-                                (word >> 10) & 0x3FF, word & 0x3FF))
+                groups, rest = split_at(read_words(base + ".cfg"), 0xE)
+                self.assertEqual(rest, [0xF << 60], name)
+                self.assertEqual(len(groups), len(case.groups), name)
+                offsets = [sum(len(group) for group in groups[:index]) for index in range(len(groups))]
+
+                segments, rest = split_at(read_words(base + ".stim"), 0xF)
+                self.assertEqual(rest, [], name)
+                self.assertEqual(len(segments), len(case.segments), name)
+                for words, stream in zip(segments, case.segments):
+                    cycles, points = decode_stimulus(words)
+                    self.assertEqual(cycles, stream.cycles, name)
+                    self.assertEqual(points, [(cycle, offsets[group]) for cycle, group in stream.points])
+
+                segments, rest = split_at(read_words(base + ".expect"), 0xF)
+                self.assertEqual(rest, [], name)
+                self.assertEqual(len(segments), len(results), name)
+                for words, result, (segment, _, _) in zip(segments, results, case.expectations()):
+                    outputs, status = decode_expected(words)
+                    self.assertEqual(outputs, result.outputs, name)
+                    self.assertEqual(status, result.status, name)
+                    self.assertEqual(len(outputs), len(case.segments[segment].cycles), name)
+
+    def test_replayed_segments(self):
+        for name, stimulus_count, pairs in (("reset_core", 2, [(0, 0), (1, 1)]),
+                                            ("reset_apb", 1, [(0, 0), (0, 1)]),
+                                            ("bist", 1, [(0, 0)])):
+            case = gen_cases.CASES[name]()
+            self.assertTrue(case.replayed, name)
+            self.assertEqual(len(case.segments), stimulus_count, name)
+            self.assertEqual([(segment, group) for segment, group, _ in case.expectations()], pairs)
+            self.assertEqual([[action.kind for action in group] for group in case.groups],
+                             [["configure"]] * len(case.groups), name)
+            sets = [(group[0].config.width, group[0].config.height, group[0].config.phase)
+                    for group in case.groups]
+            for stream in case.segments:
+                self.assertEqual(stream.cycles[0][:3], (1, 1, 1), name)
+                self.assertEqual(sum(sample[2] for sample in stream.cycles), 1, name)
+                self.assertEqual(stream.points, [], name)
+            if name.startswith("reset"):
+                (width_a, height_a, phase_a), (width_b, height_b, phase_b) = sets
+                self.assertTrue(width_a != width_b and height_a != height_b and phase_a != phase_b)
+                for width, height, _ in sets:
+                    self.assertTrue(64 <= width <= 80 and 3 <= height <= 4, name)
             else:
-                self.assertEqual(word & 0xFF, result.status)
-        self.assertEqual(outputs, result.outputs)
-        self.assertEqual(len(outputs), len(cycles))
+                self.assertGreaterEqual(sets[0][1], 6)
+
+    def test_errors_case_checks_each_flag(self):
+        case = gen_cases.case_errors()
+        self.assertEqual(case.groups[0], [])
+        flags = [value for _, value in case.intended_reads]
+        self.assertEqual(sorted(set(flags)), [1 << bit for bit in range(8)])
+        rejected = case.groups[-2]
+        self.assertEqual([(action.kind, action.address, action.data) for action in rejected],
+                         [("write", model.ADDRESS_WIDTH, 63), ("write", model.ADDRESS_CTRL, 1)])
+
+    def test_generator_refuses_bad_cases(self):
+        width, period = 64, 80
+        raw = random_frame(70, width, 4)
+
+        def replayed(tail=None):
+            case = gen_cases.Case(model.ApbAction.configure(width, 4, 0))
+            case.replayed = True
+            stream = case.segment()
+            stream.frame(raw, period, expected=(width, 4, 0))
+            if tail is None:
+                stream.drain_frame(width, period)
+            else:
+                stream.idle(tail)
+            return case
+
+        def wrong_read():
+            case = replayed()
+            case.replayed = False
+            read = model.ApbAction.read(model.ADDRESS_ACTIVE_WIDTH)
+            case.groups[0].append(read)
+            case.intended_reads.append((read, width + 1))
+            return case
+
+        def late_event():
+            case = replayed(20)
+            case.replayed = False
+            case.segments[0].cycles[-10] = (1, 0, 0, 5)
+            return case
+
+        def wrong_frames():
+            case = replayed()
+            case.segments[0].expected_frames = [(width, 4, 1)]
+            return case
+
+        self.assertEqual(len(self.generate_case(replayed())[1]), 1)
+        for label, case in (("output spills past the segment", replayed(4 * period + 20)),
+                            ("idle first word", self.idle_first(replayed(4 * period + 200))),
+                            ("read value", wrong_read()), ("late event", late_event()),
+                            ("frames", wrong_frames())):
+            with self.subTest(label), self.assertRaises(RuntimeError):
+                self.generate_case(case)
+
+    @staticmethod
+    def idle_first(case):
+        case.segments[0].cycles.insert(0, (0, 0, 0, 0))
+        return case
+
+    @staticmethod
+    def generate_case(case):
+        gen_cases.CASES["refused"] = lambda: case
+        try:
+            with tempfile.TemporaryDirectory() as directory:
+                return gen_cases.generate("refused", directory)
+        finally:
+            del gen_cases.CASES["refused"]
 
 
 if __name__ == "__main__":
