@@ -1,0 +1,132 @@
+source [file join [file dirname [info script]] scan.tcl]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set scan_enable [scan::port_net $block scan_en]
+
+proc output_net {block inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] eq "NULL"} {
+    $iterm connect [odb::dbNet_create $block [$inst getName]_$pin]
+  }
+  return [$iterm getNet]
+}
+
+# FLOPS BY DOMAIN
+set bin_width [expr {40.0 * $dbu}]
+set flops {clk {} pclk {}}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [scan::clock_root $inst]
+  if {$root ni {clk pclk}} {
+    utl::error FLW 920 "Flop [$inst getName] is clocked from '$root'."
+  }
+  set scan_root($inst) $root
+  lassign [$inst getLocation] x y
+  set column [expr {int($x / $bin_width)}]
+  set key [expr {$column % 2 ? -$y : $y}]
+  dict lappend flops $root [list $column $key $inst]
+}
+foreach inst [array names scan_root] {
+  set first_stage($inst) [scan::first_stage $inst]
+}
+
+# ORDER BY PLACE
+# APB flops come first, so a chain changes clock at most once, from pclk to clk.
+set order {}
+foreach domain {pclk clk} {
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 [dict get $flops $domain]]] {
+    lappend order [lindex $entry 2]
+  }
+}
+set total [llength $order]
+if {$total < $scan::chains} {
+  utl::error FLW 921 "Only $total scan flops."
+}
+
+# CUT INTO BALANCED CHAINS
+set start 0
+for {set chain 0} {$chain < $scan::chains} {incr chain} {
+  set length [expr {$total / $scan::chains + ($chain < $total % $scan::chains ? 1 : 0)}]
+  set members [lrange $order $start [expr {$start + $length - 1}]]
+  incr start $length
+  set last [expr {$length - 1}]
+  # No chain may end on the first stage of a synchronizer.
+  if {$first_stage([lindex $members $last])} {
+    set members [lreplace $members $last-1 $last [lindex $members $last] [lindex $members $last-1]]
+  }
+  if {$first_stage([lindex $members end])} {
+    utl::error FLW 922 "Chain $chain ends on a synchronizer's first stage."
+  }
+
+  set previous [scan::port_net $block scan_in\[$chain\]]
+  set previous_domain ""
+  set lockups 0
+  foreach flop $members {
+    if {$previous_domain eq "pclk" && $scan_root($flop) eq "clk"} {
+      # Lockup latch, open while pclk is low, so the last APB flop's data is held past the clk edge.
+      set latch [odb::dbInst_create $block [$db findMaster $scan::lockup_master] scan_lockup_$chain]
+      set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] scan_lockup_tie_$chain]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm GATE_N] connect [[$previous_flop findITerm CLK] getNet]
+      [$latch findITerm RESET_B] connect [output_net $block $tie L_HI]
+      foreach cell [list $latch $tie] {
+        $cell setLocation {*}[$flop getLocation]
+        $cell setPlacementStatus PLACED
+      }
+      set previous [output_net $block $latch Q]
+      incr lockups
+    }
+    [$flop findITerm SCD] connect $previous
+    set previous [output_net $block $flop Q]
+    set previous_domain $scan_root($flop)
+    set previous_flop $flop
+  }
+
+  # The scan output is scan_en AND the last flop, so the port stays low outside shift.
+  set out_net [scan::port_net $block scan_out\[$chain\]]
+  set old ""
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set old $iterm
+    }
+  }
+  if {$old ne ""} {
+    set cell [$old getInst]
+    $old disconnect
+    if {[[$cell getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} {
+      odb::dbInst_destroy $cell
+    }
+  }
+  set gate [odb::dbInst_create $block [$db findMaster $scan::output_master] scan_out_gate_$chain]
+  [$gate findITerm A] connect $scan_enable
+  [$gate findITerm B] connect $previous
+  [$gate findITerm X] connect $out_net
+  $gate setLocation {*}[$previous_flop getLocation]
+  $gate setPlacementStatus PLACED
+  utl::info FLW 923 "Chain $chain: $length flops, $lockups lockup latch, from scan_in\[$chain\] to scan_out\[$chain\]."
+}
+
+# Ties and buffers that drove the scan outputs before are removed once nothing reads them.
+foreach inst [$block getInsts] {
+  if {[regexp {^sg13g2_(tielo|tiehi|buf_)} [[$inst getMaster] getName]]} {
+    set read 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+          set read 1
+        }
+      }
+    }
+    if {!$read} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+# New cells take their supplies from the grid's rules.
+global_connect
