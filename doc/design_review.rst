@@ -1,0 +1,158 @@
+Design review
+=============
+
+The architecture was reviewed before any design work by passes that had only the requirements and the
+plan. Each pass worked concrete cases through the plan and reported the faults it could show. A second
+set of cases, found later by reading the plan, is entered at the end. Every fix below is part of the
+specification.
+
+The last column names the test or run that covers the case. A run of the testbench is written as
+``+test=NAME``. Where the covering test or run does not exist yet, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Width 64: clock-gate enables taken from the stage valid close before the raw window's two mirrored
+       look-ahead columns, the first-pair reads and the last pair's write-back, so the last columns of every
+       later row read stale words.
+     - serious
+     - Window banks are enabled over the valid columns stretched by their look-ahead at both ends. Each
+       memory's gate follows that memory's own access schedule. First-pair reads are issued from the
+       line-end state during blanking.
+     - ``+test=widths`` and ``+test=b2b`` (bit-exact at widths 64 and 1024 at minimum blanking, clock gates
+       modelled in the RTL, every column compared). Assertion in the memory wrappers: ``A_MEN`` high only
+       with the clock gate open.
+   * - 2
+     - The input register bank cannot have an enable registered a cycle ahead of ``in_valid``, so pixel 0
+       would be dropped.
+     - moderate
+     - The input bank (13 flops) stays ungated.
+     - Column 0 is compared in every bit-exact run.
+   * - 3
+     - Width 65 or 1023: the last word holds one pixel, a write-back that waits for a complete pair never
+       fires, and later rows read a stale word at the right edge.
+     - serious
+     - The last word of a line is written even when it holds one pixel. Odd widths are legal.
+     - ``+test=widths`` (65 straight after reset, then 1023), also in the four-state simulation.
+   * - 4
+     - A shaded grey frame with one edge: most pixels tie, and the published rule averages both candidates
+       on a tie, which one recomputed candidate cannot give.
+     - serious
+     - A tie selects the horizontal candidate, in the model and the RTL.
+     - ``+test=shading`` (ties where H differs from V), and the model's unit test of the tie rule.
+   * - 5
+     - The published R/B step estimates green at neighbour sites with five taps, so the vertical candidate
+       spans seven rows and needs one more line of latency.
+     - moderate
+     - Colour differences at neighbour sites use the two-tap directional green. Every candidate depends on
+       the 5x5 window alone.
+     - Model unit test: a change of any raw pixel outside the 5x5 window leaves both candidates unchanged,
+       for all four phases.
+   * - 6
+     - Width 1024, blanking 16 and five flush lines: read one way, a legal next frame starts inside the
+       fifth flush line, so back-to-back frames raise the flush error every frame.
+     - moderate
+     - Vertical blanking is counted in line starts. The next frame may start six line periods after the last
+       row's line start. The drain of the last flush line overlaps the next frame's row 0.
+     - ``+test=b2b``: no flag, bit-exact, output sideband exactly five line periods plus the constant after
+       the input's.
+   * - 7
+     - In ``func``, ``bist_dout`` carries ``raw0`` read data through the mux, and no budget can be met from
+       a 6.5 ns clock-to-output. No mode timed the BIST paths.
+     - serious
+     - ``bist_dout`` is gated by ``bist_en``. The ``shift`` constraints time the BIST paths with ``bist_en``
+       left free.
+     - Sign-off timing in every mode, with a report of the paths to ``bist_dout`` in each mode (not run
+       yet; first full layout pass).
+   * - 8
+     - Software writes the width, a frame starts, then it writes the height: the frame runs with half of
+       the new configuration.
+     - serious
+     - Staging registers and a commit bit. Only a committed set crosses, and the core takes the newest
+       committed set at each frame start.
+     - ``+test=apb`` (torn write: frame N+1 uses the old set, frame N+2 the new one).
+   * - 9
+     - ``bist_en`` rises with ``bist_men`` and ``bist_wen`` in the same cycle, or while the core is
+       mid-line. The macro allows no access in the cycle before and after ``A_BIST_EN`` changes.
+     - moderate
+     - Each memory wrapper delays ``bist_en`` through two registers and holds both ports' enables low around
+       each change. BIST is entered between frames.
+     - Wrapper assertion on the enables around every ``A_BIST_EN`` edge, in ``+test=bist`` (entry and exit
+       with the core mid-line).
+   * - 10
+     - Width 640 programmed, ``rst_n`` pulsed alone, frame start one cycle after release: the core runs the
+       frame with reset defaults.
+     - moderate
+     - After a core reset the APB side sends the committed set again, and the core ignores frame starts
+       until it holds a valid set (flag ``no_config``).
+     - ``+test=reset_core`` (frame start in each of the first cycles after release: the programmed set or a
+       flagged dropped frame, never the defaults).
+   * - 11
+     - The first floorplan stacked ``lab0`` on ``lab2`` and ``count`` on ``median1`` face to face across
+       80 um channels. Two pin keep-outs leave no rows for 280 registers, and mid-edge pins are farther from
+       the channel ends than the 0.064 pF limit of ``A_DOUT`` allows.
+     - serious
+     - ``lab2`` and ``count`` are islands at mid-height with their pins facing the lower band, which is
+       about 330 um tall.
+     - Placed design: pin-to-capture-register distance report and no capacitance violation at the macro
+       outputs (not run yet; first full layout pass).
+   * - 12
+     - Slow corner: ``A_DIN`` hold is 0.99 to 1.05 ns and ``A_ADDR`` 0.85 ns. A launch register beside the
+       pins gives about 0.35 ns, so about 550 input bits fail hold by 0.7 ns.
+     - moderate
+     - The macros' clock pins are clocked about 0.8 ns ahead of the registers around them. Delay cells in
+       the pin strips cover the rest.
+     - Hold at every corner in sign-off, with a report through ``A_DIN`` and ``A_ADDR`` after the clock tree
+       (not run yet; first full layout pass).
+   * - 13
+     - Three macro columns need about 2570 um of core width, and 53% utilization of the first cell estimate
+       gives 2546 um.
+     - moderate
+     - Utilization is measured on the routed database. The floorplan script fails when the columns do not
+       fit, and then the arrangement changes, never the utilization.
+     - Floorplan check in CI (``make check-floorplan``).
+
+Cases found later
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 14
+     - ``presetn`` falls while a committed set is crossing. A bundle cleared by the reset would be loaded by
+       the request already in the core's synchronizer, or loaded with mixed bits at the reset edge, and the
+       next frame runs with a set that nobody committed.
+     - serious
+     - ``presetn`` clears only the request and the APB registers. The held bundle has no reset and changes
+       only while no transfer is in flight. The minimum ``presetn`` length covers a whole handshake.
+     - ``+test=reset_apb`` (``presetn`` asserted in each cycle of a transfer: the next frame uses the
+       complete old or the complete new set).
+   * - 15
+     - ``bist_en`` on the test input of every library clock gate opens them all during BIST, so registers
+       whose load enable is their gate (the staging registers among them) load their D inputs every cycle,
+       and the next frame runs with a configuration taken from ``pwdata``.
+     - serious
+     - Only the memory wrappers' gates and the BIST path registers take ``scan_en`` or ``bist_en``. Every
+       other gate takes ``scan_en`` alone.
+     - ``+test=bist`` (after BIST exit, without a new commit, the next frame is bit-exact with the set
+       committed before BIST).
+   * - 16
+     - Frame heights of 1 and 2 mirror row -2 onto a row that does not exist, so old memory contents reach
+       the output, and with one row no line period is measured for the flush lines.
+     - moderate
+     - The minimum height is 3. A commit with a smaller height (or a width outside 64 to 1024) is rejected,
+       the previous set stays, and ``commit_rejected`` is set.
+     - ``+test=apb`` (commits with heights 1 and 2, widths 63 and 1025).

@@ -1,0 +1,359 @@
+Fukuyamite-DMS interface
+========================
+
+This note gives what is seen at the ports and registers of ``fdms``, fully enough to verify the block from.
+The function, the arithmetic and the error rules are in the specification (Fukuyamite-DMS specification,
+sections Function, Line control and Resets).
+
+Ports
+-----
+
+All pixel ports are synchronous to ``clk`` and all APB ports to ``pclk``. Inputs are sampled at the rising
+edge and outputs change after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - west
+     - core clock, 115 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - core reset, active low, asynchronous assert
+   * - ``in_data``
+     - in
+     - 10
+     - west
+     - raw pixel
+   * - ``in_valid``
+     - in
+     - 1
+     - west
+     - pixel present
+   * - ``in_line_start``
+     - in
+     - 1
+     - west
+     - first pixel of a line, counts only with ``in_valid``
+   * - ``in_frame_start``
+     - in
+     - 1
+     - west
+     - first pixel of a frame, counts only with ``in_valid`` and ``in_line_start``
+   * - ``out_red``, ``out_green``, ``out_blue``
+     - out
+     - 10 each
+     - east
+     - RGB pixel; holds the last pixel while ``out_valid`` is low (0 after ``rst_n``)
+   * - ``out_valid``
+     - out
+     - 1
+     - east
+     - pixel present
+   * - ``out_line_start``
+     - out
+     - 1
+     - east
+     - high with column 0 of every output row
+   * - ``out_frame_start``
+     - out
+     - 1
+     - east
+     - high with pixel (0, 0) of every output frame
+   * - ``pclk``
+     - in
+     - 1
+     - north
+     - APB clock, 50 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - north
+     - APB reset, active low, asynchronous assert
+   * - ``paddr``
+     - in
+     - 12
+     - north
+     - byte address; an unaligned address counts as unlisted
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1 each
+     - north
+     - APB control
+   * - ``pwdata``
+     - in
+     - 32
+     - north
+     - write data
+   * - ``prdata``
+     - out
+     - 32
+     - north
+     - read data, valid with ``pready`` in a read access phase, 0 otherwise
+   * - ``pready``
+     - out
+     - 1
+     - north
+     - 1 in every access phase, 0 while ``presetn`` is asserted and for three ``pclk`` cycles after its release (two in the reset synchronizer and one to register the first access phase)
+   * - ``pslverr``
+     - out
+     - 1
+     - north
+     - error response, only in an access phase with ``pready``
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     - test mode; bypasses both reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - scan shift enable; opens every clock gate
+   * - ``scan_in``
+     - in
+     - 4
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 4
+     - south
+     - scan chain outputs, low while ``scan_en`` is low
+   * - ``bist_en``
+     - in
+     - 1
+     - south
+     - switches every SRAM to its BIST port
+   * - ``bist_sel``
+     - in
+     - 3
+     - south
+     - SRAM picked for access and read-back (table below)
+   * - ``bist_men``, ``bist_wen``, ``bist_ren``
+     - in
+     - 1 each
+     - south
+     - memory, write and read enables of the picked SRAM
+   * - ``bist_addr``
+     - in
+     - 9
+     - south
+     - word address
+   * - ``bist_din``
+     - in
+     - 64
+     - south
+     - write data
+   * - ``bist_mask``
+     - in
+     - 64
+     - south
+     - bit write mask, 1 writes the bit
+   * - ``bist_dout``
+     - out
+     - 64
+     - south
+     - registered read data of the picked SRAM, 0 from one cycle after ``bist_en`` falls
+
+Pixel stream
+------------
+
+A frame starts with a cycle in which ``in_valid``, ``in_line_start`` and ``in_frame_start`` are all high.
+Each row is W pixels in consecutive cycles starting with ``in_line_start``. The line period is at least W + 16
+cycles. After the last row of a frame the next frame may start six line periods after that row's start.
+
+If pixel (r, 0) is sampled at clock edge ``T(r)``, output pixel (y, x) is driven so that it is sampled at edge
+``T(y+5) + x + C`` with ``out_valid`` high, where C = 35. For the last five output rows of a frame the block
+generates the line starts itself, one measured line period apart (specification, section Latency constant).
+Output rows are exactly W pixels in consecutive cycles.
+
+Registers
+---------
+
+Registers are 32 bits wide, at word addresses. Unused bits read 0 and are ignored on write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x46444D53
+     - block identifier
+   * - 0x004
+     - ``CTRL``
+     - W
+     - 0
+     - bit 0 ``COMMIT``: writing 1 commits the staged set; the register reads 0
+   * - 0x008
+     - ``WIDTH``
+     - RW
+     - 1024
+     - bits 10:0 staged line width, 64 to 1024
+   * - 0x00C
+     - ``HEIGHT``
+     - RW
+     - 1024
+     - bits 11:0 staged frame height, 3 to 4095
+   * - 0x010
+     - ``PHASE``
+     - RW
+     - 0
+     - bits 1:0 staged Bayer phase (0 RGGB, 1 GRBG, 2 GBRG, 3 BGGR)
+   * - 0x014
+     - ``STATUS``
+     - RW1C
+     - 0
+     - sticky flags, table below; writing 1 clears a bit
+   * - 0x018
+     - ``CONFIG_STATE``
+     - RO
+     - 0
+     - bit 0 ``committed_valid``, bit 1 ``transfer_busy``, bit 2 ``transfer_pending``, bit 3 ``core_ready``
+   * - 0x01C
+     - ``ACTIVE_WIDTH``
+     - RO
+     - 0
+     - committed width
+   * - 0x020
+     - ``ACTIVE_HEIGHT``
+     - RO
+     - 0
+     - committed height
+   * - 0x024
+     - ``ACTIVE_PHASE``
+     - RO
+     - 0
+     - committed phase
+
+Staging registers keep every written bit of their field, legal or not; only ``COMMIT`` checks the values.
+After ``presetn`` alone, ``ACTIVE_*`` read 0 and ``CONFIG_STATE`` reads 0x8 while the core still holds its
+set.
+
+Any other address reads 0, ignores a write, and answers with ``pslverr``. A write to a read-only register is
+ignored and answers with ``pslverr``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - STATUS bit
+     - Flag
+   * - 0
+     - ``short_line``
+   * - 1
+     - ``long_line``
+   * - 2
+     - ``short_frame``
+   * - 3
+     - ``extra_row``
+   * - 4
+     - ``flush_overrun``
+   * - 5
+     - ``short_blanking``
+   * - 6
+     - ``no_config``
+   * - 7
+     - ``commit_rejected``
+
+``CONFIG_STATE`` bits:
+
+- ``committed_valid``: a set has been committed since ``presetn``.
+- ``transfer_busy``: a set is crossing to the core.
+- ``transfer_pending``: a newer committed set waits for the transfer to end.
+- ``core_ready``: the core holds a valid set (synchronized from ``clk``).
+
+Configuration sequence
+~~~~~~~~~~~~~~~~~~~~~~
+
+1. Write ``WIDTH``, ``HEIGHT`` and ``PHASE`` in any order.
+2. Write 1 to ``CTRL.COMMIT``. A valid set is copied to the committed set and ``ACTIVE_*`` at once. An invalid
+   one sets ``commit_rejected`` and changes nothing else.
+3. Poll ``CONFIG_STATE`` until ``transfer_busy`` and ``transfer_pending`` are 0 and ``core_ready`` is 1. The
+   next frame start after that uses the new set.
+
+SRAM BIST
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``bist_sel``
+     - SRAM
+     - Data bits
+   * - 0
+     - ``raw0``
+     - 63:0
+   * - 1
+     - ``raw1``
+     - 63:0
+   * - 2
+     - ``lab0``
+     - 63:0
+   * - 3
+     - ``lab1``
+     - 63:0
+   * - 4
+     - ``lab2``
+     - 63:0
+   * - 5
+     - ``count``
+     - 31:0 (``bist_dout[63:32]`` reads 0)
+   * - 6
+     - ``median0``
+     - 63:0
+   * - 7
+     - ``median1``
+     - 63:0
+
+BIST accesses follow the macro's own single-port protocol on the clock ``clk``. The BIST inputs reach the
+macro's BIST port without a register, and the read data pass through one output register, so the word read
+at one rising edge appears on ``bist_dout`` after the next. An access is accepted at the fourth and every
+later rising edge of ``clk`` at which ``bist_en`` is high; the three edges before give the wrappers time to
+switch the macros to their BIST ports. ``bist_dout`` falls to 0 one cycle after ``bist_en`` falls.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - APB write to ``WIDTH``, ``HEIGHT`` or ``PHASE`` while a transfer is in flight
+     - The staging register takes the value. The set in flight is unchanged. The value reaches the core only
+       with a later ``COMMIT``.
+   * - ``COMMIT`` while a transfer is in flight
+     - The committed set and ``ACTIVE_*`` take the staged set at once. ``transfer_pending`` is set, and this
+       set is sent when the transfer ends. A second commit before then replaces the waiting set.
+   * - A status event and a write of 1 to its ``STATUS`` bit in the same ``pclk`` cycle
+     - The bit stays set.
+   * - A frame start during the flush lines of the previous frame
+     - ``flush_overrun`` is set, the new frame is dropped whole and the flush completes.
+   * - A frame start while the frame still receives rows
+     - ``short_frame`` is set. The old frame is abandoned and the new one starts.
+   * - A frame start in the same cycle as a transfer completes at the core
+     - The order is free: the frame uses either the old or the new set, always whole.
+   * - ``bist_en`` rises while a frame runs
+     - The pixel timing continues, the frame's output pixels are undefined, and the SRAM accesses follow the
+       BIST ports. The next frame that starts after ``bist_en`` has fallen is correct without a new commit.
+   * - An APB access while ``presetn`` is asserted
+     - Not accepted (``pready`` low). Nothing changes.
+   * - An APB access while ``rst_n`` is asserted
+     - Accepted as usual. A ``COMMIT`` waits for the core to leave reset, then the set is sent.
+   * - Pixels while ``rst_n`` is asserted
+     - Ignored. Nothing is driven on the outputs (``out_valid`` low, data 0).

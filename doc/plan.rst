@@ -1,0 +1,598 @@
+Fukuyamite-DMS specification
+============================
+
+Fukuyamite-DMS is the Bayer demosaic engine of a machine-vision camera processor. It takes one 10-bit raw
+pixel per cycle of the 115 MHz core clock and returns one 3x10-bit RGB pixel per cycle, exactly five line
+periods plus a fixed constant later. It follows the adaptive homogeneity-directed method: two directional
+candidates (horizontal and vertical) are interpolated, converted to CIELAB, compared for homogeneity in a
+four-neighbour ball, and the more homogeneous one is chosen per pixel and smoothed by a 3x3 median of the
+colour differences. The block is hardened flat on IHP SG13G2 with eight single-port SRAMs. Ports and
+registers are given in the interface note (Fukuyamite-DMS interface), and the faults found in this plan,
+with their fixes, in the design review.
+
+The Python model in ``model/fdms_model.py`` is the reference. It defines every coefficient and table in the
+same integer form as below, and the RTL is bit-exact against it.
+
+Function
+--------
+
+Arithmetic conventions
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Every fixed-point step rounds half up and saturates. Division by ``2^k`` with rounding is written
+  ``(v + 2^(k-1)) >> k`` with an arithmetic (floor) shift.
+- ``clamp10`` limits to 0..1023, ``clamp_u8`` to 0..255 and ``clamp_s8`` to -128..127.
+
+Bayer phase and colour classes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``PHASE`` gives the colour of pixel (row 0, column 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - PHASE
+     - Pattern
+     - Red site (row, column) parity
+   * - 0
+     - RGGB
+     - (0, 0)
+   * - 1
+     - GRBG
+     - (0, 1)
+   * - 2
+     - GBRG
+     - (1, 0)
+   * - 3
+     - BGGR
+     - (1, 1)
+
+Blue sits on the opposite parity in both coordinates. A green site on a red row is class GR (red to its left
+and right, blue above and below), and a green site on a blue row is class GB. Red and blue sites are classes
+R and B.
+
+Borders
+~~~~~~~
+
+Every window, in every stage, mirrors without repeating the edge: row -1 reads row 1, row -2 reads row 2,
+row H reads row H-2 and row H+1 reads row H-3, and columns likewise with W. A mirror keeps the Bayer colour of
+every site, so the class rules hold at the borders. Widths run from 64 to 1024 and heights from 3 to 4095,
+so one reflection always lands inside the frame. The line period may be at most 65,535 cycles, because
+the line control measures it in a 16-bit counter for the flush lines.
+
+Directional candidates
+~~~~~~~~~~~~~~~~~~~~~~
+
+The horizontal candidate at a centre uses the 5x5 raw window ``w[i][j]`` (row offset i, column offset j,
+both -2 to 2). For class R:
+
+- ``G = clamp10((2*(w[0][-1] + w[0][1]) + 2*w[0][0] - w[0][-2] - w[0][2] + 2) >> 2)``
+- ``R = w[0][0]``
+- ``S = sum over di, dj in {-1, 1} of (2*w[di][dj] - w[di][0] - w[di][2*dj])``
+- ``B = clamp10(G + ((S + 4) >> 3))``
+
+Class B is the same with red and blue exchanged. For class GR:
+
+- ``G = w[0][0]``
+- ``R = clamp10(G + ((SR + 2) >> 2))`` with ``SR = sum over dj in {-1, 1} of (2*w[0][dj] - w[0][0] - w[0][2*dj])``
+- ``B = clamp10(G + ((SB + 2) >> 2))`` with ``SB = sum over di in {-1, 1} of (2*w[di][0] - w[di][-1] - w[di][1])``
+
+Class GB is class GR with the red and blue results exchanged. Green at a red or blue centre is the five-tap
+directional estimate. The colour differences at the neighbouring red and blue sites use the two-tap
+directional green average, without a Laplacian term, because the published five-tap rule there would need
+seven rows and one more line of latency. Every tap lies inside the 5x5 window.
+
+The vertical candidate is the horizontal rule applied to the transposed window, with classes GR and GB
+exchanged (R and B stay). One filter design therefore serves both directions and the output interpolation.
+
+CIELAB conversion
+~~~~~~~~~~~~~~~~~
+
+Each candidate has its own converter. The matrix is the sRGB (D65) matrix with each row scaled to sum to one,
+so a white input gives 1.0 on every axis, and quantized to 12 fractional bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Axis
+     - Red
+     - Green
+     - Blue
+   * - X
+     - 1777
+     - 1541
+     - 778
+   * - Y
+     - 871
+     - 2929
+     - 296
+   * - Z
+     - 73
+     - 448
+     - 3575
+
+``t = (cR*R + cG*G + cB*B + 512) >> 10`` gives 0 to 4092 on each axis.
+
+The CIELAB function ``f`` comes from a table of ``S = CUBE_ROOT_SEGMENTS`` uniform segments with linear
+interpolation. ``S`` is 32, 64 or 128 (a power of two, so the segment index is a bit field), and is 128 in this
+design. The trial synthesis gave 25,882, 25,996 and 26,021 cells at 32, 64 and 128 segments, so the
+choice hardly moves the size, and 128 gives the most accurate cube root (run record on the segment
+count). With ``SW = 4096 / S``:
+
+- ``T[0] = 565``, which is ``4096 * 4/29`` rounded, the linear part of ``f`` at zero.
+- ``T[k]`` for k = 1 to S is the cube root of ``2^36 * k / S`` rounded half up, computed exactly in integers
+  (``c = floor(cbrt(N))``, then ``c + 1`` if ``8*N >= (2c+1)^3``). ``T[S] = 4096``.
+- ``F = T[k] + (((T[k+1] - T[k]) * frac + SW/2) >> log2(SW))`` with ``k = t >> log2(SW)`` and
+  ``frac = t mod SW``.
+
+Each converter holds three copies of the table (X, Y and Z). The 8-bit outputs are:
+
+- ``L = clamp_u8((1183*FY - 668467 + 8192) >> 14)``, which is ``(116 f(Y) - 16) * 255/100``
+- ``a = clamp_s8((125*(FX - FY) + 512) >> 10)``, which is ``500 (f(X) - f(Y))``
+- ``b = clamp_s8((25*(FY - FZ) + 256) >> 9)``, which is ``200 (f(Y) - f(Z))``
+
+An exhaustive run of all 2^30 inputs at 32, 64 and 128 segments gives L from 0 to 255, a from -86 to 98 and
+b from -108 to 95, so these clamps never act. The RTL takes the bits directly and asserts the ranges.
+
+Homogeneity and direction
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each candidate d and each of the four neighbours n (left, right, up, down, mirrored):
+
+- ``dL_d(n) = |L_d(centre) - L_d(n)|``
+- ``dC_d(n) = (a_d(centre) - a_d(n))^2 + (b_d(centre) - b_d(n))^2``
+
+The adaptive bounds take the smaller of the two directions' worst neighbour differences along their own
+direction:
+
+- ``epsL = min(max(dL_H(left), dL_H(right)), max(dL_V(up), dL_V(down)))``
+- ``epsC = min(max(dC_H(left), dC_H(right)), max(dC_V(up), dC_V(down)))``
+
+``count_d`` is the number of neighbours with ``dL_d(n) <= epsL`` and ``dC_d(n) <= epsC`` (0 to 4). The
+direction select sums each candidate's counts over the mirrored 3x3 around the pixel (0 to 36) and selects
+vertical only when its sum is larger. A tie selects horizontal, because only one candidate is recomputed and
+the published average of both is not available.
+
+Output interpolation and median
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The selected candidate is recomputed from the raw window with the rules above, so it equals the horizontal or
+vertical candidate exactly. From it, ``dR = R - G`` and ``dB = B - G`` (11-bit signed) are formed, and the
+output is ``R' = clamp10(G + median(dR))``, ``G' = G`` and ``B' = clamp10(G + median(dB))``, with the medians
+over the mirrored 3x3.
+
+Pipeline
+--------
+
+Every stage advances in every cycle, so no stage stalls and the latency is fixed. A frame of H rows is
+followed by five flush lines, generated inside the block, so the last rows leave the pipeline. Each line,
+input or flush, is a line event ``r`` (0 to H+4), and every stage runs for W consecutive cycles of every line
+event. Results for rows outside the frame are discarded at the output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Centre row at line event r
+     - Memory rows read
+     - Memory rows written
+   * - Raw line buffer (``raw0``, ``raw1``)
+     - r (input)
+     - r-1 to r-6
+     - r to r-5
+   * - Candidates and converters
+     - r-2
+     -
+     -
+   * - Lab line buffer (``lab0`` to ``lab2``)
+     - r-2 (input)
+     - r-3, r-4
+     - r-2, r-3
+   * - Homogeneity
+     - r-3
+     -
+     -
+   * - Count line buffer (``count``)
+     - r-3 (input)
+     - r-4, r-5
+     - r-3, r-4
+   * - Direction select and output interpolation
+     - r-4
+     -
+     -
+   * - Median line buffer (``median0``, ``median1``)
+     - r-4 (input)
+     - r-5, r-6
+     - r-4, r-5
+   * - Median and output
+     - r-5
+     -
+     -
+
+Output row y therefore leaves while line event y+5 runs.
+
+Memory words
+~~~~~~~~~~~~
+
+Every word holds a horizontal pixel pair, so one read and one write of a memory serve two pixels. Reads and
+writes alternate, and each memory sees at most one read and one write in each pair of cycles. Each buffer is
+a vertical shift register: a word is read ahead of the pair that needs it, and the same word is written back
+one row further down with the newest row in the top slot. The reads for the first pair of a line are issued
+from the line-end state in the blanking, and the last word of a line is written even when an odd width leaves
+it one pixel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Word contents
+     - Bits used
+   * - ``raw0``
+     - 512x64
+     - rows r-1, r-2, r-3 of a pair, 10 bits a pixel
+     - 60
+   * - ``raw1``
+     - 512x64
+     - rows r-4, r-5, r-6 of a pair
+     - 60
+   * - ``lab0`` to ``lab2``
+     - 3 x 512x64
+     - two Lab rows of a pair, L, a and b for both candidates (2 x 2 x 2 x 24 bits)
+     - 192 of 192
+   * - ``count``
+     - 512x32
+     - two count rows of a pair, 3 bits for each candidate
+     - 24
+   * - ``median0``, ``median1``
+     - 512x64 each
+     - one row of a pair each: G (10), R-G (11), B-G (11)
+     - 64
+
+A line of 1024 pixels needs 512 words, which sets the depth of every macro.
+
+Latency constant
+~~~~~~~~~~~~~~~~
+
+Output pixel (y, x) is sampled downstream at clock edge ``T(y+5) + x + C``, where ``T(r)`` is the edge at which
+pixel (r, 0) was sampled at the input. For the flush lines ``T(r) = T(H-1) + (r - H + 1) * P``, where
+``P = T(H-1) - T(H-2)`` is the measured line period of the frame's last two rows.
+
+C is 35 cycles, for every width. It is the sum of the stages along the main path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - Input register (line control)
+     - 1
+   * - Raw buffer alignment
+     - 1
+   * - Raw window, two columns of look-ahead and a register
+     - 3
+   * - Directional candidates
+     - 2
+   * - CIELAB converters
+     - 6
+   * - Lab buffer, one column of look-ahead
+     - 3
+   * - Homogeneity
+     - 4
+   * - Count buffer, one column of look-ahead
+     - 3
+   * - Direction select
+     - 2
+   * - Output interpolation
+     - 2
+   * - Median buffer, one column of look-ahead
+     - 3
+   * - Median
+     - 3
+   * - Output register and the downstream sample
+     - 2
+   * - Total
+     - 35
+
+The plan budgeted 40 cycles against the limit of 48, so 13 cycles remain for later changes.
+
+The delay line that carries the raw column stream (rows r-6 to r-2, 50 bits) from the candidate stage to the
+output interpolation is 20 cycles deep, which is the sum of the stages between the two windows (candidates,
+converters, Lab buffer, homogeneity, count buffer and direction select).
+
+Line control
+------------
+
+- A pixel counts only with ``in_valid``. A line starts with ``in_valid`` and ``in_line_start``. A frame starts
+  with a pixel that carries all three of ``in_valid``, ``in_line_start`` and ``in_frame_start``;
+  ``in_frame_start`` without ``in_line_start`` is ignored.
+- A line carries exactly W pixels in consecutive cycles. The line period is at least W + 16 cycles (minimum
+  horizontal blanking of 16).
+- The frame's width, height and phase are latched at its frame start from the newest committed set that the
+  core holds.
+- After row H-1, five flush lines follow at the measured period P. The next frame may start at
+  ``T(H-1) + 6P`` at the earliest. The drain of the last flush line overlaps the next frame's row 0, which only
+  writes the raw line buffer.
+- At 1024 x 1024 with the minimum blanking a frame takes 1029 line periods of 1040 cycles, which is 9.3 ms
+  at 115 MHz and allows 107 frames per second, above the 90 that the sensor needs.
+
+Error cases
+~~~~~~~~~~~
+
+Each case sets a sticky flag in ``STATUS``. The line timing keeps to the block's own counters, so a malformed
+input never shifts a later frame. Where one line start meets several rules, the blanking rule is applied
+first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Case
+     - Action
+   * - ``short_line``
+     - a cycle without ``in_valid`` among columns 1 to W-1 of an accepted row
+     - that column reads raw value 0, and the line keeps its timing
+   * - ``long_line``
+     - ``in_valid`` without ``in_line_start`` after column W-1 of an accepted row
+     - the pixel is ignored
+   * - ``short_frame``
+     - a frame start after fewer than H rows
+     - the old frame is abandoned (its rows still in the pipeline never reach the output) and the new frame
+       starts at row 0
+   * - ``extra_row``
+     - a line start, not a frame start, during the flush
+     - the line is ignored
+   * - ``flush_overrun``
+     - a frame start earlier than ``T(H-1) + 6P``
+     - the new frame is dropped whole, and the flush completes
+   * - ``short_blanking``
+     - a line start earlier than W + 16 cycles after the previous accepted line start of the frame
+     - the line is ignored whole
+   * - ``no_config``
+     - a frame start while the core holds no valid configuration
+     - the frame is dropped whole
+   * - ``commit_rejected``
+     - ``COMMIT`` with a staged width outside 64 to 1024 or a height below 3
+     - the committed set is unchanged
+
+Further rules that the model fixes:
+
+- Lines and pixels outside an accepted frame are ignored without a flag. A frame dropped for ``no_config`` or
+  ``flush_overrun`` stays dropped until the next frame start, and its lines and pixels raise nothing.
+- The flush lasts from row H-1's line start to ``T(H-1) + 6P - 1``. A frame start at exactly 6P is
+  accepted, and a line start between 5P and 6P is still an extra row.
+- The blanking rule is checked during the receive and flush phases against the last accepted line start
+  (``T(H-1)`` during the flush). A frame start in the flush that comes less than W + 16 cycles after
+  ``T(H-1)`` is therefore ``short_blanking``, and that frame's later lines raise ``extra_row``.
+- A line start that is ignored for ``short_blanking`` and falls inside the current row does not stop that
+  row, which keeps sampling ``in_data`` wherever ``in_valid`` is high. The ignored line's later pixels raise
+  no ``long_line``.
+- The window for ``long_line`` opens after column W-1 of an accepted row and closes at the next line start.
+  A pixel with ``in_frame_start`` but without ``in_line_start`` counts as an ordinary pixel.
+- The flush period P is ``T(H-1) - T(H-2)``, even when earlier rows had other periods.
+- In a short frame of R rows, output rows 0 to R-6 appear in full. The tail of row R-6 is still sent after
+  the new frame start, because C is larger than the minimum blanking.
+
+Configuration and status
+------------------------
+
+The APB register file lives in the ``pclk`` domain. Width, height and phase are written to staging
+registers and take effect together when software writes ``COMMIT``, which checks the staged values and copies
+them into the committed set. The committed set is copied into a held bundle while no transfer is in flight,
+and a four-phase request and acknowledge handshake, synchronized in both directions, moves it to the core.
+The core keeps it as its next set and latches the newest next set at each accepted frame start, so a frame
+never runs with half of a new configuration. A commit during a transfer is sent when the transfer ends.
+
+Status events cross from ``clk`` to ``pclk`` as toggles through two-flop synchronizers and set sticky bits
+that software clears by writing one.
+
+Resets
+------
+
+Both resets assert asynchronously and release through a two-flop synchronizer in their own domain.
+``test_mode`` bypasses both synchronizers so that the ports drive the resets directly.
+
+- ``rst_n`` alone clears the core: line control, pipeline, outputs and the core's set, which becomes invalid.
+  The APB side sees ``core_ready`` fall and sends its committed set again. Frame starts before the set arrives
+  are dropped with ``no_config``. The core acknowledge is held high during the reset and falls three
+  ``clk`` cycles after the release, once the request is seen low, so a transfer in flight is abandoned
+  without a load. From the release of an ``rst_n`` pulse of the minimum length, the core holds a valid set
+  again after at most 6 ``pclk`` + 2 ``clk`` cycles (137.4 ns), so every frame start sampled 16 or more
+  ``clk`` cycles after the release is accepted. For pulses longer than 42.6 ns the bound is
+  3 ``pclk`` + 8 ``clk`` cycles (129.6 ns).
+- ``presetn`` alone clears the APB registers, the committed set, ``STATUS`` and the transfer request. The held
+  bundle has no reset and changes only while no transfer is in flight, so a reset at any point of a transfer
+  leaves the core with the complete old or the complete new set. The core keeps running with its set.
+  No transfer starts in the first three ``pclk`` cycles after the release. Events raised while ``presetn``
+  is asserted, or in those three cycles, may be lost.
+- Neither reset alone sets a status flag. The clk-side event toggles are never reset by ``rst_n`` (they
+  take ``presetn`` through a synchronizer of their own), and the pclk side samples the synchronized
+  toggles for three cycles after ``presetn`` releases before it detects edges. Each toggle changes at most
+  once every four ``clk`` cycles and events in between are collected, so every level lasts longer than a
+  ``pclk`` period and a burst is never lost. An event reaches ``STATUS`` within 4 ``clk`` + 4 ``pclk``
+  cycles.
+- Gated register banks that have a reset keep their clock gates open while the reset is asserted, so a
+  reset that arrives without a clock edge still clears them.
+- No port accepts a transfer while the logic behind it is in reset. Pixel inputs are ignored while the core
+  reset is asserted, and ``pready`` is low while the APB reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Reason
+   * - ``rst_n``
+     - 4 ``clk`` cycles (34.8 ns)
+     - reaches every flop through the asynchronous clear and spans the reset synchronizer's two stages; both
+       handshakes work on levels, so nothing needs a longer pulse
+   * - ``presetn``
+     - 4 ``pclk`` cycles (80 ns)
+     - covers at least 9 ``clk`` cycles, so a transfer in flight completes or is dropped before the release
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - ``capture``
+     - Uncertainty, setup and hold
+   * - ``clk``
+     - 8.70 ns
+     - 40 ns
+     - 8.70 ns
+     - 0.26 ns, 0.05 ns
+   * - ``pclk``
+     - 20 ns
+     - 40 ns
+     - 20 ns
+     - 0.6 ns, 0.05 ns
+
+``clk`` and ``pclk`` are asynchronous in ``func`` and ``capture``. In ``shift`` the tester drives both from
+one source, and the constraints time them together. Timing is closed at the slow corner (1.08 V, 125 C) with
+5% on-chip variation, and hold also at the fast corner.
+
+- Case analysis: ``func`` holds ``test_mode``, ``scan_en`` and ``bist_en`` low. ``capture`` holds
+  ``test_mode`` high and ``scan_en`` and ``bist_en`` low. ``shift`` holds ``test_mode`` high and leaves
+  ``scan_en`` and ``bist_en`` free, so it times the scan and BIST paths.
+- Port budgets count from the mean clock arrival at the registers: 3.5 ns at the pixel input and 4.3 ns at
+  the RGB output against ``clk``, 10 ns at the APB against ``pclk``, and half the period of the clock for scan
+  and BIST ports (20 ns in ``shift``).
+- The crossings keep a bound of one period of the destination clock (``set_max_delay -ignore_clock_latency``
+  with the hold check removed), as every one of them is a synchronizer or a bundle qualified by one.
+
+Test
+----
+
+- Full scan uses four balanced chains of ``sg13g2_sdfrbpq`` flops. Flops are swapped after the floorplan and
+  stitched by placement after the first global placement. A chain that passes from ``pclk`` flops to ``clk``
+  flops does so once, through a lockup latch. No chain ends on a synchronizer's first stage. ``scan_out`` is
+  ``scan_en`` AND the chain's last flop, so it is low outside shift.
+- Every clock gate is a library ``sg13g2_slgcp_1``. Its test input takes ``scan_en``. Only the memory wrappers'
+  gates and the BIST path registers take ``scan_en`` or ``bist_en``, because a gate opened by ``bist_en``
+  elsewhere would let registers such as the staging registers load their inputs during BIST.
+- SRAM BIST runs on the test clock at the shift rate. ``bist_en`` switches every macro to its BIST port after
+  two registers in each wrapper, and the wrapper holds both ports' enables low in the cycle before and after
+  ``A_BIST_EN`` changes. ``bist_sel`` picks the macro that is accessed and returned on ``bist_dout``. The BIST
+  inputs and ``bist_dout`` are gated by ``bist_en`` at the boundary. BIST is entered between frames, and a
+  frame during which ``bist_en`` is high has undefined pixels.
+
+Power
+-----
+
+- Every pipeline register bank is behind a library clock gate, so at least 90% of the flops are gated. The
+  input bank (13 flops) stays ungated because its enable would have to be known a cycle before ``in_valid``.
+- Each gate's enable leaves a register in its own region one cycle ahead. No enable is decoded from
+  ``in_valid`` and the line counters in the same cycle.
+- The operand registers of both converters and of the median are gated by their stage valid, so they hold
+  while no pixel is valid. The gate replaces an isolation stage and adds no latency.
+- A memory's ``A_MEN`` is high only in its access cycles, and its clock gate opens only around them.
+- The three workloads are full load (1024-pixel lines), idle with the clocks running, and a 512-pixel region
+  of interest at the full-load line period, each under 50,000 cycles at the typical corner on the routed
+  database. Idle standard-cell power must be at most 15% of full load, and the region of interest at most
+  60%.
+
+Floorplan
+---------
+
+The die is a rectangle twice as wide as tall. Pixels enter on the west edge and leave on the east edge,
+because the camera pipeline crosses the die in that order, and the memories are arranged in three
+columns that follow the data flow: the raw buffer in the west, the Lab buffer in the centre, and the
+count and median buffers in the east. ``flow/floorplan.py`` derives the outline, places the macros by
+master and instance name, and writes the pin sides; it fails when the three columns do not fit the
+core, and then the arrangement changes, never the utilization.
+
+Outline
+~~~~~~~
+
+Utilization is standard cells (scan, clock tree and repair buffers included, fill excluded) plus macros,
+over the core, and the specification fixes it at 53%. The first synthesis gives the standard-cell area,
+and two stated allowances cover what the layout adds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (mm2)
+   * - Synthesized cells (run 2 of the run table)
+     - 0.478
+   * - Scan swap, 14.5 um2 more per flop for 5,746 flops, and four lockup latches
+     - 0.084
+   * - Clock tree, port, repair and hold buffers, 15% of the scan netlist
+     - 0.084
+   * - Standard cells, estimate
+     - 0.645
+   * - Six 512x64 macros (784.48 x 191.34 um) and one 512x32 macro
+     - 1.130
+   * - Core at 53%
+     - 3.351
+
+At a 2:1 aspect, and on the row and site grid, the core is 2584.32 x 1296.54 um and the die, with a
+margin of 10.08 um on the sides and 11.34 um at top and bottom, is 2604.48 x 1319.22 um. The outline is
+frozen with the RTL.
+
+Macros
+~~~~~~
+
+- Each 512x64 macro is 784.48 x 191.34 um with its pins in one row along a long edge, and it blocks
+  Metal1 to Metal4. Three columns need 3 x 784.48 um plus two channels of at least 100 um, which is
+  2553.44 um of the 2584.32 um core. The channels come out at 115.4 um and carry the APB, scan and BIST
+  nets from north to south, since nothing can cross a macro below Metal5.
+- ``raw0``, ``lab0`` and ``median0`` sit on the north core edge in orientation R0, and ``raw1``, ``lab1``
+  and ``median1`` on the south edge in MX, so every pin row faces into the core.
+- ``lab2`` and ``count`` are islands at mid-height in R0 with their pins facing down. They split the
+  centre and east columns into an upper band of 311.0 um and a lower band of 311.3 um. ``count`` is the
+  512x32 macro and sits at the west side of its column, so the east edge stays open over the full
+  height for the output.
+- Every pin row has a keep-out of 30 um, which holds the strip of launch and capture registers. Other
+  edges have 10 um.
+
+SRAM read and hold budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read is the binding path. At the slow corner the macro's clock-to-output is 6.42 to 6.73 ns over the
+Liberty table, or about 6.78 ns with the 5% derate. The period of 8.70 ns less 0.26 ns of uncertainty
+leaves about 1.5 ns for the wire to the capture register and its setup, so every ``A_DOUT`` bit goes
+straight into a capture register in the pin strip with no logic before it. The first placement met this
+path with +0.91 ns with ideal clocks (run 2).
+
+The macro's input hold at the slow corner is up to 1.05 ns on ``A_DIN`` and ``A_BM`` and 0.85 ns on
+``A_ADDR``. A launch register in the strip changes its output about 0.35 ns after the clock, so the
+macros' clock pins are clocked about 0.8 ns ahead of the registers around them, on a shorter branch of
+the clock tree. That covers most of the hold requirement, leaves 0.25 ns or less for delay cells in the
+strips, and gives the read path the same 0.8 ns back.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - West
+     - ``clk``, ``rst_n``, ``in_data``, ``in_valid``, ``in_line_start``, ``in_frame_start``
+   * - East
+     - ``out_red``, ``out_green``, ``out_blue``, ``out_valid``, ``out_line_start``, ``out_frame_start``
+   * - North, over the west channel
+     - ``pclk``, ``presetn`` and the APB
+   * - South, under the west channel
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, the BIST controls, ``bist_addr``, ``bist_din``
+   * - South, under the east channel
+     - ``bist_mask``, ``bist_dout``
+
+Power grid and routing
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Signals route on Metal1 to Metal5. TopMetal2 belongs to the chip and is never drawn in the block.
+- The standard cells take Metal1 rails, joined by via stacks to vertical TopMetal1 straps (4.0 um wide
+  at a 91.2 um pitch), which are the block's supply pins.
+- Over each macro a grid of horizontal Metal5 straps (1.8 um at a 16.0 um pitch) crosses the macro's
+  vertical Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and joins the TopMetal1 straps above.
+  ``VDDARRAY!`` is on ``VDD``.
+- Static IR drop is at most 3% per rail, fed where the chip's TopMetal2 straps would cross the block's
+  TopMetal1 pins (@@IR_FEED@@).
