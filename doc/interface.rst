@@ -352,8 +352,12 @@ Where requests meet
      - The pixel timing continues, the frame's output pixels are undefined, and the SRAM accesses follow the
        BIST ports. The next frame that starts after ``bist_en`` has fallen is correct without a new commit.
    * - An APB access while ``presetn`` is asserted
-     - Not accepted (``pready`` low). Nothing changes.
+     - Not accepted while the reset lasts: ``pready`` stays low, and the access completes after the release
+       (three to eight wait states in all), as a fresh access on the cleared registers.
    * - An APB access while ``rst_n`` is asserted
      - Accepted as usual. A ``COMMIT`` waits for the core to leave reset, then the set is sent.
    * - Pixels while ``rst_n`` is asserted
      - Ignored. Nothing is driven on the outputs (``out_valid`` low, data 0).
+   * - A frame start in the first three ``clk`` cycles after ``rst_n`` releases
+     - Ignored without a flag, because the core reset synchronizer still holds the core in reset. From the
+       fourth cycle until the core holds its set again, a frame start is dropped with ``no_config``.
