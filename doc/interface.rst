@@ -324,7 +324,9 @@ BIST accesses follow the macro's own single-port protocol on the clock ``clk``. 
 macro's BIST port without a register, and the read data pass through one output register, so the word read
 at one rising edge appears on ``bist_dout`` after the next. An access is accepted at the fourth and every
 later rising edge of ``clk`` at which ``bist_en`` is high; the three edges before give the wrappers time to
-switch the macros to their BIST ports. ``bist_dout`` falls to 0 one cycle after ``bist_en`` falls.
+switch the macros to their BIST ports. From the first rising edge at which ``bist_en`` is high,
+``bist_dout`` follows the SRAM that ``bist_sel`` picks, and each SRAM keeps its last read word while
+nothing accesses it. ``bist_dout`` falls to 0 one cycle after ``bist_en`` falls.
 
 Where requests meet
 -------------------
