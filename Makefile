@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/checks.mk
 
 .DEFAULT_GOAL := place
 
@@ -21,6 +22,10 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACRO_MASTERS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach m,$(MACRO_MASTERS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach m,$(MACRO_MASTERS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach m,$(MACRO_MASTERS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(MACRO_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
 
@@ -43,7 +48,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
 	-o $(abspath $(NETLIST)) -o $(abspath $(RESULTS)/1_2_yosys.sdc)
 
-.PHONY: synth floorplan place equivalence early check-floorplan power-sources picture ci-flow clean
+.PHONY: synth floorplan place cts route gds views review signoff equivalence early check-floorplan power-sources picture \
+	ci-flow clean
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -90,6 +96,82 @@ $(PLACED_DEF): $(PLACED) flow/report_place.tcl flow/timing_triage.py $(MODE_SDC)
 	python3 flow/timing_triage.py $(REPORTS)/place_endpoints.rpt > $(REPORTS)/place_units.rpt
 	head -12 $(REPORTS)/place_units.rpt
 
+# CLOCK TREE
+CTS = $(RESULTS)/4_cts.odb
+
+cts: $(CTS)
+
+$(CTS): $(PLACED) flow/config.mk flow/cts_repair.tcl flow/clock_skew.tcl constraints/flow.sdc
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) cts
+
+# ROUTING
+ROUTED = $(RESULTS)/5_route.odb
+
+route: $(ROUTED)
+
+$(ROUTED): $(CTS) flow/config.mk flow/global_route.tcl flow/detail_route.tcl
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) route
+
+# GDS
+FINAL_DEF = $(BUILD)/final.def
+FINAL_GDS = $(BUILD)/final.gds
+
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(ROUTED)
+	rm -f $(RESULTS)/6_*
+	$(ORFS) finish
+	cp $(RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(RESULTS)/6_final.gds $(FINAL_GDS)
+
+# HAND-OFF VIEWS
+# Each corner's timing view and each mode's constraints are written in a session of their own.
+VIEWS = $(BUILD)/views
+FINAL_ODB = $(RESULTS)/6_final.odb
+FINAL_SPEF = $(VIEWS)/fdms.spef
+VIEW_ENV = LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" FINAL_ODB=$(FINAL_ODB) VIEW_DIR=$(VIEWS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) SDC_DIR=constraints VIEW_SDC=$(VIEWS)/timing_view.sdc
+
+views: $(VIEWS)/fdms.v
+
+$(VIEWS)/fdms.v: $(FINAL_GDS) flow/views.tcl $(MODE_SDC)
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	$(VIEW_ENV) VIEW=layout LIB_FILES="$(TYP_LIBS)" $(PNR) flow/views.tcl > $(LOGS)/views_layout.log 2>&1
+	grep -v "^set_driving_cell" $(FLOW_SDC) > $(VIEWS)/timing_view.sdc
+	$(VIEW_ENV) VIEW=slow LIB_FILES="$(SLOW_LIBS)" $(PNR) flow/views.tcl > $(LOGS)/views_slow.log 2>&1
+	$(VIEW_ENV) VIEW=typ LIB_FILES="$(TYP_LIBS)" $(PNR) flow/views.tcl > $(LOGS)/views_typ.log 2>&1
+	$(VIEW_ENV) VIEW=fast LIB_FILES="$(FAST_LIBS)" $(PNR) flow/views.tcl > $(LOGS)/views_fast.log 2>&1
+	for mode in func shift capture; do \
+	  $(VIEW_ENV) VIEW=$$mode LIB_FILES="$(TYP_LIBS)" $(PNR) flow/views.tcl > $(LOGS)/views_$$mode.log 2>&1 || exit 1; \
+	done
+	cp $(FINAL_GDS) $(VIEWS)/fdms.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/fdms.v
+
+# DESIGN REVIEW REPORTS
+# Read capture at the SRAM pins, hold into the SRAMs after the tree, and the paths to bist_dout in
+# each mode, on the routed design.
+review: $(VIEWS)/fdms.v flow/review.tcl
+	for mode in func shift capture; do \
+	  LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" TYP_LIBS="$(TYP_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	  FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) SDC_DIR=constraints REVIEW_MODE=$$mode REPORT_DIR=$(REPORTS) \
+	  $(PNR) flow/review.tcl > $(LOGS)/review_$$mode.log 2>&1 || { tail -5 $(LOGS)/review_$$mode.log; exit 1; }; \
+	done
+	cat $(REPORTS)/sram_capture.rpt $(REPORTS)/sram_hold.rpt
+	head -9 $(REPORTS)/bist_dout_*.rpt
+
+# SIGN-OFF
+# Everything is built again from the sources. The project's own checks run even where the sign-off
+# command fails, and either failure fails the target.
+signoff:
+	$(MAKE) clean
+	$(MAKE) gds views
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
+	$(MAKE) -k checks check-bad-inputs || status=1; \
+	exit $$status
+
 # CHECKS OF THE PLACED DESIGN
 check-floorplan: $(PLACED_DEF) flow/check_floorplan.tcl
 	LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" CHECKED_DEF=$(PLACED_DEF) CHECKED_STAGE=placed \
@@ -109,12 +191,97 @@ ci-flow: place check-floorplan equivalence early
 power-sources: $(PLACED_DEF) flow/power_sources.py
 	python3 flow/power_sources.py $(PLACED_DEF) signoff/$(DESIGN)_power.toml
 
-# PICTURE
-picture: $(BUILD)/placed.png
+# PICTURES
+picture: $(BUILD)/placed.png $(BUILD)/routed.png
 
 $(BUILD)/placed.png: $(PLACED_DEF) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" PICTURE_DEF=$(PLACED_DEF) PICTURE=$@ \
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" PICTURE_DEF=$(PLACED_DEF) PICTURE=$@ PICTURE_WIDTH=1600 \
 	openroad -exit -no_init -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+$(BUILD)/routed.png: $(FINAL_GDS) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" PICTURE_DEF=$(FINAL_DEF) PICTURE=$@ PICTURE_WIDTH=800 \
+	openroad -exit -no_init -no_splash flow/picture.tcl > $(LOGS)/picture_routed.log 2>&1
 
 clean:
 	rm -rf $(BUILD)
+
+# CONTINUOUS INTEGRATION
+# The README's test command.
+SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
+
+.PHONY: ci model-test function
+ci: model-test function ci-flow
+
+model-test:
+	python3 -m unittest discover -s model
+
+function:
+	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff_function
+
+# OWN CHECKS
+# They read the routed views, which make views writes. The SPEF comes from the kit's one set of rules.
+CHECKS = $(BUILD)/checks
+CHECK_NETLIST = $(VIEWS)/fdms.v
+CHECK_DEF = $(FINAL_DEF)
+CHECK_GDS = $(FINAL_GDS)
+CHECK_SPEF = $(FINAL_SPEF)
+LIBERTY_ARGS = $(foreach f,$(SLOW_LIBS),--liberty $(f))
+LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
+.PHONY: checks check-clock-gating check-reset-x check-scan check-utilization check-topmetal2 check-power \
+	check-bad-inputs
+
+checks: check-clock-gating check-reset-x check-scan check-utilization check-topmetal2 check-power
+
+check-clock-gating:
+	python3 checks/clock_gating.py $(CHECK_NETLIST) $(LIBERTY_ARGS)
+
+check-reset-x:
+	mkdir -p $(CHECKS)
+	python3 checks/reset_x.py --label RTL --log $(CHECKS)/reset_x_rtl.log -- \
+	  $(call simulate_rtl,fdms_reset_x_tb,checks/reset_x_tb.sv)
+	python3 checks/reset_x.py --label netlist --log $(CHECKS)/reset_x_netlist.log -- \
+	  $(call simulate_netlist,fdms_reset_x_tb,checks/reset_x_tb.sv,$(CHECK_NETLIST))
+
+check-scan:
+	mkdir -p $(CHECKS)
+	python3 checks/scan_shift.py $(CHECK_NETLIST) $(LIBERTY_ARGS) --log $(CHECKS)/scan_shift.log -- \
+	  $(call simulate_netlist,fdms_scan_tb,checks/scan_shift_tb.sv,$(CHECK_NETLIST))
+
+check-utilization:
+	python3 checks/utilization.py $(CHECK_DEF) $(foreach f,$(TECH_LEF) $(CELL_LEFS),--lef $(f))
+
+check-topmetal2:
+	$(PYTHON_EXE) checks/topmetal2.py --layer-map $(LAYER_MAP) $(CHECK_DEF) $(CHECK_GDS)
+
+# The three dumps take about 11 GB and are removed after the check.
+check-power:
+	mkdir -p $(CHECKS)/power
+	$(call dump_activity,$(CHECK_NETLIST),workload,$(CHECKS)/power/workload.vcd)
+	$(call dump_activity,$(CHECK_NETLIST),idle,$(CHECKS)/power/idle.vcd)
+	$(call dump_activity,$(CHECK_NETLIST),roi,$(CHECKS)/power/roi.vcd)
+	python3 checks/power_workloads.py --def $(CHECK_DEF) --spef $(CHECK_SPEF) \
+	  $(foreach f,$(TECH_LEF) $(CELL_LEFS),--lef $(f)) $(foreach f,$(TYP_LIBS),--liberty $(f)) --sdc $(FLOW_SDC) \
+	  --workload $(CHECKS)/power/workload.vcd --idle $(CHECKS)/power/idle.vcd --roi $(CHECKS)/power/roi.vcd \
+	  --reports $(CHECKS)/power; status=$$?; rm -f $(CHECKS)/power/*.vcd; exit $$status
+
+# Each check must report a miss (exit 1) on its bad input.
+check-bad-inputs:
+	mkdir -p $(CHECKS)/bad
+	python3 tests/cases/checks/break_netlist.py ungate $(CHECK_NETLIST) $(CHECKS)/bad/ungated.v $(LIBERTY_ARGS)
+	python3 checks/clock_gating.py $(CHECKS)/bad/ungated.v $(LIBERTY_ARGS); test $$? -eq 1
+	python3 tests/cases/checks/break_netlist.py unreset $(CHECK_NETLIST) $(CHECKS)/bad/unreset.v $(LIBERTY_ARGS)
+	python3 checks/reset_x.py --label unreset -- \
+	  $(call simulate_netlist,fdms_reset_x_tb,checks/reset_x_tb.sv,$(CHECKS)/bad/unreset.v); test $$? -eq 1
+	python3 tests/cases/checks/break_netlist.py cut_scan $(CHECK_NETLIST) $(CHECKS)/bad/cut_scan.v $(LIBERTY_ARGS)
+	python3 checks/scan_shift.py $(CHECKS)/bad/cut_scan.v $(LIBERTY_ARGS) -- \
+	  $(call simulate_netlist,fdms_scan_tb,checks/scan_shift_tb.sv,$(CHECKS)/bad/cut_scan.v); test $$? -eq 1
+	python3 tests/cases/checks/break_netlist.py hold_scan $(CHECK_NETLIST) $(CHECKS)/bad/hold_scan.v $(LIBERTY_ARGS)
+	python3 checks/scan_shift.py $(CHECKS)/bad/hold_scan.v $(LIBERTY_ARGS) -- \
+	  $(call simulate_netlist,fdms_scan_tb,checks/scan_shift_tb.sv,$(CHECKS)/bad/hold_scan.v); test $$? -eq 1
+	python3 checks/utilization.py tests/cases/checks/crowded_core.def \
+	  $(foreach f,$(TECH_LEF) $(CELL_LEFS),--lef $(f)); test $$? -eq 1
+	$(PYTHON_EXE) tests/cases/checks/add_topmetal2.py $(SRAM_DIR)/gds/$(word 1,$(MACRO_MASTERS)).gds \
+	  $(CHECKS)/bad/topmetal2.gds
+	$(PYTHON_EXE) checks/topmetal2.py --layer-map $(LAYER_MAP) tests/cases/checks/topmetal2_strap.def \
+	  $(CHECKS)/bad/topmetal2.gds; test $$? -eq 1

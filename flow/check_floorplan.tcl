@@ -269,12 +269,20 @@ proc driving_port {net} {
   return ""
 }
 
-proc is_scan_output_gate {inst} {
-  if {[[$inst getMaster] getName] ne $scan::output_master} {
-    return 0
+proc reaches_port {net name} {
+  if {$name in [lmap bterm [$net getBTerms] {$bterm getName}]} {
+    return 1
   }
-  set out [[$inst findITerm X] getNet]
-  return [expr {$out ne "NULL" && [llength [lsearch -all -inline [lmap bterm [$out getBTerms] {$bterm getName}] scan_out*]] > 0}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [is_buffer $inst] && ![inverts $inst]} {
+      set out [[$inst findITerm X] getNet]
+      if {$out ne "NULL" && [reaches_port $out $name]} {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 # Scan enable reaches every flop through a buffer tree, whose nets keep to the library's fanout limit.
@@ -311,8 +319,7 @@ for {set chain 0} {$chain < $scan::chains} {incr chain} {
       set pin [[$iterm getMTerm] getName]
       set master [[[$iterm getInst] getMaster] getName]
       if {($pin eq "SCD" && [string match sg13g2_sdfrbpq_* $master]) ||
-          ($pin eq "D" && $master eq $scan::lockup_master) ||
-          ($pin eq "B" && [is_scan_output_gate [$iterm getInst]])} {
+          ($pin eq "D" && $master eq $scan::lockup_master)} {
         lappend next $iterm
       }
     }
@@ -322,11 +329,15 @@ for {set chain 0} {$chain < $scan::chains} {incr chain} {
     }
     set inst [[lindex $next 0] getInst]
     set master [[$inst getMaster] getName]
-    if {[is_scan_output_gate $inst]} {
-      set out [[$inst findITerm X] getNet]
-      expect {[driving_port [[$inst findITerm A] getNet]] eq "scan_en"} "chain $chain output gate is not enabled by scan_en"
-      expect {$out ne "NULL" && "scan_out\[$chain\]" in [lmap bterm [$out getBTerms] {$bterm getName}]} \
-        "chain $chain does not end on scan_out\[$chain\]"
+    set out [[$inst findITerm Q] getNet]
+    # The chain ends on an output flop whose functional input is tied low, so scan_out is low outside shift.
+    if {$master ne $scan::lockup_master && $out ne "NULL" && [reaches_port $out scan_out\[$chain\]]} {
+      set tie [scan::source_cell [[$inst findITerm D] getNet]]
+      expect {$tie ne "" && [[$tie getMaster] getName] eq "sg13g2_tielo"} "chain $chain output flop has a live functional input"
+      expect {[driving_port [[$inst findITerm SCE] getNet]] eq "scan_en"} "chain $chain output flop is not enabled by scan_en"
+      expect {[scan::clock_root $inst] eq "clk"} "chain $chain output flop is not clocked by clk"
+      dict set chained [$inst getName] $chain
+      incr length
       set ended 1
       break
     }

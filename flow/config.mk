@@ -43,5 +43,23 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export PLACE_DENSITY = 0.62
-export HOLD_SLACK_MARGIN = 0.1
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# Leaves of eight at most keep to the library's fanout limit. Timing repair waits for the
+# hook, which first reads the flow's constraints against the built tree.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+# Hold repair keeps 0.1 ns in hand, which hold into the SRAMs needs once the routes are extracted.
+export HOLD_SLACK_MARGIN = 0.1
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_TIMING_SDC = $(PROJECT_DIR)/constraints/flow.sdc
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+
+# DETAILED ROUTE
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

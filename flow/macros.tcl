@@ -63,3 +63,24 @@ foreach inst [$block getInsts] {
   puts [format "Placed %s (%s) at %.2f %.2f %s, %d wrapper cells in a %.1f um strip" [lindex $roles 0] $name \
     [dict get $place x] [dict get $place y] [dict get $place orient] [llength $members] $depth]
 }
+
+# CHANNEL BETWEEN THE ISLANDS
+# Every net from the upper to the lower band passes a gap between macros, and the one between the
+# two islands also drew twice the cell density of the other gaps, which overflowed it on Metal2 and
+# Metal4. A partial blockage holds it to the other gaps' density.
+set channel_density 15.0
+set islands {}
+dict for {role place} [dict get $::plan macros] {
+  if {[dict get $place y] == [dict get $::plan macros lab2 y]} {
+    lappend islands [dict get $place keepout]
+  }
+}
+set islands [lsort -real -index 0 $islands]
+foreach west [lrange $islands 0 end-1] east [lrange $islands 1 end] {
+  set y1 [expr {min([lindex $west 1], [lindex $east 1])}]
+  set y2 [expr {max([lindex $west 3], [lindex $east 3])}]
+  set channel [odb::dbBlockage_create $block [expr {round([lindex $west 2] * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round([lindex $east 0] * $dbu)}] [expr {round($y2 * $dbu)}]]
+  $channel setMaxDensity $channel_density
+  puts [format "Channel from %.2f to %.2f um held to %.0f%% cells" [lindex $west 2] [lindex $east 0] $channel_density]
+}

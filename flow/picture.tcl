@@ -3,4 +3,4 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -width 1600 $::env(PICTURE)
+save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE)

@@ -7,7 +7,9 @@ from pathlib import Path
 # The chip's TopMetal2 straps are taken to run east to west, one pair of VDD and VSS every
 # CHIP_PITCH um, the first VDD strap a quarter pitch above the core and each VSS strap half a pitch
 # above a VDD strap. Each crossing with one of our TopMetal1 pins of the same net is a feed point.
-CHIP_PITCH = 100.0
+# The pitch keeps the drop along 10 um straps fed from both die edges within half the 3% budget
+# where the block draws twice its mean current density.
+CHIP_PITCH = 200.0
 
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file")

@@ -2,7 +2,7 @@ namespace eval scan {
   variable swaps {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
   variable chains 4
   variable lockup_master sg13g2_dllrq_1
-  variable output_master sg13g2_and2_1
+  variable output_master sg13g2_sdfrbpq_1
 }
 
 # Port that clocks a register, through buffers, inverters and clock gates.

@@ -34,6 +34,19 @@ foreach inst [array names scan_root] {
   set first_stage($inst) [scan::first_stage $inst]
 }
 
+# CORE CLOCK AND RESET
+# The output flops take the core clock ahead of any gate, and the reset net that most core flops share.
+set core_clock [[$block findBTerm clk] getNet]
+set resets {}
+foreach inst [array names scan_root] {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$scan_root($inst) eq "clk" && $net ne "NULL" && [scan::source_cell $net] ne "" &&
+      ![string match sg13g2_tie* [[[scan::source_cell $net] getMaster] getName]]} {
+    dict incr resets [$net getName]
+  }
+}
+set core_reset [$block findNet [lindex [lsort -integer -decreasing -stride 2 -index 1 $resets] 0]]
+
 # ORDER BY PLACE
 # APB flops come first, so a chain changes clock at most once, from pclk to clk.
 set order {}
@@ -86,7 +99,9 @@ for {set chain 0} {$chain < $scan::chains} {incr chain} {
     set previous_flop $flop
   }
 
-  # The scan output is scan_en AND the last flop, so the port stays low outside shift.
+  # The scan output is a flop of its own with its functional input tied low. It follows the chain
+  # only while scan_en is high and falls one clk edge after it, so no path runs from scan_en
+  # straight to the port, where shift gives each side only half the period.
   set out_net [scan::port_net $block scan_out\[$chain\]]
   set old ""
   foreach iterm [$out_net getITerms] {
@@ -101,13 +116,19 @@ for {set chain 0} {$chain < $scan::chains} {incr chain} {
       odb::dbInst_destroy $cell
     }
   }
-  set gate [odb::dbInst_create $block [$db findMaster $scan::output_master] scan_out_gate_$chain]
-  [$gate findITerm A] connect $scan_enable
-  [$gate findITerm B] connect $previous
-  [$gate findITerm X] connect $out_net
-  $gate setLocation {*}[$previous_flop getLocation]
-  $gate setPlacementStatus PLACED
-  utl::info FLW 923 "Chain $chain: $length flops, $lockups lockup latch, from scan_in\[$chain\] to scan_out\[$chain\]."
+  set flop [odb::dbInst_create $block [$db findMaster $scan::output_master] scan_out_flop_$chain]
+  set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] scan_out_tie_$chain]
+  [$flop findITerm D] connect [output_net $block $tie L_LO]
+  [$flop findITerm SCD] connect $previous
+  [$flop findITerm SCE] connect $scan_enable
+  [$flop findITerm CLK] connect $core_clock
+  [$flop findITerm RESET_B] connect $core_reset
+  [$flop findITerm Q] connect $out_net
+  foreach cell [list $flop $tie] {
+    $cell setLocation {*}[$previous_flop getLocation]
+    $cell setPlacementStatus PLACED
+  }
+  utl::info FLW 923 "Chain $chain: $length flops and an output flop, $lockups lockup latch, from scan_in\[$chain\] to scan_out\[$chain\]."
 }
 
 # Ties and buffers that drove the scan outputs before are removed once nothing reads them.

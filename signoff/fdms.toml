@@ -19,6 +19,11 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# DECKS
+# The extra rules run on one core over the whole die, and a release of over 10,000 cells leaves them out.
+[decks]
+extra_rules = false
+
 # MEMORIES
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -31,7 +36,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "Scan flops, their chains, the lockup latches and the scan output gates are added in the layout after synthesis."
+reason = "Scan flops, their chains, the lockup latches and the scan output flops are added in the layout after synthesis."
 
 [[allow]]
 what = "latch"
