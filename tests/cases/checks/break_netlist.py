@@ -54,7 +54,9 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--prefix", default="u_lab_buffer.", help="ungate: instances whose gates are removed")
-    parser.add_argument("--port", default="out_red", help="unreset: output whose flops lose their reset")
+    parser.add_argument("--port", help="unreset: output whose flops lose their reset")
+    parser.add_argument("--reset-prefix", default="u_line_timing.",
+                        help="unreset without --port: instances whose flops lose their reset")
     parser.add_argument("--position", type=int, default=100, help="cut_scan, hold_scan: which scan flop")
     args = parser.parse_args()
 
@@ -75,9 +77,16 @@ def main():
                 text = text[:match.start()] + buffer + text[match.end():]
                 changed.append(name)
 
-    # The output flops start unknown and are never cleared.
+    # The flops start unknown and are never cleared. The output bank also loads zero through its data
+    # path during reset, so by default the line control loses its reset instead.
     elif args.fault == "unreset":
-        for name in drivers_of_port(netlist, library, args.port):
+        if args.port:
+            victims = drivers_of_port(netlist, library, args.port)
+        else:
+            victims = [name for name, master in netlist.cells.items()
+                       if name.startswith(args.reset_prefix) and library[master].clock_pins
+                       and "RESET_B" in library[master].pins]
+        for name in victims:
             text = tie_pin(text, name, "RESET_B", "1'b1")
             changed.append(name)
 
