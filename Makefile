@@ -51,10 +51,35 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: synth floorplan place cts route gds views review signoff equivalence early check-floorplan power-sources picture \
 	ci-flow clean
 
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs changes, not their dates. Each stamp is rewritten
+# only when the checksums of its files differ from those of the last build.
+SUMS = $(BUILD)/sums
+
+define content_stamp
+$(SUMS)/$(1).sum: FORCE
+	@mkdir -p $(SUMS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl))
+$(eval $(call content_stamp,plan,flow/floorplan.py))
+$(eval $(call content_stamp,floorplan,flow/config.mk flow/tracks.tcl flow/layers.tcl flow/macros.tcl flow/pdn.tcl \
+	flow/scan.tcl flow/scan_swap.tcl))
+$(eval $(call content_stamp,place,flow/scan_stitch.tcl flow/pins.tcl))
+$(eval $(call content_stamp,place_report,flow/report_place.tcl flow/timing_triage.py $(MODE_SDC)))
+$(eval $(call content_stamp,cts,flow/config.mk flow/cts_repair.tcl flow/clock_skew.tcl constraints/flow.sdc))
+$(eval $(call content_stamp,route,flow/config.mk flow/global_route.tcl flow/detail_route.tcl))
+$(eval $(call content_stamp,views,flow/views.tcl $(MODE_SDC)))
+
+.PHONY: FORCE
+FORCE:
+
 # SYNTHESIS
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
+$(NETLIST): $(SUMS)/synth.sum
 	mkdir -p $(RESULTS) $(LOGS)
 	DESIGN_NAME=$(DESIGN) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
 	SYNTH_LIB_FILES="$(SLOW_LIBS)" SYNTH_LEF_FILES="$(TECH_LEF) $(word 1,$(CELL_LEFS))" \
@@ -65,11 +90,10 @@ $(NETLIST): $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
 # FLOORPLAN
 floorplan: $(FLOORPLAN)
 
-$(PLAN)/plan.json: $(NETLIST) flow/floorplan.py
+$(PLAN)/plan.json: $(NETLIST) $(SUMS)/plan.sum
 	python3 flow/floorplan.py --netlist $(NETLIST) $(foreach f,$(CELL_LEFS),--lef $(f)) $(FLOORPLAN_ARGS) --out $(PLAN)
 
-$(FLOORPLAN): $(PLAN)/plan.json flow/config.mk flow/tracks.tcl flow/layers.tcl flow/macros.tcl flow/pdn.tcl \
-		flow/scan.tcl flow/scan_swap.tcl
+$(FLOORPLAN): $(PLAN)/plan.json $(SUMS)/floorplan.sum
 	rm -f $(RESULTS)/1_synth.* $(RESULTS)/2_* $(RESULTS)/3_*
 	$(ORFS) floorplan
 
@@ -78,13 +102,13 @@ $(FLOORPLAN): $(PLAN)/plan.json flow/config.mk flow/tracks.tcl flow/layers.tcl f
 # an unconstrained endpoint, an illegal macro or a supply pin that is not connected.
 place: $(PLACED_DEF)
 
-$(PLACED): $(FLOORPLAN) flow/scan_stitch.tcl flow/pins.tcl
+$(PLACED): $(FLOORPLAN) $(SUMS)/place.sum
 	rm -f $(RESULTS)/3_*
 	$(ORFS) place
 
 REPORT_ENV = PLACED_ODB=$(PLACED) PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(SLOW_LIBS)" LEF_FILES="$(TECH_LEF) $(CELL_LEFS)"
 
-$(PLACED_DEF): $(PLACED) flow/report_place.tcl flow/timing_triage.py $(MODE_SDC)
+$(PLACED_DEF): $(PLACED) $(SUMS)/place_report.sum
 	mkdir -p $(REPORTS)
 	for sdc in $(TEST_MODE_SDC); do \
 	  $(REPORT_ENV) MODE_SDC=$$sdc $(PNR) flow/report_place.tcl > $(LOGS)/3_report_$$(basename $$sdc .sdc).log 2>&1 \
@@ -101,7 +125,7 @@ CTS = $(RESULTS)/4_cts.odb
 
 cts: $(CTS)
 
-$(CTS): $(PLACED) flow/config.mk flow/cts_repair.tcl flow/clock_skew.tcl constraints/flow.sdc
+$(CTS): $(PLACED) $(SUMS)/cts.sum
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) cts
 
@@ -110,7 +134,7 @@ ROUTED = $(RESULTS)/5_route.odb
 
 route: $(ROUTED)
 
-$(ROUTED): $(CTS) flow/config.mk flow/global_route.tcl flow/detail_route.tcl
+$(ROUTED): $(CTS) $(SUMS)/route.sum
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) route
 
@@ -136,7 +160,7 @@ VIEW_ENV = LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" FINAL_ODB=$(FINAL_ODB) VIEW_DIR=
 
 views: $(VIEWS)/fdms.v
 
-$(VIEWS)/fdms.v: $(FINAL_GDS) flow/views.tcl $(MODE_SDC)
+$(VIEWS)/fdms.v: $(FINAL_GDS) $(SUMS)/views.sum
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	$(VIEW_ENV) VIEW=layout LIB_FILES="$(TYP_LIBS)" $(PNR) flow/views.tcl > $(LOGS)/views_layout.log 2>&1
 	grep -v "^set_driving_cell" $(FLOW_SDC) > $(VIEWS)/timing_view.sdc
@@ -168,7 +192,7 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) gds views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks check-bad-inputs || status=1; \
 	exit $$status
 
