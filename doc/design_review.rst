@@ -7,7 +7,8 @@ set of cases, found later by reading the plan, is entered at the end. Every fix 
 specification.
 
 The last column names the test or run that covers the case. A run of the testbench is written as
-``+test=NAME``. Where the covering test or run does not exist yet, the row says so.
+``+test=NAME``. Figures in the last column come from the routed database of the first full pass
+(run 6 of the run table).
 
 .. list-table::
    :header-rows: 1
@@ -69,8 +70,10 @@ The last column names the test or run that covers the case. A run of the testben
      - serious
      - ``bist_dout`` is gated by ``bist_en``. The ``shift`` constraints time the BIST paths with ``bist_en``
        left free.
-     - Sign-off timing in every mode, with a report of the paths to ``bist_dout`` in each mode (not run
-       yet; first full layout pass).
+     - Sign-off timing in every mode, and ``make review`` on the routed database, which reports the paths to
+       ``bist_dout`` in each mode. ``bist_dout`` is now a register output, and the worst setup slack to it is
+       +2.43 ns in ``func`` and ``capture`` and +18.08 ns in ``shift``, with hold +0.154 ns at the fast
+       corner.
    * - 8
      - Software writes the width, a frame starts, then it writes the height: the frame runs with half of
        the new configuration.
@@ -101,16 +104,18 @@ The last column names the test or run that covers the case. A run of the testben
      - serious
      - ``lab2`` and ``count`` are islands at mid-height with their pins facing the lower band, which is
        about 330 um tall.
-     - Placed design: pin-to-capture-register distance report and no capacitance violation at the macro
-       outputs (not run yet; first full layout pass).
+     - ``make review`` on the routed database: the mean distance from an ``A_DOUT`` pin to its capture
+       register is 70 to 137 um per macro and at most 565 um, and the worst read-data net is 0.037 pF against
+       the 0.064 pF limit. Sign-off's electrical check passes.
    * - 12
      - Slow corner: ``A_DIN`` hold is 0.99 to 1.05 ns and ``A_ADDR`` 0.85 ns. A launch register beside the
        pins gives about 0.35 ns, so about 550 input bits fail hold by 0.7 ns.
      - moderate
      - The macros' clock pins are clocked about 0.8 ns ahead of the registers around them. Delay cells in
        the pin strips cover the rest.
-     - Hold at every corner in sign-off, with a report through ``A_DIN`` and ``A_ADDR`` after the clock tree
-       (not run yet; first full layout pass).
+     - Hold at every corner in sign-off, and ``make review`` after the clock tree: the macro clocks lead their
+       registers by 0.70 to 0.98 ns at the slow corner, and the worst hold into ``A_DIN`` and ``A_ADDR`` is
+       +0.202 and +0.308 ns (slow), +0.133 and +0.187 ns (typical), +0.089 and +0.115 ns (fast).
    * - 13
      - Three macro columns need about 2570 um of core width, and 53% utilization of the first cell estimate
        gives 2546 um.

@@ -518,29 +518,31 @@ and two stated allowances cover what the layout adds.
 
    * - Item
      - Area (mm2)
-   * - Synthesized cells (run 2 of the run table)
-     - 0.478
-   * - Scan swap, 14.5 um2 more per flop for 5,746 flops, and four lockup latches
+   * - Synthesized cells of the frozen RTL
+     - 0.481
+   * - Scan swap, 14.5 um2 more per flop, lockup latches and scan output flops
      - 0.084
    * - Clock tree, port, repair and hold buffers, 15% of the scan netlist
-     - 0.084
+     - 0.085
    * - Standard cells, estimate
-     - 0.645
+     - 0.650
    * - Six 512x64 macros (784.48 x 191.34 um) and one 512x32 macro
      - 1.130
    * - Core at 53%
-     - 3.351
+     - 3.360
 
-At a 2:1 aspect, and on the row and site grid, the core is 2584.32 x 1296.54 um and the die, with a
-margin of 10.08 um on the sides and 11.34 um at top and bottom, is 2604.48 x 1319.22 um. The outline is
-frozen with the RTL.
+At a 2:1 aspect, and on the row and site grid, the core is 2591.52 x 1296.54 um (3,360,009 um2) and the
+die, with a margin of 10.08 um on the sides and 11.34 um at top and bottom, is 2611.68 x 1319.22 um
+(3,445,380 um2). On the routed database the cells (651,431 um2 with scan, tree, repair and hold buffers,
+fill and decap excluded) and the macros fill 53.03% of this core (run 6 of the run table), so the estimate
+holds and the outline is frozen with the RTL.
 
 Macros
 ~~~~~~
 
 - Each 512x64 macro is 784.48 x 191.34 um with its pins in one row along a long edge, and it blocks
   Metal1 to Metal4. Three columns need 3 x 784.48 um plus two channels of at least 100 um, which is
-  2553.44 um of the 2584.32 um core. The channels come out at 115.4 um and carry the APB, scan and BIST
+  2553.44 um of the 2591.52 um core. The channels come out at 119.0 um and carry the APB, scan and BIST
   nets from north to south, since nothing can cross a macro below Metal5.
 - ``raw0``, ``lab0`` and ``median0`` sit on the north core edge in orientation R0, and ``raw1``, ``lab1``
   and ``median1`` on the south edge in MX, so every pin row faces into the core.
@@ -595,4 +597,21 @@ Power grid and routing
   vertical Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and joins the TopMetal1 straps above.
   ``VDDARRAY!`` is on ``VDD``.
 - Static IR drop is at most 3% per rail, fed where the chip's TopMetal2 straps would cross the block's
-  TopMetal1 pins (@@IR_FEED@@).
+  TopMetal1 pins.
+
+The feed pitch follows from the chip's straps. We take them as 10 um TopMetal2 lines running east to west,
+fed from both die edges. At full load the block draws about 106 mW at 1.2 V, or 88 mA a rail. One strap
+across the 2,604 um die is 3.78 ohm (0.0145 ohm a square). With a pitch p a strap carries
+88 mA x p / 1,319 um, and its worst drop is that current times 3.78 ohm / 8. Holding that drop to half of
+the 3% budget (18 mV) where the block draws twice its mean current density gives p at most 285 um. We use
+200 um: 0.53% in the strap at mean density, 10% of TopMetal2, and VDD and VSS straps 100 um apart, which
+keeps the 5 um spacing rule for wide, long TopMetal2 lines. ``flow/power_sources.py`` writes the 370 feed
+points into the sign-off configuration.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ab7f1da, after the first full pass: the whole sign-off of its layout passed
+every check but the run record, the testbench passes all twelve runs, line coverage is 99.2% and branch
+coverage 99.0%. The outline above (die 2611.68 x 1319.22 um, 3,445,380 um2) is frozen with it. From here
+on an RTL change needs a reason from a report, a review or a failing test.

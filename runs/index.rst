@@ -35,3 +35,39 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - not run
      - 29,995 instances, 51.3%
      - first_placement.rst
+   * - 3
+     - routed, layer reserves 0.65 and 0.5
+     - not timed
+     - not timed
+     - not timed
+     - 2,931
+     - 0
+     - 34,800 instances
+     - first_full_pass.rst
+   * - 4
+     - routed, channel blockage, reserves 0.40 and 0.35
+     - not timed
+     - not timed
+     - not timed
+     - 6
+     - 0
+     - about 34,900 instances
+     - first_full_pass.rst
+   * - 5
+     - whole sign-off, first layout (RTL before the BIST register)
+     - -3.22 (shift, ``bist_en`` to ``bist_dout``)
+     - not recorded
+     - +0.020
+     - 11
+     - 0
+     - 107.0 mW
+     - first_full_pass.rst
+   * - 6
+     - whole sign-off, RTL 2db7703
+     - +0.735 (worst setup)
+     - 0.000
+     - +0.011 (shift, fast)
+     - 7
+     - 0
+     - 34,885 cells, 53.03%
+     - first_full_pass.rst
