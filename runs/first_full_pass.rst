@@ -88,5 +88,59 @@ Result
      - FAIL (timing, and gatesim and rtl on an RTL that had moved on)
      - FAIL on ``record`` alone (no row in runs/signoff.csv yet)
 
+Run 7 rebuilt everything from a clean build folder of the frozen RTL with ``make signoff`` and recorded
+the figures in ``runs/signoff.csv``; its verdict failed only because the pending row of the record was still
+listed. With that row removed, a whole run of ``signoff run signoff/fdms.toml`` on the same database gave::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 5 s
+   PASS  structure    7 of 7 items passed, 17 s
+   PASS  bench        16 of 16 items passed, 65 s
+   PASS  crossings    13 of 13 items passed, 95 s
+   PASS  equiv        6 of 6 items passed, 108 s
+   PASS  antenna      1 of 1 items passed, 120 s
+   PASS  placement    3 of 3 items passed, 134 s
+   PASS  coverage     3 of 3 items passed, 146 s
+   PASS  parasitics   3 of 3 items passed, 183 s
+   PASS  electrical   28 of 28 items passed, 184 s
+   PASS  corners      15 of 15 items passed, 186 s
+   PASS  slack        63 of 63 items passed, 187 s
+   PASS  grid         7 of 7 items passed, 205 s
+   PASS  power        4 of 4 items passed, 408 s
+   PASS  constrained  26 of 26 items passed, 432 s
+   PASS  clocks       24 of 24 items passed, 433 s
+   PASS  exceptions   3 of 3 items passed, 437 s
+   PASS  sdc          30 of 30 items passed, 450 s
+   PASS  routing      6 of 6 items passed, 470 s
+   PASS  macros       11 of 11 items passed, 471 s
+   PASS  rtl          7 of 7 items passed, 495 s
+   PASS  gatesim      24 of 24 items passed, 657 s
+   PASS  lvs          11 of 11 items passed, 668 s
+   PASS  drc          3 of 3 items passed, 698 s
+   PASS  ir           2 of 2 items passed, 752 s
+   PASS  mutants      2 of 2 items passed, 753 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+
+   SIGNOFF PASS fdms: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks passed on the same routed views in run 7::
+
+   clock gating: PASS, 91.3% of 5813 flops behind sg13g2_slgcp_1 (target at least 90%)
+   reset x (RTL): PASS, 0 unknown or nonzero outputs in 400 core and 172 APB samples after reset
+   reset x (netlist): PASS, 0 unknown or nonzero outputs in 400 core and 172 APB samples after reset
+   scan shift: PASS, 4 chains of 1453 to 1454 flops, 1462 bits or more shifted through each, 0 wrong
+   utilization: PASS, 53.03% of the core (target 53% within 1 points)
+   topmetal2: PASS, 0 TopMetal2 shapes in 2 layouts
+   power workloads: PASS, idle 12.2% of full load (at most 15%), region of interest 57.5% (at most 60%)
+
+Each check also failed on its bad input in the same run (clock gating 77.1%, reset 731 unknown outputs,
+scan chain cut and scan enable held, utilization 69%, three TopMetal2 shapes).
+
 Not covered by sign-off and left to the project's own checks: the scan shift, the four-state reset
 simulation, clock-gating coverage, the power ratios and TopMetal2. Their results are in the README.

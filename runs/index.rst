@@ -71,3 +71,21 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - 0
      - 34,885 cells, 53.03%
      - first_full_pass.rst
+   * - 7
+     - ``make signoff`` from a clean build, frozen RTL ab7f1da, with ``--record``
+     - +0.735 (worst setup)
+     - 0.000
+     - +0.011 (shift, fast)
+     - 7
+     - 0
+     - 34,885 cells, 53.03%
+     - first_full_pass.rst
+   * - 8
+     - whole sign-off on the database of run 7: SIGNOFF PASS
+     - +0.735 (worst setup)
+     - 0.000
+     - +0.011 (shift, fast)
+     - 7
+     - 0
+     - 34,885 cells, 53.03%
+     - first_full_pass.rst
