@@ -11,6 +11,13 @@ RESULTS = $(BUILD)/results/ihp-sg13g2/$(DESIGN)/base
 LOGS = $(BUILD)/logs/ihp-sg13g2/$(DESIGN)/base
 REPORTS = $(BUILD)/reports
 
+# RELEASE
+# Hand-off views carry the release and the last commit that changed the RTL, never the commit that
+# adds the views, which would change them.
+RELEASE = 1.0
+RTL_COMMIT := $(shell git log -1 --format=%H -- rtl/ 2>/dev/null | cut -c1-7)
+VIEW_TAG = $(DESIGN)_$(RELEASE)_$(RTL_COMMIT)
+
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC = constraints/func.sdc
 TEST_MODE_SDC = constraints/shift.sdc constraints/capture.sdc
