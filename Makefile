@@ -55,7 +55,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
 	-o $(abspath $(NETLIST)) -o $(abspath $(RESULTS)/1_2_yosys.sdc)
 
-.PHONY: synth floorplan place cts route gds views review signoff equivalence early check-floorplan power-sources picture \
+.PHONY: synth floorplan place cts groute route gds views review signoff equivalence early check-floorplan power-sources picture \
 	ci-flow clean
 
 # CONTENT STAMPS
@@ -98,7 +98,7 @@ $(NETLIST): $(SUMS)/synth.sum
 floorplan: $(FLOORPLAN)
 
 $(PLAN)/plan.json: $(NETLIST) $(SUMS)/plan.sum
-	python3 flow/floorplan.py --netlist $(NETLIST) $(foreach f,$(CELL_LEFS),--lef $(f)) $(FLOORPLAN_ARGS) --out $(PLAN)
+	python3 flow/floorplan.py --netlist $(NETLIST) $(foreach f,$(CELL_LEFS),--lef $(f)) --out $(PLAN)
 
 $(FLOORPLAN): $(PLAN)/plan.json $(SUMS)/floorplan.sum
 	rm -f $(RESULTS)/1_synth.* $(RESULTS)/2_* $(RESULTS)/3_*
@@ -137,7 +137,15 @@ $(CTS): $(PLACED) $(SUMS)/cts.sum
 	$(ORFS) cts
 
 # ROUTING
+# Ideas are judged at global route, which groute stops at.
+GROUTED = $(RESULTS)/5_1_grt.odb
 ROUTED = $(RESULTS)/5_route.odb
+
+groute: $(GROUTED)
+
+$(GROUTED): $(CTS) $(SUMS)/route.sum
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) grt
 
 route: $(ROUTED)
 
@@ -299,6 +307,9 @@ check-power:
 # Each check must report a miss (exit 1) on its bad input.
 check-bad-inputs:
 	mkdir -p $(CHECKS)/bad
+	python3 tests/cases/checks/grow_netlist.py $(NETLIST) $(CHECKS)/bad/grown.v
+	python3 flow/floorplan.py --netlist $(CHECKS)/bad/grown.v $(foreach f,$(CELL_LEFS),--lef $(f)) \
+	  --out $(CHECKS)/bad/plan; test $$? -eq 1
 	python3 tests/cases/checks/break_netlist.py ungate $(CHECK_NETLIST) $(CHECKS)/bad/ungated.v $(LIBERTY_ARGS)
 	python3 checks/clock_gating.py $(CHECKS)/bad/ungated.v $(LIBERTY_ARGS); test $$? -eq 1
 	python3 tests/cases/checks/break_netlist.py unreset $(CHECK_NETLIST) $(CHECKS)/bad/unreset.v $(LIBERTY_ARGS)

@@ -15,6 +15,7 @@ set pin_edges {
   south {test_mode scan_* bist_*}
 }
 set macro_columns {raw0 0 raw1 0 lab0 1 lab1 1 lab2 1 count 2 median0 2 median1 2}
+set macro_orients {raw0 R0 raw1 MX lab0 R0 lab1 MX lab2 MX count R0 median0 R0 median1 MX}
 
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
@@ -92,9 +93,8 @@ dict for {role macro} $macros {
   expect {$orient in {R0 MX}} "$role is placed $orient, not R0 or MX"
   expect {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} "$role is not fixed"
   expect {$x1 >= $core_x1 && $y1 >= $core_y1 && $x2 <= $core_x2 && $y2 <= $core_y2} "$role lies outside the core"
-  # Pins face into the core: MX on the south row turns them up, R0 elsewhere keeps them down.
-  set south [expr {$y1 - $core_y1 < 1.0}]
-  expect {$orient eq ($south ? "MX" : "R0")} "$role at y $y1 faces its pins away from the logic"
+  # Pins face the band whose logic reads them: MX turns them up, R0 keeps them down.
+  expect {$orient eq [dict get $macro_orients $role]} "$role is placed $orient, the plan has [dict get $macro_orients $role]"
   dict for {other other_macro} $macros {
     lassign $other_macro ox1 oy1 ox2 oy2
     if {$other ne $role} {
@@ -104,19 +104,28 @@ dict for {role macro} $macros {
 }
 
 # COLUMNS FOLLOW THE DATA FLOW
+# Columns are the macros on the north and south edges. The islands stand between them at mid-height,
+# each with a channel of at least the column gap on both sides.
 if {[dict size $macros] == 8} {
   foreach column {0 1 2} {
     set left($column) 1e9
     set right($column) -1e9
   }
   dict for {role column} $macro_columns {
+    if {$role in {lab2 count}} {
+      continue
+    }
     lassign [dict get $macros $role] x1 y1 x2
     set left($column) [expr {min($left($column), $x1)}]
     set right($column) [expr {max($right($column), $x2)}]
   }
   expect {$left(1) - $right(0) >= $min_column_gap} "west gap is [expr {$left(1) - $right(0)}] um"
   expect {$left(2) - $right(1) >= $min_column_gap} "east gap is [expr {$left(2) - $right(1)}] um"
-  expect {abs([lindex [dict get $macros count] 0] - $left(2)) < 1.0} "count is not at the west side of its column"
+  lassign [dict get $macros lab2] lab2_x1 lab2_y1 lab2_x2
+  lassign [dict get $macros count] count_x1 count_y1 count_x2
+  expect {$lab2_x1 - $right(0) >= $min_column_gap} "channel west of lab2 is [expr {$lab2_x1 - $right(0)}] um"
+  expect {$count_x1 - $lab2_x2 >= $min_column_gap} "channel between the islands is [expr {$count_x1 - $lab2_x2}] um"
+  expect {$core_x2 - $count_x2 >= $min_column_gap} "channel east of count is [expr {$core_x2 - $count_x2}] um"
   foreach island {lab2 count} {
     lassign [dict get $macros $island] x1 y1 x2 y2
     set middle [expr {($y1 + $y2) / 2 - $core_y1}]
@@ -177,7 +186,7 @@ foreach bterm [$block getBTerms] {
       if {$side in {north south}} {
         set over_macro 0
         dict for {role macro} $macros {
-          if {$x > [lindex $macro 0] && $x < [lindex $macro 2]} {
+          if {$role ni {lab2 count} && $x > [lindex $macro 0] && $x < [lindex $macro 2]} {
             set over_macro 1
           }
         }

@@ -64,23 +64,13 @@ foreach inst [$block getInsts] {
     [dict get $place x] [dict get $place y] [dict get $place orient] [llength $members] $depth]
 }
 
-# CHANNEL BETWEEN THE ISLANDS
-# Every net from the upper to the lower band passes a gap between macros, and the one between the
-# two islands also drew twice the cell density of the other gaps, which overflowed it on Metal2 and
-# Metal4. A partial blockage holds it to the other gaps' density.
-set channel_density 15.0
-set islands {}
-dict for {role place} [dict get $::plan macros] {
-  if {[dict get $place y] == [dict get $::plan macros lab2 y]} {
-    lappend islands [dict get $place keepout]
-  }
-}
-set islands [lsort -real -index 0 $islands]
-foreach west [lrange $islands 0 end-1] east [lrange $islands 1 end] {
-  set y1 [expr {min([lindex $west 1], [lindex $east 1])}]
-  set y2 [expr {max([lindex $west 3], [lindex $east 3])}]
-  set channel [odb::dbBlockage_create $block [expr {round([lindex $west 2] * $dbu)}] [expr {round($y1 * $dbu)}] \
-    [expr {round([lindex $east 0] * $dbu)}] [expr {round($y2 * $dbu)}]]
-  $channel setMaxDensity $channel_density
-  puts [format "Channel from %.2f to %.2f um held to %.0f%% cells" [lindex $west 2] [lindex $east 0] $channel_density]
+# CHANNELS BESIDE THE ISLANDS
+# Every net from the upper to the lower band passes one of the gaps beside the islands. Cells there
+# take the Metal2 and Metal4 tracks that these nets need, so a partial blockage keeps them sparse.
+dict for {name channel} [dict get $::plan channels] {
+  lassign [dict get $channel box] x1 y1 x2 y2
+  set blockage [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+  $blockage setMaxDensity [dict get $channel max_density]
+  puts [format "Channel %s from %.2f to %.2f um held to %.0f%% cells" $name $x1 $x2 [dict get $channel max_density]]
 }

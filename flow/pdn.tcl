@@ -11,8 +11,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The TopMetal1 straps are the block's supply pins. TopMetal2 stays free for the chip.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 91.2 -offset 22.8
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+source $::env(PLAN_DIR)/plan.tcl
+add_pdn_stripe -grid core -layer TopMetal1 -width [dict get $::plan straps width] \
+  -pitch [dict get $::plan straps pitch] -offset [dict get $::plan straps offset]
+# Each strap meets every rail with a via stack through Metal2 to Metal5. At the strap's full width
+# the stack took 8 of the 15 upright tracks of its gcell on Metal2 and Metal4, in the very gaps
+# where the bands' crossing nets run, so the stacks are held to two cuts across.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # MEMORY GRIDS
 # Metal5 straps cross the macros' vertical Metal4 supply pins. VDD! reaches only the lowest 39 um of
