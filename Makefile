@@ -76,8 +76,10 @@ $(eval $(call content_stamp,floorplan,flow/config.mk flow/tracks.tcl flow/layers
 	flow/scan.tcl flow/scan_swap.tcl))
 $(eval $(call content_stamp,place,flow/scan_stitch.tcl flow/pins.tcl))
 $(eval $(call content_stamp,place_report,flow/report_place.tcl flow/timing_triage.py $(MODE_SDC)))
-$(eval $(call content_stamp,cts,flow/config.mk flow/cts_repair.tcl flow/clock_skew.tcl constraints/flow.sdc))
-$(eval $(call content_stamp,route,flow/config.mk flow/global_route.tcl flow/detail_route.tcl))
+$(eval $(call content_stamp,cts,flow/config.mk flow/cts_repair.tcl flow/clock_skew.tcl flow/test_modes.tcl \
+	constraints/flow.sdc $(TEST_MODE_SDC)))
+$(eval $(call content_stamp,route,flow/config.mk flow/global_route.tcl flow/detail_route.tcl flow/test_modes.tcl \
+	constraints/flow.sdc $(TEST_MODE_SDC)))
 $(eval $(call content_stamp,views,flow/views.tcl $(MODE_SDC)))
 
 .PHONY: FORCE

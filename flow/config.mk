@@ -54,6 +54,7 @@ export CTS_BUF_DISTANCE = 160
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_TIMING_SDC = $(PROJECT_DIR)/constraints/flow.sdc
+export TEST_MODE_SDC_FILES = $(PROJECT_DIR)/constraints/shift.sdc $(PROJECT_DIR)/constraints/capture.sdc
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 
 # GLOBAL ROUTE

@@ -1,9 +1,7 @@
 # TIMING FROM THE BUILT TREE
 # Port budgets count from the registers' mean clock arrival, which the constraints can find only
-# once the tree is built.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_TIMING_SDC)
-set_propagated_clock [all_clocks]
+# once the tree is built. Every mode that sign-off times is loaded.
+source [file join [file dirname [info script]] test_modes.tcl]
 estimate_parasitics -placement
 
 # CLOCK SKEW ON PURPOSE

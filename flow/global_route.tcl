@@ -6,3 +6,7 @@
 set_global_routing_layer_adjustment Metal2 0.40
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# TIMING MODES
+# The repairs that follow global routing see every mode, as those after the clock tree do.
+source [file join [file dirname [info script]] test_modes.tcl]
