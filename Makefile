@@ -158,27 +158,64 @@ $(FINAL_GDS): $(ROUTED)
 	cp $(RESULTS)/6_final.gds $(FINAL_GDS)
 
 # HAND-OFF VIEWS
-# Each corner's timing view and each mode's constraints are written in a session of their own.
+# Every view carries the release and the RTL commit in its name and header. Each corner's timing view
+# and each mode's constraints are written in a session of their own.
 VIEWS = $(BUILD)/views
+VIEW_WORK = $(BUILD)/view_work
 FINAL_ODB = $(RESULTS)/6_final.odb
-FINAL_SPEF = $(VIEWS)/fdms.spef
-VIEW_ENV = LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" FINAL_ODB=$(FINAL_ODB) VIEW_DIR=$(VIEWS) \
-	PLATFORM_DIR=$(PLATFORM_DIR) SDC_DIR=constraints VIEW_SDC=$(VIEWS)/timing_view.sdc
+FINAL_SPEF = $(VIEWS)/$(VIEW_TAG).spef
+VIEW_ENV = LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" FINAL_ODB=$(FINAL_ODB) FINAL_GDS=$(FINAL_GDS) \
+	FINAL_NETLIST=$(RESULTS)/6_final.v VIEW_DIR=$(VIEWS) VIEW_WORK=$(VIEW_WORK) VIEW_TAG=$(VIEW_TAG) \
+	RELEASE=$(RELEASE) RTL_COMMIT=$(RTL_COMMIT) PLATFORM_DIR=$(PLATFORM_DIR) SDC_DIR=constraints \
+	VIEW_SDC=$(VIEW_WORK)/timing_view.sdc
+
+$(eval $(call content_stamp,view_scripts,flow/scan_chains.tcl))
+
+define write_view
+	$(VIEW_ENV) VIEW=$(1) LIB_FILES="$(2)" $(PNR) flow/views.tcl > $(LOGS)/views_$(1).log 2>&1 \
+	  || { tail -5 $(LOGS)/views_$(1).log; exit 1; }
+endef
+
+.PHONY: manifest committed-views
 
 views: $(VIEWS)/fdms.v
 
-$(VIEWS)/fdms.v: $(FINAL_GDS) $(SUMS)/views.sum
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	$(VIEW_ENV) VIEW=layout LIB_FILES="$(TYP_LIBS)" $(PNR) flow/views.tcl > $(LOGS)/views_layout.log 2>&1
-	grep -v "^set_driving_cell" $(FLOW_SDC) > $(VIEWS)/timing_view.sdc
-	$(VIEW_ENV) VIEW=slow LIB_FILES="$(SLOW_LIBS)" $(PNR) flow/views.tcl > $(LOGS)/views_slow.log 2>&1
-	$(VIEW_ENV) VIEW=typ LIB_FILES="$(TYP_LIBS)" $(PNR) flow/views.tcl > $(LOGS)/views_typ.log 2>&1
-	$(VIEW_ENV) VIEW=fast LIB_FILES="$(FAST_LIBS)" $(PNR) flow/views.tcl > $(LOGS)/views_fast.log 2>&1
-	for mode in func shift capture; do \
-	  $(VIEW_ENV) VIEW=$$mode LIB_FILES="$(TYP_LIBS)" $(PNR) flow/views.tcl > $(LOGS)/views_$$mode.log 2>&1 || exit 1; \
-	done
-	cp $(FINAL_GDS) $(VIEWS)/fdms.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/fdms.v
+$(VIEWS)/$(VIEW_TAG).v: $(FINAL_GDS) $(SUMS)/views.sum $(SUMS)/view_scripts.sum
+	@test -n "$(RTL_COMMIT)" || { echo "views: no commit has changed rtl/, so the views have no tag"; exit 1; }
+	@git diff --quiet HEAD -- rtl/ || { echo "views: rtl/ differs from its commit $(RTL_COMMIT)"; exit 1; }
+	rm -rf $(VIEWS) $(VIEW_WORK) && mkdir -p $(VIEWS) $(VIEW_WORK)
+	$(call write_view,layout,$(TYP_LIBS))
+	grep -v "^set_driving_cell" $(FLOW_SDC) > $(VIEW_WORK)/timing_view.sdc
+	$(call write_view,slow,$(SLOW_LIBS))
+	$(call write_view,typ,$(TYP_LIBS))
+	$(call write_view,fast,$(FAST_LIBS))
+	$(call write_view,func,$(TYP_LIBS))
+	$(call write_view,shift,$(TYP_LIBS))
+	$(call write_view,capture,$(TYP_LIBS))
+	$(VIEW_ENV) $(PNR) flow/scan_chains.tcl > $(LOGS)/views_scan_chains.log 2>&1 \
+	  || { tail -5 $(LOGS)/views_scan_chains.log; exit 1; }
+	grep "FLW-0956" $(LOGS)/views_scan_chains.log
+
+# The own checks and the design review still read the netlist under its old name.
+$(VIEWS)/fdms.v: $(VIEWS)/$(VIEW_TAG).v
+	ln -sf $(VIEW_TAG).v $@
+
+# The power step writes its report into the same folder, and the manifest must follow it.
+POWER_REPORT = $(VIEWS)/$(VIEW_TAG)_power.rpt
+
+manifest: $(VIEWS)/fdms.v
+	python3 flow/manifest.py $(VIEWS) --tag $(VIEW_TAG) --release $(RELEASE) --commit $(RTL_COMMIT) \
+	  --power $(POWER_REPORT) --out $(VIEWS)/$(VIEW_TAG)_manifest.txt
+
+# The text views that integration reads are kept in the repository, and sign-off holds them equal
+# to the ones just built.
+COMMITTED_VIEWS = $(VIEW_TAG).lef $(VIEW_TAG)_slow.lib $(VIEW_TAG)_typ.lib $(VIEW_TAG)_fast.lib \
+	$(VIEW_TAG)_func.sdc $(VIEW_TAG)_shift.sdc $(VIEW_TAG)_capture.sdc $(VIEW_TAG)_scan_chains.txt
+
+committed-views: $(VIEWS)/fdms.v
+	rm -f views/$(DESIGN)_*
+	mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
 
 # DESIGN REVIEW REPORTS
 # Read capture at the SRAM pins, hold into the SRAMs after the tree, and the paths to bist_dout in
