@@ -94,3 +94,20 @@ scheme = "synchroniser"
 from = ["u_status_sync.event_toggle"]
 to = ["u_status_sync.u_event_sync.stage1"]
 reason = "Status events as toggles, which change at most once in four clk cycles."
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/fdms/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/fdms/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/fdms/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/*_scan_chains.txt"
+built = "build/fdms/views/*_scan_chains.txt"
