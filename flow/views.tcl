@@ -61,11 +61,32 @@ if {$view eq "layout"} {
     "END UNITS" "END UNITS\n\nPROPERTYDEFINITIONS\n  MACRO release STRING ;\n  MACRO rtl_commit STRING ;\nEND PROPERTYDEFINITIONS" \
     "END fdms" "  PROPERTY release \"$release\" ;\n  PROPERTY rtl_commit \"$commit\" ;\nEND fdms"]
 
+  # The flow's wire settings leave Via1 to TopVia2 at a tenth of the kit's resistance. Extraction
+  # takes the technology LEF's values back, as sign-off does.
+  set tech [open [lindex $::env(LEF_FILES) 0] r]
+  set cut 0
+  foreach line [split [read $tech] \n] {
+    if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+  }
+  close $tech
+
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $work/fdms.spef
   tagged_copy $work/fdms.spef $views/$tag.spef "" "" [dict create \
     "\\*PROGRAM *" "*PROGRAM \"flow/views.tcl\"" \
     "\\*VERSION *" "*VERSION \"$release $commit\""]
+
+  # The slow and fast timing views take the max and min RC corners of sign-off, whose capacitance
+  # lies 12% above and below nominal. The SPEF's capacitance unit carries the factor.
+  foreach {corner unit} {slow 1.12 fast 0.88} {
+    tagged_copy $views/$tag.spef $work/fdms_$corner.spef "" "" [dict create "\\*C_UNIT *" "*C_UNIT $unit PF"]
+  }
 
   tagged_copy $::env(FINAL_NETLIST) $views/$tag.v "//" "// $origin" {}
 
@@ -94,7 +115,11 @@ if {$view eq "layout"} {
   exit
 }
 
-read_spef $views/$tag.spef
+if {$view in {slow fast}} {
+  read_spef $work/fdms_$view.spef
+} else {
+  read_spef $views/$tag.spef
+}
 set ::clock_tree_built 1
 
 # CONSTRAINTS OF ONE MODE
