@@ -217,6 +217,33 @@ committed-views: $(VIEWS)/fdms.v
 	mkdir -p views
 	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
 
+# READ-BACK OF THE VIEWS
+# The open timer, not the layout tool that wrote them, reads the LEF and each corner's Liberty around one
+# instance in a small top, with each mode's port budgets as the top would set them. Its port slacks are
+# compared with those of the last sign-off run. A run empties its folder, so point SIGNOFF_REFERENCE at a
+# copy to compare the views with an earlier one.
+SIGNOFF_REFERENCE = build/signoff/$(DESIGN)
+READ_BACK = $(BUILD)/read_back
+READ_BACK_CORNERS = slow:$(firstword $(SLOW_LIBS)):slow_1p08V_125C typ:$(firstword $(TYP_LIBS)):typ_1p20V_25C \
+	fast:$(firstword $(FAST_LIBS)):fast_1p32V_m40C
+
+.PHONY: views-read-back
+
+views-read-back: $(VIEWS)/fdms.v flow/read_back.tcl flow/read_back.py
+	rm -rf $(READ_BACK) && mkdir -p $(READ_BACK)
+	for mode in func shift capture; do \
+	  for entry in $(READ_BACK_CORNERS); do \
+	    corner=$${entry%%:*}; folder=$${entry##*:}; cells=$${entry#*:}; cells=$${cells%:*}; \
+	    TECH_LEF=$(TECH_LEF) BLOCK_LEF=$(VIEWS)/$(VIEW_TAG).lef LIB_FILES="$$cells $(VIEWS)/$(VIEW_TAG)_$$corner.lib" \
+	    TOP_NETLIST=tests/cases/views_top.v TOP_SDC=tests/cases/views_top_$$mode.sdc \
+	    SIGNOFF_TIMING=$(SIGNOFF_REFERENCE)/timing/$$mode/$$folder/sta.tsv OUT=$(READ_BACK)/$${mode}_$$corner.tsv \
+	    openroad -exit -no_init -no_splash flow/read_back.tcl > $(READ_BACK)/$${mode}_$$corner.log 2>&1 \
+	      || { tail -3 $(READ_BACK)/$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	python3 flow/read_back.py --reference $(SIGNOFF_REFERENCE)/timing --results $(READ_BACK) \
+	  > $(READ_BACK)/comparison.txt; status=$$?; tail -3 $(READ_BACK)/comparison.txt; exit $$status
+
 # DESIGN REVIEW REPORTS
 # Read capture at the SRAM pins, hold into the SRAMs after the tree, and the paths to bist_dout in
 # each mode, on the routed design.
