@@ -89,3 +89,12 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - 0
      - 34,885 cells, 53.03%
      - first_full_pass.rst
+   * - 9
+     - hand-off views of release 1.0 on the database of run 7, read back against run 8
+     - as run 8
+     - as run 8
+     - as run 8
+     - as run 8
+     - as run 8
+     - as run 8
+     - handoff_views.rst
