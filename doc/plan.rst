@@ -219,7 +219,10 @@ writes alternate, and each memory sees at most one read and one write in each pa
 a vertical shift register: a word is read ahead of the pair that needs it, and the same word is written back
 one row further down with the newest row in the top slot. The reads for the first pair of a line are issued
 from the line-end state in the blanking, and the last word of a line is written even when an odd width leaves
-it one pixel.
+it one pixel. At widths of 1023 and 1024 the look-ahead read after word 511 of the Lab,
+count and median buffers wraps to word 0 a few cycles before the line's last write, and word 0 is read again
+in the blanking. This was seen in a trace of the SRAM pins in ``+test=widths``, which is bit-exact at
+both widths, so the early read reaches no output.
 
 .. list-table::
    :header-rows: 1
@@ -464,6 +467,12 @@ one source, and the constraints time them together. Timing is closed at the slow
   and BIST ports (20 ns in ``shift``).
 - The crossings keep a bound of one period of the destination clock (``set_max_delay -ignore_clock_latency``
   with the hold check removed), as every one of them is a synchronizer or a bundle qualified by one.
+- The layout's timing repairs, after the clock tree and after global routing, load all three modes, each
+  with a scene at the slow and the fast corner, and aim at 0.1 ns of hold slack in every one. Some hold
+  paths exist in one mode only. In ``shift`` the crossings are timed as one clock, so the held configuration
+  bundle from ``pclk`` to ``clk`` has a hold check there and nowhere else, and the BIST inputs are timed
+  into the macros' BIST pins. The repair reads estimated wires, and extraction takes up to about 0.05 ns
+  of that margin back at the fast corner.
 
 Test
 ----
@@ -502,9 +511,11 @@ Floorplan
 The die is a rectangle twice as wide as tall. Pixels enter on the west edge and leave on the east edge,
 because the camera pipeline crosses the die in that order, and the memories are arranged in three
 columns that follow the data flow: the raw buffer in the west, the Lab buffer in the centre, and the
-count and median buffers in the east. ``flow/floorplan.py`` derives the outline, places the macros by
-master and instance name, and writes the pin sides; it fails when the three columns do not fit the
-core, and then the arrangement changes, never the utilization.
+count and median buffers in the east. The figures below were derived once, at RTL freeze, and
+``flow/floorplan.py`` holds them fixed: the outline, the macro places and orientations, the channel
+widths and the supply strap pattern. It finds the macros by master and instance name, writes the pin
+sides and keep-outs, and fails when the synthesized netlist, with the allowances below, no longer fills
+the frozen core at 53% within one point. The outline never moves with a netlist.
 
 Outline
 ~~~~~~~
@@ -542,16 +553,63 @@ Macros
 
 - Each 512x64 macro is 784.48 x 191.34 um with its pins in one row along a long edge, and it blocks
   Metal1 to Metal4. Three columns need 3 x 784.48 um plus two channels of at least 100 um, which is
-  2553.44 um of the 2591.52 um core. The channels come out at 119.0 um and carry the APB, scan and BIST
+  2553.44 um of the 2591.52 um core. The channels come out at 118.9 um and carry the APB, scan and BIST
   nets from north to south, since nothing can cross a macro below Metal5.
 - ``raw0``, ``lab0`` and ``median0`` sit on the north core edge in orientation R0, and ``raw1``, ``lab1``
   and ``median1`` on the south edge in MX, so every pin row faces into the core.
-- ``lab2`` and ``count`` are islands at mid-height in R0 with their pins facing down. They split the
-  centre and east columns into an upper band of 311.0 um and a lower band of 311.3 um. ``count`` is the
-  512x32 macro and sits at the west side of its column, so the east edge stays open over the full
-  height for the output.
+- ``lab2`` and ``count`` are islands at mid-height (y = 573.72 um). They split the centre and east
+  columns into an upper and a lower band of about 300 um each. ``lab2`` is in MX, with its pins facing up
+  into the upper band, where ``lab0``'s pins and the homogeneity maps are, so two of the three Lab
+  memories serve the maps without crossing the island row. ``count`` is in R0 and faces down to the
+  direction select and the interpolation in the lower band.
 - Every pin row has a keep-out of 30 um, which holds the strip of launch and capture registers. Other
   edges have 10 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Lower left corner (um)
+     - Orientation
+     - Pins face
+   * - ``raw0``, ``lab0``, ``median0``
+     - (10.08, 1116.36), (913.44, 1116.36), (1816.80, 1116.36)
+     - R0
+     - down
+   * - ``raw1``, ``lab1``, ``median1``
+     - (10.08, 11.34), (913.44, 11.34), (1816.80, 11.34)
+     - MX
+     - up
+   * - ``lab2``
+     - (962.88, 573.72)
+     - MX
+     - up
+   * - ``count``
+     - (2013.12, 573.72)
+     - R0
+     - down
+
+Island row
+~~~~~~~~~~
+
+Every net between the upper and the lower band crosses the island row in one of three channels: west
+of ``lab2`` (open into the raw column, which has no island), between the islands, and east of
+``count``. Only Metal2 and Metal4 run upright there, and nothing crosses a macro below Metal5. The
+crossing nets are the BIST bus (``bist_din``, ``bist_mask``, the address and enables, all of which reach
+every macro), the BIST read data on their way to the ``bist_dout`` register, the read data of the Lab
+memory in the other band, and the Lab window to the homogeneity maps.
+
+- The islands stand east of their columns' west edges: ``lab2`` by 49.4 um and ``count`` by 196.3 um.
+  The channel west of ``lab2`` is then 168.3 um between macros, the channel between the islands
+  265.8 um, and the channel east of ``count`` 171.8 um. With ``count`` against its column's west edge
+  the channel between the islands was 118.9 um and carried about 260 crossing nets, over 90% of its
+  upright tracks (run 10 of the run table).
+- The channel between the islands has a partial placement blockage of 15%, so that the logic of the
+  bands does not settle in it.
+- The TopMetal1 straps alternate VDD and VSS every 45.6 um, and each drops a via stack to every Metal1
+  rail. The islands' edges and keep-out edges stand at least 7.2 um (one gcell) from any strap, and the
+  stacks are two cuts wide, since a stack beside an island's corner took the Metal2 and Metal4 tracks on
+  which the crossing nets turn into the bands. The floorplan script fails if a strap comes closer.
 
 SRAM read and hold budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -591,8 +649,9 @@ Power grid and routing
 ~~~~~~~~~~~~~~~~~~~~~~
 
 - Signals route on Metal1 to Metal5. TopMetal2 belongs to the chip and is never drawn in the block.
-- The standard cells take Metal1 rails, joined by via stacks to vertical TopMetal1 straps (4.0 um wide
-  at a 91.2 um pitch), which are the block's supply pins.
+- The standard cells take Metal1 rails, joined by via stacks two cuts wide to vertical TopMetal1 straps
+  (4.0 um wide at a 91.2 um pitch, the first 22.8 um from the core's west edge), which are the block's
+  supply pins.
 - Over each macro a grid of horizontal Metal5 straps (1.8 um at a 16.0 um pitch) crosses the macro's
   vertical Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and joins the TopMetal1 straps above.
   ``VDDARRAY!`` is on ``VDD``.
