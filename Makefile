@@ -268,13 +268,15 @@ review: $(VIEWS)/fdms.v flow/review.tcl
 
 # SIGN-OFF
 # Everything is built again from the sources. The project's own checks run even where the sign-off
-# command fails, and either failure fails the target.
+# command fails, and either failure fails the target. The power check writes its report into the views,
+# so the manifest follows the checks, and the views are read back against this run's port slacks.
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks check-bad-inputs || status=1; \
+	$(MAKE) manifest views-read-back || status=1; \
 	exit $$status
 
 # CHECKS OF THE PLACED DESIGN
