@@ -285,16 +285,24 @@ check-utilization:
 check-topmetal2:
 	$(PYTHON_EXE) checks/topmetal2.py --layer-map $(LAYER_MAP) $(CHECK_DEF) $(CHECK_GDS)
 
-# The three dumps take about 11 GB and are removed after the check.
+# Each dump takes several GB, so each run is measured and its dump removed before the next is made.
+# The report goes with the hand-off views.
+POWER_MEASURE = python3 checks/power_workloads.py measure --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) \
+	--spef $(CHECK_SPEF) $(foreach f,$(TECH_LEF) $(CELL_LEFS),--lef $(f)) $(foreach f,$(TYP_LIBS),--liberty $(f)) \
+	--sdc $(FLOW_SDC)
+
+# $(call measure_power,RUN)
+measure_power = $(call dump_activity,$(CHECK_NETLIST),$(1),$(CHECKS)/power/$(1).vcd) \
+	&& $(POWER_MEASURE) $(1) --activity $(CHECKS)/power/$(1).vcd --out $(CHECKS)/power/$(1); \
+	status=$$?; rm -f $(CHECKS)/power/$(1).vcd; exit $$status
+
 check-power:
-	mkdir -p $(CHECKS)/power
-	$(call dump_activity,$(CHECK_NETLIST),workload,$(CHECKS)/power/workload.vcd)
-	$(call dump_activity,$(CHECK_NETLIST),idle,$(CHECKS)/power/idle.vcd)
-	$(call dump_activity,$(CHECK_NETLIST),roi,$(CHECKS)/power/roi.vcd)
-	python3 checks/power_workloads.py --def $(CHECK_DEF) --spef $(CHECK_SPEF) \
-	  $(foreach f,$(TECH_LEF) $(CELL_LEFS),--lef $(f)) $(foreach f,$(TYP_LIBS),--liberty $(f)) --sdc $(FLOW_SDC) \
-	  --workload $(CHECKS)/power/workload.vcd --idle $(CHECKS)/power/idle.vcd --roi $(CHECKS)/power/roi.vcd \
-	  --reports $(CHECKS)/power; status=$$?; rm -f $(CHECKS)/power/*.vcd; exit $$status
+	rm -rf $(CHECKS)/power && mkdir -p $(CHECKS)/power
+	$(call measure_power,workload)
+	$(call measure_power,idle)
+	$(call measure_power,roi)
+	python3 checks/power_workloads.py report $(CHECKS)/power --release $(RELEASE) --rtl-commit $(RTL_COMMIT) \
+	  --report $(VIEWS)/$(VIEW_TAG)_power.rpt
 
 # Each check must report a miss (exit 1) on its bad input.
 check-bad-inputs:

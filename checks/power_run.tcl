@@ -1,5 +1,3 @@
-package require json
-
 foreach lef $::env(POWER_LEFS) {
   read_lef $lef
 }
@@ -33,17 +31,28 @@ if {![regexp {vcd\s+(\d+)} $annotation -> annotated]
   puts "POWER ERROR annotation report unreadable"
   exit 1
 }
+puts "POWER annotated $annotated unannotated $unannotated"
 
-set channel [open $reports/power.json]
-set power [json::json2dict [read $channel]]
-close $channel
-foreach group {Total Macro Pad Sequential Combinational Clock} {
-  if {![dict exists $power $group total]} {
-    puts "POWER ERROR no $group group in the power report"
-    exit 1
-  }
+# PINS WITHOUT ACTIVITY
+# The analysis gives no activity to the SRAM read data nets and the buffers and register inputs
+# behind them, although the activity file holds their toggles and the reader counts them as
+# annotated. We count those pins by the origin that the analysis reports, so the report can say
+# what the figures leave out.
+set origins {}
+foreach pin [get_pins -hierarchical *] {
+  dict incr origins [lindex [get_property $pin activity] 2]
 }
-set cells [expr {[dict get $power Total total] - [dict get $power Macro total] - [dict get $power Pad total]}]
-puts [format "POWER cells_w %.6e total_w %.6e macro_w %.6e clock_w %.6e annotated %d unannotated %d" \
-  $cells [dict get $power Total total] [dict get $power Macro total] [dict get $power Clock total] \
-  $annotated $unannotated]
+puts "POWER origins $origins"
+
+# SRAM OUTPUTS
+foreach inst [get_cells -filter "is_memory == 1" *] {
+  set outputs 0
+  set toggling 0
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    incr outputs
+    if {[lindex [get_property $pin activity] 0] > 0} {
+      incr toggling
+    }
+  }
+  puts "POWER sram [get_full_name $inst] outputs $outputs toggling $toggling"
+}

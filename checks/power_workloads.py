@@ -1,95 +1,356 @@
 #!/usr/bin/env python3
 import argparse
+import datetime
+import hashlib
+import json
 import os
 import re
 import subprocess
 import sys
+import tomllib
 from pathlib import Path
 
 RUNS = ("workload", "idle", "roi")
+CELL_GROUPS = ("Sequential", "Combinational", "Clock")
+KINDS = ("internal", "switching", "leakage")
 MIN_ANNOTATED = 0.95
 
+# SPECIFICATION TARGETS
+LIMITS = {"cycles_below": 50000, "idle_pct_max": 15.0, "roi_pct_max": 60.0}
 
-def measure(args, name, activity):
-    reports = Path(args.reports) / name
-    reports.mkdir(parents=True, exist_ok=True)
+GENERATOR = "checks/power_workloads.py"
+
+
+class Miss(Exception):
+    pass
+
+
+def digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            sha.update(block)
+    return {"path": str(path), "sha256": sha.hexdigest()}
+
+
+# THE BENCH RUN
+
+def read_bench_log(path, name):
+    text = Path(path).read_text(errors="replace")
+    header = re.search(r"^run (\S+): clk ([\d.]+) ns", text, re.M)
+    cycles = re.search(r"^FIGURE cycles (\d+)$", text, re.M)
+    if not header or not cycles:
+        raise Miss(f"{name}: {path} has no run header or no cycles figure")
+    if header.group(1) != name:
+        raise Miss(f"{name}: {path} is the log of the run {header.group(1)}")
+    if not re.search(r"^BENCH PASS$", text, re.M):
+        raise Miss(f"{name}: the testbench did not pass ({path})")
+    return float(header.group(2)), int(cycles.group(1))
+
+
+def activity_span_ns(path):
+    scale = {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}
+    with open(path, "rb") as stream:
+        head = stream.read(1 << 16).decode(errors="replace")
+        stream.seek(0, os.SEEK_END)
+        stream.seek(max(0, stream.tell() - (1 << 20)))
+        tail = stream.read().decode(errors="replace")
+    unit = re.search(r"\$timescale\s+(\d+)\s*(s|ms|us|ns|ps|fs)\s+\$end", head)
+    stamps = re.findall(r"^#(\d+)\s*$", tail, re.M)
+    if not unit or not stamps:
+        raise Miss(f"{path} has no timescale or no time stamp near its end")
+    return int(stamps[-1]) * int(unit.group(1)) * scale[unit.group(2)]
+
+
+# ONE WORKLOAD
+
+def measure(args):
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    figures_file = out / "figures.json"
+    figures_file.unlink(missing_ok=True)
+
+    log = args.log or str(Path(args.activity).with_suffix(".log"))
+    inputs = [args.def_file, args.sdc, args.netlist, args.activity, log] + args.lef + args.liberty
+    missing = [path for path in inputs + ([args.spef] if args.spef else []) if not Path(path).is_file()]
+    if missing:
+        raise Miss(f"{args.run}: missing {', '.join(missing)}")
+    clock_ns, cycles = read_bench_log(log, args.run)
+    span_ns = activity_span_ns(args.activity)
+
     environment = dict(os.environ,
                        POWER_LEFS=" ".join(args.lef), POWER_LIBS=" ".join(args.liberty),
                        POWER_DEF=args.def_file, POWER_SDC=args.sdc, POWER_SPEF=args.spef or "",
-                       POWER_ACTIVITY=activity, POWER_SCOPE=args.scope, POWER_REPORT_DIR=str(reports))
+                       POWER_ACTIVITY=args.activity, POWER_SCOPE=args.scope, POWER_REPORT_DIR=str(out))
     command = [args.openroad, "-no_init", "-exit", str(Path(__file__).with_name("power_run.tcl"))]
-    run = subprocess.run(command, env=environment, capture_output=True, text=True, timeout=7200)
-    (reports / "openroad.log").write_text(run.stdout + run.stderr)
-    found = re.search(r"^POWER cells_w (\S+) total_w (\S+) macro_w (\S+) clock_w (\S+) "
-                      r"annotated (\d+) unannotated (\d+)", run.stdout, re.M)
-    if run.returncode != 0 or not found:
+    try:
+        run = subprocess.run(command, env=environment, capture_output=True, text=True, timeout=7200)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise Miss(f"{args.run}: power analysis did not finish: {error}")
+    (out / "openroad.log").write_text(run.stdout + run.stderr)
+    annotation = re.search(r"^POWER annotated (\d+) unannotated (\d+)", run.stdout, re.M)
+    if run.returncode != 0 or not annotation or not (out / "power.json").is_file():
         tail = "\n".join((run.stdout + run.stderr).strip().splitlines()[-10:])
-        raise RuntimeError(f"{name}: OpenROAD exit {run.returncode} without a power figure\n{tail}")
-    cells, total, macro, clock = map(float, found.groups()[:4])
-    annotated, unannotated = int(found.group(5)), int(found.group(6))
-    if annotated + unannotated == 0 or annotated < MIN_ANNOTATED * (annotated + unannotated):
-        raise RuntimeError(f"{name}: only {annotated} of {annotated + unannotated} pins have activity "
-                           f"from {activity}")
-    return {"cells": cells, "total": total, "macro": macro, "clock": clock,
-            "annotated": annotated / (annotated + unannotated)}
+        raise Miss(f"{args.run}: power analysis exit {run.returncode} without figures\n{tail}")
+    annotated, unannotated = map(int, annotation.groups())
+    if annotated < MIN_ANNOTATED * max(1, annotated + unannotated):
+        raise Miss(f"{args.run}: only {annotated} of {annotated + unannotated} pins have activity "
+                   f"from {args.activity}")
+    origins = re.search(r"^POWER origins (.*)$", run.stdout, re.M)
+    if not origins:
+        raise Miss(f"{args.run}: power analysis reported no activity origins")
+    words = origins.group(1).split()
+    origins = {origin: int(count) for origin, count in zip(words[::2], words[1::2])}
+    silent = origins.get("unknown", 0)
+    if silent > (1 - MIN_ANNOTATED) * sum(origins.values()):
+        raise Miss(f"{args.run}: {silent} of {sum(origins.values())} pins get no activity from the analysis")
+    groups = json.loads((out / "power.json").read_text())
+    sram_outputs = {name: (int(outputs), int(toggling)) for name, outputs, toggling in
+                    re.findall(r"^POWER sram (\S+) outputs (\d+) toggling (\d+)", run.stdout, re.M)}
+    version = subprocess.run([args.openroad, "-version"], capture_output=True, text=True).stdout.strip()
+
+    figures = {
+        "run": args.run,
+        "measured": datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC"),
+        "clock_ns": clock_ns, "bench_cycles": cycles, "activity_span_ns": span_ns,
+        "annotated": annotated, "unannotated": unannotated, "origins": origins,
+        "groups": groups, "sram_outputs": sram_outputs,
+        "database": {"def": digest(args.def_file),
+                     "parasitics": digest(args.spef) if args.spef else "estimated from placement",
+                     "netlist": digest(args.netlist)},
+        "liberty": args.liberty, "analysis": f"OpenROAD {version}",
+    }
+    figures_file.write_text(json.dumps(figures, indent=2) + "\n")
+    print(f"power {args.run}: {cycles} cycles, {annotated} of {annotated + unannotated} pins annotated, "
+          f"{groups.get('Total', {}).get('total', 0) * 1e3:.3f} mW in all")
+
+
+# SRAM MODEL
+
+def sram_model(liberty_files):
+    # An SRAM model is abstract where every power table is one scalar, and typical-only where no
+    # other corner of the same cell lies beside it.
+    notes = []
+    for path in liberty_files:
+        text = Path(path).read_text(errors="replace")
+        if not re.search(r"\bmemory\s*\(\s*\)", text):
+            continue
+        cell = re.search(r"\bcell\s*\(\s*\"?(\w+)", text).group(1)
+        tables = re.findall(r"\b(?:rise|fall)_power\s*\(\s*\"?(\w+)", text)
+        scalar = tables.count("scalar")
+        corners = sorted(p.name for p in Path(path).parent.glob(f"{cell}_*.lib"))
+        notes.append({"cell": cell, "file": Path(path).name, "tables": len(tables), "scalar": scalar,
+                      "abstract": scalar == len(tables), "corners": len(corners)})
+    return notes
+
+
+# THE REPORT
+
+def cell_power(groups, kind):
+    return sum(groups[group][kind] for group in CELL_GROUPS)
+
+
+def report(args):
+    limits = dict(LIMITS)
+    limits_source = "specification"
+    if args.limits:
+        try:
+            with open(args.limits, "rb") as stream:
+                found = tomllib.load(stream)
+        except (OSError, tomllib.TOMLDecodeError) as error:
+            print(f"power workloads: FAIL, limits unreadable: {error}")
+            return 1
+        unknown = sorted(set(found) - set(LIMITS))
+        if unknown:
+            print(f"power workloads: FAIL, {args.limits} names no limit {', '.join(unknown)}")
+            return 1
+        limits.update(found)
+        limits_source = args.limits
+
+    misses, missing = [], []
+    figures = {}
+    for name in RUNS:
+        path = Path(args.figures) / name / "figures.json"
+        try:
+            figures[name] = json.loads(path.read_text())
+        except (OSError, ValueError):
+            missing.append(f"{name}: no figures ({path})")
+
+    rows = {}
+    for name, found in figures.items():
+        row = {"cycles": found.get("bench_cycles"), "measured": found.get("measured")}
+        if found.get("clock_ns") and found.get("activity_span_ns") is not None:
+            row["span_cycles"] = round(found["activity_span_ns"] / found["clock_ns"])
+        groups = found.get("groups", {})
+        try:
+            for kind in KINDS:
+                row[kind] = cell_power(groups, kind) * 1e3
+            row["cells"] = sum(groups[group]["total"] for group in CELL_GROUPS) * 1e3
+            row["sram"] = groups["Macro"]["total"] * 1e3
+            row["total"] = groups["Total"]["total"] * 1e3
+        except (KeyError, TypeError):
+            pass
+        for key in ("cycles", "span_cycles") + KINDS + ("sram", "total"):
+            if row.get(key) is None:
+                missing.append(f"{name}: {key}")
+        if not found.get("origins"):
+            missing.append(f"{name}: activity origins")
+        for key, what in (("cycles", "ran"), ("span_cycles", "has an activity file of")):
+            if row.get(key) is not None and row[key] >= limits["cycles_below"]:
+                misses.append(f"{name} {what} {row[key]} cycles, target under {limits['cycles_below']}")
+        rows[name] = row
+
+    databases = {json.dumps(found.get("database"), sort_keys=True) for found in figures.values()}
+    if len(databases) > 1:
+        misses.append("the three runs were measured on different databases or netlists")
+
+    ratios = {}
+    full = rows.get("workload", {}).get("cells")
+    for name, key in (("idle", "idle_pct_max"), ("roi", "roi_pct_max")):
+        part = rows.get(name, {}).get("cells")
+        if not full or part is None:
+            missing.append(f"ratio {name} to workload")
+            continue
+        ratios[name] = 100 * part / full
+        if ratios[name] > limits[key]:
+            misses.append(f"{name} standard-cell power is {ratios[name]:.1f}% of full load, "
+                          f"target at most {limits[key]:g}%")
+
+    first = next(iter(figures.values()), {})
+    notes = sram_model(first.get("liberty", []))
+    abstract = any(note["abstract"] or note["corners"] < 2 for note in notes) or not notes
+    passed = not misses and not missing
+
+    lines = [
+        f"# Generated by {GENERATOR} (make check-power) from the runs in {args.figures}",
+        "Fukuyamite-DMS power of the three workloads",
+        "",
+        f"Release          {args.release}",
+        f"RTL commit       {args.rtl_commit}",
+        f"Generator        {GENERATOR}, power analysis {first.get('analysis', 'unknown')}",
+    ]
+    database = first.get("database", {})
+    for label, key in (("Database", "def"), ("Parasitics", "parasitics"), ("Netlist", "netlist")):
+        item = database.get(key, "unknown")
+        text = f"{item['path']} (sha256 {item['sha256'][:16]})" if isinstance(item, dict) else item
+        lines.append(f"{label:16s} {text}")
+    lines += [
+        "Corner           typical, 1.20 V, 25 C: " + ", ".join(Path(p).name for p in first.get("liberty", [])),
+        "Activity         testbench runs workload, idle and roi on the netlist above, four-state, every net",
+        "Measured         " + ", ".join(f"{name} {rows[name].get('measured')}" for name in rows),
+        f"Targets          {limits_source}",
+        "",
+        "Power in mW. Cells are the standard cells (sequential, combinational and clock tree), and SRAM",
+        "the eight macros. Both ratios are of standard-cell power.",
+        "",
+        f"{'Run':10s} {'Cycles':>7s} {'Dump':>7s} {'Internal':>9s} {'Switching':>10s} {'Leakage':>8s} "
+        f"{'Cells':>8s} {'SRAM*':>8s} {'Total*':>8s}",
+    ]
+
+    def number(value, width, digits=3):
+        return f"{value:{width}.{digits}f}" if isinstance(value, float) else f"{'-' if value is None else value:>{width}}"
+
+    for name in RUNS:
+        row = rows.get(name, {})
+        lines.append(f"{name:10s} {number(row.get('cycles'), 7)} {number(row.get('span_cycles'), 7)} "
+                     f"{number(row.get('internal'), 9)} {number(row.get('switching'), 10)} "
+                     f"{number(row.get('leakage'), 8, 4)} {number(row.get('cells'), 8)} "
+                     f"{number(row.get('sram'), 8)} {number(row.get('total'), 8)}")
+    lines += [
+        "",
+        "Cycles are the testbench's count of clk cycles in the run, Dump the span of its activity file in",
+        f"clk periods. Each must be under {limits['cycles_below']}.",
+        "",
+        f"{'Ratio of standard-cell power':32s} {'Measured':>9s} {'Target':>14s}  Result",
+    ]
+    for name, key in (("idle", "idle_pct_max"), ("roi", "roi_pct_max")):
+        value = ratios.get(name)
+        shown = f"{value:8.1f}%" if value is not None else f"{'-':>9s}"
+        result = "missing" if value is None else ("met" if value <= limits[key] else "missed")
+        lines.append(f"{name + ' to workload':32s} {shown} {'at most ' + format(limits[key], 'g') + '%':>14s}  {result}")
+
+    lines += ["", "* Estimates."]
+    for note in notes:
+        kind = "abstract" if note["abstract"] else "table-based"
+        corners = "typical only" if note["corners"] < 2 else f"kept at {note['corners']} corners"
+        lines.append(f"  {note['file']}: {note['scalar']} of {note['tables']} power tables are scalar "
+                     f"({kind} model), {corners}.")
+    if abstract:
+        lines += [
+            "  The SRAM Liberty gives one energy per pin transition under an enable condition and one",
+            "  leakage figure per macro, with no dependence on slew, load or data, so the SRAM column",
+            "  and the totals are estimates. The standard-cell columns use the cells' own tables.",
+        ]
+
+    silent = {name: found["origins"].get("unknown", 0) for name, found in figures.items() if found.get("origins")}
+    if any(silent.values()):
+        lines += ["", "Left out."]
+        for name, count in silent.items():
+            outputs = figures[name].get("sram_outputs", {}).values()
+            quiet = sum(total - toggling for total, toggling in outputs)
+            lines.append(f"  {name}: {count} of {sum(figures[name]['origins'].values())} pins get no activity "
+                         f"from the analysis, {quiet} of them SRAM read data outputs.")
+        lines += [
+            "  These are the SRAM read data outputs and the buffers and register inputs that they drive.",
+            "  The activity files hold their toggles, but the analysis gives them none, so their switching",
+            "  and the internal power of those cells are in no column.",
+        ]
+    lines.append("")
+    lines += [f"missing: {item}" for item in missing]
+    lines += [f"miss: {item}" for item in misses]
+    lines.append(f"Verdict          {'PASS' if passed else 'FAIL'}")
+
+    Path(args.report).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.report).write_text("\n".join(lines) + "\n")
+    for item in missing:
+        print(f"missing: {item}")
+    for item in misses:
+        print(f"miss: {item}")
+    summary = ", ".join(f"{name} {value:.1f}% of full load" for name, value in ratios.items())
+    print(f"power workloads: {'PASS' if passed else 'FAIL'}, {summary or 'no ratio'} "
+          f"(at most {limits['idle_pct_max']:g}% and {limits['roi_pct_max']:g}%), report {args.report}")
+    return 0 if passed else 1
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True, help="routed database as DEF")
-    parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--liberty", action="append", required=True, help="typical corner")
-    parser.add_argument("--sdc", required=True)
-    parser.add_argument("--spef", help="extracted parasitics at the typical corner")
-    parser.add_argument("--estimate-parasitics", action="store_true",
-                        help="estimate wires from placement, for a database without SPEF")
-    parser.add_argument("--scope", default="fdms_tb/dut")
-    parser.add_argument("--workload", required=True, help="activity of the full-load run")
-    parser.add_argument("--idle", required=True)
-    parser.add_argument("--roi", required=True)
-    parser.add_argument("--idle-limit", type=float, default=15.0, help="percent of full load")
-    parser.add_argument("--roi-limit", type=float, default=60.0, help="percent of full load")
-    parser.add_argument("--openroad", default="openroad")
-    parser.add_argument("--reports", default="build/checks/power")
+    steps = parser.add_subparsers(dest="step", required=True)
+
+    one = steps.add_parser("measure", help="power of one workload from its activity file")
+    one.add_argument("run", choices=RUNS)
+    one.add_argument("--activity", required=True, help="VCD of the run")
+    one.add_argument("--log", help="the run's log, by default beside the VCD")
+    one.add_argument("--netlist", required=True, help="netlist that the run simulated")
+    one.add_argument("--def", dest="def_file", required=True, help="routed database as DEF")
+    one.add_argument("--lef", action="append", required=True)
+    one.add_argument("--liberty", action="append", required=True, help="typical corner")
+    one.add_argument("--sdc", required=True)
+    one.add_argument("--spef", help="extracted parasitics")
+    one.add_argument("--estimate-parasitics", action="store_true",
+                     help="estimate wires from placement, for a database without SPEF")
+    one.add_argument("--scope", default="fdms_tb/dut")
+    one.add_argument("--openroad", default="openroad")
+    one.add_argument("--out", required=True, help="folder for this run's reports and figures")
+
+    every = steps.add_parser("report", help="report and verdict over the three workloads")
+    every.add_argument("figures", help="folder with one measured folder per run")
+    every.add_argument("--report", required=True)
+    every.add_argument("--release", required=True)
+    every.add_argument("--rtl-commit", required=True)
+    every.add_argument("--limits", help="TOML with cycles_below, idle_pct_max and roi_pct_max")
     args = parser.parse_args()
 
+    if args.step == "report":
+        return report(args)
     if bool(args.spef) == args.estimate_parasitics:
-        print("power workloads: FAIL, cannot run: give either --spef or --estimate-parasitics")
-        return 2
-    inputs = [args.def_file, args.sdc, args.workload, args.idle, args.roi] + args.lef + args.liberty
-    missing = [path for path in inputs + ([args.spef] if args.spef else []) if not Path(path).is_file()]
-    if missing:
-        print(f"power workloads: FAIL, cannot run: missing {', '.join(missing)}")
-        return 2
-
-    results = {}
-    try:
-        for name in RUNS:
-            results[name] = measure(args, name, getattr(args, name))
-    except (OSError, subprocess.TimeoutExpired, RuntimeError) as error:
-        print(f"power workloads: FAIL, cannot run: {error}")
-        return 2
-
-    full = results["workload"]["cells"]
-    if full <= 0:
-        print("power workloads: FAIL, the full-load run shows no standard-cell power")
+        print("power workloads: FAIL, give either --spef or --estimate-parasitics")
         return 1
-    print(f"  {'run':10s} {'cells mW':>10s} {'clock mW':>10s} {'macros mW':>10s} {'of full':>8s} "
-          f"{'annotated':>10s}")
-    for name in RUNS:
-        result = results[name]
-        print(f"  {name:10s} {result['cells'] * 1e3:10.3f} {result['clock'] * 1e3:10.3f} "
-              f"{result['macro'] * 1e3:10.3f} {100 * result['cells'] / full:7.1f}% "
-              f"{100 * result['annotated']:9.1f}%")
-
-    idle = 100 * results["idle"]["cells"] / full
-    roi = 100 * results["roi"]["cells"] / full
-    passed = idle <= args.idle_limit and roi <= args.roi_limit
-    parasitics = "extracted" if args.spef else "estimated from placement"
-    print(f"power workloads: {'PASS' if passed else 'FAIL'}, idle {idle:.1f}% of full load "
-          f"(at most {args.idle_limit:g}%), region of interest {roi:.1f}% (at most {args.roi_limit:g}%), "
-          f"full load {full * 1e3:.3f} mW of standard cells, parasitics {parasitics}")
-    return 0 if passed else 1
+    try:
+        measure(args)
+    except Miss as error:
+        print(f"power workloads: FAIL, {error}")
+        return 1
+    return 0
 
 
 if __name__ == "__main__":
