@@ -324,3 +324,8 @@ check-bad-inputs:
 	  $(CHECKS)/bad/topmetal2.gds
 	$(PYTHON_EXE) checks/topmetal2.py --layer-map $(LAYER_MAP) tests/cases/checks/topmetal2_strap.def \
 	  $(CHECKS)/bad/topmetal2.gds; test $$? -eq 1
+	# The power check reads the figures that check-power measured, under limits that they miss.
+	python3 checks/power_workloads.py report $(CHECKS)/power --limits tests/cases/checks/power_limits.toml \
+	  --release $(RELEASE) --rtl-commit $(RTL_COMMIT) --report $(CHECKS)/bad/power.rpt > $(CHECKS)/bad/power.log; \
+	  status=$$?; cat $(CHECKS)/bad/power.log; test $$status -eq 1 && ! grep -q "^missing" $(CHECKS)/bad/power.log \
+	  && test $$(grep -c "of full load, target" $(CHECKS)/bad/power.log) -eq 2
