@@ -1,0 +1,532 @@
+Fukuyamite-DMS integration notes
+================================
+
+Fukuyamite-DMS is placed on the chip once, as the flat hard block ``fdms``. It takes raw pixels from the
+defect-correction block at its west edge and sends RGB pixels east to the color matrix, so the chip places
+it with its west edge facing the pixel source. The block has signal pins on Metal2 and Metal3, supply pins
+on TopMetal1 and no shape on TopMetal2, which belongs to the chip. Ports, registers and the pixel protocol
+are in the interface note (Fukuyamite-DMS interface), and the function and timing rules in the
+specification (Fukuyamite-DMS specification).
+
+These notes cover release 1.0 of RTL commit ab7f1da. The outline is frozen with the RTL and will not move.
+Pin positions, timing and power figures come from the routed database of run 7 in the run table, which
+run 8 signed off, and each figure below names the run that gave it, so that it can be renewed after a
+later layout.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lower left (um)
+     - Upper right (um)
+     - Size (um)
+   * - Die (block outline)
+     - 0, 0
+     - 2611.68, 1319.22
+     - 2611.68 x 1319.22 (3,445,380 um2)
+   * - Core (rows and macros)
+     - 10.08, 11.34
+     - 2601.60, 1307.88
+     - 2591.52 x 1296.54
+
+The outline comes from 53% utilization at a 2:1 aspect (specification, section Floorplan). The routed
+database fills 53.03% of the core (run 7).
+
+Pins
+----
+
+Every signal pin is a 0.20 x 0.72 um shape on the die edge, with its long side across the edge. The
+floorplan fixes each group to a stretch of its edge, and the layout tool placed the pins inside it at the
+track pitch (0.48 um on Metal2). The exact pin shapes are in the LEF view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Stretch fixed by the floorplan (um)
+     - Pins placed at (um, run 7)
+   * - West
+     - Metal3
+     - ``clk``, ``rst_n``, ``in_data[9:0]``, ``in_valid``, ``in_line_start``, ``in_frame_start``
+     - 15
+     - y 232.68 to 1086.36
+     - y 665.28 (``clk``), 1033.62 to 1086.12
+   * - East
+     - Metal3
+     - ``out_red[9:0]``, ``out_green[9:0]``, ``out_blue[9:0]``, ``out_valid``, ``out_line_start``,
+       ``out_frame_start``
+     - 33
+     - y 232.68 to 1086.36
+     - y 289.80 to 819.42
+   * - North
+     - Metal2
+     - ``pclk``, ``presetn``, ``paddr[11:0]``, ``psel``, ``penable``, ``pwrite``, ``pwdata[31:0]``,
+       ``prdata[31:0]``, ``pready``, ``pslverr``
+     - 83
+     - x 804.56 to 903.44
+     - x 804.96 to 903.36
+   * - South, west channel
+     - Metal2
+     - ``test_mode``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``, ``bist_en``, ``bist_sel[2:0]``,
+       ``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr[8:0]``, ``bist_din[63:0]``
+     - 90
+     - x 804.56 to 903.44
+     - x 804.96 to 903.36
+   * - South, east channel
+     - Metal2
+     - ``bist_mask[63:0]``, ``bist_dout[63:0]``
+     - 128
+     - x 1707.92 to 1806.80
+     - x 1708.32 to 1769.28
+
+The north and south groups sit where the channels between the macro columns reach the edge, because nothing
+crosses a macro below Metal5. The 128 pins of the south-east group take 61 um at the track pitch, so the
+chip must reach them on Metal2 at that pitch.
+
+Supply pins and the chip's straps
+---------------------------------
+
+The block's supply pins are its vertical TopMetal1 straps, which run over the full height of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Width (um)
+     - Centres, x (um)
+     - Extent, y (um)
+   * - ``VDD``
+     - 28
+     - 4.0
+     - 78.48 + 91.2 k, k = 0 to 27
+     - 11.12 to 1308.10
+   * - ``VSS``
+     - 29
+     - 4.0
+     - 32.88 + 91.2 k, k = 0 to 28
+     - 11.12 to 1308.10
+
+The straps in the two channels between the macro columns reach down to y 10.71 um (``VSS``) or up to
+1308.51 um (``VDD``). The macros' ``VDDARRAY!`` is on ``VDD``.
+
+The chip feeds the block from TopMetal2 straps that run east to west across these pins, with a TopVia2
+array at every crossing with a pin of the same net. The static IR drop of the block was measured with
+sources at exactly these crossings, 370 in all (196 on ``VDD``, 174 on ``VSS``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - TopMetal2 strap centres, y in block coordinates (um)
+     - Pitch (um)
+   * - ``VDD``
+     - 60.71 + 200 k, k = 0 to 6
+     - 200
+   * - ``VSS``
+     - 160.71 + 200 k, k = 0 to 5
+     - 200
+
+- The pitch of each net's straps must not exceed 200 um over the block. The specification derives 285 um
+  as the largest pitch at which a 10 um strap fed from both die edges keeps its own drop within half of the
+  3% budget, where the block draws twice its mean current density. We measured at 200 um.
+- The 3% limit is shared between the levels, since their drops add. The chip's straps up to the crossings
+  have 1.5% (18 mV at 1.2 V), and the block's grid below them the other 1.5%. The block's grid dropped
+  0.10% (1.25 mV) from the crossings in sign-off (run 8).
+- Every TopMetal2 line wider than 5 um must keep 5 um from a line that runs beside it for over 50 um (the
+  kit's TM2.bR), power straps and rings included. Straps of 10 um with ``VDD`` and ``VSS`` 100 um apart
+  keep 90 um. Chip routing on TopMetal2 over the block must keep the same 5 um from the straps.
+
+Keep-outs
+---------
+
+- The LEF view obstructs the whole outline on Metal1 to TopMetal1, so the chip routes nothing over the block
+  on those layers.
+- TopMetal2 over the block is free for the chip's supply straps and its own routing, within the spacing rule
+  above. The block draws nothing on TopMetal2 (run 7, TopMetal2 check).
+- We set no halo outside the outline. The rows and macros stay 10.08 um inside the east and west edges and
+  11.34 um inside the north and south edges, and that margin holds only the pins, their wires and the ends
+  of the supply straps.
+- The keep-outs around the macros (30 um along each pin row, 10 um on the other edges) lie inside the core
+  and ask nothing of the chip.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``capture``
+     - ``shift``
+     - Uncertainty, setup and hold (ns)
+   * - ``clk``
+     - west, Metal3
+     - 8.70 ns
+     - 8.70 ns
+     - 40 ns
+     - 0.26, 0.05
+   * - ``pclk``
+     - north, Metal2
+     - 20 ns
+     - 20 ns
+     - 40 ns
+     - 0.6, 0.05
+
+``clk`` and ``pclk`` are asynchronous in ``func`` and ``capture``. In ``shift`` the tester must drive both
+ports from one source, in phase at the block's pins, because the constraints time the two clocks together
+and the chains and the configuration bundle cross between them. The ``pclk`` tree is delayed at its root so
+that its mean arrival is within 0.084 ns of the ``clk`` tree's at the slow corner (clock tree step of
+run 7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``bist_en``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - normal operation
+   * - ``capture``
+     - 1
+     - 0
+     - 0
+     - scan capture at the core rate
+   * - ``shift``
+     - 1
+     - free
+     - free
+     - scan shift and SRAM BIST at 25 MHz
+
+The Liberty views carry the clock insertion delay from each clock pin to the register clock pins. At zero
+input slew they give (run 7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow, min and max (ns)
+     - Typical, min and max (ns)
+     - Fast, min and max (ns)
+   * - ``clk``
+     - 1.735, 2.840
+     - 1.110, 1.810
+     - 0.758, 1.222
+   * - ``pclk``
+     - 2.608, 2.633
+     - 1.644, 1.663
+     - 1.123, 1.138
+
+The spread for ``clk`` includes the SRAM clock pins, which are clocked about 0.8 ns ahead of the
+registers around them for the SRAM input hold (specification, section SRAM read and hold budgets).
+
+Resets and the first frame
+--------------------------
+
+Both resets assert asynchronously and release through a two-flop synchronizer in their own domain, which
+``test_mode`` bypasses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - After the release
+   * - ``rst_n``
+     - 4 ``clk`` cycles (34.8 ns)
+     - line control, pipeline, outputs and the core's copy of the configuration
+     - the APB side sends its committed set again
+   * - ``presetn``
+     - 4 ``pclk`` cycles (80 ns)
+     - APB registers, committed set, ``STATUS`` and the transfer request
+     - ``pready`` stays low for three ``pclk`` cycles, and the core keeps running with its set
+
+After ``rst_n`` alone, with a committed set on the APB side, every frame start sampled 16 or more ``clk``
+cycles after the release is accepted.
+Frame starts in the first three cycles are ignored without a flag, and later ones are dropped with
+``no_config`` until the set has arrived. After both resets, software writes ``WIDTH``, ``HEIGHT`` and
+``PHASE``, writes ``CTRL.COMMIT`` and polls ``CONFIG_STATE`` until ``core_ready`` is 1 and
+``transfer_busy`` and ``transfer_pending`` are 0. The next frame start is accepted.
+
+Port budgets
+------------
+
+Every port delay counts from the mean clock arrival at the block's registers of that clock, not from the
+clock pin, and sign-off checks the skew of the port registers against that mean (run 8). The mode SDC
+views carry the mean as ``-reference_pin`` on the register whose arrival lies nearest to it. The budgets
+assume a ``sg13g2_buf_4`` driving every input and a load of 10 fF on every output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input delay, max and min (ns)
+     - Output delay, max and min (ns)
+   * - Pixel input (``in_*``)
+     - west
+     - ``clk``
+     - 3.5, 0
+     -
+   * - RGB output (``out_*``)
+     - east
+     - ``clk``
+     -
+     - 4.3, 0
+   * - APB inputs (``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``)
+     - north
+     - ``pclk``
+     - 10, 0
+     -
+   * - APB outputs (``prdata``, ``pready``, ``pslverr``)
+     - north
+     - ``pclk``
+     -
+     - 10, 0
+   * - Scan and BIST (``test_mode``, ``scan_*``, ``bist_*``)
+     - south
+     - ``clk``
+     - 4.35 in ``func`` and ``capture`` and 20 in ``shift``, min 0
+     - 4.35 in ``func`` and ``capture`` and 20 in ``shift``, min 0
+
+``rst_n`` and ``presetn`` are bounded at 8.70 ns from the port to every register, and their hold is not
+checked, because they reach the registers through the synchronizers or, in test mode, straight from the
+tester.
+
+Scan
+----
+
+Full scan uses four chains of ``sg13g2_sdfrbpq`` flops. Each chain ends on a scan output flop that loads
+the chain's last bit while ``scan_en`` is high and loads 0 otherwise, so ``scan_out`` is low outside shift.
+The order of every cell is in the scan chain view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Input
+     - Output
+     - Shift length (flops, output flop included)
+     - Lockup latches
+     - Clocks
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 1,454
+     - 1, from ``pclk`` flops to ``clk`` flops (``scan_lockup_0``, open while ``pclk`` is low)
+     - ``pclk``, then ``clk``
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 1,453
+     - none
+     - ``clk``
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 1,453
+     - none
+     - ``clk``
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 1,453
+     - none
+     - ``clk``
+
+- Shift runs with ``test_mode`` and ``scan_en`` high and both clocks at 40 ns from one source. ``scan_en``
+  opens every clock gate. The tester holds ``rst_n`` and ``presetn`` high through shift.
+- ``scan_en`` is timed only in ``shift``, as an input of ``clk`` with 20 ns of the 40 ns period. It must
+  change no earlier than a rising edge of ``clk`` and settle 20 ns before the next rising edge of either
+  clock, and that includes the first capture edge after shift.
+- Capture runs with ``test_mode`` high and ``scan_en`` low, at the core rate.
+- ``scan_out`` follows its chain one ``clk`` edge after the chain's last flop, and falls at the first
+  ``clk`` edge after ``scan_en`` falls.
+
+The scan shift check shifted through every chain with no wrong bit (run 7).
+
+SRAM BIST
+---------
+
+BIST is timed only in ``shift``, with ``test_mode`` high and ``clk`` at 40 ns, and is entered between
+frames. The SRAM picked by each ``bist_sel`` value is listed in the interface note.
+
+#. Raise ``bist_en``. The wrappers switch every SRAM to its BIST port over the next three rising edges of
+   ``clk``.
+#. From the fourth rising edge with ``bist_en`` high, each edge accepts one access of the macro's own
+   single-port protocol on the SRAM that ``bist_sel`` picks: ``bist_men`` with ``bist_wen`` or ``bist_ren``,
+   ``bist_addr``, ``bist_din`` and ``bist_mask`` (1 writes the bit). These inputs reach the macro without
+   a register.
+#. A word read at one rising edge appears on ``bist_dout`` after the next rising edge.
+#. Lower ``bist_en``. ``bist_dout`` reads 0 from the next cycle, and the next frame that starts after
+   ``bist_en`` has fallen is correct without a new commit. A frame that runs while ``bist_en`` is high
+   has undefined pixels.
+
+Latency
+-------
+
+Output pixel (y, x) is sampled downstream at the ``clk`` edge ``T(y+5) + x + C``, where ``T(r)`` is the
+edge at which input pixel (r, 0) was sampled and C is 35 cycles for every width. The sync generator
+downstream therefore delays line start and frame start by five line periods plus 35 cycles. For the five
+flush lines after a frame, the block times its own line starts at the period ``P = T(H-1) - T(H-2)`` of the
+frame's last two rows.
+
+Hand-off views
+--------------
+
+Every file name carries the tag ``fdms_1.0_ab7f1da`` (release and RTL commit), and every text view repeats
+it in its header. The GDS carries it as its library name. The manifest lists each view with its size and
+SHA-256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Corner or mode
+     - How it is made
+     - What it leaves out
+   * - ``fdms_1.0_ab7f1da.gds``
+     - all
+     - the routed database merged with the kit's cell and SRAM layouts, with the tag as library name
+     - metal fill (filler and decap cells are in)
+   * - ``fdms_1.0_ab7f1da.lef``
+     - all
+     - abstract of the routed database: pins with their antenna figures, the TopMetal1 supply pins, and an
+       obstruction over the whole outline on Metal1 to TopMetal1
+     - the shapes under the obstruction
+   * - ``fdms_1.0_ab7f1da_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C, SRAMs at -55 C)
+     - each corner in a session of its own, from the routed database, the one SPEF and the ``func``
+       constraints without driving cells, with propagated clocks
+     - ``shift`` and ``capture`` (scan and BIST ports have no arcs), power, and parasitics of their own
+       corner
+   * - ``fdms_1.0_ab7f1da.v``
+     - all
+     - the routed netlist with the scan chains, clock tree and repair buffers
+     - filler, decap and antenna cells, and supply connections
+   * - ``fdms_1.0_ab7f1da.spef``
+     - nominal RC
+     - one extraction of the routed database with the kit's single set of extraction rules, used for every
+       corner
+     - corner RC (sign-off extracts its own parasitics for each corner)
+   * - ``fdms_1.0_ab7f1da_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - one mode each
+     - each mode's constraints read in a session of its own on the routed database with the SPEF and written
+       out with propagated clocks, port budgets against a reference register
+     - a form for the Liberty views, since each budget names a register pin of the netlist
+   * - ``fdms_1.0_ab7f1da_scan_chains.txt``
+     - ``shift``
+     - the four chains traced from the scan nets of the routed database: ports, length, clocks, every cell
+       in shift order and the lockup latch
+     -
+   * - ``fdms_1.0_ab7f1da_power.rpt``
+     - typical, three workloads
+     - ``make check-power`` on the routed database with the testbench's activity (section Power)
+     - see section Power
+   * - ``fdms_1.0_ab7f1da_manifest.txt``
+     -
+     - lists every view above with its kind, corner or mode, size and SHA-256
+     -
+
+The LEF, Liberty, SDC and scan chain views are also kept in the repository's ``views/`` folder, and sign-off
+holds them equal to the ones built from the routed database.
+
+Power
+-----
+
+The figures come from ``make check-power`` of 25 December 2026 on the routed database of run 7
+(``final.def``, SHA-256 beginning 1bf461ef6e369c1b, with the hand-off SPEF), at the typical corner with
+the activity of the testbench's runs on the routed netlist. Standard cells are the sequential,
+combinational and clock tree groups. The SRAM and total columns are estimates, because the SRAM Liberty
+holds one scalar energy per pin transition and one leakage figure per macro, with no dependence on slew,
+load or data. The kit has such a file at each of the three corners, so the model is abstract but not
+typical-only. The report ``fdms_1.0_ab7f1da_power.rpt`` holds the same figures. Cycles are the
+testbench's own count in each run, and each activity file spans the same number of ``clk`` periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Cycles
+     - Cells, internal (mW)
+     - Cells, switching (mW)
+     - Cells, leakage (mW)
+     - Cells, total (mW)
+     - SRAMs, estimate (mW)
+     - Total, estimate (mW)
+   * - Full load (``workload``)
+     - 47,015
+     - 38.067
+     - 16.301
+     - 0.010
+     - 54.378
+     - 51.528
+     - 105.906
+   * - Idle, clocks running (``idle``)
+     - 20,099
+     - 4.900
+     - 1.742
+     - 0.010
+     - 6.652
+     - 0.003
+     - 6.654
+   * - Region of interest, 512-pixel lines at the full-load line period (``roi``)
+     - 47,015
+     - 22.022
+     - 9.221
+     - 0.010
+     - 31.253
+     - 13.728
+     - 44.981
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ratio of standard-cell power
+     - Measured
+     - Specification
+   * - Idle to full load
+     - 12.2%
+     - at most 15%
+   * - Region of interest to full load
+     - 57.5%
+     - at most 60%
+
+At full load the block draws about 88 mA from each rail at 1.2 V. The power analysis gives no activity to
+the SRAM read data outputs and the buffers and register inputs that they drive (2,222 of 125,513 pins),
+although the activity files hold their toggles. Their switching and the internal power of those cells are
+in no column, at full load and in the region of interest. The idle run reads no SRAM.
+
+Open items and known limits
+---------------------------
+
+- Global routing leaves 4 to 11 tracks of overflow on a few edges at the island channels, which the router
+  reports as having free tracks. Detailed routing ends with no violation (run 7).
+- The worst hold slack is 11 ps, in ``shift`` at the fast corner (run 8).
+- The SPEF and the Liberty views come from one extraction with nominal RC, so the slow and fast Liberty
+  views carry nominal wires. Sign-off extracts its own parasitics for each corner.
+- The Liberty views model ``func`` only. Chip timing in ``shift`` and ``capture`` needs the netlist, the
+  SPEF and the mode's SDC.
+- The SRAM and total power figures are estimates, and the SRAM read data cone has no activity in any
+  power figure (section Power).
+- The static IR drop was measured only with sources at the crossings given above, so it stands for the
+  chip's straps at those places and that pitch.
+- One mutant (``u_raw_buffer.request_last`` stuck at 1) survives the testbench, because it changes only a
+  read that no specified output uses.
+- Clock-gating coverage is 91.3% against the specification's 90%. 506 flops run on the free clock, 130 of
+  them in the line control.
