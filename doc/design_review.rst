@@ -3,8 +3,9 @@ Design review
 
 The architecture was reviewed before any design work by passes that had only the requirements and the
 plan. Each pass worked concrete cases through the plan and reported the faults it could show. A second
-set of cases, found later by reading the plan, is entered at the end. Every fix below is part of the
-specification.
+set of cases, found later by reading the plan, follows, and a third set (rows 17 to 19), found in the
+layout, its sign-off and the mutant run after RTL freeze, is entered at the end. Every fix below is part
+of the specification.
 
 The last column names the test or run that covers the case. A run of the testbench is written as
 ``+test=NAME``. Figures in the last column come from the routed database of the first full pass
@@ -161,3 +162,32 @@ Cases found later
      - The minimum height is 3. A commit with a smaller height (or a width outside 64 to 1024) is rejected,
        the previous set stays, and ``commit_rejected`` is set.
      - ``+test=apb`` (commits with heights 1 and 2, widths 63 and 1025).
+   * - 17
+     - Global routing overflowed at the island corners. About 260 nets (the BIST bus, which reaches every
+       macro, lab1's read data and the Lab window to the homogeneity maps) crossed the island row through
+       the 119 um channel between ``lab2`` and ``count``, over 90% of its upright tracks, and ``lab2``'s pins
+       faced away from the homogeneity logic. TopMetal1 via stacks beside the corners took half the
+       upright tracks of their gcells.
+     - moderate
+     - ``lab2`` faces up, the islands stand east of their columns' west edges (channels of 168, 266 and
+       172 um), no strap comes within 7.2 um of an island's corner, and the strap via stacks are two cuts
+       wide. The floorplan script holds these figures fixed.
+     - Runs 10 and 12 of the run table (the routes that detailed routing starts from have no overflow).
+       ``make check-floorplan`` holds the channel widths, the floorplan script the strap clearance.
+   * - 18
+     - In ``shift`` one clock drives both domains, so the held configuration bundle from ``pclk`` to ``clk``
+       has a hold check that the functional constraints remove. The layout repaired hold under the
+       functional constraints alone, and the bundle reached sign-off with 11 ps.
+     - moderate
+     - The repairs after the clock tree and after global routing load all three modes, with a scene at
+       each corner.
+     - Sign-off's slack check in every mode and corner (run 12: worst hold in ``shift`` at the fast corner).
+   * - 19
+     - The raw buffer could issue an extra read of word 0 before the line-end read of the same word, an
+       access that the schedule does not allow, and no test saw it (the mutant ``request_last`` stuck at 1
+       survived).
+     - minor
+     - No design change. The testbench sweeps BIST entry across a line end and reads each SRAM's last
+       word back, so that word 0 of the next line is read only after the line's last write.
+     - ``+test=bist`` (the mutant now fails it). The per-line count of reads and writes at the SRAM pins is
+       not checked, since the testbench reads only the block's ports.
