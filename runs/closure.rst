@@ -1,5 +1,5 @@
 Closure of the island channels and of hold in every mode
-=======================================================
+========================================================
 
 The layout of run 7 passed the whole sign-off, but its global routes kept a few tracks of overflow at the
 island channels, and its worst hold slack, 11 ps in ``shift`` at the fast corner, was on a path that the
@@ -174,3 +174,79 @@ register pair in the horizontal Lab converter. The repair aims at 0.1 ns on esti
 takes up to about 0.05 ns back at the fast corner. The worst setup path moved to ``scan_in[0]`` into the
 first flop of chain 0 in the APB registers at the north edge, which the one-period bound of the crossing
 from ``clk`` to ``pclk`` limits (+0.560 ns).
+
+Clean sign-off
+--------------
+
+Run 12 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit cdaf35d with an empty build
+folder: synthesis, the flow to GDS, the views, the whole sign-off, the project's own checks and their bad
+inputs, the manifest and the read-back of the views, in about 33 minutes on eight threads. The routed DEF
+is the same file as that of run 11 (SHA-256 15056dfac453...). ``--record`` wrote the figures below into
+``runs/signoff.csv``, so the check ``record`` printed N/A in this run::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      8 of 8 items passed, 1 s
+   PASS  bench        16 of 16 items passed, 35 s
+   PASS  crossings    13 of 13 items passed, 100 s
+   PASS  slack        63 of 63 items passed, 219 s
+   PASS  gatesim      24 of 24 items passed, 401 s
+   PASS  clocks       24 of 24 items passed, 446 s
+   PASS  routing      6 of 6 items passed, 460 s
+   PASS  ir           2 of 2 items passed, 524 s
+   PASS  mutants      2 of 2 items passed, 560 s
+   PASS  lvs          11 of 11 items passed, 646 s
+   PASS  drc          3 of 3 items passed, 670 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fdms: 30 passed; not applicable: frozen, levels, faults, record
+
+The own checks in the same run::
+
+   clock gating: PASS, 91.3% of 5813 flops behind sg13g2_slgcp_1 (target at least 90%)
+   reset x (netlist): PASS, 0 unknown or nonzero outputs in 400 core and 172 APB samples after reset
+   scan shift: PASS, 4 chains of 1453 to 1454 flops, 1462 bits or more shifted through each, 0 wrong
+   utilization: PASS, 53.29% of the core (target 53% within 1 points)
+   topmetal2: PASS, 0 TopMetal2 shapes in 2 layouts
+   power workloads: PASS, idle 11.0% of full load, roi 56.8% of full load (at most 15% and 60%)
+   read-back: PASS, 0 port checks show more than 0.050 ns more slack through the views than at sign-off
+
+Each check failed on its bad input in the same run, the new ones included: the floorplan script on a grown
+netlist (58.0% of the frozen core) and the power check under limits that its figures miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 7
+     - Run 12
+   * - Worst setup slack (``func``, slow)
+     - +0.735 ns
+     - +0.560 ns
+   * - Worst hold slack
+     - +0.011 ns (``shift``, fast)
+     - +0.052 ns (``shift``, fast)
+   * - Global route overflow that detailed routing starts from
+     - 7 edges, 7 tracks
+     - none
+   * - Detailed-route violations, DRC markers, LVS
+     - 0, 0, clean
+     - 0, 0, clean
+   * - Cells placed, standard-cell area
+     - 34,885, 651,431 um2
+     - 35,185, 660,026 um2
+   * - Utilization (own check)
+     - 53.03%
+     - 53.29%
+   * - Static IR drop
+     - 0.10% (1.25 mV)
+     - 0.30% (3.6 mV)
+   * - Power at full load, typical
+     - 106.1 mW
+     - 106.3 mW
+   * - Wire length
+     - 3.17 m
+     - 3.26 m
+
+The IR drop rose with the two-cut via stacks between the TopMetal1 straps and the rails, and stays a tenth
+of the 3% limit. Not checked in this run: the kit's extra DRC rules (run 13) and the density rules, which
+``make signoff`` leaves out.

@@ -98,3 +98,39 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - as run 8
      - as run 8
      - handoff_views.rst
+   * - 10
+     - global route, floorplan variants on the frozen outline (a to l)
+     - not timed
+     - not timed
+     - not timed
+     - first route 10 to 1 edge; after repairs 7 to 0
+     - not run
+     - as run 7
+     - closure.rst
+   * - 11
+     - routed, run 10 l with hold repair in every mode; ``--only slack,electrical,clocks,corners,parasitics``
+     - +0.560 (func, slow)
+     - 0.000
+     - +0.052 (shift, fast)
+     - 0 after repairs
+     - 0
+     - 35,185 cells
+     - closure.rst
+   * - 12
+     - ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of cdaf35d: SIGNOFF PASS, own checks pass
+     - +0.560 (func, slow)
+     - 0.000
+     - +0.052 (shift, fast)
+     - 0 after repairs
+     - 0
+     - 35,185 cells, 53.29%
+     - closure.rst
+   * - 13
+     - the kit's extra DRC rules (862 rules) on the layout of run 11
+     - as run 12
+     - as run 12
+     - as run 12
+     - as run 12
+     - 0
+     - as run 12
+     - release_1_0.rst

@@ -2,16 +2,16 @@ name,figure,value
 fdms,bench_cycles,47015
 fdms,bench_latency_constant_cycles,35
 fdms,bench_pixels_per_cycle,1
-fdms,cell_area_um2,651431
+fdms,cell_area_um2,660026
 fdms,core_area_um2,3.36001e+06
 fdms,die_area_um2,3.44538e+06
 fdms,excepted_endpoints,3200
 fdms,exceptions,21
-fdms,hold_slack_ns,0.010735
+fdms,hold_slack_ns,0.051595
 fdms,max_delays_ns,8.7
 fdms,period_ns,8.7
-fdms,power_mw,106.128
-fdms,setup_slack_ns,0.734665
+fdms,power_mw,106.263
+fdms,setup_slack_ns,0.560073
 fdms,synth_cells,26106
 fdms,timed_endpoints,46233
-fdms,wire_length_um,3.1675e+06
+fdms,wire_length_um,3.25906e+06
