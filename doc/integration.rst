@@ -9,9 +9,9 @@ are in the interface note (Fukuyamite-DMS interface), and the function and timin
 specification (Fukuyamite-DMS specification).
 
 These notes cover release 1.0 of RTL commit ab7f1da. The outline is frozen with the RTL and will not move.
-Pin positions, timing and power figures come from the routed database of run 7 in the run table, which
-run 8 signed off, and each figure below names the run that gave it, so that it can be renewed after a
-later layout.
+Pin positions, timing and power figures come from run 12 in the run table, a ``make signoff`` in a clean
+clone that rebuilt the routed database and signed it off, and each figure below names the run that gave
+it, so that it can be renewed after a later layout.
 
 Outline
 -------
@@ -33,7 +33,7 @@ Outline
      - 2591.52 x 1296.54
 
 The outline comes from 53% utilization at a 2:1 aspect (specification, section Floorplan). The routed
-database fills 53.03% of the core (run 7).
+database fills 53.29% of the core (run 12).
 
 Pins
 ----
@@ -50,20 +50,20 @@ track pitch (0.48 um on Metal2). The exact pin shapes are in the LEF view.
      - Ports
      - Pins
      - Stretch fixed by the floorplan (um)
-     - Pins placed at (um, run 7)
+     - Pins placed at (um, run 12)
    * - West
      - Metal3
      - ``clk``, ``rst_n``, ``in_data[9:0]``, ``in_valid``, ``in_line_start``, ``in_frame_start``
      - 15
      - y 232.68 to 1086.36
-     - y 665.28 (``clk``), 1033.62 to 1086.12
+     - y 476.70 (``clk``), 233.10 to 1054.20
    * - East
      - Metal3
      - ``out_red[9:0]``, ``out_green[9:0]``, ``out_blue[9:0]``, ``out_valid``, ``out_line_start``,
        ``out_frame_start``
      - 33
      - y 232.68 to 1086.36
-     - y 289.80 to 819.42
+     - y 260.40 to 390.60
    * - North
      - Metal2
      - ``pclk``, ``presetn``, ``paddr[11:0]``, ``psel``, ``penable``, ``pwrite``, ``pwdata[31:0]``,
@@ -138,7 +138,7 @@ sources at exactly these crossings, 370 in all (196 on ``VDD``, 174 on ``VSS``):
   3% budget, where the block draws twice its mean current density. We measured at 200 um.
 - The 3% limit is shared between the levels, since their drops add. The chip's straps up to the crossings
   have 1.5% (18 mV at 1.2 V), and the block's grid below them the other 1.5%. The block's grid dropped
-  0.10% (1.25 mV) from the crossings in sign-off (run 8).
+  0.30% (3.6 mV) from the crossings in sign-off (run 12).
 - Every TopMetal2 line wider than 5 um must keep 5 um from a line that runs beside it for over 50 um (the
   kit's TM2.bR), power straps and rings included. Straps of 10 um with ``VDD`` and ``VSS`` 100 um apart
   keep 90 um. Chip routing on TopMetal2 over the block must keep the same 5 um from the straps.
@@ -149,7 +149,7 @@ Keep-outs
 - The LEF view obstructs the whole outline on Metal1 to TopMetal1, so the chip routes nothing over the block
   on those layers.
 - TopMetal2 over the block is free for the chip's supply straps and its own routing, within the spacing rule
-  above. The block draws nothing on TopMetal2 (run 7, TopMetal2 check).
+  above. The block draws nothing on TopMetal2 (run 12, TopMetal2 check).
 - We set no halo outside the outline. The rows and macros stay 10.08 um inside the east and west edges and
   11.34 um inside the north and south edges, and that margin holds only the pins, their wires and the ends
   of the supply straps.
@@ -183,9 +183,9 @@ Clocks and modes
 
 ``clk`` and ``pclk`` are asynchronous in ``func`` and ``capture``. In ``shift`` the tester must drive both
 ports from one source, in phase at the block's pins, because the constraints time the two clocks together
-and the chains and the configuration bundle cross between them. The ``pclk`` tree is delayed at its root so
-that its mean arrival is within 0.084 ns of the ``clk`` tree's at the slow corner (clock tree step of
-run 7).
+and the chains and the configuration bundle cross between them. The ``pclk`` tree is delayed at its root
+towards the ``clk`` tree's mean arrival. At sign-off the mean arrivals at the registers are 2.779 ns
+(``clk``) and 2.605 ns (``pclk``) at the slow corner, and 1.147 and 1.117 ns at the fast corner (run 12).
 
 .. list-table::
    :header-rows: 1
@@ -211,8 +211,8 @@ run 7).
      - free
      - scan shift and SRAM BIST at 25 MHz
 
-The Liberty views carry the clock insertion delay from each clock pin to the register clock pins. At zero
-input slew they give (run 7):
+The Liberty views carry the clock insertion delay from each clock pin to the register clock pins. At the
+smallest input slew of their tables, over rising and falling edges, they give (run 12):
 
 .. list-table::
    :header-rows: 1
@@ -222,13 +222,13 @@ input slew they give (run 7):
      - Typical, min and max (ns)
      - Fast, min and max (ns)
    * - ``clk``
-     - 1.735, 2.840
-     - 1.110, 1.810
-     - 0.758, 1.222
+     - 1.832, 3.047
+     - 1.131, 1.862
+     - 0.756, 1.217
    * - ``pclk``
-     - 2.608, 2.633
-     - 1.644, 1.663
-     - 1.123, 1.138
+     - 2.570, 2.696
+     - 1.619, 1.692
+     - 1.104, 1.136
 
 The spread for ``clk`` includes the SRAM clock pins, which are clocked about 0.8 ns ahead of the
 registers around them for the SRAM input hold (specification, section SRAM read and hold budgets).
@@ -266,7 +266,7 @@ Port budgets
 ------------
 
 Every port delay counts from the mean clock arrival at the block's registers of that clock, not from the
-clock pin, and sign-off checks the skew of the port registers against that mean (run 8). The mode SDC
+clock pin, and sign-off checks the skew of the port registers against that mean (run 12). The mode SDC
 views carry the mean as ``-reference_pin`` on the register whose arrival lies nearest to it. The budgets
 assume a ``sg13g2_buf_4`` driving every input and a load of 10 fF on every output.
 
@@ -358,7 +358,7 @@ The order of every cell is in the scan chain view.
 - ``scan_out`` follows its chain one ``clk`` edge after the chain's last flop, and falls at the first
   ``clk`` edge after ``scan_en`` falls.
 
-The scan shift check shifted through every chain with no wrong bit (run 7).
+The scan shift check shifted through every chain with no wrong bit (run 12).
 
 SRAM BIST
 ---------
@@ -411,19 +411,20 @@ SHA-256.
      - the shapes under the obstruction
    * - ``fdms_1.0_ab7f1da_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C, SRAMs at -55 C)
-     - each corner in a session of its own, from the routed database, the one SPEF and the ``func``
-       constraints without driving cells, with propagated clocks
-     - ``shift`` and ``capture`` (scan and BIST ports have no arcs), power, and parasitics of their own
-       corner
+     - each corner in a session of its own, from the routed database and the ``func`` constraints without
+       driving cells, with propagated clocks. The slow and fast views read copies of the SPEF with the
+       capacitance scaled by 1.12 and 0.88, as sign-off reads the kit's single set of extraction rules
+     - ``shift`` and ``capture`` (scan and BIST ports have no arcs), power, and the bounds of
+       ``set_max_delay -ignore_clock_latency`` on ``rst_n``, ``presetn`` and ``scan_in[0]``
    * - ``fdms_1.0_ab7f1da.v``
      - all
      - the routed netlist with the scan chains, clock tree and repair buffers
      - filler, decap and antenna cells, and supply connections
    * - ``fdms_1.0_ab7f1da.spef``
      - nominal RC
-     - one extraction of the routed database with the kit's single set of extraction rules, used for every
-       corner
-     - corner RC (sign-off extracts its own parasitics for each corner)
+     - one extraction of the routed database with the kit's single set of extraction rules and the
+       technology LEF's via resistances
+     - corner RC (sign-off scales the capacitance by 1.12 and 0.88 for its slow and fast corners)
    * - ``fdms_1.0_ab7f1da_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
      - one mode each
      - each mode's constraints read in a session of its own on the routed database with the SPEF and written
@@ -449,8 +450,8 @@ holds them equal to the ones built from the routed database.
 Power
 -----
 
-The figures come from ``make check-power`` of 25 December 2026 on the routed database of run 7
-(``final.def``, SHA-256 beginning 1bf461ef6e369c1b, with the hand-off SPEF), at the typical corner with
+The figures come from ``make check-power`` in run 12 on its routed database (``final.def``, SHA-256
+beginning 15056dfac453daed, with the hand-off SPEF), at the typical corner with
 the activity of the testbench's runs on the routed netlist. Standard cells are the sequential,
 combinational and clock tree groups. The SRAM and total columns are estimates, because the SRAM Liberty
 holds one scalar energy per pin transition and one leakage figure per macro, with no dependence on slew,
@@ -471,28 +472,28 @@ testbench's own count in each run, and each activity file spans the same number 
      - Total, estimate (mW)
    * - Full load (``workload``)
      - 47,015
-     - 38.067
-     - 16.301
+     - 37.765
+     - 16.601
      - 0.010
-     - 54.378
+     - 54.377
      - 51.528
-     - 105.906
+     - 105.905
    * - Idle, clocks running (``idle``)
      - 20,099
-     - 4.900
-     - 1.742
+     - 4.407
+     - 1.557
      - 0.010
-     - 6.652
+     - 5.974
      - 0.003
-     - 6.654
+     - 5.977
    * - Region of interest, 512-pixel lines at the full-load line period (``roi``)
      - 47,015
-     - 22.022
-     - 9.221
+     - 21.626
+     - 9.274
      - 0.010
-     - 31.253
+     - 30.911
      - 13.728
-     - 44.981
+     - 44.639
 
 .. list-table::
    :header-rows: 1
@@ -501,32 +502,37 @@ testbench's own count in each run, and each activity file spans the same number 
      - Measured
      - Specification
    * - Idle to full load
-     - 12.2%
+     - 11.0%
      - at most 15%
    * - Region of interest to full load
-     - 57.5%
+     - 56.8%
      - at most 60%
 
 At full load the block draws about 88 mA from each rail at 1.2 V. The power analysis gives no activity to
-the SRAM read data outputs and the buffers and register inputs that they drive (2,222 of 125,513 pins),
+the SRAM read data outputs and the buffers and register inputs that they drive (2,266 of 126,110 pins),
 although the activity files hold their toggles. Their switching and the internal power of those cells are
 in no column, at full load and in the region of interest. The idle run reads no SRAM.
 
 Open items and known limits
 ---------------------------
 
-- Global routing leaves 4 to 11 tracks of overflow on a few edges at the island channels, which the router
-  reports as having free tracks. Detailed routing ends with no violation (run 7).
-- The worst hold slack is 11 ps, in ``shift`` at the fast corner (run 8).
-- The SPEF and the Liberty views come from one extraction with nominal RC, so the slow and fast Liberty
-  views carry nominal wires. Sign-off extracts its own parasitics for each corner.
+- The first full global route of the routing stage ends one track over on one gcell edge at ``lab2``'s
+  south-west corner. The incremental routes after the stage's repairs have no overflow, and detailed
+  routing ends with no violation (run 12).
+- The worst hold slack is 52 ps, in ``shift`` at the fast corner, and 66 ps in ``func`` and ``capture``
+  (run 12). A chip that times the block flat may find hold a few picoseconds worse.
+- The SPEF has nominal capacitance. The slow and fast Liberty views scale it by 1.12 and 0.88, as sign-off
+  does, but no extraction of their own corner lies behind them.
 - The Liberty views model ``func`` only. Chip timing in ``shift`` and ``capture`` needs the netlist, the
   SPEF and the mode's SDC.
 - The SRAM and total power figures are estimates, and the SRAM read data cone has no activity in any
   power figure (section Power).
 - The static IR drop was measured only with sources at the crossings given above, so it stands for the
   chip's straps at those places and that pitch.
-- One mutant (``u_raw_buffer.request_last`` stuck at 1) survives the testbench, because it changes only a
-  read that no specified output uses.
+- Two mutants survive the testbench, both shown equivalent to the design by exhaustive scripts. The
+  testbench checks the SRAMs' line-end reads through BIST, not the count of reads and writes at the SRAM
+  pins.
 - Clock-gating coverage is 91.3% against the specification's 90%. 506 flops run on the free clock, 130 of
   them in the line control.
+- The block carries no metal fill, and the kit's density rules were not run on it. Fill and density are
+  left to the chip.

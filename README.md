@@ -8,43 +8,55 @@ differences. It is hardened flat on IHP SG13G2 with eight single-port SRAMs.
 
 ![Routed layout](doc/layout.png)
 
-The design is signed off: a whole run of `signoff run signoff/fdms.toml` on the routed database of the frozen
-RTL (commit ab7f1da) gave SIGNOFF PASS (30 checks passed; frozen, rebuilt, levels and faults not applicable), and the project's own checks pass. The specification, the
-interface note and the design review table are in `doc/`, and the run table and run records in `runs/`.
+The design is signed off. `make signoff` in a clean clone (run 12 of the run table, commit cdaf35d) rebuilt
+everything from the RTL of the frozen commit ab7f1da to GDS and gave SIGNOFF PASS (30 checks passed; frozen,
+levels, faults and, on that recording run, record not applicable), and the project's own checks passed.
+The hand-off views are release 1.0, tagged `fdms_1.0_ab7f1da`; the integration notes are in
+`doc/integration.rst`. The specification, the interface note and the design review table are in `doc/`,
+and the run table and run records in `runs/`.
 
 ## Targets and results
 
-Figures are from the whole sign-off run and the own checks on the routed database (run 6 and its
-recording rerun in the run table; report excerpts in the record of the first full pass). Power figures are at the
-typical corner with the testbench's activity and use the SRAMs' Liberty models.
+Figures are from run 12 (report excerpts in the run record on closure); the extra DRC rules from run 13.
+Power figures are at the typical corner with the testbench's activity on the routed netlist; the SRAM part
+rests on the SRAMs' abstract Liberty power model and is an estimate.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.70 ns met in every mode | worst setup slack +0.735 ns (`func`), +2.57 ns (`shift`) |
-| Hold, every mode, slow, typical and fast corners | met | worst hold slack +0.011 ns (`shift`, fast) |
+| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.70 ns met in every mode | worst setup slack +0.560 ns (`func`, `capture`), +4.51 ns (`shift`) |
+| Hold, every mode, slow, typical and fast corners | met | worst hold slack +0.052 ns (`shift`, fast), +0.066 ns (`func`, `capture`, fast) |
 | Throughput | 1 pixel per cycle | 1.0 pixel per cycle (workload run) |
 | Latency constant | at most 48 cycles, fixed for every width | 35 cycles at every width |
-| Size | about 32,000 cells (ceiling 64,000) | 26,106 cells synthesized, 34,885 placed with scan, tree and repair |
-| Utilization | 53% | 53.03% (die 2611.68 x 1319.22 um) |
-| Static IR drop | at most 3% per rail | 0.10% (1.25 mV) |
-| Idle standard-cell power | at most 15% of full load | 12.2% (6.65 of 54.4 mW) |
-| Half-width region of interest | at most 60% of full load | 57.5% |
+| Size | about 32,000 cells (ceiling 64,000) | 26,106 cells synthesized, 35,185 placed with scan, tree and repair |
+| Outline | die at most 3,445,381 um2 (frozen at RTL freeze) | 2611.68 x 1319.22 um, 3,445,380 um2 |
+| Utilization | 53% | 53.29% |
+| Static IR drop | at most 3% per rail | 0.30% (3.6 mV) |
+| Idle standard-cell power | at most 15% of full load | 11.0% (5.97 of 54.38 mW) |
+| Half-width region of interest | at most 60% of full load | 56.8% (30.91 of 54.38 mW) |
+| Power at full load | | 105.9 mW (cells 54.4, SRAMs 51.5, estimate) |
 | Flops behind clock gates | at least 90% | 91.3% of 5,813 |
 | Scan | four chains, shifted through every chain | chains of 1,453 and 1,454 flops, no wrong bit |
-| DRC and LVS | clean, no waiver | 0 markers, LVS clean |
+| DRC and LVS | clean, no waiver | 0 markers (590 rules; 862 with the extra rules, run 13), LVS clean |
+| Global routing | | no overflow in the routes that detailed routing starts from |
 | Routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | signals on Metal2 to Metal5, 0 TopMetal2 shapes |
-| Testbench line and branch coverage | at least 90% | 99.2% and 99.0% |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 |
+| Testbench line and branch coverage | at least 90% | 98.9% and 98.6% |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 |
 
 Open items and weaknesses that the run does not show:
 
-- Global routing leaves 4 to 11 tracks of overflow on a few edges of the island channels, which the router
-  reports as still having free tracks; detailed routing ends with no violation.
-- The worst hold slack is 11 ps (shift mode, fast corner).
-- The hand-off SPEF and timing views come from one extraction with nominal RC; sign-off extracts its own
-  parasitics for each corner.
-- One mutant (`u_raw_buffer.request_last` stuck at 1) survives, because it changes only a read that no
-  specified output uses (run record on mutants and coverage).
+- The first full global route of the routing stage still ends one track over on one gcell edge at
+  `lab2`'s south-west corner; the incremental routes after the stage's repairs remove it.
+- Hold repair aims at 0.1 ns on estimated wires, and extraction takes up to 0.05 ns of it back, so the
+  worst hold slack at sign-off is 52 ps.
+- The Liberty views model the functional mode only, and the hand-off SPEF has nominal capacitance (the
+  slow and fast Liberty views are written from copies scaled by 1.12 and 0.88, as sign-off reads the kit's
+  single set of rules).
+- The power analysis gives no activity to the SRAM read data outputs and the cells that they drive (2,266
+  of 126,110 pins), so that switching is in no power figure.
+- Two mutants survive: bit 14 of the vertical candidate's diagonal sum (proved equivalent by an exhaustive
+  script) and bit 8 of a product in the horizontal Lab converter (undecided by the proof's time limit, and
+  equivalent by an exhaustive check). The testbench checks the SRAMs' line-end reads through BIST, not the
+  count of reads and writes at the SRAM pins.
 - Clock-gating coverage is 1.3 points above its target; 506 flops run on the free clock, 130 of them in the
   line control.
 
@@ -55,9 +67,10 @@ Open items and weaknesses that the run does not show:
 | `rtl/` | SystemVerilog, one module per file; `fdms.sv` is the top |
 | `tb/` | self-checking testbench (`fdms_tb.sv`, twelve runs) and the RTL file list |
 | `model/` | Python reference model, its unit tests and the case generator |
-| `tests/cases/` | generated testbench cases, and bad inputs of the project's own checks |
+| `tests/cases/` | generated testbench cases, bad inputs of the project's own checks, the top of the views' read-back |
 | `constraints/` | SDC for the modes `func`, `shift` and `capture`, and the flow's own SDC |
-| `flow/` | floorplan generator, macro and pin placement, power grid, scan, clock tree, routing and view scripts |
+| `flow/` | floorplan, macro and pin placement, power grid, scan, clock tree, routing, congestion map and view scripts |
+| `views/` | the text hand-off views of release 1.0 (LEF, Liberty, SDC, scan chains), generated by `make views` |
 | `checks/` | the project's own checks: clock gating, four-state reset, scan shift, utilization, TopMetal2, power |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | the run table and the records of runs that decided something |
@@ -81,6 +94,10 @@ constraint that matches nothing, an illegal macro or an unconnected supply), the
 check, the equivalence proof of the placed netlist against the RTL, and `signoff run --early` on the placed
 DEF.
 
-`make signoff` rebuilds everything from the checkout to GDS and runs the whole sign-off and the project's own
-checks (`make checks`, `make check-bad-inputs`). `make views` writes the hand-off views: GDS, LEF, Liberty for
-each corner, the scan-inserted netlist, SPEF and SDC.
+`make signoff` rebuilds everything from the checkout to GDS and runs the whole sign-off, the project's own
+checks (`make checks`, `make check-bad-inputs`), the manifest of the views and their read-back in the timer.
+`make views` writes the hand-off views into `build/fdms/views`: GDS, LEF, Liberty for each corner, the
+scan-inserted netlist, SPEF, SDC for each mode and the scan chain description; `make check-power` adds the
+power report and `make manifest` the list of views with their checksums. `make committed-views` copies the
+text views into `views/`. `make groute` stops the flow at global routing, where floorplan changes are
+judged. The tools and which step each one runs are listed in `tools/README.rst`.
