@@ -250,3 +250,13 @@ netlist (58.0% of the frozen core) and the power check under limits that its fig
 The IR drop rose with the two-cut via stacks between the TopMetal1 straps and the rails, and stays a tenth
 of the 3% limit. Not checked in this run: the kit's extra DRC rules (run 13) and the density rules, which
 ``make signoff`` leaves out.
+
+Checks of the floorplan
+-----------------------
+
+The floorplan script's two new checks and the channel checks of ``flow/check_floorplan.tcl`` were each
+seen to fail once on a bad input. With ``lab2`` at x 961.44 um a strap stood 6.56 um from its keep-out
+edge and the script stopped (``floorplan: FAIL a TopMetal1 strap runs 6.56 um from lab2's corner at x
+951.44``); a netlist grown by 20,000 gates filled 58.0% of the frozen core and the script stopped (this is
+now a bad input of ``make check-bad-inputs``). On a copy of the placed DEF with ``count`` moved to x
+1780.80 um the floorplan check failed with ``channel between the islands is 33.44 um``.
