@@ -134,3 +134,21 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - 0
      - as run 12
      - release_1_0.rst
+   * - 14
+     - ``make signoff`` in a clean clone of the release commit 4a810f7: SIGNOFF PASS, own checks pass
+     - +0.560 (func, slow)
+     - 0.000
+     - +0.052 (shift, fast)
+     - 0 after repairs
+     - 0
+     - 35,185 cells, 53.29%
+     - release_1_0.rst
+   * - 15
+     - ``signoff run --release`` on the database of run 14: SIGNOFF PASS
+     - +0.560 (func, slow)
+     - 0.000
+     - +0.052 (shift, fast)
+     - as run 14
+     - 0
+     - as run 14
+     - release_1_0.rst

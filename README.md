@@ -8,16 +8,18 @@ differences. It is hardened flat on IHP SG13G2 with eight single-port SRAMs.
 
 ![Routed layout](doc/layout.png)
 
-The design is signed off. `make signoff` in a clean clone (run 12 of the run table, commit cdaf35d) rebuilt
-everything from the RTL of the frozen commit ab7f1da to GDS and gave SIGNOFF PASS (30 checks passed; frozen,
-levels, faults and, on that recording run, record not applicable), and the project's own checks passed.
-The hand-off views are release 1.0, tagged `fdms_1.0_ab7f1da`; the integration notes are in
-`doc/integration.rst`. The specification, the interface note and the design review table are in `doc/`,
+The design is signed off and released. Release 1.0 is commit 4a810f7, built from the frozen RTL of commit
+ab7f1da: `make signoff` in a clean clone of it (run 14 of the run table) rebuilt everything to GDS and gave
+SIGNOFF PASS (31 checks passed; frozen, levels and faults not applicable) with every own check passing, and
+`signoff run signoff/fdms.toml --release` on that database (run 15) gave SIGNOFF PASS. The hand-off views
+carry the tag `fdms_1.0_ab7f1da`; `make signoff` or `make views` writes them into `build/fdms/views`, the
+text views are kept in `views/`, and the integration notes are in `doc/integration.rst`. The specification, the interface note and the design review table are in `doc/`,
 and the run table and run records in `runs/`.
 
 ## Targets and results
 
-Figures are from run 12 (report excerpts in the run record on closure); the extra DRC rules from run 13.
+Figures are from the release runs 14 and 15, which equal those of run 12 (report excerpts in the run
+records on closure and on release 1.0); the extra DRC rules are from run 13, on the same layout.
 Power figures are at the typical corner with the testbench's activity on the routed netlist; the SRAM part
 rests on the SRAMs' abstract Liberty power model and is an estimate.
 
