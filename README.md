@@ -13,8 +13,13 @@ ab7f1da: `make signoff` in a clean clone of it (run 14 of the run table) rebuilt
 SIGNOFF PASS (31 checks passed; frozen, levels and faults not applicable) with every own check passing, and
 `signoff run signoff/fdms.toml --release` on that database (run 15) gave SIGNOFF PASS. The hand-off views
 carry the tag `fdms_1.0_ab7f1da`; `make signoff` or `make views` writes them into `build/fdms/views`, the
-text views are kept in `views/`, and the integration notes are in `doc/integration.rst`. The specification, the interface note and the design review table are in `doc/`,
-and the run table and run records in `runs/`.
+text views are kept in `views/`, and the integration notes are in `doc/integration.rst`. The
+specification, the interface note and the design review table are in `doc/`, and the run table and run
+records in `runs/`.
+
+Closed in this release: every target below, zero overflow in the global routes that detailed routing
+starts from, hold repair in every mode that sign-off times, the frozen outline as a goal of the locked
+limits, the hand-off views with their manifest, and the kit's extra DRC rules on the released layout.
 
 ## Targets and results
 
