@@ -240,10 +240,25 @@ Registers are 32 bits wide, at word addresses. Unused bits read 0 and are ignore
      - RO
      - 0
      - committed phase
+   * - 0x030
+     - ``OPTION``
+     - RW
+     - 0
+     - bit 0 ``MEDIAN_BYPASS``: staged option, 1 leaves out the median (from release 1.1)
+   * - 0x034
+     - ``ACTIVE_OPTION``
+     - RO
+     - 0
+     - bit 0 committed ``MEDIAN_BYPASS`` (from release 1.1)
 
 Staging registers keep every written bit of their field, legal or not; only ``COMMIT`` checks the values.
-After ``presetn`` alone, ``ACTIVE_*`` read 0 and ``CONFIG_STATE`` reads 0x8 while the core still holds its
-set.
+``MEDIAN_BYPASS`` has no illegal value. After ``presetn`` alone, ``ACTIVE_*`` read 0 and ``CONFIG_STATE``
+reads 0x8 while the core still holds its set, which keeps its option bit too. In release 1.0, 0x030 and
+0x034 are unlisted addresses.
+
+With ``MEDIAN_BYPASS`` set in a frame's set, every output pixel of that frame is the centre pixel's
+direction-selected interpolation without the median (specification, section Output interpolation and
+median). Timing, latency and the sideband do not change.
 
 Any other address reads 0, ignores a write, and answers with ``pslverr``. A write to a read-only register is
 ignored and answers with ``pslverr``.
@@ -280,11 +295,18 @@ ignored and answers with ``pslverr``.
 Configuration sequence
 ~~~~~~~~~~~~~~~~~~~~~~
 
-1. Write ``WIDTH``, ``HEIGHT`` and ``PHASE`` in any order.
+1. Write ``WIDTH``, ``HEIGHT``, ``PHASE`` and ``OPTION`` in any order.
 2. Write 1 to ``CTRL.COMMIT``. A valid set is copied to the committed set and ``ACTIVE_*`` at once. An invalid
    one sets ``commit_rejected`` and changes nothing else.
 3. Poll ``CONFIG_STATE`` until ``transfer_busy`` and ``transfer_pending`` are 0 and ``core_ready`` is 1. The
    next frame start after that uses the new set.
+
+With no transfer in flight, the transfer request rises at the first rising ``pclk`` edge after the one that
+ends the ``COMMIT``'s access phase, and the core loads the set at the third rising ``clk`` edge after that
+(two in the request synchronizer and one in the load register). A frame start sampled at the load's own
+edge may use either set (section Where requests meet), and one sampled at any later edge uses the new set.
+In silicon the synchronizer may take one ``clk`` edge more, so software waits for ``core_ready`` as in
+step 3.
 
 SRAM BIST
 ~~~~~~~~~
@@ -336,7 +358,7 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - APB write to ``WIDTH``, ``HEIGHT`` or ``PHASE`` while a transfer is in flight
+   * - APB write to ``WIDTH``, ``HEIGHT``, ``PHASE`` or ``OPTION`` while a transfer is in flight
      - The staging register takes the value. The set in flight is unchanged. The value reaches the core only
        with a later ``COMMIT``.
    * - ``COMMIT`` while a transfer is in flight
@@ -350,6 +372,11 @@ Where requests meet
      - ``short_frame`` is set. The old frame is abandoned and the new one starts.
    * - A frame start in the same cycle as a transfer completes at the core
      - The order is free: the frame uses either the old or the new set, always whole.
+   * - A frame start sampled at the first rising ``clk`` edge after the one at which the core loads a set
+     - The frame uses the new set, option included.
+   * - ``COMMIT`` of a changed ``MEDIAN_BYPASS`` while a frame runs
+     - The frame in flight keeps its value to its last output pixel, flush rows included. The next frame
+       start after the set reaches the core uses the new value.
    * - ``bist_en`` rises while a frame runs
      - The pixel timing continues, the frame's output pixels are undefined, and the SRAM accesses follow the
        BIST ports. The next frame that starts after ``bist_en`` has fallen is correct without a new commit.

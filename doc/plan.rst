@@ -161,6 +161,13 @@ vertical candidate exactly. From it, ``dR = R - G`` and ``dB = B - G`` (11-bit s
 output is ``R' = clamp10(G + median(dR))``, ``G' = G`` and ``B' = clamp10(G + median(dB))``, with the medians
 over the mirrored 3x3.
 
+From release 1.1 the configuration holds one option bit, ``median_bypass``. With it set, the median is left
+out and the output is the centre pixel's own interpolation: ``R' = clamp10(G + dR)``, ``G' = G`` and
+``B' = clamp10(G + dB)``. Since ``dR`` and ``dB`` are exact differences of values in 0..1023, the clamps never
+act and the result equals the selected candidate's R, G and B. Inspection jobs use it to see the colour
+differences before smoothing. The bit resets to 0, which is the behaviour of release 1.0, and it changes
+neither the latency nor the throughput nor the sideband.
+
 Pipeline
 --------
 
@@ -311,8 +318,9 @@ Line control
   ``in_frame_start`` without ``in_line_start`` is ignored.
 - A line carries exactly W pixels in consecutive cycles. The line period is at least W + 16 cycles (minimum
   horizontal blanking of 16).
-- The frame's width, height and phase are latched at its frame start from the newest committed set that the
-  core holds.
+- The frame's width, height, phase and option bit are latched at its frame start from the newest committed
+  set that the core holds, and they stay with the frame's line events to the output, so a commit during a
+  frame never changes the frame in flight.
 - After row H-1, five flush lines follow at the measured period P. The next frame may start at
   ``T(H-1) + 6P`` at the earliest. The drain of the last flush line overlaps the next frame's row 0, which only
   writes the raw line buffer.
@@ -379,9 +387,10 @@ Further rules that the model fixes:
 Configuration and status
 ------------------------
 
-The APB register file lives in the ``pclk`` domain. Width, height and phase are written to staging
-registers and take effect together when software writes ``COMMIT``, which checks the staged values and copies
-them into the committed set. The committed set is copied into a held bundle while no transfer is in flight,
+The APB register file lives in the ``pclk`` domain. Width, height, phase and, from release 1.1, the option
+bit ``median_bypass`` are written to staging registers and take effect together when software writes
+``COMMIT``, which checks the staged values and copies them into the committed set. The option bit has no
+illegal value, so it never causes ``commit_rejected``. The committed set is copied into a held bundle while no transfer is in flight,
 and a four-phase request and acknowledge handshake, synchronized in both directions, moves it to the core.
 The core keeps it as its next set and latches the newest next set at each accepted frame start, so a frame
 never runs with half of a new configuration. A commit during a transfer is sent when the transfer ends.
@@ -674,3 +683,165 @@ The RTL is frozen at commit ab7f1da, after the first full pass: the whole sign-o
 every check but the run record, the testbench passes all twelve runs, line coverage is 99.2% and branch
 coverage 99.0%. The outline above (die 2611.68 x 1319.22 um, 3,445,380 um2) is frozen with it. From here
 on an RTL change needs a reason from a report, a review or a failing test.
+
+Release 1.1: median bypass
+--------------------------
+
+Release 1.1 adds the option bit ``median_bypass`` (section Output interpolation and median) as a functional
+ECO on the routed database of release 1.0. The RTL of release 1.0 and the scripts that build its database
+stay as they are. The change to the RTL, the model and the testbench is a patch in ``eco/``, which make
+applies to a copy of the project under ``build/`` and synthesizes there with the same synthesis script. An
+ECO stage then edits the routed database of release 1.0 until it matches that netlist, and equivalence
+compares the two.
+
+Registers
+~~~~~~~~~
+
+The bit follows the path of the Bayer phase from the APB registers to the line control, and then the path
+of the line tags to the median. Every new register is a scan flop behind the clock gate of the bank that
+it joins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock and gate
+     - Reset
+     - Loads
+   * - ``u_apb_regs.write_option``
+     - ``pclk``, ungated like the other write decodes
+     - 0
+     - a write to ``OPTION`` in the cycle after the setup phase
+   * - ``u_apb_regs.staging_option``
+     - ``pclk``, staging gate, whose enable also takes ``write_option``
+     - 0
+     - ``pwdata[0]`` on a write to ``OPTION``
+   * - ``u_apb_regs.committed_option``
+     - ``pclk``, committed gate
+     - 0
+     - the staged bit at an accepted ``COMMIT``
+   * - ``u_apb_regs.bundle_option``
+     - ``pclk``, bundle gate
+     - none
+     - the committed bit when a transfer starts
+   * - ``u_config_sync.next_option``
+     - ``clk``, next-set gate
+     - 0
+     - the bundle bit at the load
+   * - ``u_line_timing.stream_option``
+     - ``clk``, as ``stream_phase``
+     - 0
+     - the next set's bit at an accepted frame start
+   * - ``u_raw_delay.out_option``
+     - ``clk``, tag gate of the raw delay line
+     - none
+     - the frame's bit as a tag of each line event
+   * - ``u_median.operand_option``
+     - ``clk``, operand gate
+     - none
+     - the line tag, with every pixel into the median
+   * - ``u_median.middle_option``, ``u_median.middle_red_bypass``, ``u_median.middle_blue_bypass``
+     - ``clk``, middle gate
+     - none
+     - the bit, and ``clamp10(G + dR)`` and ``clamp10(G + dB)`` of the centre pixel (10 bits each)
+
+That is 29 flops. The bundle bit is held data of the existing bundle and crosses under the same
+handshake. The held bundle has no reset, so ``presetn`` during a transfer leaves the core with the whole
+old or the whole new set, option included.
+
+The line tag reaches the median from the raw delay line, not through the tags of the median line buffer.
+Those tags sit in the schedule module that the Lab and count buffers share, and a new tag there would give
+both of them registers with a constant input, which synthesis keeps. The delay line loads the tag of line
+event r one cycle before its first delayed column, and the tag of event r+1 no earlier than one line period
+later, at least W + 15 cycles on. The median takes the last pixel of event r five cycles after the delay
+line's last column (two cycles of output interpolation and three of the median buffer), so the tag is
+steady for every pixel of its line with ten cycles to spare. An assertion in the RTL checks that the tag
+never changes in a cycle in which the median takes a pixel.
+
+Select and timing
+~~~~~~~~~~~~~~~~~
+
+The median's result bank takes ``red = middle_option ? middle_red_bypass : clamp10(middle_green +
+median(dR))``, and blue likewise. The bypass values are formed in the middle stage from the operand bank
+(centre ``dR``, ``dB`` and ``G``), so the select is one two-input mux in front of the 20 result registers and
+adds no stage. Its select and one data input leave registers of the middle stage. The median path into the
+result registers had 1.34 ns of setup slack at the slow corner in release 1.0 (red, 1.91 ns for blue; the
+timer on the release's DEF and SPEF with the ``func`` constraints), against about 0.2 ns for the mux.
+The new paths from the operand bank are an 11-bit addition and a clamp, well under one period.
+
+The median's operands are not held in bypass. The operand bank keeps loading with every valid pixel,
+because the centre differences that the bypass passes on are in the same bank, and holding the other
+eight would need a second gate whose enable combines the option with the stage valid, on the late enable
+path that the specification's power rules keep short. With no valid pixel the operands hold as before.
+The median network therefore toggles in bypass, and the power targets stand with the bit clear.
+
+Registers and interface
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``OPTION`` (0x030) holds the staged bit and ``ACTIVE_OPTION`` (0x034) the committed one, both in bit 0
+(interface note, section Registers). The addresses 0x028 and 0x02C stay unlisted. A read of either new
+register and a write to ``OPTION`` answer without ``pslverr``; a write to ``ACTIVE_OPTION`` is ignored with
+``pslverr``.
+
+ECO stage
+~~~~~~~~~
+
+The stage reads the routed database of release 1.0 and the netlist of the patched copy.
+
+- New registers, the 29 above, are created under their names in the new netlist, as scan flops. Their
+  fan-in cones are copied from the new netlist down to registers, ports and clock gates that the database
+  already holds, which are found by name. A new flop takes the clock net, reset net and scan enable net
+  of a neighbouring flop of the same bank, and is stitched into that flop's scan chain right after it.
+- Registers of release 1.0 whose function changes get a gate at their input, and no start cell loses its
+  function or is removed. The 20 result registers of the median get a mux. ``prdata[0]`` gets an OR with
+  the read of the two new registers, ``pslverr`` an AND that clears it for the two new addresses, and the
+  staging gate's enable an OR with ``write_option``.
+- The new cells are placed in free sites near their connections, with every start cell locked. Fillers in
+  the way are the only start cells removed.
+- The touched nets are routed incrementally, setup and hold are repaired on the touched paths, the rows
+  are filled again, and the stage writes the database, DEF, GDS and views.
+
+Spare cells
+~~~~~~~~~~~
+
+The stage also places spare cell groups for later metal-only changes, since the base layers change in
+this release anyway. Each group holds ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``,
+``sg13g2_mux2_1``, ``sg13g2_buf_1`` and an ``sg13g2_sdfrbpq_1`` scan flop, with an ``sg13g2_tielo_1`` and an
+``sg13g2_tiehi_1`` that tie every input (the flop's clock and data low, its reset high). Eight cells a group.
+
+The count follows from the distance that a metal-only change can bridge. A spare within about 250 um
+adds at most about 0.1 ns of wire at the slow corner on Metal2 and Metal3, which the paths with the least
+slack (0.56 ns) can take. The core outside the macros and their keep-outs is about 2.0 mm2, so one group
+for each 0.0625 mm2 of it (a square of 250 um, whose corners are 250 um from its centre in the router's
+directions) gives 32 groups, or 256 cells (0.7% of the 35,185 cells of release 1.0, about 0.1 point of
+utilization).
+
+The core is cut into 8 by 4 tiles of 324 by 324 um, and the 32 groups are shared among the tiles in
+proportion to each tile's standard-cell area (largest remainder), so that a tile that is mostly macro gets
+few. Within a tile the groups stand at the centroid of its cells, spread along a row by one group width
+when there are several. Their tied inputs and unread outputs are listed in the sign-off configuration of
+the ECO with that reason.
+
+ECO targets
+~~~~~~~~~~~
+
+The figures of the ``frozen`` check are bounded from this plan before the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``
+     - at most 1,500
+     - 29 flops, about 75 gates of logic and muxes, up to 40 repair buffers, 256 spare cells, and new fillers
+       in the gaps around the new cells (up to two for each of the 400 new cells)
+   * - ``cells_removed``
+     - at most 1,200
+     - fillers only, up to three under each new cell
+   * - ``nets_rerouted``
+     - at most 1,500
+     - about 250 new nets, about 150 nets of release 1.0 whose pins change (register inputs, chain links,
+       clock, reset and scan enable leaves, sources of new loads), and up to about 1,000 nets (3% of the
+       block's 36,000) that the detailed router may rip up around them
