@@ -181,8 +181,21 @@ VIEW_ENV = LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" FINAL_ODB=$(FINAL_ODB) FINAL_GDS
 
 $(eval $(call content_stamp,view_scripts,flow/scan_chains.tcl))
 
+# Release 1.0 went out with timing views of the functional mode only. From release 1.1 on, set
+# SHIFT_LIBERTY = 1 for views of the shift mode at slow and fast, which time the scan and BIST ports.
+SHIFT_LIBERTY = 0
+SHIFT_SDC = constraints/shift.sdc
+SHIFT_VIEWS = $(if $(filter 1,$(SHIFT_LIBERTY)),shift_slow shift_fast)
+
+# The views are written again whenever the set of views changes.
+$(SUMS)/view_set.sum: FORCE
+	@mkdir -p $(SUMS)
+	@echo "mode views: $(SHIFT_VIEWS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# $(call write_view,VIEW,LIBERTY,ENVIRONMENT)
 define write_view
-	$(VIEW_ENV) VIEW=$(1) LIB_FILES="$(2)" $(PNR) flow/views.tcl > $(LOGS)/views_$(1).log 2>&1 \
+	$(VIEW_ENV) $(3) VIEW=$(1) LIB_FILES="$(2)" $(PNR) flow/views.tcl > $(LOGS)/views_$(1).log 2>&1 \
 	  || { tail -5 $(LOGS)/views_$(1).log; exit 1; }
 endef
 
@@ -190,7 +203,7 @@ endef
 
 views: $(VIEWS)/fdms.v
 
-$(VIEWS)/$(VIEW_TAG).v: $(FINAL_GDS) $(SUMS)/views.sum $(SUMS)/view_scripts.sum
+$(VIEWS)/$(VIEW_TAG).v: $(FINAL_GDS) $(SUMS)/views.sum $(SUMS)/view_scripts.sum $(SUMS)/view_set.sum
 	@test -n "$(RTL_COMMIT)" || { echo "views: no commit has changed rtl/, so the views have no tag"; exit 1; }
 	@git diff --quiet HEAD -- rtl/ || { echo "views: rtl/ differs from its commit $(RTL_COMMIT)"; exit 1; }
 	rm -rf $(VIEWS) $(VIEW_WORK) && mkdir -p $(VIEWS) $(VIEW_WORK)
@@ -199,6 +212,11 @@ $(VIEWS)/$(VIEW_TAG).v: $(FINAL_GDS) $(SUMS)/views.sum $(SUMS)/view_scripts.sum
 	$(call write_view,slow,$(SLOW_LIBS))
 	$(call write_view,typ,$(TYP_LIBS))
 	$(call write_view,fast,$(FAST_LIBS))
+ifeq ($(SHIFT_LIBERTY),1)
+	grep -v "^set_driving_cell" $(SHIFT_SDC) > $(VIEW_WORK)/timing_view_shift.sdc
+	$(call write_view,shift_slow,$(SLOW_LIBS),VIEW_SDC=$(VIEW_WORK)/timing_view_shift.sdc)
+	$(call write_view,shift_fast,$(FAST_LIBS),VIEW_SDC=$(VIEW_WORK)/timing_view_shift.sdc)
+endif
 	$(call write_view,func,$(TYP_LIBS))
 	$(call write_view,shift,$(TYP_LIBS))
 	$(call write_view,capture,$(TYP_LIBS))
@@ -220,6 +238,7 @@ manifest: $(VIEWS)/fdms.v
 # The text views that integration reads are kept in the repository, and sign-off holds them equal
 # to the ones just built.
 COMMITTED_VIEWS = $(VIEW_TAG).lef $(VIEW_TAG)_slow.lib $(VIEW_TAG)_typ.lib $(VIEW_TAG)_fast.lib \
+	$(foreach view,$(SHIFT_VIEWS),$(VIEW_TAG)_$(view).lib) \
 	$(VIEW_TAG)_func.sdc $(VIEW_TAG)_shift.sdc $(VIEW_TAG)_capture.sdc $(VIEW_TAG)_scan_chains.txt
 
 committed-views: $(VIEWS)/fdms.v

@@ -115,8 +115,10 @@ if {$view eq "layout"} {
   exit
 }
 
-if {$view in {slow fast}} {
-  read_spef $work/fdms_$view.spef
+# A timing view of a test mode is named MODE_CORNER.
+set corner [lindex [split $view _] end]
+if {$corner in {slow fast}} {
+  read_spef $work/fdms_$corner.spef
 } else {
   read_spef $views/$tag.spef
 }
@@ -133,9 +135,14 @@ if {$view in {func shift capture}} {
 }
 
 # TIMING VIEW OF ONE CORNER
-# The constraints have no driving cells, which the model would otherwise add to every arc.
+# The constraints have no driving cells, which the model would otherwise add to every arc. A test
+# mode's view gets a library name of its own, so that a top can read it beside the functional one.
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 write_timing_model -library_name fdms_$view -cell_name fdms $work/fdms_$view.lib
-tagged_copy $work/fdms_$view.lib $views/${tag}_$view.lib "/*" "/* $origin Corner $view. */" [dict create \
+set scope "Corner $view."
+if {$corner ne $view} {
+  set scope "Mode [lindex [split $view _] 0], corner $corner."
+}
+tagged_copy $work/fdms_$view.lib $views/${tag}_$view.lib "/*" "/* $origin $scope */" [dict create \
   "  comment : *;" "  comment : \"$origin\";\n  revision : \"$release $commit\";"]
