@@ -255,23 +255,49 @@ SIGNOFF_REFERENCE = build/signoff/$(DESIGN)
 READ_BACK = $(BUILD)/read_back
 READ_BACK_CORNERS = slow:$(firstword $(SLOW_LIBS)):slow_1p08V_125C typ:$(firstword $(TYP_LIBS)):typ_1p20V_25C \
 	fast:$(firstword $(FAST_LIBS)):fast_1p32V_m40C
+READ_BACK_COMPARE = python3 flow/read_back.py --reference $(SIGNOFF_REFERENCE)/timing \
+	$(foreach view,$(SHIFT_VIEWS),--mode-view $(view))
 
-.PHONY: views-read-back
-
-views-read-back: $(VIEWS)/fdms.v flow/read_back.tcl flow/read_back.py
-	rm -rf $(READ_BACK) && mkdir -p $(READ_BACK)
+# $(call read_back_views,RESULTS,LIBERTY_FOLDER) times every mode at every corner. A mode is read through
+# its own Liberty where the views have one at that corner, and through the functional one elsewhere.
+define read_back_views
+	rm -rf $(1) && mkdir -p $(1)
 	for mode in func shift capture; do \
 	  for entry in $(READ_BACK_CORNERS); do \
 	    corner=$${entry%%:*}; folder=$${entry##*:}; cells=$${entry#*:}; cells=$${cells%:*}; \
-	    TECH_LEF=$(TECH_LEF) BLOCK_LEF=$(VIEWS)/$(VIEW_TAG).lef LIB_FILES="$$cells $(VIEWS)/$(VIEW_TAG)_$$corner.lib" \
+	    view=$$corner; case " $(SHIFT_VIEWS) " in *" $${mode}_$$corner "*) view=$${mode}_$$corner;; esac; \
+	    TECH_LEF=$(TECH_LEF) BLOCK_LEF=$(VIEWS)/$(VIEW_TAG).lef LIB_FILES="$$cells $(2)/$(VIEW_TAG)_$$view.lib" \
 	    TOP_NETLIST=tests/cases/views_top.v TOP_SDC=tests/cases/views_top_$$mode.sdc \
-	    SIGNOFF_TIMING=$(SIGNOFF_REFERENCE)/timing/$$mode/$$folder/sta.tsv OUT=$(READ_BACK)/$${mode}_$$corner.tsv \
-	    openroad -exit -no_init -no_splash flow/read_back.tcl > $(READ_BACK)/$${mode}_$$corner.log 2>&1 \
-	      || { tail -3 $(READ_BACK)/$${mode}_$$corner.log; exit 1; }; \
+	    SIGNOFF_TIMING=$(SIGNOFF_REFERENCE)/timing/$$mode/$$folder/sta.tsv OUT=$(1)/$${mode}_$$corner.tsv \
+	    openroad -exit -no_init -no_splash flow/read_back.tcl > $(1)/$${mode}_$$corner.log 2>&1 \
+	      || { tail -3 $(1)/$${mode}_$$corner.log; exit 1; }; \
 	  done; \
 	done
-	python3 flow/read_back.py --reference $(SIGNOFF_REFERENCE)/timing --results $(READ_BACK) \
-	  > $(READ_BACK)/comparison.txt; status=$$?; tail -3 $(READ_BACK)/comparison.txt; exit $$status
+endef
+
+.PHONY: views-read-back views-read-back-bad-input
+
+views-read-back: $(VIEWS)/fdms.v flow/read_back.tcl flow/read_back.py
+	$(call read_back_views,$(READ_BACK),$(VIEWS))
+	$(READ_BACK_COMPARE) --results $(READ_BACK) > $(READ_BACK)/comparison.txt; status=$$?; \
+	  sed -n '/^Summary/,$$p' $(READ_BACK)/comparison.txt; exit $$status
+
+# The slow shift view with every delay and constraint halved must fail the comparison (exit 1), with
+# optimistic checks at that mode and corner only.
+READ_BACK_BAD = $(BUILD)/read_back_bad
+
+views-read-back-bad-input: $(VIEWS)/fdms.v flow/read_back.tcl flow/read_back.py tests/cases/checks/scale_liberty.py
+	@test "$(SHIFT_LIBERTY)" = 1 || { echo "views-read-back-bad-input: cannot run without the shift views (SHIFT_LIBERTY = 1)"; exit 2; }
+	rm -rf $(READ_BACK_BAD) && mkdir -p $(READ_BACK_BAD)/liberty
+	cp $(VIEWS)/*.lib $(READ_BACK_BAD)/liberty/
+	python3 tests/cases/checks/scale_liberty.py 0.5 $(VIEWS)/$(VIEW_TAG)_shift_slow.lib \
+	  $(READ_BACK_BAD)/liberty/$(VIEW_TAG)_shift_slow.lib
+	$(call read_back_views,$(READ_BACK_BAD)/tables,$(READ_BACK_BAD)/liberty)
+	$(READ_BACK_COMPARE) --results $(READ_BACK_BAD)/tables > $(READ_BACK_BAD)/comparison.txt; status=$$?; \
+	  sed -n '/over the tolerance/,/^$$/p' $(READ_BACK_BAD)/comparison.txt > $(READ_BACK_BAD)/optimistic.txt; \
+	  sed -n '/^Summary/,$$p' $(READ_BACK_BAD)/comparison.txt; \
+	  test $$status -eq 1 && grep -q "^shift    slow" $(READ_BACK_BAD)/optimistic.txt \
+	  && ! grep -v -e "^shift    slow" -e "over the tolerance" -e "^$$" $(READ_BACK_BAD)/optimistic.txt
 
 # DESIGN REVIEW REPORTS
 # Read capture at the SRAM pins, hold into the SRAMs after the tree, and the paths to bist_dout in
@@ -427,3 +453,5 @@ check-bad-inputs:
 	  --release $(RELEASE) --rtl-commit $(RTL_COMMIT) --report $(CHECKS)/bad/power.rpt > $(CHECKS)/bad/power.log; \
 	  status=$$?; cat $(CHECKS)/bad/power.log; test $$status -eq 1 && ! grep -q "^missing" $(CHECKS)/bad/power.log \
 	  && test $$(grep -c "of full load, target" $(CHECKS)/bad/power.log) -eq 2
+	# The read-back's bad input is a timing view of the shift mode, which releases carry from 1.1 on.
+	$(if $(SHIFT_VIEWS),$(MAKE) --no-print-directory views-read-back-bad-input)

@@ -27,91 +27,132 @@ LATENCY_FREE = {
     "presetn": MODES,
     "scan_in[0]": ("func", "capture"),  # budgeted against clk, and shifts into pclk flops first
 }
-SETUP_KINDS = {"setup", "recovery", "output setup"}
-HOLD_KINDS = {"hold", "removal", "output hold"}
+# Sign-off's late paths (setup, recovery, output and latch setup) and early ones (hold, removal, output hold)
+CHECKS = {"max": "setup", "min": "hold"}
+
+
+class Unreadable(Exception):
+    pass
 
 
 def group_of(port):
     for name, pattern in GROUPS:
         if re.fullmatch(pattern, port):
             return name
-    raise ValueError(f"port {port} is in no group")
+    raise Unreadable(f"port {port} is in no group")
 
 
-def signoff_slacks(path, ports):
-    """Worst setup and hold slack of the paths that start or end at each port, from sign-off's table."""
+def signoff_table(path):
+    """Sign-off's ports, and the worst setup and hold slack of the paths that start or end at each."""
+    ports, rows = set(), []
+    with open(path) as stream:
+        for number, fields in enumerate(csv.reader(stream, delimiter="\t"), 1):
+            if fields and fields[0] == "port":
+                ports.add(fields[1])
+            elif fields and fields[0] == "slack":
+                if len(fields) < 7 or fields[1] not in CHECKS:
+                    raise Unreadable(f"{path}:{number} is a slack line that cannot be read")
+                rows.append((CHECKS[fields[1]], float(fields[4]), fields[5], fields[6]))
+    if not ports:
+        raise Unreadable(f"{path} lists no port")
     slacks = {}
-    with open(path) as stream:
-        for fields in csv.reader(stream, delimiter="\t"):
-            if not fields or fields[0] != "slack" or len(fields) < 7:
-                continue
-            kind, slack, endpoint, startpoint = fields[2], float(fields[4]), fields[5], fields[6]
-            check = "setup" if kind in SETUP_KINDS else "hold" if kind in HOLD_KINDS else None
-            if check is None:
-                continue
-            for pin in (endpoint, startpoint):
-                if pin in ports:
-                    key = (pin, check)
-                    slacks[key] = min(slack, slacks.get(key, slack))
-    return slacks
+    for check, slack, endpoint, startpoint in rows:
+        for pin in (endpoint, startpoint):
+            if pin in ports:
+                key = (pin, check)
+                slacks[key] = min(slack, slacks.get(key, slack))
+    return ports, slacks
 
 
-def top_slacks(path):
-    slacks, directions = {}, {}
+def top_table(path):
+    """The Liberty that the read-back linked, and each port's direction and slacks through the views."""
     with open(path) as stream:
+        first = stream.readline().split()
+        if first[:2] != ["#", "liberty"] or len(first) != 3:
+            raise Unreadable(f"{path} does not name the Liberty that was read")
+        slacks, directions = {}, {}
         for row in csv.DictReader(stream, delimiter="\t"):
             directions[row["port"]] = row["direction"]
-            for check in ("setup", "hold"):
+            for check in CHECKS.values():
                 if row[f"{check}_slack"] != "-":
                     slacks[(row["port"], check)] = float(row[f"{check}_slack"])
-    return slacks, directions
+    return first[2], slacks, directions
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reference", type=Path, required=True, help="sign-off's timing folder")
     parser.add_argument("--results", type=Path, required=True, help="the read-back tables")
+    parser.add_argument("--mode-view", action="append", default=[], metavar="MODE_CORNER",
+                        help="a mode and corner read through the mode's own Liberty, such as shift_slow")
     parser.add_argument("--tolerance", type=float, default=0.05,
                         help="how much more slack the views may show than sign-off, in ns")
     args = parser.parse_args()
 
-    rows, optimistic, apart, missing = [], [], [], []
-    for mode in MODES:
-        for corner, folder in CORNERS.items():
-            top_path = args.results / f"{mode}_{corner}.tsv"
-            signoff_path = args.reference / mode / folder / "sta.tsv"
-            for path in (top_path, signoff_path):
-                if not path.is_file():
-                    print(f"read-back: FAIL, cannot run: {path} is missing")
-                    return 2
-            top, directions = top_slacks(top_path)
-            signoff = signoff_slacks(signoff_path, set(directions))
-            for group, _ in GROUPS:
-                ports = [port for port in directions if group_of(port) == group]
-                for check in ("setup", "hold"):
-                    both, only_signoff = [], []
-                    for port in ports:
-                        key = (port, check)
-                        if key not in signoff:
+    for view in args.mode_view:
+        mode, _, corner = view.partition("_")
+        if mode not in MODES or corner not in CORNERS:
+            print(f"read-back: FAIL, cannot run: {view} names no mode and corner")
+            return 2
+
+    rows, summary, optimistic, apart, missing = [], [], [], [], []
+    try:
+        for mode in MODES:
+            for corner, folder in CORNERS.items():
+                top_path = args.results / f"{mode}_{corner}.tsv"
+                signoff_path = args.reference / mode / folder / "sta.tsv"
+                for path in (top_path, signoff_path):
+                    if not path.is_file():
+                        raise Unreadable(f"{path} is missing")
+                library, top, directions = top_table(top_path)
+                own_view = f"{mode}_{corner}" in args.mode_view
+                expected = f"fdms_{mode}_{corner}" if own_view else f"fdms_{corner}"
+                if library != expected:
+                    raise Unreadable(f"{top_path} was read through {library}, not {expected}")
+                ports, signoff = signoff_table(signoff_path)
+                if ports != set(directions):
+                    raise Unreadable(f"sign-off and the top differ in ports: sign-off only "
+                                     f"{sorted(ports - set(directions))}, top only {sorted(set(directions) - ports)}")
+                counts = {"compared": 0, "no arc": 0, "views only": 0}
+                worst = None
+                for group, _ in GROUPS:
+                    group_ports = [port for port in directions if group_of(port) == group]
+                    for check in CHECKS.values():
+                        both, only_signoff, only_views = [], [], []
+                        for port in group_ports:
+                            key = (port, check)
+                            if key not in signoff:
+                                if key in top:
+                                    only_views.append(port)
+                            elif key not in top:
+                                only_signoff.append(port)
+                            elif mode in LATENCY_FREE.get(port, ()):
+                                apart.append((mode, corner, port, check, signoff[key], top[key]))
+                            else:
+                                both.append(port)
+                        if not both and not only_signoff and not only_views:
                             continue
-                        if key not in top:
-                            only_signoff.append(port)
-                        elif mode in LATENCY_FREE.get(port, ()):
-                            apart.append((mode, corner, port, check, signoff[key], top[key]))
-                        else:
-                            both.append(port)
-                    if not both and not only_signoff:
-                        continue
-                    differences = [top[(port, check)] - signoff[(port, check)] for port in both]
-                    rows.append((mode, corner, group, check, len(both), len(only_signoff),
-                                 min(signoff[(port, check)] for port in both + only_signoff),
-                                 min(top[(port, check)] for port in both) if both else None,
-                                 min(differences) if differences else None,
-                                 max(differences) if differences else None))
-                    for port in both:
-                        if top[(port, check)] - signoff[(port, check)] > args.tolerance:
-                            optimistic.append((mode, corner, port, check, signoff[(port, check)], top[(port, check)]))
-                    missing += [(mode, corner, group, port, check) for port in only_signoff]
+                        differences = [top[(port, check)] - signoff[(port, check)] for port in both]
+                        theirs = [signoff[(port, check)] for port in both + only_signoff]
+                        rows.append((mode, corner, group, check, len(both), len(only_signoff), len(only_views),
+                                     min(theirs) if theirs else None,
+                                     min(top[(port, check)] for port in both) if both else None,
+                                     min(differences) if differences else None,
+                                     max(differences) if differences else None))
+                        for port, difference in zip(both, differences):
+                            if difference > args.tolerance:
+                                optimistic.append((mode, corner, port, check, signoff[(port, check)],
+                                                   top[(port, check)]))
+                        if differences:
+                            worst = max(differences) if worst is None else max(worst, max(differences))
+                        missing += [(mode, corner, port, check, own_view) for port in only_signoff]
+                        counts["compared"] += len(both)
+                        counts["no arc"] += len(only_signoff)
+                        counts["views only"] += len(only_views)
+                summary.append((mode, corner, library, counts, worst))
+    except (Unreadable, OSError, ValueError, KeyError) as error:
+        print(f"read-back: FAIL, cannot run: {error}")
+        return 2
 
     if not any(row[4] for row in rows):
         print("read-back: FAIL, cannot run: no port check is timed both by sign-off and through the views")
@@ -121,22 +162,41 @@ def main():
         return "-" if value is None else f"{value:+.3f}"
 
     print("Port checks that both sign-off and the views time, worst slack and views minus sign-off (ns)")
-    print("mode     corner  group          check  compared  no arc  sign-off  views   difference (min, max)")
-    for mode, corner, group, check, both, only, theirs, ours, low, high in rows:
-        print(f"{mode:8} {corner:7} {group:14} {check:6} {both:8}  {only:6}  {show(theirs):>8}  {show(ours):>6}  "
-              f"{show(low)}, {show(high)}")
+    print("mode     corner  group          check  compared  no arc  views only  sign-off  views   "
+          "difference (min, max)")
+    for mode, corner, group, check, both, only, views_only, theirs, ours, low, high in rows:
+        print(f"{mode:8} {corner:7} {group:14} {check:6} {both:8}  {only:6}  {views_only:10}  {show(theirs):>8}  "
+              f"{show(ours):>6}  {show(low)}, {show(high)}")
     print()
     print("Port checks under set_max_delay -ignore_clock_latency, not judged (ns)")
     for mode, corner, port, check, theirs, ours in apart:
         print(f"{mode:8} {corner:7} {port:12} {check:6} sign-off {theirs:+.3f}  views {ours:+.3f}")
     print()
-    print(f"read-back: {len(missing)} port checks timed by sign-off have no arc in the views")
-    for mode, corner, port, check, theirs, ours in optimistic[:20]:
-        print(f"  {mode} {corner} {port} {check}: sign-off {theirs:+.3f}, views {ours:+.3f}")
-    verdict = "FAIL" if optimistic else "PASS"
-    print(f"read-back: {verdict}, {len(optimistic)} port checks show more than {args.tolerance:.3f} ns more slack "
-          f"through the views than at sign-off")
-    return 1 if optimistic else 0
+    print("Port checks timed by sign-off with no arc in the views")
+    for mode, corner, port, check, _ in missing:
+        print(f"{mode:8} {corner:7} {port:14} {check}")
+    print()
+    print("Port checks with more slack through the views than at sign-off, over the tolerance (ns)")
+    for mode, corner, port, check, theirs, ours in optimistic:
+        print(f"{mode:8} {corner:7} {port:14} {check:6} sign-off {theirs:+.3f}  views {ours:+.3f}")
+    print()
+
+    # A mode's own Liberty must carry an arc for every port check that sign-off times in that mode.
+    uncovered = [entry for entry in missing if entry[4]]
+    print("Summary by mode and corner")
+    print("mode     corner  Liberty            compared  no arc  views only  largest views minus sign-off (ns)")
+    for mode, corner, library, counts, worst in summary:
+        print(f"{mode:8} {corner:7} {library:17} {counts['compared']:9}  {counts['no arc']:6}  "
+              f"{counts['views only']:10}  {show(worst)}")
+    print(f"read-back: {len(missing)} port checks timed by sign-off have no arc in the views, "
+          f"{len(uncovered)} of them through a mode's own Liberty")
+    verdict = "FAIL" if optimistic or uncovered else "PASS"
+    verdict_line = (f"read-back: {verdict}, {len(optimistic)} port checks show more than {args.tolerance:.3f} ns "
+                    f"more slack through the views than at sign-off")
+    if uncovered:
+        verdict_line += f", and {len(uncovered)} with no arc in their mode's own Liberty"
+    print(verdict_line)
+    return 1 if optimistic or uncovered else 0
 
 
 if __name__ == "__main__":

@@ -35,6 +35,8 @@ if {[llength $only_lef] || [llength $only_lib] || [llength $lef_pins] == 0} {
   utl::error FLW 960 "LEF and Liberty pins differ: LEF only {$only_lef}, Liberty only {$only_lib}."
 }
 puts "pins: [llength $lef_pins] signal pins in both the LEF and the Liberty"
+set library [get_name [get_property [get_lib_cells */fdms] library]]
+puts "liberty: $library"
 
 # BLOCK CLOCK ARRIVAL
 # The mean register arrival that sign-off's port budgets counted from, in the same mode and corner.
@@ -71,6 +73,7 @@ proc figure {values pick} {
 }
 
 set out [open $::env(OUT) w]
+puts $out "# liberty $library"
 puts $out [join {port direction setup_slack hold_slack max_arrival min_arrival} \t]
 foreach port [lsort [lmap port [get_ports *] {get_name $port}]] {
   set pin [get_pins u_fdms/$port]
