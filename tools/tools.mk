@@ -3,6 +3,9 @@
 PNR_EXE = /usr/local/bin/laypnr
 PNR = $(PNR_EXE) -exit -no_init
 
+# The ECO stage places, routes and repairs its edits with the router's own commands.
+export ECO_ROUTE_TCL = $(abspath tools/eco_route.tcl)
+
 # SYNTHESIS
 # The script takes DESIGN_NAME, RTL_FILES, SYNTH_SDC, SYNTH_LIB_FILES, SYNTH_LEF_FILES, SYNTH_DONT_USE,
 # SYNTH_NETLIST, SYNTH_STAGES and NUM_CORES from the environment that the Makefile sets.
