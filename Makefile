@@ -7,16 +7,28 @@ DESIGN = fdms
 THREADS = 8
 BUILD = build/$(DESIGN)
 PLAN = $(BUILD)/plan
-RESULTS = $(BUILD)/results/ihp-sg13g2/$(DESIGN)/base
-LOGS = $(BUILD)/logs/ihp-sg13g2/$(DESIGN)/base
 REPORTS = $(BUILD)/reports
 
 # RELEASE
 # Hand-off views carry the release and the last commit that changed the RTL, never the commit that
-# adds the views, which would change them.
+# adds the views, which would change them. Release 1.1 is an ECO on the routed database of release 1.0.
+# Its make runs in a patched copy of the project, which is no checkout, so the parent make passes the
+# commits of the RTL and of the patch, and the views name both.
+ECO_NAME = eco1
+ifeq ($(ECO),)
 RELEASE = 1.0
 RTL_COMMIT := $(shell git log -1 --format=%H -- rtl/ 2>/dev/null | cut -c1-7)
+ECO_COMMIT := $(shell git log -1 --format=%H -- eco/ 2>/dev/null | cut -c1-7)
 VIEW_TAG = $(DESIGN)_$(RELEASE)_$(RTL_COMMIT)
+FLOW_VARIANT = base
+else
+RELEASE = 1.1
+VIEW_TAG = $(DESIGN)_$(RELEASE)_$(RTL_COMMIT)_$(ECO)_$(ECO_COMMIT)
+FLOW_VARIANT = $(ECO)
+endif
+SYNTH_RESULTS = $(BUILD)/results/ihp-sg13g2/$(DESIGN)/base
+RESULTS = $(BUILD)/results/ihp-sg13g2/$(DESIGN)/$(FLOW_VARIANT)
+LOGS = $(BUILD)/logs/ihp-sg13g2/$(DESIGN)/$(FLOW_VARIANT)
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC = constraints/func.sdc
@@ -41,7 +53,7 @@ CELL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(MACRO_MASTERS),
 SYNTH_DONT_USE = sg13g2_sdfrbp* sg13g2_sdfbbp_1 sg13g2_dfrbp_* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 \
 	sg13g2_sighold sg13g2_antennanp
 
-NETLIST = $(RESULTS)/1_2_yosys.v
+NETLIST = $(SYNTH_RESULTS)/1_2_yosys.v
 STAGES = $(BUILD)/synth_stages
 FLOORPLAN = $(RESULTS)/2_floorplan.odb
 PLACED = $(RESULTS)/3_place.odb
@@ -52,8 +64,8 @@ PLACED_NETLIST = $(BUILD)/placed.v
 export PLAN_DIR = $(abspath $(PLAN))
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)) \
-	NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
-	-o $(abspath $(NETLIST)) -o $(abspath $(RESULTS)/1_2_yosys.sdc)
+	NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) FLOW_VARIANT=$(FLOW_VARIANT) \
+	-o $(abspath $(NETLIST)) -o $(abspath $(SYNTH_RESULTS)/1_2_yosys.sdc)
 
 .PHONY: synth floorplan place cts groute route gds views review signoff equivalence early check-floorplan power-sources picture \
 	ci-flow clean
@@ -89,12 +101,12 @@ FORCE:
 synth: $(NETLIST)
 
 $(NETLIST): $(SUMS)/synth.sum
-	mkdir -p $(RESULTS) $(LOGS)
+	mkdir -p $(SYNTH_RESULTS) $(LOGS)
 	DESIGN_NAME=$(DESIGN) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
 	SYNTH_LIB_FILES="$(SLOW_LIBS)" SYNTH_LEF_FILES="$(TECH_LEF) $(word 1,$(CELL_LEFS))" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_NETLIST=$(abspath $@) SYNTH_STAGES=$(abspath $(STAGES)) \
 	NUM_CORES=$(THREADS) $(call synthesize,$(LOGS)/1_2_synth.log)
-	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_SDC) $(SYNTH_RESULTS)/1_2_yosys.sdc
 
 # FLOORPLAN
 floorplan: $(FLOORPLAN)
@@ -161,11 +173,50 @@ FINAL_GDS = $(BUILD)/final.gds
 
 gds: $(FINAL_GDS)
 
+ifeq ($(ECO),)
 $(FINAL_GDS): $(ROUTED)
 	rm -f $(RESULTS)/6_*
 	$(ORFS) finish
 	cp $(RESULTS)/6_final.def $(FINAL_DEF)
 	cp $(RESULTS)/6_final.gds $(FINAL_GDS)
+else
+# ECO STAGE
+# The stage edits the routed database of release 1.0 (START_ODB, with its DEF and constraints) until it
+# matches the netlist synthesized from the patched copy, and writes it as the filled database of its own
+# flow variant. The stock flow's final report and GDS merge then run on it as on a routed database.
+ECO_FILLED = $(RESULTS)/6_1_fill.odb
+START_DB = $(BUILD)/start
+SPARE_GROUPS = 64
+SPARE_REACH = 150
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/eco_netlist.py flow/spares.tcl flow/spare_sites.py flow/test_modes.tcl \
+	tools/eco_route.tcl \
+	constraints/flow.sdc $(TEST_MODE_SDC)))
+
+$(ECO_FILLED): $(NETLIST) $(SUMS)/eco.sum
+	@test -n "$(START_ODB)" || { echo "eco: START_ODB names no routed database of release 1.0"; exit 1; }
+	rm -rf $(RESULTS) $(START_DB) && mkdir -p $(RESULTS) $(LOGS) $(REPORTS) $(START_DB)
+	cp $(START_DEF) $(START_DB)/$(DESIGN).def
+	cp $(START_SDC) $(RESULTS)/6_1_fill.sdc
+	python3 flow/eco_netlist.py --start $(START_NETLIST) --new $(NETLIST) --out $(RESULTS)/eco_edits.tcl \
+	  > $(REPORTS)/eco_netlist.txt || { cat $(REPORTS)/eco_netlist.txt; exit 1; }
+	cat $(REPORTS)/eco_netlist.txt
+	python3 flow/spare_sites.py $(START_DEF) --groups $(SPARE_GROUPS) --reach $(SPARE_REACH) \
+	  --out $(RESULTS)/spare_sites.tcl > $(REPORTS)/spare_sites.txt
+	cat $(REPORTS)/spare_sites.txt
+	START_ODB=$(START_ODB) ECO_EDITS=$(RESULTS)/eco_edits.tcl ECO_SPARE_SITES=$(RESULTS)/spare_sites.tcl \
+	ECO_ODB=$@ REPORT_DIR=$(REPORTS) \
+	SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" FLOW_TIMING_SDC=constraints/flow.sdc \
+	TEST_MODE_SDC_FILES="$(TEST_MODE_SDC)" NUM_CORES=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PNR) flow/eco.tcl > $(LOGS)/6_0_eco.log 2>&1 || { tail -20 $(LOGS)/6_0_eco.log; rm -f $@; exit 1; }
+	grep "^ECO " $(LOGS)/6_0_eco.log
+
+$(FINAL_GDS): $(ECO_FILLED)
+	rm -f $(RESULTS)/6_final.* $(RESULTS)/6_1_merged.gds
+	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
+	$(ORFS) do-6_report do-gds
+	cp $(RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(RESULTS)/6_final.gds $(FINAL_GDS)
+endif
 
 # HAND-OFF VIEWS
 # Every view carries the release and the RTL commit in its name and header. Each corner's timing view
@@ -205,7 +256,7 @@ views: $(VIEWS)/fdms.v
 
 $(VIEWS)/$(VIEW_TAG).v: $(FINAL_GDS) $(SUMS)/views.sum $(SUMS)/view_scripts.sum $(SUMS)/view_set.sum
 	@test -n "$(RTL_COMMIT)" || { echo "views: no commit has changed rtl/, so the views have no tag"; exit 1; }
-	@git diff --quiet HEAD -- rtl/ || { echo "views: rtl/ differs from its commit $(RTL_COMMIT)"; exit 1; }
+	@test -n "$(ECO)" || git diff --quiet HEAD -- rtl/ || { echo "views: rtl/ differs from its commit $(RTL_COMMIT)"; exit 1; }
 	rm -rf $(VIEWS) $(VIEW_WORK) && mkdir -p $(VIEWS) $(VIEW_WORK)
 	$(call write_view,layout,$(TYP_LIBS))
 	grep -v "^set_driving_cell" $(FLOW_SDC) > $(VIEW_WORK)/timing_view.sdc
@@ -251,7 +302,7 @@ committed-views: $(VIEWS)/fdms.v
 # instance in a small top, with each mode's port budgets as the top would set them. Its port slacks are
 # compared with those of the last sign-off run. A run empties its folder, so point SIGNOFF_REFERENCE at a
 # copy to compare the views with an earlier one.
-SIGNOFF_REFERENCE = build/signoff/$(DESIGN)
+SIGNOFF_REFERENCE = build/signoff/$(DESIGN)$(if $(ECO),_$(ECO))
 READ_BACK = $(BUILD)/read_back
 READ_BACK_CORNERS = slow:$(firstword $(SLOW_LIBS)):slow_1p08V_125C typ:$(firstword $(TYP_LIBS)):typ_1p20V_25C \
 	fast:$(firstword $(FAST_LIBS)):fast_1p32V_m40C
@@ -315,6 +366,8 @@ review: $(VIEWS)/fdms.v flow/review.tcl
 # Everything is built again from the sources. The project's own checks run even where the sign-off
 # command fails, and either failure fails the target. The power check writes its report into the views,
 # so the manifest follows the checks, and the views are read back against this run's port slacks.
+# Release 1.0 is signed off first, and the ECO of release 1.1 is then built on its routed database and
+# signed off in its patched copy.
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds views
@@ -322,7 +375,51 @@ signoff:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks check-bad-inputs || status=1; \
 	$(MAKE) manifest views-read-back || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
+
+# RELEASE 1.1
+# The patch in eco/ changes the RTL, the model and the testbench. It is applied to a copy of the
+# checkout's files under build/, and that copy's own make synthesizes it with the same script, runs the
+# ECO stage on this build's routed database, and writes the views of release 1.1. Files are copied only
+# where their content changed, so the copy's stages are redone only when their inputs change.
+ECO_COPY = build/$(ECO_NAME)
+ECO_PATCH = eco/$(DESIGN)_$(ECO_NAME).patch
+ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_COPY) ECO=$(ECO_NAME) RTL_COMMIT=$(RTL_COMMIT) \
+	ECO_COMMIT=$(ECO_COMMIT) PLAN_DIR=$(abspath $(PLAN)) SHIFT_LIBERTY=1 THREADS=$(THREADS) \
+	START_ODB=$(abspath $(FINAL_ODB)) START_DEF=$(abspath $(FINAL_DEF)) \
+	START_SDC=$(abspath $(RESULTS)/6_final.sdc) START_NETLIST=$(abspath $(RESULTS)/6_final.v)
+
+.PHONY: eco-copy eco-gds eco-views eco-signoff eco-function
+
+eco-copy:
+	@test -n "$(ECO_COMMIT)" || { echo "eco: no commit has changed eco/"; exit 1; }
+	rm -rf $(ECO_COPY).new && mkdir -p $(ECO_COPY).new $(ECO_COPY)/build
+	git ls-files -z --cached --others --exclude-standard | xargs -0 cp --parents -t $(ECO_COPY).new
+	patch -p1 -s -d $(ECO_COPY).new < $(ECO_PATCH)
+	rsync -rlc --delete --exclude /build $(ECO_COPY).new/ $(ECO_COPY)/
+	rm -rf $(ECO_COPY).new
+
+eco-gds: $(FINAL_GDS) eco-copy
+	$(ECO_MAKE) gds
+
+eco-views: $(FINAL_GDS) eco-copy
+	@git diff --quiet HEAD -- rtl/ eco/ || { echo "views: rtl/ or eco/ differs from its commit"; exit 1; }
+	$(ECO_MAKE) views
+
+# The ECO's own checks read its views; its sign-off runs from the copy's root, where the RTL is patched.
+eco-signoff: eco-views
+	status=0; \
+	cd $(ECO_COPY) && signoff run signoff/$(DESIGN)_$(ECO_NAME).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	cd $(CURDIR); \
+	$(ECO_MAKE) -k checks check-bad-inputs || status=1; \
+	$(ECO_MAKE) manifest views-read-back || status=1; \
+	exit $$status
+
+eco-function: eco-copy
+	cd $(ECO_COPY) && python3 -m unittest discover -s model
+	cd $(ECO_COPY) && signoff run signoff/$(DESIGN)_$(ECO_NAME).toml --only $(SIGNOFF_FUNCTION) \
+	  --out build/signoff_function
 
 # CHECKS OF THE PLACED DESIGN
 check-floorplan: $(PLACED_DEF) flow/check_floorplan.tcl
@@ -355,14 +452,14 @@ $(BUILD)/routed.png: $(FINAL_GDS) flow/picture.tcl
 	openroad -exit -no_init -no_splash flow/picture.tcl > $(LOGS)/picture_routed.log 2>&1
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_COPY)
 
 # CONTINUOUS INTEGRATION
 # The README's test command.
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 
 .PHONY: ci model-test function
-ci: model-test function ci-flow
+ci: model-test function ci-flow eco-function
 
 model-test:
 	python3 -m unittest discover -s model
