@@ -170,8 +170,9 @@ def main():
         existing.setdefault(start.signature(net, table), net)
     reused = set()
 
+    # Verilog keeps cells and nets in one name space, so the copies' names say which they are.
     def new_net(net):
-        return args.prefix + plain(net).replace("[", "_").replace("]", "_")
+        return args.prefix + "net" + plain(net).replace("[", "_").replace("]", "_")
 
     def start_port_net(port):
         """The port's net in the start, or the net behind its input buffer."""
@@ -212,7 +213,7 @@ def main():
         if cell in copied:
             return
         master, pins = new.cells[cell]
-        name = args.prefix + plain(cell).replace("[", "_").replace("]", "_")
+        name = args.prefix + "cell" + plain(cell).replace("[", "_").replace("]", "_")
         copied[cell] = name
         counts[master] += 1
         edits.append(f"eco::cell {{{name}}} {master}")

@@ -45,14 +45,14 @@ foreach site $spare_sites {
   set y [expr {int($site_y * $dbu)}]
   set prefix [format "spare_%02d" $group]
   set cells {}
-  foreach {role master} {low_a sg13g2_tielo low_b sg13g2_tielo high sg13g2_tiehi nand2 sg13g2_nand2_1
+  foreach {role master} {tie_low_a sg13g2_tielo tie_low_b sg13g2_tielo tie_high sg13g2_tiehi nand2 sg13g2_nand2_1
       nor2 sg13g2_nor2_1 inv sg13g2_inv_1 mux2 sg13g2_mux2_1 buf sg13g2_buf_1 flop sg13g2_sdfrbpq_1} {
     set inst [eco::cell ${prefix}_$role $master]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     dict set cells $role $inst
   }
-  foreach {role pin net} {low_a L_LO low_a low_b L_LO low_b high L_HI high} {
+  foreach {role pin net} {tie_low_a L_LO low_a tie_low_b L_LO low_b tie_high L_HI high} {
     [[dict get $cells $role] findITerm $pin] connect [eco::new_net ${prefix}_$net]
   }
   foreach {role pin} {nand2 A nand2 B nor2 A nor2 B inv A mux2 A0 mux2 A1 mux2 S} {
