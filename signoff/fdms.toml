@@ -97,17 +97,17 @@ reason = "Status events as toggles, which change at most once in four clk cycles
 
 # HAND-OFF VIEWS
 [[rebuilt]]
-committed = "views/*.lef"
-built = "build/fdms/views/*.lef"
+committed = "views/fdms_1.0_*.lef"
+built = "build/fdms/views/fdms_1.0_*.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
-built = "build/fdms/views/*.lib"
+committed = "views/fdms_1.0_*.lib"
+built = "build/fdms/views/fdms_1.0_*.lib"
 
 [[rebuilt]]
-committed = "views/*.sdc"
-built = "build/fdms/views/*.sdc"
+committed = "views/fdms_1.0_*.sdc"
+built = "build/fdms/views/fdms_1.0_*.sdc"
 
 [[rebuilt]]
-committed = "views/*_scan_chains.txt"
-built = "build/fdms/views/*_scan_chains.txt"
+committed = "views/fdms_1.0_*_scan_chains.txt"
+built = "build/fdms/views/fdms_1.0_*_scan_chains.txt"
