@@ -33,11 +33,7 @@ if {![regexp {vcd\s+(\d+)} $annotation -> annotated]
 }
 puts "POWER annotated $annotated unannotated $unannotated"
 
-# PINS WITHOUT ACTIVITY
-# The analysis gives no activity to the SRAM read data nets and the buffers and register inputs
-# behind them, although the activity file holds their toggles and the reader counts them as
-# annotated. We count those pins by the origin that the analysis reports, so the report can say
-# what the figures leave out.
+# ACTIVITY ORIGINS
 set origins {}
 foreach pin [get_pins -hierarchical *] {
   dict incr origins [lindex [get_property $pin activity] 2]
@@ -47,12 +43,17 @@ puts "POWER origins $origins"
 # SRAM OUTPUTS
 foreach inst [get_cells -filter "is_memory == 1" *] {
   set outputs 0
+  set from_file 0
   set toggling 0
   foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set activity [get_property $pin activity]
     incr outputs
-    if {[lindex [get_property $pin activity] 0] > 0} {
+    if {[lindex $activity 2] eq "vcd"} {
+      incr from_file
+    }
+    if {[lindex $activity 0] > 0} {
       incr toggling
     }
   }
-  puts "POWER sram [get_full_name $inst] outputs $outputs toggling $toggling"
+  puts "POWER sram [get_full_name $inst] outputs $outputs activity $from_file toggling $toggling"
 }

@@ -62,6 +62,60 @@ def activity_span_ns(path):
     return int(stamps[-1]) * int(unit.group(1)) * scale[unit.group(2)]
 
 
+# SRAM LIBERTY FOR THE ANALYSIS
+
+def group_end(text, start):
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index
+    raise Miss(f"unbalanced group at offset {start}")
+
+
+def analysis_liberty(liberty_files, folder):
+    # The analysis carries activity forward from ports and from the outputs of cells with an ff or
+    # latch, never across a clock-to-output arc, so the read data of an SRAM whose Liberty has only
+    # memory() would get none. Each such Liberty is copied with a register behind its outputs, which makes
+    # the analysis visit them and take their activity from the file. The register's next state is 0,
+    # so an output that the file misses gets no activity rather than an invented one.
+    folder.mkdir(parents=True, exist_ok=True)
+    files = []
+    for path in liberty_files:
+        text = Path(path).read_text(errors="replace")
+        memory = re.search(r"\bmemory\s*\(\s*\)\s*\{", text)
+        if not memory:
+            files.append(path)
+            continue
+        if len(re.findall(r"\bcell\s*\(", text)) != 1:
+            raise Miss(f"{path} has a memory group and more than one cell")
+        outputs = [match for match in re.finditer(r"\b(?:bus|pin)\s*\(\s*\"?[\w\[\]:]+\"?\s*\)\s*\{", text)
+                   if re.match(r"[^{}]*?\bdirection\s*:\s*\"?output\b", text[match.end():])]
+        if not outputs:
+            raise Miss(f"{path} has a memory group but no output")
+        body = text[outputs[0].start():group_end(text, outputs[0].start())]
+        clock = re.search(r"\btiming\s*\(\s*\)\s*\{[^{}]*?related_pin\s*:\s*\"?(\w+)", body)
+        if not clock:
+            raise Miss(f"{path}: no clock arc to the SRAM outputs")
+        edits = [(group_end(text, memory.start()) + 1,
+                  f'\nff (IQ, IQN) {{\n  clocked_on : "{clock.group(1)}" ;\n  next_state : "0" ;\n}}\n')]
+        for match in outputs:
+            header = re.match(r"[^{}]*", text[match.end():]).group(0)
+            if "function" in header:
+                continue
+            direction = re.search(r"\bdirection\s*:\s*\"?output\"?\s*;", header)
+            edits.append((match.end() + direction.end(), '\n  function : "IQ" ;'))
+        for offset, insert in sorted(edits, reverse=True):
+            text = text[:offset] + insert + text[offset:]
+        copy = folder / Path(path).name
+        copy.write_text(text)
+        files.append(str(copy))
+    return files
+
+
 # ONE WORKLOAD
 
 def measure(args):
@@ -78,8 +132,9 @@ def measure(args):
     clock_ns, cycles = read_bench_log(log, args.run)
     span_ns = activity_span_ns(args.activity)
 
+    liberty = analysis_liberty(args.liberty, out / "liberty")
     environment = dict(os.environ,
-                       POWER_LEFS=" ".join(args.lef), POWER_LIBS=" ".join(args.liberty),
+                       POWER_LEFS=" ".join(args.lef), POWER_LIBS=" ".join(liberty),
                        POWER_DEF=args.def_file, POWER_SDC=args.sdc, POWER_SPEF=args.spef or "",
                        POWER_ACTIVITY=args.activity, POWER_SCOPE=args.scope, POWER_REPORT_DIR=str(out))
     command = [args.openroad, "-no_init", "-exit", str(Path(__file__).with_name("power_run.tcl"))]
@@ -105,8 +160,17 @@ def measure(args):
     if silent > (1 - MIN_ANNOTATED) * sum(origins.values()):
         raise Miss(f"{args.run}: {silent} of {sum(origins.values())} pins get no activity from the analysis")
     groups = json.loads((out / "power.json").read_text())
-    sram_outputs = {name: (int(outputs), int(toggling)) for name, outputs, toggling in
-                    re.findall(r"^POWER sram (\S+) outputs (\d+) toggling (\d+)", run.stdout, re.M)}
+    sram_outputs = {name: {"outputs": int(outputs), "from_activity": int(found), "toggling": int(toggling)}
+                    for name, outputs, found, toggling in
+                    re.findall(r"^POWER sram (\S+) outputs (\d+) activity (\d+) toggling (\d+)$", run.stdout, re.M)}
+    if len(sram_outputs) != len(re.findall(r"^POWER sram ", run.stdout, re.M)):
+        raise Miss(f"{args.run}: unreadable SRAM output line in {out / 'openroad.log'}")
+    if liberty != args.liberty and not sram_outputs:
+        raise Miss(f"{args.run}: the Liberty has SRAM cells but the analysis found no SRAM instance")
+    for name, count in sram_outputs.items():
+        if count["from_activity"] != count["outputs"]:
+            raise Miss(f"{args.run}: {name} has {count['outputs'] - count['from_activity']} of "
+                       f"{count['outputs']} outputs without activity from {args.activity}")
     version = subprocess.run([args.openroad, "-version"], capture_output=True, text=True).stdout.strip()
 
     figures = {
@@ -115,6 +179,7 @@ def measure(args):
         "clock_ns": clock_ns, "bench_cycles": cycles, "activity_span_ns": span_ns,
         "annotated": annotated, "unannotated": unannotated, "origins": origins,
         "groups": groups, "sram_outputs": sram_outputs,
+        "analysis_liberty": [path for path in liberty if path not in args.liberty],
         "database": {"def": digest(args.def_file),
                      "parasitics": digest(args.spef) if args.spef else "estimated from placement",
                      "netlist": digest(args.netlist)},
@@ -195,6 +260,13 @@ def report(args):
                 missing.append(f"{name}: {key}")
         if not found.get("origins"):
             missing.append(f"{name}: activity origins")
+        sram = found.get("sram_outputs")
+        if not isinstance(sram, dict) or not all(isinstance(count, dict) for count in sram.values()):
+            missing.append(f"{name}: SRAM output activity")
+        else:
+            for instance, count in sram.items():
+                if count.get("from_activity") != count.get("outputs"):
+                    misses.append(f"{name}: {instance} has outputs without activity from the activity file")
         for key, what in (("cycles", "ran"), ("span_cycles", "has an activity file of")):
             if row.get(key) is not None and row[key] >= limits["cycles_below"]:
                 misses.append(f"{name} {what} {row[key]} cycles, target under {limits['cycles_below']}")
@@ -241,7 +313,8 @@ def report(args):
         f"Targets          {limits_source}",
         "",
         "Power in mW. Cells are the standard cells (sequential, combinational and clock tree), and SRAM",
-        "the eight macros. Both ratios are of standard-cell power.",
+        f"the {len(first.get('sram_outputs') or {})} macros with the read data nets that they drive. "
+        "Both ratios are of standard-cell power.",
         "",
         f"{'Run':10s} {'Cycles':>7s} {'Dump':>7s} {'Internal':>9s} {'Switching':>10s} {'Leakage':>8s} "
         f"{'Cells':>8s} {'SRAM*':>8s} {'Total*':>8s}",
@@ -281,20 +354,27 @@ def report(args):
             "  leakage figure per macro, with no dependence on slew, load or data, so the SRAM column",
             "  and the totals are estimates. The standard-cell columns use the cells' own tables.",
         ]
-
-    silent = {name: found["origins"].get("unknown", 0) for name, found in figures.items() if found.get("origins")}
-    if any(silent.values()):
-        lines += ["", "Left out."]
-        for name, count in silent.items():
-            outputs = figures[name].get("sram_outputs", {}).values()
-            quiet = sum(total - toggling for total, toggling in outputs)
-            lines.append(f"  {name}: {count} of {sum(figures[name]['origins'].values())} pins get no activity "
-                         f"from the analysis, {quiet} of them SRAM read data outputs.")
+    if first.get("analysis_liberty"):
         lines += [
-            "  These are the SRAM read data outputs and the buffers and register inputs that they drive.",
-            "  The activity files hold their toggles, but the analysis gives them none, so their switching",
-            "  and the internal power of those cells are in no column.",
+            "  The analysis reads each SRAM Liberty as a copy with a register behind the read data outputs,",
+            "  so that their activity from the file reaches the cells that they drive. The copy has the same",
+            "  power tables and arcs.",
         ]
+
+    lines += ["", "Pins by the origin of their activity.", "",
+              f"{'Run':10s} {'Pins':>7s} {'File':>7s} {'Clock':>7s} {'Derived':>8s} {'None':>7s}"]
+    for name in RUNS:
+        origins = figures.get(name, {}).get("origins")
+        if not origins:
+            continue
+        derived = sum(count for origin, count in origins.items() if origin not in ("vcd", "clock", "unknown"))
+        lines.append(f"{name:10s} {sum(origins.values()):7d} {origins.get('vcd', 0):7d} {origins.get('clock', 0):7d} "
+                     f"{derived:8d} {origins.get('unknown', 0):7d}")
+    lines += [
+        "",
+        "File is the activity that the analysis takes from the run's activity file, Clock that of the",
+        "clock definitions, and Derived what it propagates or defaults. Pins under None are in no column.",
+    ]
     lines.append("")
     lines += [f"missing: {item}" for item in missing]
     lines += [f"miss: {item}" for item in misses]
