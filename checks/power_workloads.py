@@ -79,9 +79,9 @@ def group_end(text, start):
 def analysis_liberty(liberty_files, folder):
     # The analysis carries activity forward from ports and from the outputs of cells with an ff or
     # latch, never across a clock-to-output arc, so the read data of an SRAM whose Liberty has only
-    # memory() would get none. Each such Liberty is copied with a register behind its outputs, which makes
-    # the analysis visit them and take their activity from the file. The register's next state is 0,
-    # so an output that the file misses gets no activity rather than an invented one.
+    # memory() would get none. Each such Liberty is copied with a register behind its outputs, which
+    # makes the analysis visit them and take their activity from the file. The register's next state
+    # is 0, so an output that the file misses gets no activity rather than an invented one.
     folder.mkdir(parents=True, exist_ok=True)
     files = []
     for path in liberty_files:
