@@ -112,16 +112,19 @@ class Netlist:
                 else:
                     stack.append(source)
                 continue
-            missing = [net for _, net in inputs if net not in self.signatures]
+            missing = [source for _, source in inputs if source not in self.signatures]
             if missing:
                 stack.extend(missing)
                 continue
             if base in SYMMETRIC:
-                key = (base, pin, tuple(sorted(self.signatures[net] for _, net in inputs)))
+                key = (base, pin, tuple(sorted(self.signatures[source] for _, source in inputs)))
             else:
+                # Only the and-or families have interchangeable inputs within a group (A1 and A2).
+                # Elsewhere, as in a mux's A0 and A1, every pin keeps its own name.
                 groups = defaultdict(list)
-                for name, net in inputs:
-                    groups[re.sub(r"\d+$", "", name)].append(self.signatures[net])
+                for name, source in inputs:
+                    group = re.sub(r"\d+$", "", name) if re.match(r"sg13g2_[ao]\d", base) else name
+                    groups[group].append(self.signatures[source])
                 key = (base, pin, tuple(sorted((group, tuple(sorted(values))) for group, values in groups.items())))
             self.signatures[current] = table.setdefault(key, len(table))
             stack.pop()
