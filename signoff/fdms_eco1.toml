@@ -103,8 +103,7 @@ reason = "Status events as toggles, which change at most once in four clk cycles
 [frozen]
 start = "build/fdms/start/fdms.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "Fillers of release 1.0 give way where a new cell is placed. No other start cell moves or goes, which the ECO stage checks before it writes the database."
+reason = "The ECO adds cells in free sites and rewires; no start cell moves or goes but fillers, which the check does not count and the ECO stage accounts for."
 
 # ECO TARGETS
 # Bounds from the ECO's plan (specification, section ECO targets).
