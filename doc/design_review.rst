@@ -4,8 +4,10 @@ Design review
 The architecture was reviewed before any design work by passes that had only the requirements and the
 plan. Each pass worked concrete cases through the plan and reported the faults it could show. A second
 set of cases, found later by reading the plan, follows, and a third set (rows 17 to 19), found in the
-layout, its sign-off and the mutant run after RTL freeze, is entered at the end. Every fix below is part
-of the specification.
+layout, its sign-off and the mutant run after RTL freeze, is entered after them. Rows 20 to 31 come from
+the review of the median bypass of release 1.1, which had the requirements and the change's plan
+(specification, section Release 1.1: median bypass) and worked its cases before the patch was written.
+Every fix below is part of the specification.
 
 The last column names the test or run that covers the case. A run of the testbench is written as
 ``+test=NAME``. Figures in the last column come from the routed database of the first full pass
@@ -191,3 +193,82 @@ Cases found later
        word back, so that word 0 of the next line is read only after the line's last write.
      - ``+test=bist`` (the mutant now fails it). The per-line count of reads and writes at the SRAM pins is
        not checked, since the testbench reads only the block's ports.
+   * - 20
+     - New flops joined a neighbour's clock leaf. The median's middle gate has 12 leaves with room for 20
+       more sinks under the fanout limit of 8, and the plan put 21 flops there, so one leaf would drive 9.
+       Reset tie nets and scan enable leaves were also full.
+     - serious
+     - Each new register takes the nearest net of its clock, reset or scan enable tree that drives fewer
+       than eight pins. A full clock tree gets a new leaf inverter from the level above, a full tie a new
+       tie cell.
+     - Sign-off's electrical check on the ECO's layout (``fdms_eco1``), and the ECO stage's own error
+       when a tree has no net with room.
+   * - 21
+     - Stitching each new flop beside its neighbour gave chains of 1458, 1456, 1453 and 1475 flops, and
+       both scan checks demand chains within one flop of each other.
+     - serious
+     - Each chain is given its final length first, the ``pclk`` registers go first into the one chain
+       that holds ``pclk`` flops, and every other register enters the chain with room nearest to it. The
+       stage fails if the chains end more than one flop apart.
+     - ``make check-scan`` on the ECO's netlist and the chain lengths that the ECO stage prints.
+   * - 22
+     - Spare flops with their clock tied low sit on no chain, which both scan checks fail, and a flop
+       with a dead clock cannot shift.
+     - serious
+     - The spare flop takes the clock and scan enable of the nearest gated register with room, its data
+       tied low, and joins a chain like the new registers.
+     - ``make check-scan`` and ``make check-clock-gating`` on the ECO's netlist.
+   * - 23
+     - Spare groups at the centres of 324 um tiles left nine tiles without a group; 2,011 cells were more
+       than 250 um from a spare, the farthest 871 um.
+     - moderate
+     - Groups are placed by k-means over the placed cells, and the site script reports the distances.
+     - ``flow/spare_sites.py`` on release 1.0's DEF: 64 groups, 97% of cells within 150 um.
+   * - 24
+     - The reach of 250 um for 0.1 ns ignored the drive of a ``_1`` cell, about 4.3 ps per fF at the slow
+       corner, so 250 um cost about 0.4 ns.
+     - moderate
+     - The reach is 150 um (about 0.12 ns), and the count follows from it: 64 groups.
+     - Specification, section Spare cells.
+   * - 25
+     - One low tie drove 13 inputs of a group, above the fanout limit, and the plan named tie cells that
+       the kit does not have.
+     - moderate
+     - Two ``sg13g2_tielo`` and one ``sg13g2_tiehi`` a group, none driving more than eight inputs.
+     - Sign-off's electrical check on the ECO's layout.
+   * - 26
+     - The new bundle bit crosses from ``pclk`` to ``clk`` and no crossing entry named it.
+     - moderate
+     - The ECO's configuration lists ``u_apb_regs.bundle_option`` with the held bundle.
+     - Sign-off's crossings check on ``fdms_eco1``.
+   * - 27
+     - The median takes a line's last pixel eight cycles after the delay line's last column, not five;
+       the three cycles of the output window were missing.
+     - minor
+     - Count corrected; seven cycles remain at the minimum blanking.
+     - The RTL assertion on the line tag in ``+test=phases +bypass`` (overlap of the last flush row with
+       the next frame).
+   * - 28
+     - The median path's slack of 1.34 ns did not reproduce; the timer gave 1.16 ns for red and 1.72 ns
+       for blue on release 1.0's database.
+     - minor
+     - The plan quotes the reproduced figures.
+     - Sign-off's slack check on ``fdms_eco1``.
+   * - 29
+     - An AND that clears ``pslverr`` for both new addresses would also clear it on a write to
+       ``ACTIVE_OPTION``.
+     - minor
+     - The gate clears it for reads of both and for writes to 0x030 only.
+     - ``+test=apb`` (write to ``ACTIVE_OPTION`` answers with ``pslverr``) and equivalence of the ECO.
+   * - 30
+     - Three fillers under each new cell undercounted: a scan flop covers at least five.
+     - minor
+     - Bounds recounted by cell width.
+     - Sign-off's goals on ``fdms_eco1``.
+   * - 31
+     - The plan did not say in which modes and corners the ECO repairs hold, nor what the ``frozen``
+       table keeps.
+     - minor
+     - The repair loads all three modes at slow and fast and aims at zero; the table keeps ports, pins,
+       pin order, outline and placement.
+     - Sign-off's slack check in every mode and its frozen check on ``fdms_eco1``.

@@ -729,7 +729,7 @@ it joins.
      - 0
      - the bundle bit at the load
    * - ``u_line_timing.stream_option``
-     - ``clk``, as ``stream_phase``
+     - ``clk``, ungated like ``stream_phase``
      - 0
      - the next set's bit at an accepted frame start
    * - ``u_raw_delay.out_option``
@@ -753,10 +753,10 @@ The line tag reaches the median from the raw delay line, not through the tags of
 Those tags sit in the schedule module that the Lab and count buffers share, and a new tag there would give
 both of them registers with a constant input, which synthesis keeps. The delay line loads the tag of line
 event r one cycle before its first delayed column, and the tag of event r+1 no earlier than one line period
-later, at least W + 15 cycles on. The median takes the last pixel of event r five cycles after the delay
-line's last column (two cycles of output interpolation and three of the median buffer), so the tag is
-steady for every pixel of its line with ten cycles to spare. An assertion in the RTL checks that the tag
-never changes in a cycle in which the median takes a pixel.
+later, at least W + 15 cycles on. The median takes the last pixel of event r eight cycles after the delay
+line's last column (three cycles of the output window, two of the output interpolation and three of the
+median buffer), so the tag is steady for every pixel of its line with seven cycles to spare. An assertion
+in the RTL checks that the tag never changes in a cycle in which the median takes a pixel.
 
 Select and timing
 ~~~~~~~~~~~~~~~~~
@@ -765,9 +765,10 @@ The median's result bank takes ``red = middle_option ? middle_red_bypass : clamp
 median(dR))``, and blue likewise. The bypass values are formed in the middle stage from the operand bank
 (centre ``dR``, ``dB`` and ``G``), so the select is one two-input mux in front of the 20 result registers and
 adds no stage. Its select and one data input leave registers of the middle stage. The median path into the
-result registers had 1.34 ns of setup slack at the slow corner in release 1.0 (red, 1.91 ns for blue; the
-timer on the release's DEF and SPEF with the ``func`` constraints), against about 0.2 ns for the mux.
-The new paths from the operand bank are an 11-bit addition and a clamp, well under one period.
+result registers has about 1.2 ns of setup slack at the slow corner in release 1.0 (1.16 ns for red and
+1.72 ns for blue, from the open timer on the release's DEF with the ``func`` constraints and the slow
+corner's derates), against about 0.2 ns for the mux. The new paths from the operand bank are an 11-bit
+addition and a clamp, well under one period.
 
 The median's operands are not held in bypass. The operand bank keeps loading with every valid pixel,
 because the centre differences that the bypass passes on are in the same bank, and holding the other
@@ -794,33 +795,48 @@ The stage reads the routed database of release 1.0 and the netlist of the patche
   of a neighbouring flop of the same bank, and is stitched into that flop's scan chain right after it.
 - Registers of release 1.0 whose function changes get a gate at their input, and no start cell loses its
   function or is removed. The 20 result registers of the median get a mux. ``prdata[0]`` gets an OR with
-  the read of the two new registers, ``pslverr`` an AND that clears it for the two new addresses, and the
-  staging gate's enable an OR with ``write_option``.
+  the read of the two new registers, and ``pslverr`` an AND that clears it for reads of 0x030 and 0x034
+  and for writes to 0x030, but not for a write to ``ACTIVE_OPTION``. The staging gate's enable gets an OR
+  with ``write_option``.
+- A new register takes its clock, reset and scan enable from the buffer and inverter trees that drive
+  those pins of a start register of the same bank, on the nearest net of the tree that drives fewer than
+  eight pins, the library's fanout limit, clocks included. Where every net of a clock tree is full, a new
+  leaf inverter hangs from the level above, as the tree's own leaves do. A register without a reset takes
+  a tie cell with room, or a new one.
+- The registers enter the scan chains ahead of the nearest register of their own clock in a chain that
+  has room. Each chain is first given its final length, so the four chains end within one flop of each
+  other. The ``pclk`` registers sit in one chain only and go there first.
 - The new cells are placed in free sites near their connections, with every start cell locked. Fillers in
   the way are the only start cells removed.
 - The touched nets are routed incrementally, setup and hold are repaired on the touched paths, the rows
-  are filled again, and the stage writes the database, DEF, GDS and views.
+  are filled again, and the stage writes the database, DEF, GDS and views. The repair works on extracted
+  wires with all three modes loaded, each at the slow and the fast corner, and aims at zero, so that it
+  pads no start path that meets hold with little to spare.
+- The stage takes every filler out while it places and routes. Each start filler comes back under its own
+  name where no new cell stands, and new fillers close the gaps. The stage fails if any other start cell
+  is gone.
 
 Spare cells
 ~~~~~~~~~~~
 
 The stage also places spare cell groups for later metal-only changes, since the base layers change in
 this release anyway. Each group holds ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``,
-``sg13g2_mux2_1``, ``sg13g2_buf_1`` and an ``sg13g2_sdfrbpq_1`` scan flop, with an ``sg13g2_tielo_1`` and an
-``sg13g2_tiehi_1`` that tie every input (the flop's clock and data low, its reset high). Eight cells a group.
+``sg13g2_mux2_1``, ``sg13g2_buf_1`` and an ``sg13g2_sdfrbpq_1`` scan flop. Two ``sg13g2_tielo`` cells and an
+``sg13g2_tiehi`` tie every gate input low and the flop's reset high, with no tie driving more than eight
+inputs. The flop's data is tied low, and it takes the clock and scan enable of the nearest gated register
+whose clock net has room, and a place in a scan chain like the new registers. A later change then only
+rewires its data and output, and every flop of the block stays clocked and on a chain, as the scan checks
+demand. That is nine cells a group.
 
-The count follows from the distance that a metal-only change can bridge. A spare within about 250 um
-adds at most about 0.1 ns of wire at the slow corner on Metal2 and Metal3, which the paths with the least
-slack (0.56 ns) can take. The core outside the macros and their keep-outs is about 2.0 mm2, so one group
-for each 0.0625 mm2 of it (a square of 250 um, whose corners are 250 um from its centre in the router's
-directions) gives 32 groups, or 256 cells (0.7% of the 35,185 cells of release 1.0, about 0.1 point of
-utilization).
-
-The core is cut into 8 by 4 tiles of 324 by 324 um, and the 32 groups are shared among the tiles in
-proportion to each tile's standard-cell area (largest remainder), so that a tile that is mostly macro gets
-few. Within a tile the groups stand at the centroid of its cells, spread along a row by one group width
-when there are several. Their tied inputs and unread outputs are listed in the sign-off configuration of
-the ECO with that reason.
+The count follows from the distance that a metal-only change can bridge. A ``_1`` cell at the slow corner
+adds about 4.3 ps for each fF of load, and Metal2 and Metal3 carry about 0.18 fF a micron, so 150 um of
+wire (x plus y) costs about 0.12 ns, which most paths can take (the least setup slack is 0.56 ns).
+Groups are placed by k-means over the placed standard cells (``flow/spare_sites.py``), which puts them in
+proportion to the logic. With 32 groups 82% of the cells have a group within 150 um, with 48 groups 94%,
+and with 64 groups 97% (median 65 um, 95% within 136 um, the farthest cell at
+353 um; release 1.0's DEF). We take 64 groups, 576 cells (1.6% of the 35,185 cells of release 1.0, about
+0.2 point of utilization). The groups join no logic, so the sign-off configuration of the ECO lists their
+tied inputs and unread outputs where the structure check sees them.
 
 ECO targets
 ~~~~~~~~~~~
@@ -834,14 +850,15 @@ The figures of the ``frozen`` check are bounded from this plan before the run.
      - Bound
      - Derivation
    * - ``cells_added``
-     - at most 1,500
-     - 29 flops, about 75 gates of logic and muxes, up to 40 repair buffers, 256 spare cells, and new fillers
-       in the gaps around the new cells (up to two for each of the 400 new cells)
+     - at most 2,200
+     - 29 flops, about 230 gates of copied cones and inserted logic, up to 20 buffers and ties for the
+       attachments, up to 60 repair buffers, 576 spare cells, and new fillers in the gaps around the new
+       cells (up to 1,200)
    * - ``cells_removed``
-     - at most 1,200
-     - fillers only, up to three under each new cell
+     - at most 2,000
+     - fillers only, about three under each new cell of the function and five under each spare group
    * - ``nets_rerouted``
-     - at most 1,500
-     - about 250 new nets, about 150 nets of release 1.0 whose pins change (register inputs, chain links,
-       clock, reset and scan enable leaves, sources of new loads), and up to about 1,000 nets (3% of the
+     - at most 2,500
+     - about 520 new nets, about 200 nets of release 1.0 whose pins change (register inputs, chain links,
+       clock, reset and scan enable leaves, sources of new loads), and up to about 1,800 nets (5% of the
        block's 36,000) that the detailed router may rip up around them
