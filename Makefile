@@ -292,8 +292,9 @@ COMMITTED_VIEWS = $(VIEW_TAG).lef $(VIEW_TAG)_slow.lib $(VIEW_TAG)_typ.lib $(VIE
 	$(foreach view,$(SHIFT_VIEWS),$(VIEW_TAG)_$(view).lib) \
 	$(VIEW_TAG)_func.sdc $(VIEW_TAG)_shift.sdc $(VIEW_TAG)_capture.sdc $(VIEW_TAG)_scan_chains.txt
 
+# Each release keeps its own views, so only this release's files are replaced.
 committed-views: $(VIEWS)/fdms.v
-	rm -f views/$(DESIGN)_*
+	rm -f views/$(DESIGN)_$(RELEASE)_*
 	mkdir -p views
 	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
 
@@ -390,7 +391,7 @@ ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_COPY) ECO=$(ECO_NAME) RTL_COMMI
 	START_ODB=$(abspath $(FINAL_ODB)) START_DEF=$(abspath $(FINAL_DEF)) \
 	START_SDC=$(abspath $(RESULTS)/6_final.sdc) START_NETLIST=$(abspath $(RESULTS)/6_final.v)
 
-.PHONY: eco-copy eco-gds eco-views eco-signoff eco-function
+.PHONY: eco-copy eco-gds eco-views eco-signoff eco-function eco-committed-views
 
 eco-copy:
 	@test -n "$(ECO_COMMIT)" || { echo "eco: no commit has changed eco/"; exit 1; }
@@ -415,6 +416,12 @@ eco-signoff: eco-views
 	$(ECO_MAKE) -k checks check-bad-inputs || status=1; \
 	$(ECO_MAKE) manifest views-read-back || status=1; \
 	exit $$status
+
+# The views of release 1.1 are written in the copy and kept beside those of release 1.0.
+eco-committed-views: eco-views
+	$(ECO_MAKE) committed-views
+	rm -f views/$(DESIGN)_1.1_*
+	cp $(ECO_COPY)/views/$(DESIGN)_1.1_* views/
 
 eco-function: eco-copy
 	cd $(ECO_COPY) && python3 -m unittest discover -s model

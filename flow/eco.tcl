@@ -1,4 +1,5 @@
 # LIBRARIES AND START DATABASE
+set_thread_count $::env(NUM_CORES)
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $lib
