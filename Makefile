@@ -26,6 +26,8 @@ RELEASE = 1.1
 VIEW_TAG = $(DESIGN)_$(RELEASE)_$(RTL_COMMIT)_$(ECO)_$(ECO_COMMIT)
 FLOW_VARIANT = $(ECO)
 endif
+# What the views say they were built from.
+VIEW_SOURCE = $(RTL_COMMIT)$(if $(ECO), with patch $(ECO) of commit $(ECO_COMMIT))
 SYNTH_RESULTS = $(BUILD)/results/ihp-sg13g2/$(DESIGN)/base
 RESULTS = $(BUILD)/results/ihp-sg13g2/$(DESIGN)/$(FLOW_VARIANT)
 LOGS = $(BUILD)/logs/ihp-sg13g2/$(DESIGN)/$(FLOW_VARIANT)
@@ -227,7 +229,7 @@ FINAL_ODB = $(RESULTS)/6_final.odb
 FINAL_SPEF = $(VIEWS)/$(VIEW_TAG).spef
 VIEW_ENV = LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" FINAL_ODB=$(FINAL_ODB) FINAL_GDS=$(FINAL_GDS) \
 	FINAL_NETLIST=$(RESULTS)/6_final.v VIEW_DIR=$(VIEWS) VIEW_WORK=$(VIEW_WORK) VIEW_TAG=$(VIEW_TAG) \
-	RELEASE=$(RELEASE) RTL_COMMIT=$(RTL_COMMIT) PLATFORM_DIR=$(PLATFORM_DIR) SDC_DIR=constraints \
+	RELEASE=$(RELEASE) RTL_COMMIT="$(VIEW_SOURCE)" PLATFORM_DIR=$(PLATFORM_DIR) SDC_DIR=constraints \
 	VIEW_SDC=$(VIEW_WORK)/timing_view.sdc
 
 $(eval $(call content_stamp,view_scripts,flow/scan_chains.tcl))
@@ -238,10 +240,10 @@ SHIFT_LIBERTY = 0
 SHIFT_SDC = constraints/shift.sdc
 SHIFT_VIEWS = $(if $(filter 1,$(SHIFT_LIBERTY)),shift_slow shift_fast)
 
-# The views are written again whenever the set of views changes.
+# The views are written again whenever the set of views or what they name as their source changes.
 $(SUMS)/view_set.sum: FORCE
 	@mkdir -p $(SUMS)
-	@echo "mode views: $(SHIFT_VIEWS)" > $@.new
+	@echo "mode views: $(SHIFT_VIEWS); source: $(VIEW_SOURCE)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # $(call write_view,VIEW,LIBERTY,ENVIRONMENT)
@@ -283,7 +285,8 @@ $(VIEWS)/fdms.v: $(VIEWS)/$(VIEW_TAG).v
 POWER_REPORT = $(VIEWS)/$(VIEW_TAG)_power.rpt
 
 manifest: $(VIEWS)/fdms.v
-	python3 flow/manifest.py $(VIEWS) --tag $(VIEW_TAG) --release $(RELEASE) --commit $(RTL_COMMIT) \
+	python3 flow/manifest.py $(VIEWS) --tag $(VIEW_TAG) --release $(RELEASE) --commit "$(VIEW_SOURCE)" \
+	  $(if $(SHIFT_VIEWS),--shift-liberty) \
 	  --power $(POWER_REPORT) --out $(VIEWS)/$(VIEW_TAG)_manifest.txt
 
 # The text views that integration reads are kept in the repository, and sign-off holds them equal

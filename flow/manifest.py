@@ -12,7 +12,7 @@ CORNERS = {
 MODES = ("func", "shift", "capture")
 
 
-def expected(tag, power):
+def expected(tag, power, shift):
     views = [
         (f"{tag}.gds", "layout", "-"),
         (f"{tag}.lef", "abstract", "-"),
@@ -20,6 +20,9 @@ def expected(tag, power):
         (f"{tag}.spef", "parasitics, nominal RC", "-"),
     ]
     views += [(f"{tag}_{corner}.lib", "timing model", CORNERS[corner]) for corner in CORNERS]
+    if shift:
+        views += [(f"{tag}_shift_{corner}.lib", "timing model, mode shift", CORNERS[corner])
+                  for corner in ("slow", "fast")]
     views += [(f"{tag}_{mode}.sdc", "constraints", f"mode {mode}") for mode in MODES]
     views += [
         (f"{tag}_scan_chains.txt", "scan chains", "mode shift"),
@@ -44,12 +47,13 @@ def main():
     parser.add_argument("--commit", required=True)
     parser.add_argument("--power", type=Path, required=True, help="the power step's report, beside the views")
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--shift-liberty", action="store_true", help="the views hold shift-mode Liberty")
     args = parser.parse_args()
 
     if args.power.parent.resolve() != args.views.resolve():
         print(f"manifest: FAIL, the power report {args.power} is not beside the views")
         return 1
-    views = expected(args.tag, args.power.name)
+    views = expected(args.tag, args.power.name, args.shift_liberty)
     missing = [name for name, _, _ in views if not (args.views / name).is_file()]
     if missing:
         for name in missing:
