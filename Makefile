@@ -394,7 +394,7 @@ ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_COPY) ECO=$(ECO_NAME) RTL_COMMI
 	START_ODB=$(abspath $(FINAL_ODB)) START_DEF=$(abspath $(FINAL_DEF)) \
 	START_SDC=$(abspath $(RESULTS)/6_final.sdc) START_NETLIST=$(abspath $(RESULTS)/6_final.v)
 
-.PHONY: eco-copy eco-gds eco-views eco-signoff eco-function eco-committed-views
+.PHONY: eco-copy eco-gds eco-views eco-signoff eco-function eco-committed-views eco-picture
 
 eco-copy:
 	@test -n "$(ECO_COMMIT)" || { echo "eco: no commit has changed eco/"; exit 1; }
@@ -419,6 +419,11 @@ eco-signoff: eco-views
 	$(ECO_MAKE) -k checks check-bad-inputs || status=1; \
 	$(ECO_MAKE) manifest views-read-back || status=1; \
 	exit $$status
+
+# Picture of the ECO's cells around the median's new registers, kept in runs/.
+eco-picture: eco-gds
+	python3 flow/eco_picture.py $(ECO_COPY)/build/$(DESIGN)/start/$(DESIGN).def $(ECO_COPY)/build/$(DESIGN)/final.def \
+	  $(foreach f,$(CELL_LEFS),--lef $(f)) --out runs/eco1_median.png
 
 # The views of release 1.1 are written in the copy and kept beside those of release 1.0.
 eco-committed-views: eco-views
