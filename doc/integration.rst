@@ -8,7 +8,9 @@ on TopMetal1 and no shape on TopMetal2, which belongs to the chip. Ports, regist
 are in the interface note (Fukuyamite-DMS interface), and the function and timing rules in the
 specification (Fukuyamite-DMS specification).
 
-These notes cover release 1.0 of RTL commit ab7f1da. The outline is frozen with the RTL and will not move.
+These notes cover release 1.0 of RTL commit ab7f1da and release 1.1, which adds the median bypass as an ECO
+on release 1.0's routed database (section Release 1.1). The outline is frozen with the RTL and will not
+move.
 Pin positions, timing and power figures come from run 12 in the run table, a ``make signoff`` in a clean
 clone that rebuilt the routed database and signed it off, and each figure below names the run that gave
 it, so that it can be renewed after a later layout.
@@ -513,6 +515,78 @@ the SRAM read data outputs and the buffers and register inputs that they drive (
 although the activity files hold their toggles. Their switching and the internal power of those cells are
 in no column, at full load and in the region of interest. The idle run reads no SRAM.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the option bit ``MEDIAN_BYPASS``, built as an ECO on the routed database of
+release 1.0 (run record of release 1.1). Its views carry the tag ``fdms_1.1_ab7f1da_eco1_d320a57``: the RTL
+commit of release 1.0 and the commit of the patch ``eco/fdms_eco1.patch``. Every text view names both in its
+header, and the LEF's ``rtl_commit`` property reads ``ab7f1da with patch eco1 of commit d320a57``.
+
+What the chip sees change:
+
+- Two registers, ``OPTION`` (0x030, staged, read and write) and ``ACTIVE_OPTION`` (0x034, committed, read
+  only), both with the bit in bit 0 and reset 0 (interface note, section Registers). With the bit clear
+  the block behaves as release 1.0. Software writes ``OPTION`` with the other staged registers before
+  ``COMMIT``, and the bit takes effect at the next frame start, like width, height and phase.
+- Nothing at the pins. Ports, pin shapes, pin order, outline and the places of every cell of release 1.0
+  are unchanged, which sign-off's ``frozen`` check holds against release 1.0's DEF. The LEF of release
+  1.1 equals release 1.0's but for its header, its properties and the antenna areas of ``pslverr``, whose
+  net inside the block was rerouted.
+- Port timing changes by the figures of the views (section Port budgets still holds): worst setup slack
+  +0.556 ns and worst hold slack +0.012 ns inside the block (run 17 of the run table), the latter on a
+  new path from the line control's option bit to the raw delay line's tag.
+- Timing views of ``shift`` at the slow and fast corners (``_shift_slow.lib`` and ``_shift_fast.lib``,
+  libraries ``fdms_shift_slow`` and ``fdms_shift_fast``), which time ``scan_in``, ``scan_out`` and the BIST
+  ports. ``capture`` still has no view of its own.
+- The scan chains are 1,476, 1,476, 1,475 and 1,475 flops long, plus the output flop of each, so the tester
+  shifts 23 to 24 cycles more; the chain description in the views lists them.
+
+Spare cells
+~~~~~~~~~~~
+
+The ECO placed 64 spare groups for later metal-only changes, at k-means sites over the standard cells (97%
+of the cells of release 1.0 have a group within 150 um). Each group, named ``spare_NN_*``, holds a
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_1``, two
+``sg13g2_tielo`` and a ``sg13g2_tiehi``, which tie every gate input low, and an ``sg13g2_sdfrbpq_1`` flop
+whose data is tied low, whose reset is tied high, and whose clock and scan enable come from the nearest
+gated register's nets. The spare flops are in the scan chains, so a metal-only change that uses one
+keeps its clock and chain and rewires only its data and output. Gate outputs drive nothing. The spare cells
+are ``dont_touch`` in the layout.
+
+Power of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+``make check-power`` on the database of run 17, at the typical corner with the bit clear. The analysis now
+annotates the SRAM read data and the cells that they drive (run record of release 1.1), which adds about
+0.7 mW of cell power to release 1.0's figures as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Cells (mW)
+     - SRAMs, estimate (mW)
+     - Total, estimate (mW)
+     - Share of full-load cell power
+   * - Full load
+     - 55.770
+     - 51.602
+     - 107.372
+     -
+   * - Idle
+     - 5.989
+     - 0.003
+     - 5.992
+     - 10.7% (at most 15%)
+   * - Region of interest
+     - 31.673
+     - 13.769
+     - 45.442
+     - 56.8% (at most 60%)
+
+In bypass the median's operands keep loading with each pixel. No workload with the bit set was measured.
+
 Open items and known limits
 ---------------------------
 
@@ -523,10 +597,12 @@ Open items and known limits
   (run 12). A chip that times the block flat may find hold a few picoseconds worse.
 - The SPEF has nominal capacitance. The slow and fast Liberty views scale it by 1.12 and 0.88, as sign-off
   does, but no extraction of their own corner lies behind them.
-- The Liberty views model ``func`` only. Chip timing in ``shift`` and ``capture`` needs the netlist, the
-  SPEF and the mode's SDC.
-- The SRAM and total power figures are estimates, and the SRAM read data cone has no activity in any
-  power figure (section Power).
+- The Liberty views of release 1.0 model ``func`` only; release 1.1 adds ``shift`` at slow and fast.
+  Chip timing in ``capture`` needs the netlist, the SPEF and the mode's SDC.
+- The SRAM and total power figures are estimates. The figures of release 1.0 in section Power leave the
+  SRAM read data cone without activity; those of release 1.1, and release 1.0 measured again, include it.
+- The worst hold slack of release 1.1 is 12 ps, on a path that the ECO added; its repair aims at zero so
+  as not to pad paths of release 1.0.
 - The static IR drop was measured only with sources at the crossings given above, so it stands for the
   chip's straps at those places and that pitch.
 - Two mutants survive the testbench, both shown equivalent to the design by exhaustive scripts. The

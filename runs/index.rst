@@ -152,3 +152,22 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - 0
      - as run 14
      - release_1_0.rst
+   * - 16
+     - ECO of release 1.1 on run 14's database, whole sign-off of ``fdms_eco1``: equiv and rtl fail on 11
+       new registers (a reused net of the wrong function), frozen on an exception that matched nothing
+     - +0.556 (func, slow)
+     - 0.000
+     - +0.009 (func, fast)
+     - 0
+     - 0
+     - 36,039 cells, 53.66%
+     - release_1_1.rst
+   * - 17
+     - ECO corrected, whole sign-off of ``fdms_eco1``: every check passes but record (no row yet)
+     - +0.556 (func, slow)
+     - 0.000
+     - +0.012 (every mode, fast)
+     - 0
+     - 0
+     - 36,039 cells, 53.66%
+     - release_1_1.rst

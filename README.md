@@ -8,64 +8,67 @@ differences. It is hardened flat on IHP SG13G2 with eight single-port SRAMs.
 
 ![Routed layout](doc/layout.png)
 
-The design is signed off and released. Release 1.0 is commit 4a810f7, built from the frozen RTL of commit
-ab7f1da: `make signoff` in a clean clone of it (run 14 of the run table) rebuilt everything to GDS and gave
-SIGNOFF PASS (31 checks passed; frozen, levels and faults not applicable) with every own check passing, and
-`signoff run signoff/fdms.toml --release` on that database (run 15) gave SIGNOFF PASS. The hand-off views
-carry the tag `fdms_1.0_ab7f1da`; `make signoff` or `make views` writes them into `build/fdms/views`, the
-text views are kept in `views/`, and the integration notes are in `doc/integration.rst`. The
-specification, the interface note and the design review table are in `doc/`, and the run table and run
-records in `runs/`.
+Two releases are signed off. Release 1.0 is commit 4a810f7, built from the frozen RTL of commit ab7f1da
+(runs 14 and 15 of the run table, views tagged `fdms_1.0_ab7f1da`). Release 1.1 adds a configuration bit
+that bypasses the 3x3 median, built as an ECO on release 1.0's routed database: the RTL, model and testbench
+change is the patch `eco/fdms_eco1.patch`, which make applies to a copy of the checkout under `build/eco1`,
+and `flow/eco.tcl` edits the routed database of release 1.0 until it matches the copy's netlist. Its views
+carry the tag `fdms_1.1_ab7f1da_eco1_d320a57`. Release 1.1 is commit RELEASE_COMMIT (runs RELEASE_RUNS).
+The text views of both releases are in `views/`, the integration notes in `doc/integration.rst`, the
+specification, interface note and design review table in `doc/`, and the run table and run records in
+`runs/`.
 
-Closed in this release: every target below, zero overflow in the global routes that detailed routing
-starts from, hold repair in every mode that sign-off times, the frozen outline as a goal of the locked
-limits, the hand-off views with their manifest, and the kit's extra DRC rules on the released layout.
+Closed in release 1.1: the median bypass with its registers, review and tests, the ECO stage with spare
+cell groups for metal-only changes, the ECO's own sign-off configuration (`signoff/fdms_eco1.toml`, with a
+`frozen` table and goals), power figures that include the SRAM read data, and Liberty views of the `shift`
+mode.
 
 ## Targets and results
 
-Figures are from the release runs 14 and 15, which equal those of run 12 (report excerpts in the run
-records on closure and on release 1.0); the extra DRC rules are from run 13, on the same layout.
-Power figures are at the typical corner with the testbench's activity on the routed netlist; the SRAM part
-rests on the SRAMs' abstract Liberty power model and is an estimate.
+Figures of release 1.1 are from RESULT_RUNS (report excerpts in the run record of release 1.1); release
+1.0's are in the run record of release 1.0. Power figures are at the typical corner with the testbench's
+activity on the routed netlist and the bypass bit clear; the SRAM part rests on the SRAMs' abstract
+Liberty power model and is an estimate.
 
-| Target | Specification | Measured |
-|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.70 ns met in every mode | worst setup slack +0.560 ns (`func`, `capture`), +4.51 ns (`shift`) |
-| Hold, every mode, slow, typical and fast corners | met | worst hold slack +0.052 ns (`shift`, fast), +0.066 ns (`func`, `capture`, fast) |
-| Throughput | 1 pixel per cycle | 1.0 pixel per cycle (workload run) |
-| Latency constant | at most 48 cycles, fixed for every width | 35 cycles at every width |
-| Size | about 32,000 cells (ceiling 64,000) | 26,106 cells synthesized, 35,185 placed with scan, tree and repair |
-| Outline | die at most 3,445,381 um2 (frozen at RTL freeze) | 2611.68 x 1319.22 um, 3,445,380 um2 |
-| Utilization | 53% | 53.29% |
-| Static IR drop | at most 3% per rail | 0.30% (3.6 mV) |
-| Idle standard-cell power | at most 15% of full load | 11.0% (5.97 of 54.38 mW) |
-| Half-width region of interest | at most 60% of full load | 56.8% (30.91 of 54.38 mW) |
-| Power at full load | | 105.9 mW (cells 54.4, SRAMs 51.5, estimate) |
-| Flops behind clock gates | at least 90% | 91.3% of 5,813 |
-| Scan | four chains, shifted through every chain | chains of 1,453 and 1,454 flops, no wrong bit |
-| DRC and LVS | clean, no waiver | 0 markers (590 rules; 862 with the extra rules, run 13), LVS clean |
-| Global routing | | no overflow in the routes that detailed routing starts from |
-| Routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | signals on Metal2 to Metal5, 0 TopMetal2 shapes |
-| Testbench line and branch coverage | at least 90% | 98.9% and 98.6% |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 |
+| Target | Specification | Release 1.1 | Release 1.0 |
+|---|---|---|---|
+| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.70 ns met in every mode | worst setup slack +0.556 ns (`func`, `capture`) | +0.560 ns |
+| Hold, every mode, slow, typical and fast corners | met | +0.012 ns (fast, every mode) | +0.052 ns (`shift`, fast) |
+| Throughput | 1 pixel per cycle | 1.0 pixel per cycle | 1.0 |
+| Latency constant | at most 48 cycles, fixed for every width | 35 cycles, bypass too | 35 |
+| Size | about 32,000 cells (ceiling 64,000) | 26,338 synthesized, 36,039 placed | 26,106 and 35,185 |
+| Outline | die at most 3,445,381 um2 | 2611.68 x 1319.22 um, 3,445,380 um2, unchanged | same |
+| Utilization | 53% | 53.66% | 53.29% |
+| Static IR drop | at most 3% per rail | 0.30% (3.6 mV) | 0.30% |
+| Idle standard-cell power | at most 15% of full load | 10.7% (5.99 of 55.77 mW) | 10.8% with the SRAM read data annotated (11.0% before) |
+| Half-width region of interest | at most 60% of full load | 56.8% (31.67 of 55.77 mW) | 56.8% |
+| Power at full load | | 107.4 mW (cells 55.8, SRAMs 51.6, estimate) | 106.7 mW (105.9 before) |
+| Flops behind clock gates | at least 90% | 91.4% of 5,906 | 91.3% of 5,813 |
+| Scan | four chains, shifted through every chain | chains of 1,476 and 1,477 flops, no wrong bit | 1,453 and 1,454 |
+| DRC and LVS | clean, no waiver | 0 markers (590 rules), LVS clean | same; 862 rules in run 13 |
+| Routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | signals on Metal2 to Metal5, 0 TopMetal2 shapes | same |
+| Testbench line and branch coverage | at least 90% | 98.9% and 98.7% | 98.9% and 98.6% |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | 28 of 30 and 20 of 20 |
+| ECO: cells added, removed, nets rerouted | goals of the ECO's plan: 2,200, 2,000, 2,500 | 854, 18, 1,149 | |
+| ECO: start cells moved or removed, ports, pins, outline | none (`frozen`) | none but 1,356 fillers | |
 
-Open items and weaknesses that the run does not show:
+Open items and weaknesses that the runs do not show:
 
-- The first full global route of the routing stage still ends one track over on one gcell edge at
-  `lab2`'s south-west corner; the incremental routes after the stage's repairs remove it.
-- Hold repair aims at 0.1 ns on estimated wires, and extraction takes up to 0.05 ns of it back, so the
-  worst hold slack at sign-off is 52 ps.
-- The Liberty views model the functional mode only, and the hand-off SPEF has nominal capacitance (the
-  slow and fast Liberty views are written from copies scaled by 1.12 and 0.88, as sign-off reads the kit's
-  single set of rules).
-- The power analysis gives no activity to the SRAM read data outputs and the cells that they drive (2,266
-  of 126,110 pins), so that switching is in no power figure.
-- Two mutants survive: bit 14 of the vertical candidate's diagonal sum (proved equivalent by an exhaustive
-  script) and bit 8 of a product in the horizontal Lab converter (undecided by the proof's time limit, and
-  equivalent by an exhaustive check). The testbench checks the SRAMs' line-end reads through BIST, not the
-  count of reads and writes at the SRAM pins.
-- Clock-gating coverage is 1.3 points above its target; 506 flops run on the free clock, 130 of them in the
-  line control.
+- Release 1.1's worst hold slack is 12 ps, on a path that the ECO added (`stream_option` into the raw delay
+  line's tag). The ECO's repair aims at zero, because with a margin it also padded paths of release 1.0.
+- The ECO copies the line control's frame-accept decode (49 cells) for the new option bit, since
+  synthesis built that decode differently in the two netlists and the ECO reuses only start nets of the
+  same structure. Sign-off's `frozen` check counts 18 removed cells where the ECO's own account by name
+  finds none but fillers; which 18 it counts was not found.
+- The first full global route of release 1.0's routing stage ends one track over on one gcell edge; the
+  routes after the stage's repairs have no overflow.
+- Liberty views model `func` at three corners and `shift` at slow and fast (release 1.1); `capture` has
+  none. The hand-off SPEF has nominal capacitance.
+- The SRAM power is an estimate from the kit's abstract Liberty; the analysis reads a copy of it with a
+  register behind the read data, so that their activity reaches the cells they drive.
+- The testbench checks the SRAMs' line-end reads through BIST, not the count of reads and writes at the
+  SRAM pins. No workload with the bypass bit set was measured for power.
+- Clock-gating coverage is 1.4 points above its target.
 
 ## Layout of the repository
 
@@ -77,7 +80,8 @@ Open items and weaknesses that the run does not show:
 | `tests/cases/` | generated testbench cases, bad inputs of the project's own checks, the top of the views' read-back |
 | `constraints/` | SDC for the modes `func`, `shift` and `capture`, and the flow's own SDC |
 | `flow/` | floorplan, macro and pin placement, power grid, scan, clock tree, routing, congestion map and view scripts |
-| `views/` | the text hand-off views of release 1.0 (LEF, Liberty, SDC, scan chains), generated by `make views` |
+| `views/` | the text hand-off views of releases 1.0 and 1.1 (LEF, Liberty, SDC, scan chains), generated by `make committed-views` and `make eco-committed-views` |
+| `eco/` | the patch of release 1.1 on the RTL, model and testbench of release 1.0 |
 | `checks/` | the project's own checks: clock gating, four-state reset, scan shift, utilization, TopMetal2, power |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | the run table and the records of runs that decided something |
@@ -101,8 +105,14 @@ constraint that matches nothing, an illegal macro or an unconnected supply), the
 check, the equivalence proof of the placed netlist against the RTL, and `signoff run --early` on the placed
 DEF.
 
+`make ci` also applies the ECO's patch to a copy (`make eco-copy`) and runs the model's tests and
+`signoff run signoff/fdms_eco1.toml --only lock,design,bench,coverage,mutants` there.
+
 `make signoff` rebuilds everything from the checkout to GDS and runs the whole sign-off, the project's own
-checks (`make checks`, `make check-bad-inputs`), the manifest of the views and their read-back in the timer.
+checks (`make checks`, `make check-bad-inputs`), the manifest of the views and their read-back in the timer,
+for release 1.0 and then for the ECO of release 1.1 in its patched copy (`make eco-signoff`), where
+`signoff/fdms_eco1.toml` is run from the copy's root. `make eco-gds` stops after the ECO's layout, and
+`make eco-picture` draws its cells.
 `make views` writes the hand-off views into `build/fdms/views`: GDS, LEF, Liberty for each corner, the
 scan-inserted netlist, SPEF, SDC for each mode and the scan chain description; `make check-power` adds the
 power report and `make manifest` the list of views with their checksums. `make committed-views` copies the
