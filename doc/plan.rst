@@ -835,8 +835,8 @@ Groups are placed by k-means over the placed standard cells (``flow/spare_sites.
 proportion to the logic. With 32 groups 82% of the cells have a group within 150 um, with 48 groups 94%,
 and with 64 groups 97% (median 65 um, 95% within 136 um, the farthest cell at
 353 um; release 1.0's DEF). We take 64 groups, 576 cells (1.6% of the 35,185 cells of release 1.0, about
-0.2 point of utilization). The groups join no logic, so the sign-off configuration of the ECO lists their
-tied inputs and unread outputs where the structure check sees them.
+0.2 point of utilization). The groups join no logic. Sign-off's structure check does not flag their tied
+inputs or unread outputs (run 17 of the run table), so the ECO's configuration lists none of them.
 
 ECO targets
 ~~~~~~~~~~~
