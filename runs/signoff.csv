@@ -15,3 +15,19 @@ fdms,setup_slack_ns,0.560073
 fdms,synth_cells,26106
 fdms,timed_endpoints,46233
 fdms,wire_length_um,3.25906e+06
+fdms_eco1,bench_cycles,47015
+fdms_eco1,bench_latency_constant_cycles,35
+fdms_eco1,bench_pixels_per_cycle,1
+fdms_eco1,cell_area_um2,672642
+fdms_eco1,core_area_um2,3.36001e+06
+fdms_eco1,die_area_um2,3.44538e+06
+fdms_eco1,excepted_endpoints,3224
+fdms_eco1,exceptions,21
+fdms_eco1,hold_slack_ns,0.011523
+fdms_eco1,max_delays_ns,8.7
+fdms_eco1,period_ns,8.7
+fdms_eco1,power_mw,106.947
+fdms_eco1,setup_slack_ns,0.55585
+fdms_eco1,synth_cells,26338
+fdms_eco1,timed_endpoints,46707
+fdms_eco1,wire_length_um,3.3103e+06
