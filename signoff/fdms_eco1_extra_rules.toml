@@ -1,5 +1,5 @@
-# The kit's extra DRC rules on the ECO's database of release 1.1, in a run of its own from the patched copy. The main configuration
-# leaves them out, since they run on one core over the whole die.
+# The kit's extra DRC rules on the ECO's database of release 1.1, in a run of their own from the patched
+# copy. The ECO's configuration leaves them out, since they run on one core over the whole die.
 include = ["signoff/fdms_eco1.limits.toml"]
 name = "fdms_eco1"
 design = "design.json"
