@@ -171,3 +171,22 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - 0
      - 36,039 cells, 53.66%
      - release_1_1.rst
+   * - 18
+     - ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of 56ea91f: release 1.0 and the ECO rebuilt,
+       SIGNOFF PASS at ``fdms`` and at ``fdms_eco1``, own checks pass on both and fail on their bad inputs
+     - +0.560 (1.0), +0.556 (1.1)
+     - 0.000
+     - +0.052 (1.0), +0.012 (1.1)
+     - 0
+     - 0
+     - 35,185 and 36,039 cells
+     - release_1_1.rst
+   * - 19
+     - ``signoff run signoff/fdms_eco1.toml --release`` on the ECO's database of run 18
+     - as run 18
+     - 0.000
+     - as run 18
+     - as run 18
+     - 0
+     - as run 18
+     - release_1_1.rst

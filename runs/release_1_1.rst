@@ -120,6 +120,44 @@ of 0.02 ns it padded 109 endpoints of release 1.0 with 88 buffers in an earlier 
 from the layout, and the 18 tie cells named after the count memory's macro that the session added are
 among the 854 added cells. We did not find which 18 cells the check counts.
 
+Release runs
+------------
+
+Run 18 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit 56ea91f with an empty build
+folder, in 47 minutes on eight threads. It rebuilt release 1.0 (the DEF is again the file of runs 11, 12
+and 14, SHA-256 15056dfac453...), signed it off, ran the own checks, the manifest and the read-back, then
+built the patched copy, ran the ECO stage (its DEF, SHA-256 107a69ff1a4a..., equals that of run 17) and
+signed it off in the copy::
+
+   SIGNOFF PASS fdms: 29 passed; not applicable: lock, frozen, levels, faults, record
+   SIGNOFF PASS fdms_eco1: 30 passed; not applicable: lock, levels, faults, record
+
+   clock gating: PASS, 91.4% of 5906 flops behind sg13g2_slgcp_1 (target at least 90%)
+   reset x (netlist): PASS, 0 unknown or nonzero outputs in 400 core and 172 APB samples after reset, 11 register reads, ID 46444d53, simulator exit 0
+   scan shift: PASS, 4 chains of 1476 to 1477 flops, 1485 bits or more shifted through each, 0 wrong
+   utilization: PASS, 53.66% of the core (target 53% within 1 points)
+   topmetal2: PASS, 0 TopMetal2 shapes in 2 layouts
+   manifest: 14 views in build/fdms/views/fdms_1.1_ab7f1da_eco1_d320a57_manifest.txt
+   read-back: PASS, 0 port checks show more than 0.050 ns more slack through the views than at sign-off
+
+The own checks of release 1.0 gave the figures of run 14 (power: idle 10.8%, region of interest 56.8%, now
+with the SRAM read data annotated), and every own check of both releases failed on its bad input. The
+clone has no ``../shared/lock``, so ``lock`` was not applicable there; it passes in the working checkout.
+``--record`` wrote the figures of both configurations into ``runs/signoff.csv``, which commit 97a7853
+holds; that commit and 56ea91f differ only in documents and that file.
+
+Run 19 is ``signoff run signoff/fdms_eco1.toml --release -j 8`` on the ECO's database of run 18, in the
+same clone after it took commit 97a7853 (``make eco-copy`` brought the new file into the copy)::
+
+   PASS  frozen       5 of 5 items passed, 196 s
+   PASS  drc          3 of 3 items passed, 728 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS fdms_eco1: 31 passed; not applicable: lock, levels, faults
+
+Release 1.1 is commit 97a7853.
+
 Power on both databases
 -----------------------
 
