@@ -106,17 +106,21 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "The ECO adds cells in free sites and rewires; no start cell moves or goes but fillers, which the check does not count and the ECO stage accounts for."
 
 # ECO TARGETS
-# Bounds from the ECO's plan (specification, section ECO targets).
+# Bounds from the ECO's plan (specification, section ECO targets). Each figure of the frozen check is taken
+# under a name of its own, so that the run record keeps it.
 [[goal]]
-figure = "cells_added"
+figure = "eco_cells_added"
+value = "cells_added"
 max = 2200
 
 [[goal]]
-figure = "cells_removed"
+figure = "eco_cells_removed"
+value = "cells_removed"
 max = 2000
 
 [[goal]]
-figure = "nets_rerouted"
+figure = "eco_nets_rerouted"
+value = "nets_rerouted"
 max = 2500
 
 # HAND-OFF VIEWS
