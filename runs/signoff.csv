@@ -21,6 +21,9 @@ fdms_eco1,bench_pixels_per_cycle,1
 fdms_eco1,cell_area_um2,672642
 fdms_eco1,core_area_um2,3.36001e+06
 fdms_eco1,die_area_um2,3.44538e+06
+fdms_eco1,eco_cells_added,854
+fdms_eco1,eco_cells_removed,18
+fdms_eco1,eco_nets_rerouted,1149
 fdms_eco1,excepted_endpoints,3224
 fdms_eco1,exceptions,21
 fdms_eco1,hold_slack_ns,0.011523
