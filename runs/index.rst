@@ -190,3 +190,13 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - 0
      - as run 18
      - release_1_1.rst
+   * - 20
+     - ``signoff run signoff/fdms_eco1.toml --release`` on the database of run 18, with the ECO's goals
+       recorded (commit 24752e7): SIGNOFF PASS
+     - as run 18
+     - 0.000
+     - as run 18
+     - as run 18
+     - 0
+     - as run 18
+     - release_1_1.rst

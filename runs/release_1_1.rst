@@ -156,7 +156,19 @@ same clone after it took commit 97a7853 (``make eco-copy`` brought the new file 
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS fdms_eco1: 31 passed; not applicable: lock, levels, faults
 
-Release 1.1 is commit 97a7853.
+The record then held none of the frozen check's figures, so the ECO's goals were renamed to take them
+under figures of their own (``eco_cells_added``, ``eco_cells_removed``, ``eco_nets_rerouted``), and
+``signoff run signoff/fdms_eco1.toml --only frozen,goals,placement --record`` on the same database wrote
+them into ``runs/signoff.csv`` (commit 24752e7; the goals item failed there only because such a run
+measures no testbench figure). Run 20 repeated the release run on that commit::
+
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS fdms_eco1: 31 passed; not applicable: lock, levels, faults
+
+Release 1.1 is commit 24752e7. It differs from 56ea91f, from which run 18 built the databases, only in
+documents, ``runs/signoff.csv``, the goals' names in ``signoff/fdms_eco1.toml`` and the configuration of
+the extra DRC rules.
 
 Power on both databases
 -----------------------

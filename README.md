@@ -13,9 +13,9 @@ Two releases are signed off. Release 1.0 is commit 4a810f7, built from the froze
 that bypasses the 3x3 median, built as an ECO on release 1.0's routed database: the RTL, model and testbench
 change is the patch `eco/fdms_eco1.patch`, which make applies to a copy of the checkout under `build/eco1`,
 and `flow/eco.tcl` edits the routed database of release 1.0 until it matches the copy's netlist. Its views
-carry the tag `fdms_1.1_ab7f1da_eco1_d320a57`. Release 1.1 is commit 97a7853: `make signoff` in a clean clone (run 18) gave SIGNOFF PASS at `fdms`, on
+carry the tag `fdms_1.1_ab7f1da_eco1_d320a57`. Release 1.1 is commit 24752e7: `make signoff` in a clean clone (run 18) gave SIGNOFF PASS at `fdms`, on
 the same database as release 1.0, and at `fdms_eco1`, with every own check passing on both, and
-`signoff run signoff/fdms_eco1.toml --release` on that database (run 19) gave SIGNOFF PASS.
+`signoff run signoff/fdms_eco1.toml --release` on that database (run 20) gave SIGNOFF PASS.
 The text views of both releases are in `views/`, the integration notes in `doc/integration.rst`, the
 specification, interface note and design review table in `doc/`, and the run table and run records in
 `runs/`.
@@ -27,7 +27,7 @@ mode.
 
 ## Targets and results
 
-Figures of release 1.1 are from runs 18 and 19, which equal those of run 17 (report excerpts in the run record of release 1.1); release
+Figures of release 1.1 are from runs 18 and 20, which equal those of run 17 (report excerpts in the run record of release 1.1); release
 1.0's are in the run record of release 1.0. Power figures are at the typical corner with the testbench's
 activity on the routed netlist and the bypass bit clear; the SRAM part rests on the SRAMs' abstract
 Liberty power model and is an estimate.
