@@ -302,8 +302,9 @@ Configuration sequence
    next frame start after that uses the new set.
 
 With no transfer in flight, the transfer request rises at the first rising ``pclk`` edge after the one that
-ends the ``COMMIT``'s access phase, and the core loads the set at the third rising ``clk`` edge after that
-(two in the request synchronizer and one in the load register). A frame start sampled at the load's own
+ends the ``COMMIT``'s access phase (the edge at which ``pready`` is sampled high), and the core loads the
+set at the third rising ``clk`` edge after that (two in the request synchronizer and one in the load
+register). A frame start sampled before the load's edge uses the old set, one sampled at the load's own
 edge may use either set (section Where requests meet), and one sampled at any later edge uses the new set.
 In silicon the synchronizer may take one ``clk`` edge more, so software waits for ``core_ready`` as in
 step 3.
