@@ -200,3 +200,12 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - 0
      - as run 18
      - release_1_1.rst
+   * - 21
+     - the kit's extra DRC rules on the ECO's database of run 18
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - as run 18
+     - release_1_1.rst

@@ -170,6 +170,14 @@ Release 1.1 is commit 24752e7. It differs from 56ea91f, from which run 18 built 
 documents, ``runs/signoff.csv``, the goals' names in ``signoff/fdms_eco1.toml`` and the configuration of
 the extra DRC rules.
 
+Run 21 ran the kit's extra DRC rules once on the ECO's database of run 18, from the patched copy
+(``signoff run signoff/fdms_eco1_extra_rules.toml --only drc -j 4``), in 33 minutes::
+
+   PASS  drc          3 of 3 items passed, 1953 s
+           note: density was not checked
+
+No marker was found; the macros' insides and the density rules were not checked, as for release 1.0.
+
 Power on both databases
 -----------------------
 

@@ -47,7 +47,7 @@ Liberty power model and is an estimate.
 | Power at full load | | 107.4 mW (cells 55.8, SRAMs 51.6, estimate) | 106.7 mW (105.9 before) |
 | Flops behind clock gates | at least 90% | 91.4% of 5,906 | 91.3% of 5,813 |
 | Scan | four chains, shifted through every chain | chains of 1,476 and 1,477 flops, no wrong bit | 1,453 and 1,454 |
-| DRC and LVS | clean, no waiver | 0 markers (590 rules), LVS clean | same; 862 rules in run 13 |
+| DRC and LVS | clean, no waiver | 0 markers, LVS clean; extra rules 0 markers (run 21) | same; extra rules in run 13 |
 | Routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | signals on Metal2 to Metal5, 0 TopMetal2 shapes | same |
 | Testbench line and branch coverage | at least 90% | 98.9% and 98.7% | 98.9% and 98.6% |
 | Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | 28 of 30 and 20 of 20 |
