@@ -142,7 +142,8 @@ signed it off in the copy::
 
 The own checks of release 1.0 gave the figures of run 14 (power: idle 10.8%, region of interest 56.8%, now
 with the SRAM read data annotated), and every own check of both releases failed on its bad input. The
-clone has no ``../shared/lock``, so ``lock`` was not applicable there; it passes in the working checkout.
+clone has no lock folder beside it, so ``lock`` was not applicable there; ``signoff lock`` passes in the
+working checkout.
 ``--record`` wrote the figures of both configurations into ``runs/signoff.csv``, which commit 97a7853
 holds; that commit and 56ea91f differ only in documents and that file.
 
