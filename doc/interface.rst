@@ -244,21 +244,28 @@ Registers are 32 bits wide, at word addresses. Unused bits read 0 and are ignore
      - ``OPTION``
      - RW
      - 0
-     - bit 0 ``MEDIAN_BYPASS``: staged option, 1 leaves out the median (from release 1.1)
+     - bit 0 ``MEDIAN_BYPASS``: staged option, 1 leaves out the median (from release 1.1);
+       bit 1 ``SWAP_RED_BLUE``: staged option, 1 exchanges red and blue (from release 1.2)
    * - 0x034
      - ``ACTIVE_OPTION``
      - RO
      - 0
-     - bit 0 committed ``MEDIAN_BYPASS`` (from release 1.1)
+     - bit 0 committed ``MEDIAN_BYPASS`` (from release 1.1), bit 1 committed ``SWAP_RED_BLUE`` (from
+       release 1.2)
 
 Staging registers keep every written bit of their field, legal or not; only ``COMMIT`` checks the values.
-``MEDIAN_BYPASS`` has no illegal value. After ``presetn`` alone, ``ACTIVE_*`` read 0 and ``CONFIG_STATE``
-reads 0x8 while the core still holds its set, which keeps its option bit too. In release 1.0, 0x030 and
-0x034 are unlisted addresses.
+Neither option bit has an illegal value. A write to ``OPTION`` sets both bits from ``pwdata[1:0]``. After
+``presetn`` alone, ``ACTIVE_*`` read 0 and ``CONFIG_STATE`` reads 0x8 while the core still holds its set,
+which keeps its option bits too. In release 1.0, 0x030 and 0x034 are unlisted addresses. In release 1.1, bit
+1 of both reads 0 and is not stored.
 
 With ``MEDIAN_BYPASS`` set in a frame's set, every output pixel of that frame is the centre pixel's
 direction-selected interpolation without the median (specification, section Output interpolation and
 median). Timing, latency and the sideband do not change.
+
+With ``SWAP_RED_BLUE`` set in a frame's set, ``out_red`` and ``out_blue`` of every output pixel of that
+frame exchange, after the median or its bypass, for either value of ``MEDIAN_BYPASS``. ``out_green``, the
+sideband, the latency constant and the throughput do not change.
 
 Any other address reads 0, ignores a write, and answers with ``pslverr``. A write to a read-only register is
 ignored and answers with ``pslverr``.
@@ -375,7 +382,7 @@ Where requests meet
      - The order is free: the frame uses either the old or the new set, always whole.
    * - A frame start sampled at the first rising ``clk`` edge after the one at which the core loads a set
      - The frame uses the new set, option included.
-   * - ``COMMIT`` of a changed ``MEDIAN_BYPASS`` while a frame runs
+   * - ``COMMIT`` of a changed ``MEDIAN_BYPASS`` or ``SWAP_RED_BLUE`` while a frame runs
      - The frame in flight keeps its value to its last output pixel, flush rows included. The next frame
        start after the set reaches the core uses the new value.
    * - ``bist_en`` rises while a frame runs
