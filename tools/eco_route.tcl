@@ -19,3 +19,14 @@ proc eco::place_and_route {} {
   set markers [detailed_route -check_only]
   puts "ECO routing markers $markers"
 }
+
+# A metal-only change: no cell is placed, so the session only routes the nets whose pins changed,
+# with the detailed router, and extracts them.
+proc eco::route_edits {} {
+  set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set result [follow_edits -detailed -extract_args [list -ext_model_file $rules]]
+  puts "ECO2 routed: $result"
+  global_route -end_incremental
+  set markers [detailed_route -check_only]
+  puts "ECO2 routing markers $markers"
+}
