@@ -13,21 +13,29 @@ REPORTS = $(BUILD)/reports
 # Hand-off views carry the release and the last commit that changed the RTL, never the commit that
 # adds the views, which would change them. Release 1.1 is an ECO on the routed database of release 1.0.
 # Its make runs in a patched copy of the project, which is no checkout, so the parent make passes the
-# commits of the RTL and of the patch, and the views name both.
+# commits of the RTL and of the patch, and the views name both. Release 1.2 is a metal-only ECO on the
+# routed database of release 1.1, built in a copy that carries both patches.
 ECO_NAME = eco1
+ECO2_NAME = eco2
 ifeq ($(ECO),)
 RELEASE = 1.0
 RTL_COMMIT := $(shell git log -1 --format=%H -- rtl/ 2>/dev/null | cut -c1-7)
-ECO_COMMIT := $(shell git log -1 --format=%H -- eco/ 2>/dev/null | cut -c1-7)
+ECO_COMMIT := $(shell git log -1 --format=%H -- eco/$(DESIGN)_$(ECO_NAME).patch 2>/dev/null | cut -c1-7)
+ECO2_COMMIT := $(shell git log -1 --format=%H -- eco/$(DESIGN)_$(ECO2_NAME).patch 2>/dev/null | cut -c1-7)
 VIEW_TAG = $(DESIGN)_$(RELEASE)_$(RTL_COMMIT)
 FLOW_VARIANT = base
-else
+VIEW_SOURCE = $(RTL_COMMIT)
+else ifeq ($(ECO),$(ECO_NAME))
 RELEASE = 1.1
 VIEW_TAG = $(DESIGN)_$(RELEASE)_$(RTL_COMMIT)_$(ECO)_$(ECO_COMMIT)
 FLOW_VARIANT = $(ECO)
+VIEW_SOURCE = $(RTL_COMMIT) with patch $(ECO) of commit $(ECO_COMMIT)
+else
+RELEASE = 1.2
+VIEW_TAG = $(DESIGN)_$(RELEASE)_$(RTL_COMMIT)_$(ECO_NAME)_$(ECO_COMMIT)_$(ECO)_$(ECO2_COMMIT)
+FLOW_VARIANT = $(ECO)
+VIEW_SOURCE = $(RTL_COMMIT) with patch $(ECO_NAME) of commit $(ECO_COMMIT) and patch $(ECO) of commit $(ECO2_COMMIT)
 endif
-# What the views say they were built from.
-VIEW_SOURCE = $(RTL_COMMIT)$(if $(ECO), with patch $(ECO) of commit $(ECO_COMMIT))
 SYNTH_RESULTS = $(BUILD)/results/ihp-sg13g2/$(DESIGN)/base
 RESULTS = $(BUILD)/results/ihp-sg13g2/$(DESIGN)/$(FLOW_VARIANT)
 LOGS = $(BUILD)/logs/ihp-sg13g2/$(DESIGN)/$(FLOW_VARIANT)
@@ -181,7 +189,7 @@ $(FINAL_GDS): $(ROUTED)
 	$(ORFS) finish
 	cp $(RESULTS)/6_final.def $(FINAL_DEF)
 	cp $(RESULTS)/6_final.gds $(FINAL_GDS)
-else
+else ifeq ($(ECO),$(ECO_NAME))
 # ECO STAGE
 # The stage edits the routed database of release 1.0 (START_ODB, with its DEF and constraints) until it
 # matches the netlist synthesized from the patched copy, and writes it as the filled database of its own
@@ -211,6 +219,35 @@ $(ECO_FILLED): $(NETLIST) $(SUMS)/eco.sum
 	TEST_MODE_SDC_FILES="$(TEST_MODE_SDC)" NUM_CORES=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(PNR) flow/eco.tcl > $(LOGS)/6_0_eco.log 2>&1 || { tail -20 $(LOGS)/6_0_eco.log; rm -f $@; exit 1; }
 	grep "^ECO " $(LOGS)/6_0_eco.log
+
+$(FINAL_GDS): $(ECO_FILLED)
+	rm -f $(RESULTS)/6_final.* $(RESULTS)/6_1_merged.gds
+	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
+	$(ORFS) do-6_report do-gds
+	cp $(RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(RESULTS)/6_final.gds $(FINAL_GDS)
+else
+# METAL-ONLY ECO STAGE
+# The plan maps the new registers and gates onto spare cells of release 1.1's database, and the stage
+# rewires them, routes the touched nets and times their paths. It fails if any cell is added, removed,
+# resized or moved.
+ECO_FILLED = $(RESULTS)/6_1_fill.odb
+START_DB = $(BUILD)/start
+$(eval $(call content_stamp,eco2,flow/eco_metal.tcl flow/spare_plan.py flow/test_modes.tcl tools/eco_route.tcl \
+	constraints/flow.sdc $(TEST_MODE_SDC)))
+
+$(ECO_FILLED): $(NETLIST) $(SUMS)/eco2.sum
+	@test -n "$(START_ODB)" || { echo "eco: START_ODB names no routed database of release 1.1"; exit 1; }
+	rm -rf $(RESULTS) $(START_DB) && mkdir -p $(RESULTS) $(LOGS) $(REPORTS) $(START_DB)
+	cp $(START_DEF) $(START_DB)/$(DESIGN).def
+	cp $(START_SDC) $(RESULTS)/6_1_fill.sdc
+	python3 flow/spare_plan.py $(START_DEF) --edits $(RESULTS)/spare_edits.tcl --report $(REPORTS)/spare_plan.txt \
+	  > /dev/null || { cat $(REPORTS)/spare_plan.txt; exit 1; }
+	START_ODB=$(START_ODB) ECO_EDITS=$(RESULTS)/spare_edits.tcl ECO_ODB=$@ \
+	SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" FLOW_TIMING_SDC=constraints/flow.sdc \
+	TEST_MODE_SDC_FILES="$(TEST_MODE_SDC)" NUM_CORES=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PNR) flow/eco_metal.tcl > $(LOGS)/6_0_eco.log 2>&1 || { grep "^ECO2" $(LOGS)/6_0_eco.log; tail -5 $(LOGS)/6_0_eco.log; rm -f $@; exit 1; }
+	grep "^ECO2 \(start\|pins\|cells\|touched\|routed\)" $(LOGS)/6_0_eco.log
 
 $(FINAL_GDS): $(ECO_FILLED)
 	rm -f $(RESULTS)/6_final.* $(RESULTS)/6_1_merged.gds
@@ -380,6 +417,7 @@ signoff:
 	$(MAKE) -k checks check-bad-inputs || status=1; \
 	$(MAKE) manifest views-read-back || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) eco2-signoff || status=1; \
 	exit $$status
 
 # RELEASE 1.1
@@ -436,6 +474,53 @@ eco-function: eco-copy
 	cd $(ECO_COPY) && signoff run signoff/$(DESIGN)_$(ECO_NAME).toml --only $(SIGNOFF_FUNCTION) \
 	  --out build/signoff_function
 
+# RELEASE 1.2
+# The second patch applies after the first to another copy. That copy's make rewires spare cells of
+# release 1.1's routed database, which the first copy builds, and writes the views of release 1.2.
+ECO2_COPY = build/$(ECO2_NAME)
+ECO2_PATCH = eco/$(DESIGN)_$(ECO2_NAME).patch
+ECO_RESULTS = $(ECO_COPY)/$(BUILD)/results/ihp-sg13g2/$(DESIGN)/$(ECO_NAME)
+ECO2_MAKE = $(MAKE) --no-print-directory -C $(ECO2_COPY) ECO=$(ECO2_NAME) RTL_COMMIT=$(RTL_COMMIT) \
+	ECO_COMMIT=$(ECO_COMMIT) ECO2_COMMIT=$(ECO2_COMMIT) SHIFT_LIBERTY=1 THREADS=$(THREADS) \
+	START_ODB=$(abspath $(ECO_RESULTS)/6_final.odb) START_DEF=$(abspath $(ECO_COPY)/$(FINAL_DEF)) \
+	START_SDC=$(abspath $(ECO_RESULTS)/6_final.sdc)
+
+.PHONY: eco2-copy eco2-gds eco2-views eco2-signoff eco2-function eco2-committed-views
+
+eco2-copy:
+	@test -n "$(ECO2_COMMIT)" || { echo "eco2: no commit has changed $(ECO2_PATCH)"; exit 1; }
+	rm -rf $(ECO2_COPY).new && mkdir -p $(ECO2_COPY).new $(ECO2_COPY)/build
+	git ls-files -z --cached --others --exclude-standard | xargs -0 cp --parents -t $(ECO2_COPY).new
+	patch -p1 -s -d $(ECO2_COPY).new < $(ECO_PATCH)
+	patch -p1 -s -d $(ECO2_COPY).new < $(ECO2_PATCH)
+	rsync -rlc --delete --exclude /build $(ECO2_COPY).new/ $(ECO2_COPY)/
+	rm -rf $(ECO2_COPY).new
+
+eco2-gds: eco-gds eco2-copy
+	$(ECO2_MAKE) gds
+
+eco2-views: eco-gds eco2-copy
+	@git diff --quiet HEAD -- rtl/ eco/ || { echo "views: rtl/ or eco/ differs from its commit"; exit 1; }
+	$(ECO2_MAKE) views
+
+eco2-signoff: eco2-views
+	status=0; \
+	cd $(ECO2_COPY) && signoff run signoff/$(DESIGN)_$(ECO2_NAME).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	cd $(CURDIR); \
+	$(ECO2_MAKE) -k checks check-bad-inputs || status=1; \
+	$(ECO2_MAKE) manifest views-read-back || status=1; \
+	exit $$status
+
+eco2-committed-views: eco2-views
+	$(ECO2_MAKE) committed-views
+	rm -f views/$(DESIGN)_1.2_*
+	cp $(ECO2_COPY)/views/$(DESIGN)_1.2_* views/
+
+eco2-function: eco2-copy
+	cd $(ECO2_COPY) && python3 -m unittest discover -s model
+	cd $(ECO2_COPY) && signoff run signoff/$(DESIGN)_$(ECO2_NAME).toml --only $(SIGNOFF_FUNCTION) \
+	  --out build/signoff_function
+
 # CHECKS OF THE PLACED DESIGN
 check-floorplan: $(PLACED_DEF) flow/check_floorplan.tcl
 	LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" CHECKED_DEF=$(PLACED_DEF) CHECKED_STAGE=placed \
@@ -467,14 +552,14 @@ $(BUILD)/routed.png: $(FINAL_GDS) flow/picture.tcl
 	openroad -exit -no_init -no_splash flow/picture.tcl > $(LOGS)/picture_routed.log 2>&1
 
 clean:
-	rm -rf $(BUILD) $(ECO_COPY)
+	rm -rf $(BUILD) $(ECO_COPY) $(ECO2_COPY)
 
 # CONTINUOUS INTEGRATION
 # The README's test command.
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 
 .PHONY: ci model-test function
-ci: model-test function ci-flow eco-function
+ci: model-test function ci-flow eco-function eco2-function
 
 model-test:
 	python3 -m unittest discover -s model
