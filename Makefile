@@ -480,12 +480,12 @@ eco-function: eco-copy
 ECO2_COPY = build/$(ECO2_NAME)
 ECO2_PATCH = eco/$(DESIGN)_$(ECO2_NAME).patch
 ECO_RESULTS = $(ECO_COPY)/$(BUILD)/results/ihp-sg13g2/$(DESIGN)/$(ECO_NAME)
-ECO2_MAKE = $(MAKE) --no-print-directory -C $(ECO2_COPY) ECO=$(ECO2_NAME) RTL_COMMIT=$(RTL_COMMIT) \
+ECO2_MAKE = $(MAKE) --no-print-directory -C $(ECO2_COPY) ECO=$(ECO2_NAME) RTL_COMMIT=$(RTL_COMMIT) PLAN_DIR=$(abspath $(PLAN)) \
 	ECO_COMMIT=$(ECO_COMMIT) ECO2_COMMIT=$(ECO2_COMMIT) SHIFT_LIBERTY=1 THREADS=$(THREADS) \
 	START_ODB=$(abspath $(ECO_RESULTS)/6_final.odb) START_DEF=$(abspath $(ECO_COPY)/$(FINAL_DEF)) \
 	START_SDC=$(abspath $(ECO_RESULTS)/6_final.sdc)
 
-.PHONY: eco2-copy eco2-gds eco2-views eco2-signoff eco2-function eco2-committed-views
+.PHONY: eco2-copy eco2-gds eco2-views eco2-signoff eco2-function eco2-committed-views eco2-plan-table
 
 eco2-copy:
 	@test -n "$(ECO2_COMMIT)" || { echo "eco2: no commit has changed $(ECO2_PATCH)"; exit 1; }
@@ -515,6 +515,11 @@ eco2-committed-views: eco2-views
 	$(ECO2_MAKE) committed-views
 	rm -f views/$(DESIGN)_1.2_*
 	cp $(ECO2_COPY)/views/$(DESIGN)_1.2_* views/
+
+# The plan's map of spare cells, kept in doc/, from release 1.1's routed DEF.
+eco2-plan-table: eco-gds
+	python3 flow/spare_plan.py $(ECO_COPY)/$(FINAL_DEF) --edits $(BUILD)/spare_edits.tcl \
+	  --report $(BUILD)/spare_plan.txt --table doc/release_1_2_spares.rst > /dev/null
 
 eco2-function: eco2-copy
 	cd $(ECO2_COPY) && python3 -m unittest discover -s model

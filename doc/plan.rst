@@ -862,3 +862,149 @@ The figures of the ``frozen`` check are bounded from this plan before the run.
      - about 520 new nets, about 200 nets of release 1.0 whose pins change (register inputs, chain links,
        clock, reset and scan enable leaves, sources of new loads), and up to about 1,800 nets (5% of the
        block's 36,000) that the detailed router may rip up around them
+
+Release 1.2: red and blue swap
+------------------------------
+
+Release 1.2 adds the option bit ``swap_red_blue`` (interface note, section Registers) as a metal-only ECO on
+the routed database of release 1.1. The base layers stay exactly as they are: the same cells in the same
+places, fillers included. The new registers and gates are spare cells that release 1.1 placed, and only
+wires and vias on Metal1 to Metal5 change. The RTL, model and testbench change is a second patch in
+``eco/``, applied after the first to a copy under ``build/``. That copy's synthesized netlist is what
+equivalence compares the 1.2 layout with.
+
+Registers
+~~~~~~~~~
+
+The bit follows ``median_bypass`` from the APB registers to the median, one register beside each of its
+registers, and then one stage further, to the output registers. Each new register is a spare flop. It
+takes its clock from the tree of the release 1.1 register that it sits beside, so it shares that bank's
+clock gate, and its reset from the same reset tree where the RTL has a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock tree of
+     - Reset
+     - Loads
+   * - ``staging_swap``
+     - ``u_apb_regs.staging_option``
+     - 0
+     - ``pwdata[1]`` on a write to ``OPTION``, through a spare mux on ``write_option``
+   * - ``committed_swap``
+     - ``u_apb_regs.committed_option``
+     - 0
+     - the staged bit at an accepted ``COMMIT``
+   * - ``bundle_swap``
+     - ``u_apb_regs.bundle_option``
+     - none
+     - the committed bit when a transfer starts
+   * - ``next_swap``
+     - ``u_config_sync.next_option``
+     - 0
+     - the bundle bit at the load
+   * - ``stream_swap``
+     - ``u_line_timing.stream_option``
+     - 0
+     - the next set's bit at an accepted frame start, through a spare mux on the frame-accept net of
+       release 1.1
+   * - ``delayed_swap``
+     - ``u_raw_delay.out_option``
+     - none
+     - the frame's bit as a tag of each line event
+   * - ``operand_swap``, ``middle_swap``
+     - ``u_median.operand_option``, ``u_median.middle_option``
+     - none
+     - the line tag with each pixel
+   * - ``result_swap``
+     - the median's result bank
+     - none
+     - the tag of the pixel in the result registers
+
+That is nine flops. The line tag is steady for every pixel of its line for the reason given for release
+1.1, and the RTL asserts it for the new tag too. ``result_swap`` loads with the result bank, so the output
+registers see the tag of the very pixel that they take.
+
+Select and timing
+~~~~~~~~~~~~~~~~~
+
+The output registers take ``out_red = clearing ? 0 : (swap ? blue : red)``, and blue likewise. In the
+layout the mux sits behind the existing AND with ``~clearing``: each output register's data pin moves from
+its AND gate to a spare mux whose inputs are the red and the blue AND gate of the same bit. The median's
+result registers already carry the bypass mux and have about 1.2 ns of setup slack at the slow corner, while
+the paths from the result bank to the output registers have over 7 ns. The output port budget is not
+touched, because the registers still drive the ports.
+
+Each group has one mux, and only four groups lie within 300 um of the output registers, so the 20 muxes
+take the nearest 20 free muxes, between 43 and 1,220 um away (x plus y). The two muxes of one bit take
+groups next to each other, so that each colour's wire goes to one place. The longest nets are then about
+1.35 mm, an estimated 250 fF at 0.18 fF a micron, under the 300 fF limit of the ``_1`` drivers, and a path
+from a result register through its AND gate, a 1.3 mm wire, the mux and the wire back is estimated at about
+4 ns against 8.7. The select leaves ``result_swap`` and reaches the 20 muxes through four spare buffers, one
+for each cluster of nearby muxes, with no net above eight loads.
+
+The tag's 1.3 mm hop from ``delayed_swap`` near the raw delay line to ``operand_swap`` at the median gets a
+spare buffer half way. ``prdata[1]`` takes the staged or the committed bit for 0x030 and 0x034 through a
+spare mux selected by ``paddr[2]``, a spare NAND of the read-phase and address decodes of release 1.1, and a
+spare mux in front of its data pin. Release 1.1 reads 0 in bit 1 of those addresses, so the mux replaces a
+constant and the other addresses keep their value.
+
+Spare cell map
+~~~~~~~~~~~~~~
+
+The map comes from ``flow/spare_plan.py`` on the routed DEF of release 1.1, which the ECO stage runs again
+on the database that it edits. Distances are from the spare to the driver of the clock or reset net that it
+takes. The delay is 4.3 ps for each fF that the cell drives, the figure used for release 1.1's spares.
+
+.. include:: release_1_2_spares.rst
+
+Of the inventory of 64 groups the change uses 9 flops, 24 muxes, 5 buffers and one NAND, and leaves 55
+flops, 40 muxes, 59 buffers, 63 NANDs, 64 NORs and 64 inverters. The groups near the output registers and
+the median lose their muxes and flops, so a later change there has NAND, NOR and inverter cells left, and
+muxes and flops only 600 um away or more.
+
+Cases
+~~~~~
+
+- A spare flop was clocked from the nearest gated register whose clock net had room, so its enable is
+  not the new register's. Each used flop moves its clock pin to the nearest net of the right bank's clock
+  tree that drives fewer than eight pins, up to 245 um from the leaf's driver (``staging_swap``).
+- A spare flop's reset is tied high and its data tied low. Both pins move to real nets where the RTL has
+  a reset. A tie cell must keep a load, since sign-off counts a tie without one as a removed cell: where a
+  flop's reset leaves its high tie, one input of the group's unused NOR moves to that tie (four groups).
+- No diode can be added. A long new wire that breaks an antenna rule gets a jumper to a higher layer from
+  the router, which is a change in metal only, and the antenna check runs on the result.
+- No repair may add, resize or move a cell, and the router's session may add no tie cell. The stage runs
+  no repair, fixes every cell for the session, and compares the list of cells, masters, places and
+  orientations before and after. Any difference fails it. Release 1.1's sign-off counted 18 cells as
+  removed where its ECO stage removed none but fillers: the router's repair had replaced 18 tie cells at the
+  SRAMs' mask pins by new ones and left the old ties without a load (run record of release 1.2).
+- Scan. The six ``clk`` flops keep their places in the chains, since their neighbours run on ``clk`` too. The
+  three ``pclk`` flops leave their ``clk`` chains, whose neighbours join, and each enters the chain right
+  after the release 1.1 register that it sits beside, in the ``pclk`` part ahead of the lockup latch. A
+  chain that carries a functional spare shifts through it like any scan flop, since the mux at its data pin
+  is on ``D``, not on ``SCD``.
+- Clock gating. Each new register is on its bank's gated clock, so the share of gated flops does not
+  fall.
+
+ECO targets
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``
+     - 0
+     - a metal-only change
+   * - ``cells_removed``
+     - 0
+     - a metal-only change; every tie keeps a load
+   * - ``nets_rerouted``
+     - at most 300
+     - 30 new nets and about 105 nets of release 1.1 whose pins change (register inputs, clock and reset
+       leaves, chain links, sources of new loads), 135 in all, and as many again that the detailed router
+       may rip up around the new wires (release 1.1 rerouted 1.6 nets for each touched one)

@@ -74,10 +74,11 @@ from = ["u_apb_regs.transfer_request"]
 to = ["u_config_sync.u_request_sync.stage1"]
 reason = "Request of the four-phase handshake."
 
+# bundle_swap is the spare flop spare_27_flop in the layout, which keeps its name.
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.bundle_width", "u_apb_regs.bundle_height", "u_apb_regs.bundle_phase", "u_apb_regs.bundle_option",
-  "u_apb_regs.bundle_swap"]
+  "spare_27_flop"]
 reason = "Held bundle. It changes only while no transfer is busy, and the core loads it through a clock gate opened by the synchronized request."
 
 # HANDSHAKE AND STATUS, CLK TO PCLK
