@@ -485,7 +485,7 @@ ECO2_MAKE = $(MAKE) --no-print-directory -C $(ECO2_COPY) ECO=$(ECO2_NAME) RTL_CO
 	START_ODB=$(abspath $(ECO_RESULTS)/6_final.odb) START_DEF=$(abspath $(ECO_COPY)/$(FINAL_DEF)) \
 	START_SDC=$(abspath $(ECO_RESULTS)/6_final.sdc)
 
-.PHONY: eco2-copy eco2-gds eco2-views eco2-signoff eco2-function eco2-committed-views eco2-plan-table
+.PHONY: eco2-copy eco2-gds eco2-views eco2-signoff eco2-function eco2-committed-views eco2-plan-table eco2-picture
 
 eco2-copy:
 	@test -n "$(ECO2_COMMIT)" || { echo "eco2: no commit has changed $(ECO2_PATCH)"; exit 1; }
@@ -515,6 +515,12 @@ eco2-committed-views: eco2-views
 	$(ECO2_MAKE) committed-views
 	rm -f views/$(DESIGN)_1.2_*
 	cp $(ECO2_COPY)/views/$(DESIGN)_1.2_* views/
+
+# Picture of the touched nets' wires and the used spares, kept in runs/.
+eco2-picture: eco2-gds
+	python3 flow/eco2_picture.py $(ECO2_COPY)/$(FINAL_DEF) \
+	  $(ECO2_COPY)/$(BUILD)/results/ihp-sg13g2/$(DESIGN)/$(ECO2_NAME)/spare_edits.tcl \
+	  $(foreach f,$(CELL_LEFS),--lef $(f)) --out runs/eco2_swap.png
 
 # The plan's map of spare cells, kept in doc/, from release 1.1's routed DEF.
 eco2-plan-table: eco-gds
@@ -619,13 +625,25 @@ measure_power = $(call dump_activity,$(CHECK_NETLIST),$(1),$(CHECKS)/power/$(1).
 	&& $(POWER_MEASURE) $(1) --activity $(CHECKS)/power/$(1).vcd --out $(CHECKS)/power/$(1); \
 	status=$$?; rm -f $(CHECKS)/power/$(1).vcd; exit $$status
 
+# $(call measure_option_power,RUN,OPTION) runs the workload with OPTION committed in every set.
+measure_option_power = $(call dump_activity,$(CHECK_NETLIST),workload +option=$(2),$(CHECKS)/power/$(1).vcd) \
+	&& $(POWER_MEASURE) $(1) --bench-run workload --activity $(CHECKS)/power/$(1).vcd --out $(CHECKS)/power/$(1); \
+	status=$$?; rm -f $(CHECKS)/power/$(1).vcd; exit $$status
+
+# From release 1.2 on, the workload also runs with each option bit set alone.
+OPTION_POWER = $(filter 1.2,$(RELEASE))
+
 check-power:
 	rm -rf $(CHECKS)/power && mkdir -p $(CHECKS)/power
 	$(call measure_power,workload)
 	$(call measure_power,idle)
 	$(call measure_power,roi)
+ifneq ($(OPTION_POWER),)
+	$(call measure_option_power,workload_bypass,1)
+	$(call measure_option_power,workload_swap,2)
+endif
 	python3 checks/power_workloads.py report $(CHECKS)/power --release $(RELEASE) --rtl-commit $(RTL_COMMIT) \
-	  --report $(VIEWS)/$(VIEW_TAG)_power.rpt
+	  $(if $(OPTION_POWER),--option-runs) --report $(VIEWS)/$(VIEW_TAG)_power.rpt
 
 # Each check must report a miss (exit 1) on its bad input.
 check-bad-inputs:
@@ -652,7 +670,8 @@ check-bad-inputs:
 	  $(CHECKS)/bad/topmetal2.gds; test $$? -eq 1
 	# The power check reads the figures that check-power measured, under limits that they miss.
 	python3 checks/power_workloads.py report $(CHECKS)/power --limits tests/cases/checks/power_limits.toml \
-	  --release $(RELEASE) --rtl-commit $(RTL_COMMIT) --report $(CHECKS)/bad/power.rpt > $(CHECKS)/bad/power.log; \
+	  $(if $(OPTION_POWER),--option-runs) --release $(RELEASE) --rtl-commit $(RTL_COMMIT) \
+	  --report $(CHECKS)/bad/power.rpt > $(CHECKS)/bad/power.log; \
 	  status=$$?; cat $(CHECKS)/bad/power.log; test $$status -eq 1 && ! grep -q "^missing" $(CHECKS)/bad/power.log \
 	  && test $$(grep -c "of full load, target" $(CHECKS)/bad/power.log) -eq 2
 	# The read-back's bad input is a timing view of the shift mode, which releases carry from 1.1 on.

@@ -11,6 +11,8 @@ import tomllib
 from pathlib import Path
 
 RUNS = ("workload", "idle", "roi")
+# The full-load workload with one option bit set, from release 1.2 on.
+OPTION_RUNS = ("workload_bypass", "workload_swap")
 CELL_GROUPS = ("Sequential", "Combinational", "Clock")
 KINDS = ("internal", "switching", "leakage")
 MIN_ANNOTATED = 0.95
@@ -129,7 +131,7 @@ def measure(args):
     missing = [path for path in inputs + ([args.spef] if args.spef else []) if not Path(path).is_file()]
     if missing:
         raise Miss(f"{args.run}: missing {', '.join(missing)}")
-    clock_ns, cycles = read_bench_log(log, args.run)
+    clock_ns, cycles = read_bench_log(log, args.bench_run or args.run)
     span_ns = activity_span_ns(args.activity)
 
     liberty = analysis_liberty(args.liberty, out / "liberty")
@@ -234,7 +236,8 @@ def report(args):
 
     misses, missing = [], []
     figures = {}
-    for name in RUNS:
+    runs = RUNS + (OPTION_RUNS if args.option_runs else ())
+    for name in runs:
         path = Path(args.figures) / name / "figures.json"
         try:
             figures[name] = json.loads(path.read_text())
@@ -274,7 +277,7 @@ def report(args):
 
     databases = {json.dumps(found.get("database"), sort_keys=True) for found in figures.values()}
     if len(databases) > 1:
-        misses.append("the three runs were measured on different databases or netlists")
+        misses.append("the runs were measured on different databases or netlists")
 
     ratios = {}
     full = rows.get("workload", {}).get("cells")
@@ -323,7 +326,7 @@ def report(args):
     def number(value, width, digits=3):
         return f"{value:{width}.{digits}f}" if isinstance(value, float) else f"{'-' if value is None else value:>{width}}"
 
-    for name in RUNS:
+    for name in runs:
         row = rows.get(name, {})
         lines.append(f"{name:10s} {number(row.get('cycles'), 7)} {number(row.get('span_cycles'), 7)} "
                      f"{number(row.get('internal'), 9)} {number(row.get('switching'), 10)} "
@@ -341,6 +344,13 @@ def report(args):
         shown = f"{value:8.1f}%" if value is not None else f"{'-':>9s}"
         result = "missing" if value is None else ("met" if value <= limits[key] else "missed")
         lines.append(f"{name + ' to workload':32s} {shown} {'at most ' + format(limits[key], 'g') + '%':>14s}  {result}")
+    if args.option_runs:
+        lines += ["", "The workload with one option bit set, against the workload with none (no target).", ""]
+        for name in OPTION_RUNS:
+            full_total = rows.get("workload", {}).get("total")
+            total = rows.get(name, {}).get("total")
+            if full_total and total is not None:
+                lines.append(f"{name:32s} {total:8.3f} mW, {100 * total / full_total:6.1f}% of the workload's total")
 
     lines += ["", "* Estimates."]
     for note in notes:
@@ -363,7 +373,7 @@ def report(args):
 
     lines += ["", "Pins by the origin of their activity.", "",
               f"{'Run':10s} {'Pins':>7s} {'File':>7s} {'Clock':>7s} {'Derived':>8s} {'None':>7s}"]
-    for name in RUNS:
+    for name in runs:
         origins = figures.get(name, {}).get("origins")
         if not origins:
             continue
@@ -397,7 +407,8 @@ def main():
     steps = parser.add_subparsers(dest="step", required=True)
 
     one = steps.add_parser("measure", help="power of one workload from its activity file")
-    one.add_argument("run", choices=RUNS)
+    one.add_argument("run", choices=RUNS + OPTION_RUNS)
+    one.add_argument("--bench-run", help="the run's name in the testbench log, by default the run")
     one.add_argument("--activity", required=True, help="VCD of the run")
     one.add_argument("--log", help="the run's log, by default beside the VCD")
     one.add_argument("--netlist", required=True, help="netlist that the run simulated")
@@ -418,6 +429,7 @@ def main():
     every.add_argument("--release", required=True)
     every.add_argument("--rtl-commit", required=True)
     every.add_argument("--limits", help="TOML with cycles_below, idle_pct_max and roi_pct_max")
+    every.add_argument("--option-runs", action="store_true", help="also report the workload with each option set")
     args = parser.parse_args()
 
     if args.step == "report":
