@@ -31,6 +31,7 @@ foreach inst [$block getInsts] {
 }
 puts "ECO2 start cells [llength $start_cells]"
 
+source [file join [file dirname [info script]] scan.tcl]
 source $::env(ECO_ROUTE_TCL)
 eco::open_session
 
@@ -131,7 +132,78 @@ proc eco::thread_after {name after_name} {
   foreach net [list $before $out $link] {
     eco::touch $net
   }
+  variable edited
+  lappend edited [$flop findITerm SCD] {*}$next {*}$follow
   puts "ECO2 scan: $name moves after $after_name"
+}
+
+# A spare flop that joins no function leaves its chain, whose neighbours join, and enters another chain
+# after a register of the same clock.
+proc eco::move_spare {name after} {
+  set flop [eco::find_inst $name]
+  set before [[$flop findITerm SCD] getNet]
+  set out [[$flop findITerm Q] getNet]
+  set next [eco::chain_pins $out]
+  set link [[$after findITerm Q] getNet]
+  set follow [eco::chain_pins $link]
+  if {[llength $next] != 1 || [llength $follow] != 1} {
+    utl::error FLW 989 "ECO2: $name or [$after getName] is not a plain chain link."
+  }
+  [lindex $next 0] disconnect
+  [lindex $next 0] connect $before
+  [$flop findITerm SCD] disconnect
+  [$flop findITerm SCD] connect $link
+  [lindex $follow 0] disconnect
+  [lindex $follow 0] connect $out
+  foreach net [list $before $out $link] {
+    eco::touch $net
+  }
+  variable edited
+  lappend edited [$flop findITerm SCD] {*}$next {*}$follow
+  puts "ECO2 scan: spare $name moves after [$after getName]"
+}
+
+# Chains are traced from their inputs through buffers, inverters and lockup latches to their output flops.
+proc eco::next_link {net} {
+  foreach iterm [eco::chain_pins $net] {
+    return $iterm
+  }
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+      set output [expr {[string match sg13g2_inv* $master] ? "Y" : "X"}]
+      set next [eco::next_link [[[$iterm getInst] findITerm $output] getNet]]
+      if {$next ne ""} {
+        return $next
+      }
+    }
+  }
+  return ""
+}
+
+proc eco::chains {} {
+  variable block
+  set chains {}
+  for {set chain 0} {[$block findBTerm scan_in\[$chain\]] ne "NULL"} {incr chain} {
+    set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    set flops {}
+    while {1} {
+      set iterm [eco::next_link $net]
+      if {$iterm eq ""} {
+        utl::error FLW 990 "ECO2: chain $chain ends at net [$net getName] without its output flop."
+      }
+      set inst [$iterm getInst]
+      if {[string match scan_out_flop_* [$inst getName]]} {
+        break
+      }
+      if {[string match sg13g2_sdfrbpq* [[$inst getMaster] getName]]} {
+        lappend flops $inst
+      }
+      set net [[$inst findITerm Q] getNet]
+    }
+    lappend chains $flops
+  }
+  return $chains
 }
 
 # The spares were kept from the repairs of release 1.1 with dont_touch, which also bars rewiring them.
@@ -143,6 +215,54 @@ foreach inst [$block getInsts] {
   }
 }
 source $::env(ECO_EDITS)
+
+# CHAIN BALANCE
+# The pclk registers join the one chain that has a pclk part, so unused clk spares move from the longest
+# chain to the shortest, each after the nearest clk register there, until the chains differ by one flop
+# at most.
+proc eco::lengths {chains} {
+  return [lmap flops $chains {llength $flops}]
+}
+set chains [eco::chains]
+puts "ECO2 chains before balance: [eco::lengths $chains]"
+for {set round 0} {$round < 16} {incr round} {
+  set lengths [eco::lengths $chains]
+  set longest [lsearch $lengths [tcl::mathfunc::max {*}$lengths]]
+  set shortest [lsearch $lengths [tcl::mathfunc::min {*}$lengths]]
+  if {[lindex $lengths $longest] - [lindex $lengths $shortest] <= 1} {
+    break
+  }
+  set best ""
+  foreach flop [lindex $chains $longest] {
+    if {![string match spare_*_flop [$flop getName]] || [dict exists $eco::used [$flop getName]]
+        || [llength [eco::chain_pins [[$flop findITerm Q] getNet]]] != 1} {
+      continue
+    }
+    lassign [$flop getLocation] x y
+    foreach other [lindex $chains $shortest] {
+      if {[scan::clock_root $other] ne "clk" || [string match spare_* [$other getName]]
+          || [llength [eco::chain_pins [[$other findITerm Q] getNet]]] != 1} {
+        continue
+      }
+      lassign [$other getLocation] ox oy
+      set d [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$best eq "" || $d < [lindex $best 0]} {
+        set best [list $d $flop $other]
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 991 "ECO2: no unused spare flop can move from chain $longest to chain $shortest."
+  }
+  eco::move_spare [[lindex $best 1] getName] [lindex $best 2]
+  set chains [eco::chains]
+}
+set lengths [eco::lengths $chains]
+puts "ECO2 chains: $lengths"
+if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  utl::error FLW 992 "ECO2: the chains differ by more than one flop ($lengths)."
+}
+
 foreach inst $kept {
   $inst setDoNotTouch 1
 }
