@@ -879,7 +879,8 @@ Registers
 The bit follows ``median_bypass`` from the APB registers to the median, one register beside each of its
 registers, and then one stage further, to the output registers. Each new register is a spare flop. It
 takes its clock from the tree of the release 1.1 register that it sits beside, so it shares that bank's
-clock gate, and its reset from the same reset tree where the RTL has a reset.
+clock gate (``stream_swap`` is ungated like ``stream_option``), and its reset from the same reset tree where
+the RTL has a reset.
 
 .. list-table::
    :header-rows: 1
@@ -942,7 +943,11 @@ groups next to each other, so that each colour's wire goes to one place. The lon
 1.35 mm, an estimated 250 fF at 0.18 fF a micron, under the 300 fF limit of the ``_1`` drivers, and a path
 from a result register through its AND gate, a 1.3 mm wire, the mux and the wire back is estimated at about
 4 ns against 8.7. The select leaves ``result_swap`` and reaches the 20 muxes through four spare buffers, one
-for each cluster of nearby muxes, with no net above eight loads.
+for each cluster of nearby muxes, with no net above eight loads. ``result_swap`` drives the buffer of the
+nearest cluster, and each further buffer hangs on the driven buffer whose wire it lengthens least, so the
+buffers form a chain of up to three (``spare_62_buf``, ``spare_55_buf``, ``spare_40_buf``, with
+``spare_49_buf`` on ``spare_62_buf``). The select path from ``result_swap`` through three buffers and a far
+mux to ``out_blue[8]`` is then the longest new path, estimated at about 6 ns.
 
 The tag's 1.3 mm hop from ``delayed_swap`` near the raw delay line to ``operand_swap`` at the median gets a
 spare buffer half way. ``prdata[1]`` takes the staged or the committed bit for 0x030 and 0x034 through a
@@ -960,9 +965,9 @@ takes. The delay is 4.3 ps for each fF that the cell drives, the figure used for
 .. include:: release_1_2_spares.rst
 
 Of the inventory of 64 groups the change uses 9 flops, 24 muxes, 5 buffers and one NAND, and leaves 55
-flops, 40 muxes, 59 buffers, 63 NANDs, 64 NORs and 64 inverters. The groups near the output registers and
-the median lose their muxes and flops, so a later change there has NAND, NOR and inverter cells left, and
-muxes and flops only 600 um away or more.
+flops, 40 muxes, 59 buffers, 63 NANDs, 64 NORs and 64 inverters. The groups near the output registers lose
+their muxes, so a later change there has the nearest free mux about 1,250 um away, while free flops remain
+in groups 61, 58 and 57, 250 to 380 um away, beside NAND, NOR and inverter cells.
 
 Cases
 ~~~~~
@@ -982,11 +987,15 @@ Cases
   SRAMs' mask pins by new ones and left the old ties without a load (run record of release 1.2).
 - Scan. The six ``clk`` flops keep their places in the chains, since their neighbours run on ``clk`` too. The
   three ``pclk`` flops leave their ``clk`` chains, whose neighbours join, and each enters the chain right
-  after the release 1.1 register that it sits beside, in the ``pclk`` part ahead of the lockup latch. A
-  chain that carries a functional spare shifts through it like any scan flop, since the mux at its data pin
-  is on ``D``, not on ``SCD``.
-- Clock gating. Each new register is on its bank's gated clock, so the share of gated flops does not
-  fall.
+  after the release 1.1 register that it sits beside, in the ``pclk`` part ahead of the lockup latch. Only
+  one chain has a ``pclk`` part, so that chain grows by three and another shrinks by three. The stage then
+  moves unused ``clk`` spare flops from the longest chain to the shortest, each after the nearest ``clk``
+  register there, until the chains again differ by one flop at most, and fails otherwise. A chain that
+  carries a functional spare shifts through it like any scan flop, since the mux at its data pin is on
+  ``D``, not on ``SCD``. The stage times the rewired chain links with the other touched pins.
+- Clock gating. Each new register is on its bank's gated clock but ``stream_swap``, which moves from a gated
+  clock to the ungated one of ``stream_option``. The share of gated flops falls by one flop, from 5,398 to
+  5,397 of 5,906 (91.4%), against the target of 90%.
 
 ECO targets
 ~~~~~~~~~~~
@@ -1005,6 +1014,6 @@ ECO targets
      - a metal-only change; every tie keeps a load
    * - ``nets_rerouted``
      - at most 300
-     - 30 new nets and about 105 nets of release 1.1 whose pins change (register inputs, clock and reset
-       leaves, chain links, sources of new loads), 135 in all, and as many again that the detailed router
-       may rip up around the new wires (release 1.1 rerouted 1.6 nets for each touched one)
+     - 30 new nets and about 115 nets of release 1.1 whose pins change (register inputs, clock and reset
+       leaves, chain links, sources of new loads), about 145 in all, and as many again that the detailed
+       router may rip up around the new wires (release 1.1 rerouted 1.6 nets for each touched one)
