@@ -272,3 +272,37 @@ Cases found later
      - The repair loads all three modes at slow and fast and aims at zero; the table keeps ports, pins,
        pin order, outline and placement.
      - Sign-off's slack check in every mode and its frozen check on ``fdms_eco1``.
+   * - 32
+     - Release 1.2's first patch held the RTL only. The testbench of release 1.1 writes all ones to
+       ``OPTION`` and expects 0x1, so with the swap bit stored it reads 0x3, commits the swap and sees every
+       later frame swapped against a model that does not swap.
+     - serious
+     - The second patch also carries the model, the case generator, generated cases and the testbench,
+       which test the swap from the specification.
+     - ``signoff run signoff/fdms_eco2.toml --only design,bench,coverage,mutants`` in CI (``make
+       eco2-function``).
+   * - 33
+     - The three ``pclk`` spare flops joined the one chain with a ``pclk`` part and left another, so the
+       chains were 1,479, 1,473, 1,475 and 1,475 flops long and the scan check failed on their spread.
+     - moderate
+     - The ECO stage moves unused ``clk`` spare flops between chains, by their scan data pins only, until the
+       chains differ by one flop at most, and fails otherwise.
+     - The stage's chain check and ``make check-scan`` on the 1.2 netlist.
+   * - 34
+     - The plan said that every new register sits on its bank's gated clock, but ``stream_swap`` moves to
+       the ungated clock of ``stream_option``.
+     - minor
+     - The plan states it, and the share of gated flops (91.4%).
+     - ``make check-clock-gating`` on the 1.2 netlist.
+   * - 35
+     - The plan said that free muxes and flops are left only 600 um or more from the output registers, but
+       free flops remain 250 to 380 um away.
+     - minor
+     - The plan gives the spares left near the outputs by type.
+     - ``flow/spare_plan.py`` report of spares used and left.
+   * - 36
+     - The plan described one buffer for each select cluster, but the buffers hang in a chain of up to
+       three, and the stage's timing of touched paths left out the rewired chain links.
+     - minor
+     - The plan describes the chain and its longest path. The stage now times the chain links' pins too.
+     - ``ECO2 timing`` lines of the stage's log; sign-off's slack check in shift mode.
