@@ -247,7 +247,7 @@ $(ECO_FILLED): $(NETLIST) $(SUMS)/eco2.sum
 	SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" FLOW_TIMING_SDC=constraints/flow.sdc \
 	TEST_MODE_SDC_FILES="$(TEST_MODE_SDC)" NUM_CORES=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(PNR) flow/eco_metal.tcl > $(LOGS)/6_0_eco.log 2>&1 || { grep "^ECO2" $(LOGS)/6_0_eco.log; tail -5 $(LOGS)/6_0_eco.log; rm -f $@; exit 1; }
-	grep "^ECO2 \(start\|pins\|cells\|touched\|routed\)" $(LOGS)/6_0_eco.log
+	grep "^ECO2 \(start\|pins\|cells\|touched\|routed\|chains\)" $(LOGS)/6_0_eco.log
 
 $(FINAL_GDS): $(ECO_FILLED)
 	rm -f $(RESULTS)/6_final.* $(RESULTS)/6_1_merged.gds
@@ -255,6 +255,8 @@ $(FINAL_GDS): $(ECO_FILLED)
 	$(ORFS) do-6_report do-gds
 	cp $(RESULTS)/6_final.def $(FINAL_DEF)
 	cp $(RESULTS)/6_final.gds $(FINAL_GDS)
+	python3 flow/spare_report.py $(FINAL_DEF) > $(REPORTS)/spares.txt
+	head -8 $(REPORTS)/spares.txt
 endif
 
 # HAND-OFF VIEWS
