@@ -118,7 +118,8 @@ at the fast corner, +0.012 ns. The repair aims at zero, so that it does not pad 
 of 0.02 ns it padded 109 endpoints of release 1.0 with 88 buffers in an earlier trial. The frozen check's
 ``cells_removed`` of 18 is sign-off's own count; by name, no start cell but the 1,356 fillers is missing
 from the layout, and the 18 tie cells named after the count memory's macro that the session added are
-among the 854 added cells. We did not find which 18 cells the check counts.
+among the 854 added cells. We did not find which 18 cells the check counts here; the run record of release
+1.2 (section The 18 cells of release 1.1) names them: ties that the router's repair left without a load.
 
 Release runs
 ------------
