@@ -319,7 +319,7 @@ def report(args):
         f"the {len(first.get('sram_outputs') or {})} macros with the read data nets that they drive. "
         "Both ratios are of standard-cell power.",
         "",
-        f"{'Run':10s} {'Cycles':>7s} {'Dump':>7s} {'Internal':>9s} {'Switching':>10s} {'Leakage':>8s} "
+        f"{'Run':16s} {'Cycles':>7s} {'Dump':>7s} {'Internal':>9s} {'Switching':>10s} {'Leakage':>8s} "
         f"{'Cells':>8s} {'SRAM*':>8s} {'Total*':>8s}",
     ]
 
@@ -328,7 +328,7 @@ def report(args):
 
     for name in runs:
         row = rows.get(name, {})
-        lines.append(f"{name:10s} {number(row.get('cycles'), 7)} {number(row.get('span_cycles'), 7)} "
+        lines.append(f"{name:16s} {number(row.get('cycles'), 7)} {number(row.get('span_cycles'), 7)} "
                      f"{number(row.get('internal'), 9)} {number(row.get('switching'), 10)} "
                      f"{number(row.get('leakage'), 8, 4)} {number(row.get('cells'), 8)} "
                      f"{number(row.get('sram'), 8)} {number(row.get('total'), 8)}")
@@ -372,13 +372,13 @@ def report(args):
         ]
 
     lines += ["", "Pins by the origin of their activity.", "",
-              f"{'Run':10s} {'Pins':>7s} {'File':>7s} {'Clock':>7s} {'Derived':>8s} {'None':>7s}"]
+              f"{'Run':16s} {'Pins':>7s} {'File':>7s} {'Clock':>7s} {'Derived':>8s} {'None':>7s}"]
     for name in runs:
         origins = figures.get(name, {}).get("origins")
         if not origins:
             continue
         derived = sum(count for origin, count in origins.items() if origin not in ("vcd", "clock", "unknown"))
-        lines.append(f"{name:10s} {sum(origins.values()):7d} {origins.get('vcd', 0):7d} {origins.get('clock', 0):7d} "
+        lines.append(f"{name:16s} {sum(origins.values()):7d} {origins.get('vcd', 0):7d} {origins.get('clock', 0):7d} "
                      f"{derived:8d} {origins.get('unknown', 0):7d}")
     lines += [
         "",
