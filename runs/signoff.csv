@@ -34,3 +34,22 @@ fdms_eco1,setup_slack_ns,0.55585
 fdms_eco1,synth_cells,26338
 fdms_eco1,timed_endpoints,46707
 fdms_eco1,wire_length_um,3.3103e+06
+fdms_eco2,bench_cycles,47015
+fdms_eco2,bench_latency_constant_cycles,35
+fdms_eco2,bench_pixels_per_cycle,1
+fdms_eco2,cell_area_um2,672642
+fdms_eco2,core_area_um2,3.36001e+06
+fdms_eco2,die_area_um2,3.44538e+06
+fdms_eco2,eco_cells_added,0
+fdms_eco2,eco_cells_removed,0
+fdms_eco2,eco_nets_rerouted,149
+fdms_eco2,excepted_endpoints,3244
+fdms_eco2,exceptions,21
+fdms_eco2,hold_slack_ns,0.016369
+fdms_eco2,max_delays_ns,8.7
+fdms_eco2,period_ns,8.7
+fdms_eco2,power_mw,107.031
+fdms_eco2,setup_slack_ns,0.554415
+fdms_eco2,synth_cells,26405
+fdms_eco2,timed_endpoints,46746
+fdms_eco2,wire_length_um,3.35382e+06
