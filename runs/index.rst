@@ -209,3 +209,52 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - 0
      - as run 18
      - release_1_1.rst
+   * - 22
+     - partial sign-off of ``fdms_eco2`` on the metal-only stage's first layout: equivalence, frozen with
+       base layers, slack and routing pass; ``crossings`` fails on the spare flop's name
+     - +0.554
+     - 0.000
+     - +0.016
+     - 0
+     - not run
+     - 36,039 cells, none added
+     - release_1_2.rst
+   * - 23
+     - whole sign-off of ``fdms_eco2`` on the layout with balanced chains (DEF 7ca1fed2c676), working copy:
+       every check passes but ``record``
+     - +0.554
+     - 0.000
+     - +0.016
+     - 0
+     - 0
+     - 36,039 cells, none added
+     - release_1_2.rst
+   * - 24
+     - ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of f17e974: releases 1.0, 1.1 and 1.2 rebuilt,
+       SIGNOFF PASS at ``fdms``, ``fdms_eco1`` and ``fdms_eco2``, own checks pass on all three and fail on
+       their bad inputs
+     - +0.560, +0.556, +0.554
+     - 0.000
+     - +0.052, +0.012, +0.016
+     - 0
+     - 0
+     - 35,185, 36,039 and 36,039 cells
+     - release_1_2.rst
+   * - 25
+     - ``signoff run signoff/fdms_eco2.toml --release`` on the database of run 24 (commit 91c82b0)
+     - as run 24
+     - 0.000
+     - as run 24
+     - 0
+     - 0
+     - as run 24
+     - release_1_2.rst
+   * - 26
+     - the kit's extra DRC rules on the database of runs 23 and 24
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - as run 24
+     - release_1_2.rst
