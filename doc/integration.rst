@@ -587,6 +587,82 @@ annotates the SRAM read data and the cells that they drive (run record of releas
 
 In bypass the median's operands keep loading with each pixel. No workload with the bit set was measured.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with the option bit ``SWAP_RED_BLUE``, built in metal only on the routed
+database of release 1.1 from the spare cells that release 1.1 placed (run record of release 1.2). Its views
+carry the tag ``fdms_1.2_ab7f1da_eco1_d320a57_eco2_e1a21ba``: the RTL commit of release 1.0 and the commits
+of both patches, which every text view names in its header and the LEF in its ``rtl_commit`` property.
+
+What the chip sees change:
+
+- Bit 1 of ``OPTION`` (0x030, staged) and of ``ACTIVE_OPTION`` (0x034, committed), reset 0. With the bit
+  set in a frame's set, ``out_red`` and ``out_blue`` exchange for every pixel of that frame, with or without
+  the bypass. A write to ``OPTION`` sets both bits from ``pwdata[1:0]``, so software that wrote only bit 0
+  in release 1.1 must write bit 1 as 0. With the bit clear the block behaves as release 1.1.
+- Nothing else at the pins. The base layers are those of release 1.1 (the same cells in the same places,
+  fillers included), and ports, pin shapes, pin order and outline are unchanged, which sign-off's
+  ``frozen`` check holds against release 1.1's DEF. The LEF of release 1.2 equals release 1.1's but for
+  its header and properties, antenna areas included.
+- Port timing changes by the figures of the views: worst setup slack +0.554 ns and worst hold slack
+  +0.016 ns inside the block (run 24 of the run table). The new paths end at registers inside the block,
+  so no port budget moves.
+- The scan chains are again 1,476, 1,476, 1,475 and 1,475 flops long, plus the output flop of each, but
+  their order changed: three spare flops moved into the ``pclk`` part of chain 0 and three others between
+  chains 0 and 1. The chain description in the views lists the new order.
+
+Spare cells of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change used 39 spare cells: 9 flops, 24 muxes, 5 buffers and 1 NAND. Left for later changes are 55
+flops, 40 muxes, 59 buffers, 63 NANDs, 64 NORs and 64 inverters (``flow/spare_report.py`` on the routed
+DEF). The groups near the output registers have no mux left; the nearest free mux is about 1,250 um from
+them. Four unused NORs have one input on their group's high tie instead of the low one, so that the tie
+keeps a load; their function as spares is unchanged.
+
+Power of release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+``make check-power`` on the database of release 1.2, at the typical corner (run 24).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Cells (mW)
+     - SRAMs, estimate (mW)
+     - Total, estimate (mW)
+     - Share of full-load cell power
+   * - Full load, option bits clear
+     - 55.853
+     - 51.602
+     - 107.454
+     -
+   * - Full load, ``MEDIAN_BYPASS`` set
+     - 55.849
+     - 51.588
+     - 107.437
+     - 100.0%
+   * - Full load, ``SWAP_RED_BLUE`` set
+     - 55.848
+     - 51.588
+     - 107.436
+     - 100.0%
+   * - Idle
+     - 5.998
+     - 0.003
+     - 6.001
+     - 10.7% (at most 15%)
+   * - Region of interest
+     - 31.723
+     - 13.769
+     - 45.492
+     - 56.8% (at most 60%)
+
+The bypass saves no power, because the median's operands keep loading in bypass (section Release 1.1),
+and the swap only exchanges two output buses.
+
 Open items and known limits
 ---------------------------
 
@@ -602,7 +678,8 @@ Open items and known limits
 - The SRAM and total power figures are estimates. The figures of release 1.0 in section Power leave the
   SRAM read data cone without activity; those of release 1.1, and release 1.0 measured again, include it.
 - The worst hold slack of release 1.1 is 12 ps, on a path that the ECO added; its repair aims at zero so
-  as not to pad paths of release 1.0.
+  as not to pad paths of release 1.0. Release 1.2 has 16 ps there, and 26 ps on its own new path from
+  ``stream_swap`` to ``delayed_swap``, which no repair may pad in a metal-only change.
 - The static IR drop was measured only with sources at the crossings given above, so it stands for the
   chip's straps at those places and that pitch.
 - Two mutants survive the testbench, both shown equivalent to the design by exhaustive scripts. The
