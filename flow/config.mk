@@ -40,6 +40,9 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+ifneq ($(SPARE_OUTPUT_GROUPS)$(SCAN_INPUT_FLOPS),)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_end.tcl
+endif
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export PLACE_DENSITY = 0.62

@@ -1,5 +1,10 @@
 source [file join [file dirname [info script]] scan.tcl]
 
+# Spare groups come first, so that their flops join the chains.
+if {[info exists ::env(SPARE_GROUPS)] && $::env(SPARE_GROUPS) > 0} {
+  source [file join [file dirname [info script]] spare_groups.tcl]
+}
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -78,6 +83,28 @@ for {set chain 0} {$chain < $scan::chains} {incr chain} {
   set previous [scan::port_net $block scan_in\[$chain\]]
   set previous_domain ""
   set lockups 0
+
+  # With SCAN_INPUT_FLOPS, the scan input also enters a flop of its own, which the end of global
+  # placement moves beside its pin. The port's budget, half the core period in every mode, then covers
+  # only the wire from the pin, and the long way to the chain's first flop starts from a register.
+  set input_flops 0
+  if {[info exists ::env(SCAN_INPUT_FLOPS)] && $::env(SCAN_INPUT_FLOPS)} {
+    set flop [odb::dbInst_create $block [$db findMaster $scan::output_master] scan_in_flop_$chain]
+    set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] scan_in_tie_$chain]
+    [$flop findITerm D] connect [output_net $block $tie L_LO]
+    [$flop findITerm SCD] connect $previous
+    [$flop findITerm SCE] connect $scan_enable
+    [$flop findITerm CLK] connect $core_clock
+    [$flop findITerm RESET_B] connect $core_reset
+    foreach cell [list $flop $tie] {
+      $cell setLocation {*}[[lindex $members 0] getLocation]
+      $cell setPlacementStatus PLACED
+    }
+    set previous [output_net $block $flop Q]
+    set previous_domain clk
+    set previous_flop $flop
+    set input_flops 1
+  }
   foreach flop $members {
     if {$previous_domain eq "pclk" && $scan_root($flop) eq "clk"} {
       # Lockup latch, open while pclk is low, so the last APB flop's data is held past the clk edge.
@@ -128,12 +155,12 @@ for {set chain 0} {$chain < $scan::chains} {incr chain} {
     $cell setLocation {*}[$previous_flop getLocation]
     $cell setPlacementStatus PLACED
   }
-  utl::info FLW 923 "Chain $chain: $length flops and an output flop, $lockups lockup latch, from scan_in\[$chain\] to scan_out\[$chain\]."
+  utl::info FLW 923 "Chain $chain: $length flops, $input_flops input flop and an output flop, $lockups lockup latch, from scan_in\[$chain\] to scan_out\[$chain\]."
 }
 
 # Ties and buffers that drove the scan outputs before are removed once nothing reads them.
 foreach inst [$block getInsts] {
-  if {[regexp {^sg13g2_(tielo|tiehi|buf_)} [[$inst getMaster] getName]]} {
+  if {[regexp {^sg13g2_(tielo|tiehi|buf_)} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     set read 0
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
