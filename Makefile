@@ -15,16 +15,27 @@ REPORTS = $(BUILD)/reports
 # Its make runs in a patched copy of the project, which is no checkout, so the parent make passes the
 # commits of the RTL and of the patch, and the views name both. Release 1.2 is a metal-only ECO on the
 # routed database of release 1.1, built in a copy that carries both patches.
+# Release 1.3 is a speed grade of release 1.2, laid out again from synthesis in a copy that carries
+# the two patches of 1.1 and 1.2 and a third of its own.
 ECO_NAME = eco1
 ECO2_NAME = eco2
+GRADE_NAME = 130
 ifeq ($(ECO),)
-RELEASE = 1.0
 RTL_COMMIT := $(shell git log -1 --format=%H -- rtl/ 2>/dev/null | cut -c1-7)
 ECO_COMMIT := $(shell git log -1 --format=%H -- eco/$(DESIGN)_$(ECO_NAME).patch 2>/dev/null | cut -c1-7)
 ECO2_COMMIT := $(shell git log -1 --format=%H -- eco/$(DESIGN)_$(ECO2_NAME).patch 2>/dev/null | cut -c1-7)
-VIEW_TAG = $(DESIGN)_$(RELEASE)_$(RTL_COMMIT)
+GRADE_COMMIT := $(shell git log -1 --format=%H -- eco/$(DESIGN)_$(GRADE_NAME).patch 2>/dev/null | cut -c1-7)
 FLOW_VARIANT = base
+ifeq ($(GRADE),)
+RELEASE = 1.0
+VIEW_TAG = $(DESIGN)_$(RELEASE)_$(RTL_COMMIT)
 VIEW_SOURCE = $(RTL_COMMIT)
+else
+RELEASE = 1.3
+VIEW_TAG = $(DESIGN)_$(RELEASE)_$(RTL_COMMIT)_$(ECO_NAME)_$(ECO_COMMIT)_$(ECO2_NAME)_$(ECO2_COMMIT)_$(GRADE)_$(GRADE_COMMIT)
+VIEW_SOURCE = $(RTL_COMMIT) with patch $(ECO_NAME) of commit $(ECO_COMMIT), patch $(ECO2_NAME) of commit $(ECO2_COMMIT) \
+	and patch $(GRADE) of commit $(GRADE_COMMIT)
+endif
 else ifeq ($(ECO),$(ECO_NAME))
 RELEASE = 1.1
 VIEW_TAG = $(DESIGN)_$(RELEASE)_$(RTL_COMMIT)_$(ECO)_$(ECO_COMMIT)
@@ -96,7 +107,8 @@ $(eval $(call content_stamp,synth,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl))
 $(eval $(call content_stamp,plan,flow/floorplan.py))
 $(eval $(call content_stamp,floorplan,flow/config.mk flow/tracks.tcl flow/layers.tcl flow/macros.tcl flow/pdn.tcl \
 	flow/scan.tcl flow/scan_swap.tcl))
-$(eval $(call content_stamp,place,flow/scan_stitch.tcl flow/pins.tcl))
+$(eval $(call content_stamp,place,flow/scan_stitch.tcl flow/pins.tcl flow/spare_groups.tcl flow/spare_sites.py \
+	flow/spare_outputs.tcl flow/global_place_end.tcl))
 $(eval $(call content_stamp,place_report,flow/report_place.tcl flow/timing_triage.py $(MODE_SDC)))
 $(eval $(call content_stamp,cts,flow/config.mk flow/cts_repair.tcl flow/clock_skew.tcl flow/test_modes.tcl \
 	constraints/flow.sdc $(TEST_MODE_SDC)))
@@ -133,7 +145,25 @@ $(FLOORPLAN): $(PLAN)/plan.json $(SUMS)/floorplan.sum
 # an unconstrained endpoint, an illegal macro or a supply pin that is not connected.
 place: $(PLACED_DEF)
 
-$(PLACED): $(FLOORPLAN) $(SUMS)/place.sum
+# A speed grade places its pins where release 1.2 has them. START_DEF names that release's routed DEF,
+# which is copied only when its content changes.
+ifneq ($(GRADE),)
+FROZEN_DEF = $(BUILD)/frozen/$(DESIGN)_1.2.def
+export PIN_DEF = $(abspath $(FROZEN_DEF))
+
+# The grade carries the spare groups of release 1.1's plan, found by the same site script, and groups
+# of spare muxes beside the RGB output registers.
+export SPARE_GROUPS = 64
+export SPARE_REACH = 150
+export SPARE_OUTPUT_GROUPS = 4
+
+$(FROZEN_DEF): FORCE
+	@test -n "$(START_DEF)" || { echo "grade: START_DEF names no routed DEF of release 1.2"; exit 1; }
+	mkdir -p $(dir $@)
+	cmp -s $(START_DEF) $@ || cp $(START_DEF) $@
+endif
+
+$(PLACED): $(FLOORPLAN) $(SUMS)/place.sum $(FROZEN_DEF)
 	rm -f $(RESULTS)/3_*
 	$(ORFS) place
 
@@ -297,7 +327,7 @@ views: $(VIEWS)/fdms.v
 
 $(VIEWS)/$(VIEW_TAG).v: $(FINAL_GDS) $(SUMS)/views.sum $(SUMS)/view_scripts.sum $(SUMS)/view_set.sum
 	@test -n "$(RTL_COMMIT)" || { echo "views: no commit has changed rtl/, so the views have no tag"; exit 1; }
-	@test -n "$(ECO)" || git diff --quiet HEAD -- rtl/ || { echo "views: rtl/ differs from its commit $(RTL_COMMIT)"; exit 1; }
+	@test -n "$(ECO)$(GRADE)" || git diff --quiet HEAD -- rtl/ || { echo "views: rtl/ differs from its commit $(RTL_COMMIT)"; exit 1; }
 	rm -rf $(VIEWS) $(VIEW_WORK) && mkdir -p $(VIEWS) $(VIEW_WORK)
 	$(call write_view,layout,$(TYP_LIBS))
 	grep -v "^set_driving_cell" $(FLOW_SDC) > $(VIEW_WORK)/timing_view.sdc
@@ -420,6 +450,8 @@ signoff:
 	$(MAKE) manifest views-read-back || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) eco2-signoff || status=1; \
+	$(MAKE) grade-signoff || status=1; \
+	$(MAKE) grade-release || status=1; \
 	exit $$status
 
 # RELEASE 1.1
@@ -534,6 +566,73 @@ eco2-function: eco2-copy
 	cd $(ECO2_COPY) && signoff run signoff/$(DESIGN)_$(ECO2_NAME).toml --only $(SIGNOFF_FUNCTION) \
 	  --out build/signoff_function
 
+# RELEASE 1.3
+# The speed grade's patch applies after the two ECO patches to a third copy, whose make runs the whole
+# flow from synthesis at the grade's clock. The grade keeps release 1.0's floorplan plan, so its outline
+# and pins are those of every release, and it is built on its own, not on another release's database.
+GRADE_COPY = build/$(DESIGN)_$(GRADE_NAME)
+GRADE_PATCH = eco/$(DESIGN)_$(GRADE_NAME).patch
+GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_COPY) GRADE=$(GRADE_NAME) RTL_COMMIT=$(RTL_COMMIT) \
+	ECO_COMMIT=$(ECO_COMMIT) ECO2_COMMIT=$(ECO2_COMMIT) GRADE_COMMIT=$(GRADE_COMMIT) SHIFT_LIBERTY=1 \
+	THREADS=$(THREADS) START_DEF=$(abspath $(ECO2_COPY)/$(FINAL_DEF))
+
+.PHONY: grade-copy grade-scope grade-scope-bad-input grade-place grade-gds grade-views grade-signoff grade-release grade-function \
+	grade-committed-views
+
+# The grade's patch may change the RTL, the constraints, design.json and the flow, never the bench, its
+# cases or the model, which stay as released in 1.2.
+GRADE_LOCKED = tb/ tests/cases/ model/
+
+grade-scope:
+	python3 flow/patch_scope.py $(GRADE_PATCH) $(foreach path,$(GRADE_LOCKED),--locked $(path))
+
+# A patch that edits a bench case must fail the scope check (exit 1).
+grade-scope-bad-input:
+	python3 flow/patch_scope.py tests/cases/checks/bench_patch.patch $(foreach path,$(GRADE_LOCKED),--locked $(path)); \
+	  test $$? -eq 1
+
+grade-copy: grade-scope
+	@test -n "$(GRADE_COMMIT)" || { echo "grade: no commit has changed $(GRADE_PATCH)"; exit 1; }
+	rm -rf $(GRADE_COPY).new && mkdir -p $(GRADE_COPY).new $(GRADE_COPY)/build
+	git ls-files -z --cached --others --exclude-standard | xargs -0 cp --parents -t $(GRADE_COPY).new
+	patch -p1 -s -d $(GRADE_COPY).new < $(ECO_PATCH)
+	patch -p1 -s -d $(GRADE_COPY).new < $(ECO2_PATCH)
+	patch -p1 -s -d $(GRADE_COPY).new < $(GRADE_PATCH)
+	rsync -rlc --delete --exclude /build $(GRADE_COPY).new/ $(GRADE_COPY)/
+	rm -rf $(GRADE_COPY).new
+
+grade-place: eco2-gds grade-copy
+	$(GRADE_MAKE) place
+
+grade-gds: eco2-gds grade-copy
+	$(GRADE_MAKE) gds
+
+grade-views: eco2-gds grade-copy
+	@git diff --quiet HEAD -- rtl/ eco/ || { echo "views: rtl/ or eco/ differs from its commit"; exit 1; }
+	$(GRADE_MAKE) views
+
+GRADE_SIGNOFF = signoff/$(DESIGN)_$(GRADE_NAME).toml
+
+grade-signoff: grade-views
+	status=0; \
+	cd $(GRADE_COPY) && signoff run $(GRADE_SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	cd $(CURDIR); \
+	$(GRADE_MAKE) -k checks check-bad-inputs || status=1; \
+	$(GRADE_MAKE) manifest views-read-back || status=1; \
+	exit $$status
+
+# The release bars of the grade, on the database that grade-signoff judged.
+grade-release:
+	cd $(GRADE_COPY) && signoff run $(GRADE_SIGNOFF) -j $(THREADS) --release --out build/signoff_release
+
+grade-committed-views: grade-views
+	$(GRADE_MAKE) committed-views
+	rm -f views/$(DESIGN)_1.3_*
+	cp $(GRADE_COPY)/views/$(DESIGN)_1.3_* views/
+
+grade-function: grade-copy
+	cd $(GRADE_COPY) && signoff run $(GRADE_SIGNOFF) --only $(GRADE_FUNCTION) --out build/signoff_function
+
 # CHECKS OF THE PLACED DESIGN
 check-floorplan: $(PLACED_DEF) flow/check_floorplan.tcl
 	LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" CHECKED_DEF=$(PLACED_DEF) CHECKED_STAGE=placed \
@@ -565,14 +664,15 @@ $(BUILD)/routed.png: $(FINAL_GDS) flow/picture.tcl
 	openroad -exit -no_init -no_splash flow/picture.tcl > $(LOGS)/picture_routed.log 2>&1
 
 clean:
-	rm -rf $(BUILD) $(ECO_COPY) $(ECO2_COPY)
+	rm -rf $(BUILD) $(ECO_COPY) $(ECO2_COPY) $(GRADE_COPY)
 
 # CONTINUOUS INTEGRATION
 # The README's test command.
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
+GRADE_FUNCTION = design,bench,coverage,mutants
 
 .PHONY: ci model-test function
-ci: model-test function ci-flow eco-function eco2-function
+ci: model-test function ci-flow eco-function eco2-function grade-scope grade-scope-bad-input grade-function
 
 model-test:
 	python3 -m unittest discover -s model
@@ -591,9 +691,13 @@ LIBERTY_ARGS = $(foreach f,$(SLOW_LIBS),--liberty $(f))
 LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
 .PHONY: checks check-clock-gating check-reset-x check-scan check-utilization check-topmetal2 check-power \
-	check-bad-inputs
+	check-bad-inputs check-unloaded-outputs check-spares
 
-checks: check-clock-gating check-reset-x check-scan check-utilization check-topmetal2 check-power
+# From release 1.3 on, no cell but a spare may drive nothing. Releases 1.1 and 1.2 keep the 18 tie cells
+# that the router's repair of release 1.1 left without a load, so the check joins the grade's list only.
+GRADE_CHECKS = $(if $(GRADE),check-unloaded-outputs check-spares)
+
+checks: check-clock-gating check-reset-x check-scan check-utilization check-topmetal2 check-power $(GRADE_CHECKS)
 
 check-clock-gating:
 	python3 checks/clock_gating.py $(CHECK_NETLIST) $(LIBERTY_ARGS)
@@ -613,6 +717,13 @@ check-scan:
 check-utilization:
 	python3 checks/utilization.py $(CHECK_DEF) $(foreach f,$(TECH_LEF) $(CELL_LEFS),--lef $(f))
 
+check-unloaded-outputs:
+	python3 checks/unloaded_outputs.py $(CHECK_DEF) $(foreach f,$(TECH_LEF) $(CELL_LEFS),--lef $(f))
+
+# The spare report lists the spare cells by type and fails where a group lacks one.
+check-spares:
+	python3 flow/spare_report.py $(CHECK_DEF) > $(CHECKS)/spares.txt; status=$$?; cat $(CHECKS)/spares.txt; exit $$status
+
 check-topmetal2:
 	$(PYTHON_EXE) checks/topmetal2.py --layer-map $(LAYER_MAP) $(CHECK_DEF) $(CHECK_GDS)
 
@@ -622,18 +733,21 @@ POWER_MEASURE = python3 checks/power_workloads.py measure --netlist $(CHECK_NETL
 	--spef $(CHECK_SPEF) $(foreach f,$(TECH_LEF) $(CELL_LEFS),--lef $(f)) $(foreach f,$(TYP_LIBS),--liberty $(f)) \
 	--sdc $(FLOW_SDC)
 
+# Every run takes the core period of design.json, so the speed grade's power is that at 130 MHz.
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
 # $(call measure_power,RUN)
-measure_power = $(call dump_activity,$(CHECK_NETLIST),$(1),$(CHECKS)/power/$(1).vcd) \
+measure_power = $(call dump_activity,$(CHECK_NETLIST),$(1) +period_ns=$(BENCH_PERIOD),$(CHECKS)/power/$(1).vcd) \
 	&& $(POWER_MEASURE) $(1) --activity $(CHECKS)/power/$(1).vcd --out $(CHECKS)/power/$(1); \
 	status=$$?; rm -f $(CHECKS)/power/$(1).vcd; exit $$status
 
 # $(call measure_option_power,RUN,OPTION) runs the workload with OPTION committed in every set.
-measure_option_power = $(call dump_activity,$(CHECK_NETLIST),workload +option=$(2),$(CHECKS)/power/$(1).vcd) \
+measure_option_power = $(call dump_activity,$(CHECK_NETLIST),workload +option=$(2) +period_ns=$(BENCH_PERIOD),$(CHECKS)/power/$(1).vcd) \
 	&& $(POWER_MEASURE) $(1) --bench-run workload --activity $(CHECKS)/power/$(1).vcd --out $(CHECKS)/power/$(1); \
 	status=$$?; rm -f $(CHECKS)/power/$(1).vcd; exit $$status
 
 # From release 1.2 on, the workload also runs with each option bit set alone.
-OPTION_POWER = $(filter 1.2,$(RELEASE))
+OPTION_POWER = $(filter 1.2 1.3,$(RELEASE))
 
 check-power:
 	rm -rf $(CHECKS)/power && mkdir -p $(CHECKS)/power
@@ -664,6 +778,8 @@ check-bad-inputs:
 	python3 tests/cases/checks/break_netlist.py hold_scan $(CHECK_NETLIST) $(CHECKS)/bad/hold_scan.v $(LIBERTY_ARGS)
 	python3 checks/scan_shift.py $(CHECKS)/bad/hold_scan.v $(LIBERTY_ARGS) -- \
 	  $(call simulate_netlist,fdms_scan_tb,checks/scan_shift_tb.sv,$(CHECKS)/bad/hold_scan.v); test $$? -eq 1
+	python3 checks/unloaded_outputs.py tests/cases/checks/unloaded_tie.def \
+	  $(foreach f,$(TECH_LEF) $(CELL_LEFS),--lef $(f)); test $$? -eq 1
 	python3 checks/utilization.py tests/cases/checks/crowded_core.def \
 	  $(foreach f,$(TECH_LEF) $(CELL_LEFS),--lef $(f)); test $$? -eq 1
 	$(PYTHON_EXE) tests/cases/checks/add_topmetal2.py $(SRAM_DIR)/gds/$(word 1,$(MACRO_MASTERS)).gds \
