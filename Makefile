@@ -375,12 +375,15 @@ committed-views: $(VIEWS)/fdms.v
 # instance in a small top, with each mode's port budgets as the top would set them. Its port slacks are
 # compared with those of the last sign-off run. A run empties its folder, so point SIGNOFF_REFERENCE at a
 # copy to compare the views with an earlier one.
-SIGNOFF_REFERENCE = build/signoff/$(DESIGN)$(if $(ECO),_$(ECO))
+SIGNOFF_REFERENCE = build/signoff/$(DESIGN)$(if $(ECO),_$(ECO))$(if $(GRADE),_$(GRADE))
 READ_BACK = $(BUILD)/read_back
 READ_BACK_CORNERS = slow:$(firstword $(SLOW_LIBS)):slow_1p08V_125C typ:$(firstword $(TYP_LIBS)):typ_1p20V_25C \
 	fast:$(firstword $(FAST_LIBS)):fast_1p32V_m40C
 READ_BACK_COMPARE = python3 flow/read_back.py --reference $(SIGNOFF_REFERENCE)/timing \
 	$(foreach view,$(SHIFT_VIEWS),--mode-view $(view))
+
+# The top's constraints of the speed grade differ from the others by the core period alone.
+VIEWS_TOP_SDC = tests/cases/views_top$(if $(GRADE),_$(GRADE))
 
 # $(call read_back_views,RESULTS,LIBERTY_FOLDER) times every mode at every corner. A mode is read through
 # its own Liberty where the views have one at that corner, and through the functional one elsewhere.
@@ -391,7 +394,7 @@ define read_back_views
 	    corner=$${entry%%:*}; folder=$${entry##*:}; cells=$${entry#*:}; cells=$${cells%:*}; \
 	    view=$$corner; case " $(SHIFT_VIEWS) " in *" $${mode}_$$corner "*) view=$${mode}_$$corner;; esac; \
 	    TECH_LEF=$(TECH_LEF) BLOCK_LEF=$(VIEWS)/$(VIEW_TAG).lef LIB_FILES="$$cells $(2)/$(VIEW_TAG)_$$view.lib" \
-	    TOP_NETLIST=tests/cases/views_top.v TOP_SDC=tests/cases/views_top_$$mode.sdc \
+	    TOP_NETLIST=tests/cases/views_top.v TOP_SDC=$(VIEWS_TOP_SDC)_$$mode.sdc \
 	    SIGNOFF_TIMING=$(SIGNOFF_REFERENCE)/timing/$$mode/$$folder/sta.tsv OUT=$(1)/$${mode}_$$corner.tsv \
 	    openroad -exit -no_init -no_splash flow/read_back.tcl > $(1)/$${mode}_$$corner.log 2>&1 \
 	      || { tail -3 $(1)/$${mode}_$$corner.log; exit 1; }; \
