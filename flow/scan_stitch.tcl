@@ -106,10 +106,13 @@ for {set chain 0} {$chain < $scan::chains} {incr chain} {
     set input_flops 1
   }
   foreach flop $members {
-    if {$previous_domain eq "pclk" && $scan_root($flop) eq "clk"} {
-      # Lockup latch, open while pclk is low, so the last APB flop's data is held past the clk edge.
-      set latch [odb::dbInst_create $block [$db findMaster $scan::lockup_master] scan_lockup_$chain]
-      set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] scan_lockup_tie_$chain]
+    if {$previous_domain ne "" && $previous_domain ne $scan_root($flop)} {
+      # Lockup latch, open while the launching clock is low, so the last flop's data is held past the
+      # capturing clock's edge. From pclk to clk it follows the last APB flop, from clk to pclk the
+      # scan input flop.
+      set suffix [expr {$previous_domain eq "pclk" ? $chain : "in_$chain"}]
+      set latch [odb::dbInst_create $block [$db findMaster $scan::lockup_master] scan_lockup_$suffix]
+      set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] scan_lockup_tie_$suffix]
       [$latch findITerm D] connect $previous
       [$latch findITerm GATE_N] connect [[$previous_flop findITerm CLK] getNet]
       [$latch findITerm RESET_B] connect [output_net $block $tie L_HI]
