@@ -1,5 +1,6 @@
 include tools/tools.mk
 include tools/checks.mk
+include tools/mutant_proofs.mk
 
 .DEFAULT_GOAL := place
 
@@ -439,12 +440,15 @@ review: $(VIEWS)/fdms.v flow/review.tcl
 	head -9 $(REPORTS)/bist_dout_*.rpt
 
 # SIGN-OFF
-# Everything is built again from the sources. The project's own checks run even where the sign-off
-# command fails, and either failure fails the target. The power check writes its report into the views,
-# so the manifest follows the checks, and the views are read back against this run's port slacks.
-# Release 1.0 is signed off first, and the ECO of release 1.1 is then built on its routed database and
-# signed off in its patched copy.
+# Everything is built again from the sources. HOME must be set: the extractor behind sign-off's LVS
+# crashed (signal 11) in a run with HOME unset and passed with it set. The project's own checks run even
+# where the sign-off command fails, and either failure fails the target. The power check writes its report
+# into the views, so the manifest follows the checks, and the views are read back against this run's port
+# slacks.
+# Release 1.0 is signed off first, the ECOs of releases 1.1 and 1.2 are then built on the routed database
+# before each and signed off in their patched copies, and the speed grade last, with its release run.
 signoff:
+	@test -n "$$HOME" && test -d "$$HOME" && test -w "$$HOME" || { echo "signoff: HOME must name a writable folder, since the LVS extractor that sign-off runs crashed without one"; exit 1; }
 	$(MAKE) clean
 	$(MAKE) gds views
 	status=0; \
@@ -569,6 +573,20 @@ eco2-function: eco2-copy
 	cd $(ECO2_COPY) && signoff run signoff/$(DESIGN)_$(ECO2_NAME).toml --only $(SIGNOFF_FUNCTION) \
 	  --out build/signoff_function
 
+# Proofs of four mutant survivors of release 1.2, each under the condition of its claim in the run record.
+# The bad input, bit 9 of the same product, reaches the result and must be found different (exit 1).
+.PHONY: mutant-proofs
+mutant-proofs: eco2-copy
+	@status=0; \
+	$(call prove_mutant,$(ECO2_COPY),lab_product_bit8,fdms_lab_convert,clk,any_state,CUBE_ROOT_SEGMENTS=128) \
+	  || status=1; \
+	$(call prove_mutant,$(ECO2_COPY),median_equal_swap,fdms_median9,clk,any_state,) || status=1; \
+	$(call prove_mutant,$(ECO2_COPY),blanking_short_idle,fdms_line_timing,clk,after_reset,) || status=1; \
+	$(call prove_mutant,$(ECO2_COPY),bist_men_stuck,$(DESIGN),clk pclk,any_power_up,) || status=1; \
+	$(call prove_mutant,$(ECO2_COPY),lab_product_bit9,fdms_lab_convert,clk,any_state,CUBE_ROOT_SEGMENTS=128); \
+	  test $$? -eq 1 || { echo "lab_product_bit9: the bad input was not found different"; status=1; }; \
+	exit $$status
+
 # RELEASE 1.3
 # The speed grade's patch applies after the two ECO patches to a third copy, whose make runs the whole
 # flow from synthesis at the grade's clock. The grade keeps release 1.0's floorplan plan, so its outline
@@ -579,7 +597,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_COPY) GRADE=$(GRADE_NAME) R
 	ECO_COMMIT=$(ECO_COMMIT) ECO2_COMMIT=$(ECO2_COMMIT) GRADE_COMMIT=$(GRADE_COMMIT) SHIFT_LIBERTY=1 \
 	THREADS=$(THREADS) START_DEF=$(abspath $(ECO2_COPY)/$(FINAL_DEF))
 
-.PHONY: grade-copy grade-scope grade-scope-bad-input grade-place grade-gds grade-views grade-signoff grade-release grade-function \
+.PHONY: grade-copy grade-scope grade-scope-bad-input grade-picture grade-place grade-gds grade-views grade-signoff grade-release grade-function \
 	grade-committed-views
 
 # The grade's patch may change the RTL, the constraints, design.json and the flow, never the bench, its
@@ -632,6 +650,11 @@ grade-committed-views: grade-views
 	$(GRADE_MAKE) committed-views
 	rm -f views/$(DESIGN)_1.3_*
 	cp $(GRADE_COPY)/views/$(DESIGN)_1.3_* views/
+
+# Picture of the grade's routed layout, kept in runs/.
+grade-picture: grade-gds
+	$(GRADE_MAKE) $(BUILD)/routed.png
+	cp $(GRADE_COPY)/$(BUILD)/routed.png runs/release_1_3.png
 
 grade-function: grade-copy
 	cd $(GRADE_COPY) && signoff run $(GRADE_SIGNOFF) --only $(GRADE_FUNCTION) --out build/signoff_function

@@ -5,8 +5,17 @@ foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(PLACED_ODB)
-read_sdc $::env(MODE_SDC)
-estimate_parasitics -placement
+
+# A routed database is read with sign-off's extracted parasitics and the built tree, a placed one with
+# estimated wires and ideal clocks.
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(MODE_SDC)
+} else {
+  read_sdc $::env(MODE_SDC)
+  estimate_parasitics -placement
+}
 
 # WORST PATH OF EVERY ENDPOINT
 # One line for each setup endpoint: slack, group, start and end, for flow/timing_classes.py to sort
