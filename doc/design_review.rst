@@ -7,6 +7,8 @@ set of cases, found later by reading the plan, follows, and a third set (rows 17
 layout, its sign-off and the mutant run after RTL freeze, is entered after them. Rows 20 to 31 come from
 the review of the median bypass of release 1.1, which had the requirements and the change's plan
 (specification, section Release 1.1: median bypass) and worked its cases before the patch was written.
+Rows 37 to 45 come from the review of the 130 MHz speed grade, which had the requirements, the grade's
+limits and the plan with its first placement and first layouts (runs 27 to 31).
 Every fix below is part of the specification.
 
 The last column names the test or run that covers the case. A run of the testbench is written as
@@ -306,3 +308,63 @@ Cases found later
      - minor
      - The plan describes the chain and its longest path. The stage now times the chain links' pins too.
      - ``ECO2 timing`` lines of the stage's log; sign-off's slack check in shift mode.
+   * - 37
+     - At 7.69 ns the bound of 6 ``pclk`` + 2 ``clk`` cycles after a minimum ``rst_n`` pulse is 135.4 ns,
+       past the 16th ``clk`` cycle (123.0 ns), so the promise that every frame start from the 16th cycle on
+       is accepted no longer follows. The section's other figures in nanoseconds were those of 8.70 ns.
+     - moderate
+     - The grade's section gives its reset figures: frame starts accepted from the 18th cycle, minimum
+       ``rst_n`` 30.76 ns, and 140 ns for software that must serve both parts.
+     - ``+test=reset_core`` at 7.69 ns in the grade's sign-off: the sweep accepted from the 14th cycle on
+       (run 32).
+   * - 38
+     - The plan did not say at which clock the grade's bench and power runs work; at 8.70 ns they would
+       show release 1.2's ratios between the clocks and its power.
+     - moderate
+     - The patch sets the period of ``design.json``, which sign-off passes to every bench run, and the power
+       runs take the same period.
+     - Bench logs of run 32 (``clk 7.690 ns``); power 123.4 mW against 107.5 mW of release 1.2.
+   * - 39
+     - The check on cells that drive nothing could fail on ties that a repair replaces (release 1.1 left 18)
+       or on dummy loads of the clock tree.
+     - moderate
+     - The check stays, with no exemption. The grade's repairs split ties that hold too many pins (18 and
+       284 added) and leave each old tie a load, and the check found no cell of either kind.
+     - ``make check-unloaded-outputs`` on the grade: 0 cells (run 32).
+   * - 40
+     - With the scan input flop on ``clk``, chain 0 passes from ``clk`` to ``pclk`` with no lockup latch,
+       against the rule of the Test section.
+     - minor
+     - A second lockup latch follows chain 0's input flop, open while ``clk`` is low; the Test section
+       names both.
+     - ``make check-scan`` and the chain description of the grade's views (run 34).
+   * - 41
+     - The memory wrappers' clock gates sit on the SRAM branch and lead their enable registers by about
+       1.4 ns, not the 0.5 ns that the plan gave for every gate.
+     - minor
+     - The plan gives both figures; the enables' slack of over 5 ns covers them.
+     - Sign-off's slack check, every mode (run 34).
+   * - 42
+     - The 0.8 ns lead of the SRAM branch is about 0.56 ns under the 5% derates, so the delay cells on the
+       write side need up to 0.45 ns, not 0.25 ns.
+     - minor
+     - The grade's section gives the figures with derates.
+     - Sign-off's hold check at the slow and fast corners (run 34).
+   * - 43
+     - The flow's constraints gave "up to 8 ns of setup" at the BIST pins as the reason for their four
+       cycles; the Liberty gives under 1 ns, and the reason is the bus across the die.
+     - minor
+     - The comment gives the real reason. The new ``bist_read_data`` exception is written as a setup and
+       hold pair.
+     - Flow constraints; sign-off times the BIST paths in ``shift`` (run 34).
+   * - 44
+     - The crossing bound was "one period of the destination clock" in the plan and one core period in the
+       constraints.
+     - minor
+     - The plan says one core period in both directions.
+     - Sign-off's ``exceptions`` and ``crossings`` checks (run 34).
+   * - 45
+     - Extraction took 0.062 and 0.074 ns of the hold repair's margin, not "up to about 0.05 ns".
+     - minor
+     - The plan quotes about 0.08 ns and the grade's margin of 0.2 ns.
+     - Hold at the fast corner: +0.121 ns (run 32).

@@ -474,21 +474,24 @@ one source, and the constraints time them together. Timing is closed at the slow
 - Port budgets count from the mean clock arrival at the registers: 3.5 ns at the pixel input and 4.3 ns at
   the RGB output against ``clk``, 10 ns at the APB against ``pclk``, and half the period of the clock for scan
   and BIST ports (20 ns in ``shift``).
-- The crossings keep a bound of one period of the destination clock (``set_max_delay -ignore_clock_latency``
+- The crossings keep a bound of one core period in both directions (``set_max_delay -ignore_clock_latency``
   with the hold check removed), as every one of them is a synchronizer or a bundle qualified by one.
 - The layout's timing repairs, after the clock tree and after global routing, load all three modes, each
   with a scene at the slow and the fast corner, and aim at 0.1 ns of hold slack in every one. Some hold
   paths exist in one mode only. In ``shift`` the crossings are timed as one clock, so the held configuration
   bundle from ``pclk`` to ``clk`` has a hold check there and nowhere else, and the BIST inputs are timed
-  into the macros' BIST pins. The repair reads estimated wires, and extraction takes up to about 0.05 ns
-  of that margin back at the fast corner.
+  into the macros' BIST pins. The repair reads estimated wires, and extraction takes up to about 0.08 ns
+  of that margin back at the fast corner (0.062 and 0.074 ns in runs 28 and 29). The speed grade keeps
+  0.2 ns (section Release 1.3: 130 MHz speed grade).
 
 Test
 ----
 
 - Full scan uses four balanced chains of ``sg13g2_sdfrbpq`` flops. Flops are swapped after the floorplan and
   stitched by placement after the first global placement. A chain that passes from ``pclk`` flops to ``clk``
-  flops does so once, through a lockup latch. No chain ends on a synchronizer's first stage. ``scan_out`` is
+  flops does so once, through a lockup latch. In the speed grade each chain starts with a scan input flop
+  on ``clk``, and chain 0 passes from it to the ``pclk`` flops through a second latch (section Release 1.3:
+  130 MHz speed grade). No chain ends on a synchronizer's first stage. ``scan_out`` is
   ``scan_en`` AND the chain's last flop, so it is low outside shift.
 - Every clock gate is a library ``sg13g2_slgcp_1``. Its test input takes ``scan_en``. Only the memory wrappers'
   gates and the BIST path registers take ``scan_en`` or ``bist_en``, because a gate opened by ``bist_en``
@@ -1017,3 +1020,199 @@ ECO targets
      - 30 new nets and about 115 nets of release 1.1 whose pins change (register inputs, clock and reset
        leaves, chain links, sources of new loads), about 145 in all, and as many again that the detailed
        router may rip up around the new wires (release 1.1 rerouted 1.6 nets for each touched one)
+
+Release 1.3: 130 MHz speed grade
+--------------------------------
+
+Release 1.3 is a faster part for a 100 frames/s camera. At a 7.69 ns core clock (130 MHz) the sensor's
+blanking leaves 1024x1024 at about 101 frames/s. The function, both option bits, the pins and their
+order, the outline, the memories, the modes, the latency constant of 35 cycles and the port budgets in
+nanoseconds are those of release 1.2. Only ``clk`` in ``func`` and ``capture`` changes, from 8.70 to
+7.69 ns; ``pclk``, the shift clock and the uncertainties stay. The grade is laid out again from
+synthesis in a copy that carries the patches of releases 1.1 and 1.2 and a third, ``eco/fdms_130.patch``,
+which holds the period and the flow settings that speed needs. The bench and its cases are those of
+release 1.2, and the patch may not touch them (``make grade-scope``). The patch sets the core period of
+``design.json`` to 7.69 ns, which sign-off passes to every bench run, and the power workloads take the
+same period, so the grade's bench, its reset and crossing cases and its power figures all run at
+130 MHz.
+
+Every port budget stays in nanoseconds, so the core logic pays for the whole cut of 1.01 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - At 8.70 ns
+     - At 7.69 ns
+   * - RGB output, 4.3 ns outside: clock-to-output and wire to the east edge
+     - 4.40 ns
+     - 3.39 ns
+   * - Pixel input, 3.5 ns outside: wire from the west edge and setup
+     - 5.20 ns
+     - 4.19 ns
+   * - Scan and BIST ports in ``func`` and ``capture``, half the period outside
+     - 4.35 ns
+     - 3.845 ns
+   * - Crossings, one core period (``set_max_delay``)
+     - 8.70 ns
+     - 7.69 ns
+   * - SRAM read, about 6.78 ns clock-to-output with derate, less 0.26 ns uncertainty
+     - 1.66 ns
+     - 0.65 ns
+
+Each figure is less the port's own uncertainty of 0.26 ns where a register captures it. The SRAM read
+also has the lead of the macro clock over its capture registers (section SRAM read and hold budgets),
+0.8 ns nominal but about 0.56 ns once the 5% derates make the macro branch late and the register branch
+early. The read then has about 1.2 ns for the wire and the capture flop's setup. The same 0.24 ns comes
+off the lead on the write side, so a launch register in a strip needs up to about 0.45 ns of delay cells
+at the slow corner with the grade's 0.2 ns hold margin, where release 1.0 planned 0.25 ns.
+
+Reset recovery is counted in cycles of two clocks, so its figures in nanoseconds move with ``clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (section Resets)
+     - At 8.70 ns
+     - At 7.69 ns
+   * - Minimum ``rst_n``, 4 ``clk`` cycles
+     - 34.8 ns
+     - 30.76 ns
+   * - Valid set after a minimum pulse, 6 ``pclk`` + 2 ``clk``
+     - 137.4 ns
+     - 135.4 ns
+   * - Frame starts accepted from the release on
+     - 16th ``clk`` cycle
+     - 18th ``clk`` cycle
+   * - Long pulse, 3 ``pclk`` - 2 ``clk`` or more: valid set after 3 ``pclk`` + 8 ``clk``
+     - 42.6 ns, 129.6 ns
+     - 44.6 ns, 121.5 ns
+   * - ``presetn`` of 4 ``pclk`` cycles covers
+     - 9 ``clk`` cycles
+     - 10 ``clk`` cycles
+
+A frame start at the 16th or 17th ``clk`` cycle after the release of a minimum ``rst_n`` pulse may be
+dropped with ``no_config`` in the grade, where release 1.2 accepts it. Software that starts the sensor
+right after a core reset must allow 140 ns, which holds for both parts.
+
+First placement at 7.69 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's sources, with nothing changed but the period, were synthesized at 7.69 ns and taken
+through placement with scan flops, clock gates, 5% OCV and the uncertainties in (run 27 of the run table,
+``runs/release_1_3.rst``). Synthesis reported -1.49 ns with ideal clocks and fan-out wires before any
+repair, and met the clock by its own layout estimate. After placement and its repairs no endpoint missed
+at the slow corner with ideal clocks. The classes below come from ``flow/timing_classes.py``, which sorts
+each setup endpoint by its worst path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Worst slack (ns)
+     - Decision
+   * - SRAM clock-to-output
+     - 464
+     - +0.19
+     - placement and clock tree: the capture registers stay in the pin strips, and the macro clock keeps
+       its 0.8 ns lead, which ideal clocks do not show
+   * - Median
+     - 684
+     - +0.70
+     - none needed
+   * - Homogeneity counts
+     - 1,337
+     - +0.76
+     - none needed
+   * - Lab matrix
+     - 732
+     - +1.11
+     - none needed
+   * - Candidates and interpolation
+     - 636
+     - +1.23
+     - none needed
+   * - Cube-root table and interpolation
+     - 456
+     - +1.31
+     - none needed
+   * - Output ports
+     - 135
+     - +2.00
+     - pins stay; the output registers sit at the east edge
+   * - Input ports
+     - 78
+     - +2.26
+     - a scan input flop beside each ``scan_in`` pin (below)
+   * - Reset recovery
+     - 764
+     - +2.66
+     - none needed
+   * - Crossings and the ``clk``-to-``pclk`` bound
+     - 41
+     - +3.38
+     - a scan input flop beside each ``scan_in`` pin (below)
+   * - Clock-gate enables
+     - 92
+     - +5.37
+     - none needed with ideal clocks; after the tree the gate's clock leads its registers (below)
+   * - SRAM address and data
+     - 568
+     - +6.15
+     - none needed
+
+No class needs RTL restructuring, so the RTL is that of release 1.2, no stage is added and the latency
+constant stays 35 cycles. Synthesis keeps its script and reads the period from the constraints. The
+memories, the grid and the macro places stay where they are, since no class that they bound misses.
+
+Closure
+~~~~~~~
+
+The first full layout met 7.69 ns at sign-off with +0.33 ns of setup and +0.026 ns of hold (run 28),
+which left three things to settle.
+
+- Pins. The placer moved 202 pins within their regions. The grade now takes every pin's layer, place
+  and size from release 1.2's routed DEF (``PIN_DEF``), so pins and pin order stay exactly.
+- Hold. The least hold slack was 26 ps at the fast corner in ``shift``, on ``bist_mask`` into the Lab
+  memory's ``A_BM`` pins, and 37 ps in ``func`` on ``in_frame_start``. Hold repair now keeps 0.2 ns in
+  hand where it kept 0.1 ns, which gave +0.138 ns at sign-off (run 29) for 0.10 ns less setup slack. We
+  aim at 50 ps or more at the fast corner in every mode.
+- Scan input. The path from ``scan_in[0]`` to the first flop of chain 0 is the one that bound release 1.0.
+  Its budget in ``func`` and ``capture`` is 7.69 ns less the port's 3.845 ns and the mean clock arrival
+  (about 2.85 ns at the slow corner), under 1 ns for a wire from the south edge to the APB registers at
+  the north edge, the hold delay that ``shift`` needs on it, and the flop's 0.33 ns scan setup. With the
+  spare groups in, it fell to +0.043 ns (run 30). Each scan input now enters a scan flop of its own beside
+  its pin, clocked by ``clk`` ahead of any gate like the scan output flops, which adds one flop to each
+  chain. The long wire then starts from a register and falls under the one-period crossing bound with the
+  clock latency ignored. Chain 0 then passes from ``clk`` to ``pclk`` after its input flop, and from
+  ``pclk`` to ``clk`` after the APB flops. Each change goes through a lockup latch beside the flop that
+  follows it, open while the launching clock is low, so chain 0 has two latches and the others none.
+  The latch after the input flop takes the long wire in a whole core period in ``func`` and ``capture``,
+  and holds the data past the ``pclk`` edge in ``shift``.
+
+The flow's constraints also give the BIST read register ``bist_read_data`` four core periods, as they
+already do for the BIST pins and ``bist_dout``. It loads only with ``bist_en`` high, which every mode at
+the core rate holds low, and sign-off times it in ``shift`` at 40 ns. Before that, the repairs after the
+clock tree spent effort on 64 endpoints that missed by about 1.3 ns in the flow's own timing and that no
+sign-off mode times at 7.69 ns.
+
+No useful skew is added beyond the SRAM branch of release 1.0, whose 0.8 ns lead is checked by the flow
+at the slow corner. A clock gate sits at the root of its branch, so after the tree its clock pin leads
+its registers by the branch's insertion delay, up to about 0.5 ns. The memory wrappers' gates sit on the
+SRAM branch, so they lead by the macro lead, the gate's own delay (0.29 to 0.36 ns) and the derates, about
+1.4 ns. The enables' slack of over 5 ns with ideal clocks covers both. Power rises with the clock, to about 121 mW at full load from 107.5 mW, and the
+static drop with it, from 0.30% to about 0.35% against the limit of 3%.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade carries the 64 spare groups of release 1.1's plan (section Spare cells), with the same cells
+and ties. ``flow/spare_sites.py`` finds their sites by k-means over the first global placement, the
+flop of each group takes the clock of the nearest gated core register, and the stitch puts it in a chain.
+Release 1.2 found no spare mux within 1,250 um of the RGB output registers once its select had used the
+four groups near them. Four more groups therefore stand beside those registers after global placement,
+spread over their height, each with five muxes, a NAND2, a NOR2, an inverter and a buffer, and no flop.
+Every gate is tied low, no tie drives more than eight inputs, and the repairs may neither size nor remove
+them. ``make checks`` on the grade fails if any cell but a spare has an output that drives nothing, such
+as a tie that a repair replaced (release 1.1 left 18) or a dummy load of the clock tree.
