@@ -482,7 +482,7 @@ one source, and the constraints time them together. Timing is closed at the slow
   bundle from ``pclk`` to ``clk`` has a hold check there and nowhere else, and the BIST inputs are timed
   into the macros' BIST pins. The repair reads estimated wires, and extraction takes up to about 0.08 ns
   of that margin back at the fast corner (0.062 and 0.074 ns in runs 28 and 29). The speed grade keeps
-  0.2 ns (section Release 1.3: 130 MHz speed grade).
+  0.15 ns (section Release 1.3: 130 MHz speed grade).
 
 Test
 ----
@@ -1064,8 +1064,8 @@ Each figure is less the port's own uncertainty of 0.26 ns where a register captu
 also has the lead of the macro clock over its capture registers (section SRAM read and hold budgets),
 0.8 ns nominal but about 0.56 ns once the 5% derates make the macro branch late and the register branch
 early. The read then has about 1.2 ns for the wire and the capture flop's setup. The same 0.24 ns comes
-off the lead on the write side, so a launch register in a strip needs up to about 0.45 ns of delay cells
-at the slow corner with the grade's 0.2 ns hold margin, where release 1.0 planned 0.25 ns.
+off the lead on the write side, so a launch register in a strip needs up to about 0.4 ns of delay cells
+at the slow corner with the grade's 0.15 ns hold margin, where release 1.0 planned 0.25 ns.
 
 Reset recovery is counted in cycles of two clocks, so its figures in nanoseconds move with ``clk``:
 
@@ -1175,9 +1175,10 @@ which left three things to settle.
 - Pins. The placer moved 202 pins within their regions. The grade now takes every pin's layer, place
   and size from release 1.2's routed DEF (``PIN_DEF``), so pins and pin order stay exactly.
 - Hold. The least hold slack was 26 ps at the fast corner in ``shift``, on ``bist_mask`` into the Lab
-  memory's ``A_BM`` pins, and 37 ps in ``func`` on ``in_frame_start``. Hold repair now keeps 0.2 ns in
-  hand where it kept 0.1 ns, which gave +0.138 ns at sign-off (run 29) for 0.10 ns less setup slack. We
-  aim at 50 ps or more at the fast corner in every mode.
+  memory's ``A_BM`` pins, and 37 ps in ``func`` on ``in_frame_start``. We aim at 50 ps or more at the fast
+  corner in every mode. A repair margin of 0.2 ns in place of 0.1 ns gave +0.138 ns at sign-off (run 29)
+  and about +0.12 ns in later layouts, but took about 4,900 hold buffers, 11% of the cells. A margin of
+  0.15 ns gave +0.096 ns with about 2,000 (run 34), and the grade keeps that.
 - Scan input. The path from ``scan_in[0]`` to the first flop of chain 0 is the one that bound release 1.0.
   Its budget in ``func`` and ``capture`` is 7.69 ns less the port's 3.845 ns and the mean clock arrival
   (about 2.85 ns at the slow corner), under 1 ns for a wire from the south edge to the APB registers at
