@@ -258,3 +258,84 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - 0
      - as run 24
      - release_1_2.rst
+   * - 27
+     - synthesis and placement of release 1.2's sources at 7.69 ns, period only
+     - +0.18 (placed, ideal clocks)
+     - 0.000
+     - n/a
+     - n/a
+     - n/a
+     - 26,350 synthesized, 30,662 placed
+     - release_1_3.rst
+   * - 28
+     - speed grade to GDS, period only; sign-off ``slack``, ``electrical``, ``frozen``, ``clocks``
+     - +0.333
+     - 0.000
+     - +0.026
+     - n/a
+     - n/a
+     - not kept
+     - release_1_3.rst
+   * - 29
+     - pins from release 1.2's DEF, hold margin 0.2 ns, BIST read register four cycles in the flow
+     - +0.231
+     - 0.000
+     - +0.138
+     - n/a
+     - n/a
+     - not kept
+     - release_1_3.rst
+   * - 30
+     - spare groups in the full flow
+     - +0.043
+     - 0.000
+     - +0.099
+     - n/a
+     - n/a
+     - not kept
+     - release_1_3.rst
+   * - 31
+     - scan input flops (DEF fa80a1ae4a15)
+     - +0.179
+     - 0.000
+     - +0.121
+     - 2 tracks on 2 edges after repair, all with free tracks
+     - 0
+     - 40,268 cells
+     - release_1_3.rst
+   * - 32
+     - ``make grade-signoff`` on run 31's database: every check passes but ``rebuilt`` (no committed views); own checks through the power runs, then stopped
+     - +0.179
+     - 0.000
+     - +0.121
+     - as run 31
+     - 0
+     - 40,268 cells, 712,834 um2
+     - release_1_3.rst
+   * - 33
+     - lockup latch after chain 0's scan input flop
+     - +0.572
+     - 0.000
+     - +0.118
+     - n/a
+     - n/a
+     - 40,363 cells
+     - release_1_3.rst
+   * - 34
+     - hold repair margin 0.15 ns (DEF 881b3b30ab7f)
+     - +0.663
+     - 0.000
+     - +0.096
+     - n/a
+     - n/a
+     - 37,456 cells
+     - release_1_3.rst
+   * - 35
+     - ``make grade-signoff SIGNOFF_ARGS=--record`` on the committed sources (commit eaf95f7), the same DEF as run 34: every check passes but ``rebuilt``, before the views were committed
+     - +0.663
+     - 0.000
+     - +0.096
+     - 1 track on 1 edge after repair, with free tracks
+     - 0
+     - 37,456 cells, 682,886 um2
+     - release_1_3.rst

@@ -1,0 +1,210 @@
+Release 1.3: 130 MHz speed grade
+================================
+
+Release 1.3 lays release 1.2 out again from synthesis with the core clock at 7.69 ns in ``func`` and
+``capture`` (specification, section Release 1.3: 130 MHz speed grade). ``make grade-gds`` applies the
+patches of releases 1.1 and 1.2 and then ``eco/fdms_130.patch`` to a copy under ``build/fdms_130``. That
+patch holds the period in the three mode files and in ``design.json``, the flow constraints' BIST read
+exception, the hold repair margin and the switch for the scan input flops. It changes no RTL, so no unit
+needed an equivalence proof of its own, and the latency constant stays 35 cycles. Every run below used
+eight threads.
+
+First placement at 7.69 ns
+--------------------------
+
+Run 27 took release 1.2's sources with nothing changed but the period through synthesis and placement,
+with the scan flops, the clock gates, the derates and the uncertainties in. Synthesis gave 26,350 cells and
+reported -1.49 ns by ideal clocks and fan-out wires before any repair, and a met clock (0.002 ns to spare) by
+its own estimate of the layout. The placement's repairs left no endpoint failing at the slow corner with
+ideal clocks (``make place``, worst slack +0.18 ns). ``flow/timing_classes.py`` sorted the worst path of
+each of the 13,150 setup endpoints::
+
+   class                                endpoints  worst ns  failing   near  worst endpoint
+   SRAM clock-to-output                       464     0.186        0    464  u_lab_buffer.u_lab2.read_data[30]
+   median                                     684     0.703        0      0  u_median.red[8]
+   homogeneity counts                        1337     0.763        0      0  u_homogeneity.chroma_step[67]
+   Lab matrix                                 732     1.105        0      0  u_lab_h.x_upper[16]
+   candidates and interpolation               636     1.226        0      0  u_interpolation.row_estimate[2]
+   cube-root table and interpolation          456     1.313        0      0  u_lab_v.u_x_root.base[5]
+   output ports                               135     2.001        0      0  bist_dout[39]
+   input ports                                 78     2.257        0      0  u_lab_buffer.centre_right[7] (scan_in[2])
+   other core logic                          7163     2.317        0      0  u_candidate_window.slot[31]
+   reset recovery                             764     2.655        0      0  u_median_buffer.u_median0.request_launch
+   crossings and clk-pclk bound                41     3.377        0      0  u_apb_regs.prdata[18] (scan_in[0])
+   clock-gate enables                          92     5.369        0      0  u_lab_buffer.u_lab0.u_launch_gate
+   SRAM address and data                      568     6.153        0      0  u_median_buffer.u_median1.u_macro/A_WEN
+
+"Near" counts slack below 5% of the period (0.385 ns). The slack histogram, in endpoints per bin::
+
+   class                                 0..0.25  0.25..0.5  0.5..1  1..2   >= 2
+   SRAM clock-to-output                       23        441       0     0      0
+   median                                      0          0      73    13    598
+   homogeneity counts                          0          0       4    44   1289
+   Lab matrix                                  0          0       0    25    707
+   candidates and interpolation                0          0       0    51    585
+   cube-root table and interpolation           0          0       0   110    346
+
+Every other class had all its endpoints at 2 ns or more, and no bin below zero held an endpoint. Only
+the SRAM read came within 5% of the period, and ideal clocks leave out the lead of the macro clock, which
+the tree adds. The plan therefore kept the RTL, the synthesis script, the macro places and the grid, and
+left closure to the layout.
+
+Closure runs
+------------
+
+Each run below went to GDS and through sign-off's ``slack``, ``electrical`` and ``frozen`` checks
+(``signoff run signoff/fdms_130.toml --only ...``), which take about four minutes, since the whole flow
+takes about three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup (ns)
+     - Hold (ns)
+     - Finding
+   * - 28
+     - period only
+     - +0.333
+     - +0.026
+     - 202 pins moved within their regions and the pin order changed in 100 places, so ``frozen`` failed.
+       Least hold on ``bist_mask[39]`` into ``lab1``'s ``A_BM`` in ``shift``, 37 ps on ``in_frame_start`` in
+       ``func``. The repairs after the tree fought 64 paths into ``bist_read_data`` that missed by 1.3 ns in
+       the flow's timing with ``bist_en`` free, which no sign-off mode times at 7.69 ns.
+   * - 29
+     - pins from release 1.2's DEF, hold margin 0.2 ns, ``bist_read_data`` four cycles in the flow
+     - +0.231
+     - +0.138
+     - ``frozen`` passes.
+   * - 30
+     - spare groups
+     - +0.043
+     - +0.099
+     - The worst path ran from ``scan_in[0]`` to ``u_apb_regs.prdata[18]``, the first flop of chain 0, at the
+       north edge (below).
+   * - 31
+     - scan input flops
+     - +0.179
+     - +0.121
+     - The scan path has 6.19 ns. The worst path is the count memory's read, ``A_DOUT[16]`` through a
+       ``buf_2`` that drives 279 fF to the capture flop and the BIST read mux, with a 0.89 ns slew.
+   * - 33
+     - lockup latch after chain 0's input flop (review row 40)
+     - +0.572
+     - +0.118
+     - The count memory's read is still the worst path.
+   * - 34
+     - hold margin 0.15 ns
+     - +0.663
+     - +0.096
+     - 1,529 and 450 hold buffers after the tree and after global routing, where 0.2 ns took 4,159 and
+       708. 37,456 cells where run 33 had 40,363.
+
+The path of run 30, from sign-off's report (``func``, slow corner)::
+
+   Startpoint: scan_in[0] (input port clocked by clk)
+   Endpoint: u_apb_regs.prdata[18]$_DFF_PP0_
+   Path Group: path delay
+                  2.8482 ^ u_raw_delay.stage_rows[880]$_DFF_P_/CLK   (mean arrival of clk)
+        3.8450    6.6932 v input external delay
+        0.3095    7.0062 v port_buffer9862/X (sg13g2_dlygate4sd1_1)
+        0.0907    7.0969 ^ rebuffer11684/Y (sg13g2_inv_8)
+        0.0881    7.1850 v rebuffer11685/Y (sg13g2_inv_8)
+        0.1274    7.3125 v hold14216/X (sg13g2_buf_1)
+        7.6900    7.6900   max_delay
+       -0.3339    7.3561   library setup time
+                  0.0435   slack (MET)
+
+The port's budget counts from the mean ``clk`` arrival, 2.85 ns, and the path ends at a ``pclk`` flop under
+the one-period bound between the clocks, which ignores the capture clock's latency. Under 1 ns is left for
+1.2 mm of wire from the south edge, the hold delay that ``shift`` needs on it, and the scan pin's setup.
+Release 1.0 had the same path as its worst at 8.70 ns. A scan flop on ``clk`` beside each ``scan_in`` pin
+turns it into a register-to-register path (run 31: +6.19 ns). Chain 0 then changes clock twice, and the
+review asked for a latch on the second change (run 33).
+
+Worst paths by class
+--------------------
+
+Run 34's routed database, timed with sign-off's slow-corner parasitics and the built tree
+(``flow/timing_classes.tcl`` with ``SPEF``), against the first placement of run 27 with ideal clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Run 27, placed (ns)
+     - Run 34, routed (ns)
+   * - Homogeneity counts
+     - +0.763
+     - +0.662
+   * - Median
+     - +0.703
+     - +0.705
+   * - SRAM clock-to-output
+     - +0.186
+     - +0.733
+   * - Lab matrix
+     - +1.105
+     - +1.029
+   * - Cube-root table and interpolation
+     - +1.313
+     - +1.049
+   * - Output ports (``bist_dout``)
+     - +2.001
+     - +1.064
+   * - Candidates and interpolation
+     - +1.226
+     - +1.101
+   * - Other core logic
+     - +2.317
+     - +1.537
+   * - Input ports
+     - +2.257
+     - +1.612
+   * - Reset recovery
+     - +2.655
+     - +3.390
+   * - Clock-gate enables
+     - +5.369
+     - +4.022
+   * - SRAM address and data
+     - +6.153
+     - +5.142
+   * - Crossings and the ``clk``-to-``pclk`` bound
+     - +3.377
+     - +6.147
+
+The SRAM read gains the macro clock's lead once the tree is built. The enables lose about 1.3 ns to the
+gates' early clocks, as the review expected. Hold at the fast corner is least inside the raw buffer's
+strip, from ``u_raw_buffer.u_raw1.request_launch`` to ``address_launch[6]`` (+0.096 ns, every mode).
+
+Spare cells and unloaded outputs
+--------------------------------
+
+The grade carries 68 spare groups, 624 cells: 64 groups at the sites that ``flow/spare_sites.py`` found in
+the first global placement, and four beside the RGB output registers. ``flow/spare_report.py`` on the
+routed DEF of run 35::
+
+   type    cells  used  left
+   nand2      68     0    68
+   nor2       68     0    68
+   inv        68     0    68
+   mux2       84     0    84
+   buf        68     0    68
+   flop       64     0    64
+   nearest unused spare mux from 30 instances matching u_output_stage\.out_(red|green|blue):
+   median 19 um, largest 40 um; 20 unused muxes within 300 um of one of them
+
+The same report on release 1.1's DEF gives 4 muxes within 300 um of those registers, and on release 1.2's
+none (median 1,357 um). ``checks/unloaded_outputs.py`` found no cell but a spare that drives nothing on the
+DEFs of runs 30, 31 (in run 32), 33 and 34; on release 1.1's and 1.2's DEFs it lists the 18 ties of release 1.1 and fails, and on its
+bad input it fails on the one idle tie.
+
+What was not run
+----------------
+
+- The closure runs 28 to 31, 33 and 34 ran sign-off's ``slack``, ``electrical`` and ``frozen`` checks only
+  (run 33 also ``crossings``). Their databases were overwritten by the next run; only their reports are
+  quoted here.
+- No useful skew was tried beyond the SRAM branch of release 1.0.
