@@ -178,7 +178,11 @@ Survivors that stay, with the reason that no port test reaches them:
 
 - Equivalent: the median9 comparison of two equal samples (seed 6), the Lab multiplier's bit 8 (default
   draw), the line control's ``blanking_short`` term in IDLE (seed 2), and ``bist_men`` beside the SRAM
-  select that already holds ``bist_en`` (seed 6).
+  select that already holds ``bist_en`` (seed 6). The proofs made later (``runs/mutant_proofs.rst``)
+  confirm the first two only. The ``blanking_short`` proof ends with no answer, and the ``bist_men``
+  mutant is not equivalent: with ``bist_en`` high and ``bist_men`` low it enables the SRAMs' BIST port,
+  which a BIST write with ``bist_men`` low followed by a read would show. Both stay open findings, and the
+  better test belongs to the next functional release, since the testbench is locked for release 1.3.
 - Lost resets of flops whose inputs are 0 while reset holds their sources, so the first edge of the
   four-cycle minimum reset clears them (SRAM request and window shift flops, seeds 2, 4 and 7), and
   synchronizer stages whose timing after a reset the specification leaves open (seeds 2, 6 and 7).
