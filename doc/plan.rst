@@ -1192,18 +1192,28 @@ which left three things to settle.
   The latch after the input flop takes the long wire in a whole core period in ``func`` and ``capture``,
   and holds the data past the ``pclk`` edge in ``shift``.
 
-The flow's constraints also give the BIST read register ``bist_read_data`` four core periods, as they
-already do for the BIST pins and ``bist_dout``. It loads only with ``bist_en`` high, which every mode at
-the core rate holds low, and sign-off times it in ``shift`` at 40 ns. Before that, the repairs after the
-clock tree spent effort on 64 endpoints that missed by about 1.3 ns in the flow's own timing and that no
-sign-off mode times at 7.69 ns.
+The flow's constraints also give the SRAM read paths into the BIST read register ``bist_read_data`` four
+core periods, as they already do for the BIST pins and ``bist_dout``. The register loads only with
+``bist_en`` high, which every mode at the core rate holds low, and sign-off times it in ``shift`` at 40 ns.
+Before that, the repairs after the clock tree spent effort on 64 endpoints that missed by about 1.3 ns in
+the flow's own timing and that no sign-off mode times at 7.69 ns. The paths from ``bist_sel`` and
+``bist_en`` into the register keep one core period. With four on every path into it (run 35) the select
+grew by about 5 ns, and the Liberty views then read back 58 ps more slack than sign-off on ``bist_sel[1]``
+in ``shift``, over the read-back's tolerance of 50 ps.
+
+With all of this, the grade met 7.69 ns at sign-off with +0.226 ns of setup and +0.088 ns of hold at the
+fast corner in every mode (run 36). The worst setup path is the count memory's read: ``A_DOUT`` reaches
+the capture flop through a ``buf_2`` that also drives the long branch to the BIST read mux, 237 fF with a
+0.76 ns slew, which costs the flop 0.52 ns of setup. A buffer of its own for the BIST branch at the pin
+would give about 0.5 ns back; the grade leaves that to a later revision.
 
 No useful skew is added beyond the SRAM branch of release 1.0, whose 0.8 ns lead is checked by the flow
 at the slow corner. A clock gate sits at the root of its branch, so after the tree its clock pin leads
 its registers by the branch's insertion delay, up to about 0.5 ns. The memory wrappers' gates sit on the
 SRAM branch, so they lead by the macro lead, the gate's own delay (0.29 to 0.36 ns) and the derates, about
 1.4 ns. The enables' slack of over 5 ns with ideal clocks covers both. Power rises with the clock, to about 121 mW at full load from 107.5 mW, and the
-static drop with it, from 0.30% to about 0.35% against the limit of 3%.
+static drop with it, from 0.30% to about 0.35% against the limit of 3%. Run 35 measured 123.8 mW and
+0.34%.
 
 Spare cells
 ~~~~~~~~~~~

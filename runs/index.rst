@@ -331,11 +331,22 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - 37,456 cells
      - release_1_3.rst
    * - 35
-     - ``make grade-signoff SIGNOFF_ARGS=--record`` on the committed sources (commit eaf95f7), the same DEF as run 34: every check passes but ``rebuilt``, before the views were committed
+     - ``make grade-signoff SIGNOFF_ARGS=--record`` on the committed sources (commit eaf95f7), the same DEF
+       as run 34: every check passes but ``rebuilt`` (no views committed), own checks pass, the views'
+       read-back fails on ``bist_sel[1]`` in ``shift`` (58 ps optimistic)
      - +0.663
      - 0.000
      - +0.096
      - 1 track on 1 edge after repair, with free tracks
      - 0
      - 37,456 cells, 682,886 um2
+     - release_1_3.rst
+   * - 36
+     - BIST read register's four cycles only from the memories; views and read-back (DEF 6bd16386d337)
+     - +0.226
+     - 0.000
+     - +0.088
+     - n/a
+     - n/a
+     - n/a
      - release_1_3.rst

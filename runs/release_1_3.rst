@@ -52,9 +52,9 @@ left closure to the layout.
 Closure runs
 ------------
 
-Each run below went to GDS and through sign-off's ``slack``, ``electrical`` and ``frozen`` checks
-(``signoff run signoff/fdms_130.toml --only ...``), which take about four minutes, since the whole flow
-takes about three.
+Each run below went to GDS and through sign-off's ``slack`` and ``electrical`` checks
+(``signoff run signoff/fdms_130.toml --only ...``), with ``frozen`` in runs 28 to 31 and ``crossings`` in
+run 33. They take about four minutes, and the whole flow about three.
 
 .. list-table::
    :header-rows: 1
@@ -100,6 +100,18 @@ takes about three.
      - +0.096
      - 1,529 and 450 hold buffers after the tree and after global routing, where 0.2 ns took 4,159 and
        708. 37,456 cells where run 33 had 40,363.
+   * - 35
+     - ``make grade-signoff`` on the committed sources, run 34's DEF
+     - +0.663
+     - +0.096
+     - Every sign-off check passes but ``rebuilt`` (no views committed yet), and every own check passes,
+       but the read-back of the views fails by 8 ps (below).
+   * - 36
+     - ``bist_read_data``'s four cycles only from the memories
+     - +0.226
+     - +0.088
+     - Read-back passes (largest +0.033 ns). The worst path is the count memory's read (below). DEF
+       6bd16386d337.
 
 The path of run 30, from sign-off's report (``func``, slow corner)::
 
@@ -123,10 +135,40 @@ Release 1.0 had the same path as its worst at 8.70 ns. A scan flop on ``clk`` be
 turns it into a register-to-register path (run 31: +6.19 ns). Chain 0 then changes clock twice, and the
 review asked for a latch on the second change (run 33).
 
+The read-back of run 35 compares each port's slack through the Liberty views with sign-off's::
+
+   Port checks with more slack through the views than at sign-off, over the tolerance (ns)
+   shift    slow    bist_sel[1]    setup  sign-off +10.184  views +10.242
+
+With four core periods on every path into ``bist_read_data``, the flow had left the select paths from
+``bist_sel`` about 5 ns longer than in release 1.2 (+15.36 ns there), and the timing model's error grew with
+them. Run 36 gives the four cycles to the paths from the memories only, and ``bist_sel[1]`` is back at
++15.15 ns in ``shift`` at the slow corner.
+
+The worst path of run 36, from sign-off's report (``func``, slow corner)::
+
+   Startpoint: u_count_buffer.u_count.u_macro
+   Endpoint: u_count_buffer.u_count.read_data[13]$_DFF_P_
+                    0.0821    0.0006    2.0071 ^ u_count_buffer.u_count.u_macro/A_CLK
+     1   11.5563    0.0819    6.7606    8.7676 ^ u_count_buffer.u_count.u_macro/A_DOUT[13]
+     2  237.4448    0.7571    0.5986    9.3663 ^ rebuffer7926/X (sg13g2_buf_2)
+                    0.7573    0.0108    9.3771 ^ u_count_buffer.u_count.read_data[13]$_DFF_P_/D
+                    0.0537    0.0026   10.2480 ^ u_count_buffer.u_count.read_data[13]$_DFF_P_/CLK
+                             -0.2600    9.9880   clock uncertainty
+                              0.1363   10.1243   clock reconvergence pessimism
+                             -0.5214    9.6029   library setup time
+                                        0.2258   slack (MET)
+
+The macro clock leads the capture flop by 0.55 ns after the derates, and the buffer behind ``A_DOUT`` drives
+both the capture flop and the long branch to the BIST read mux at the top. Its 0.76 ns slew costs the flop
+0.52 ns of setup. The same structure set the worst path of runs 31 and 33, with slacks from +0.18 to
++0.73 ns as the placement moved. A buffer of its own for the BIST branch at the pin would give about 0.5 ns
+back; it is left for a later revision.
+
 Worst paths by class
 --------------------
 
-Run 34's routed database, timed with sign-off's slow-corner parasitics and the built tree
+Run 36's routed database, timed with sign-off's slow-corner parasitics and the built tree
 (``flow/timing_classes.tcl`` with ``SPEF``), against the first placement of run 27 with ideal clocks:
 
 .. list-table::
@@ -134,57 +176,58 @@ Run 34's routed database, timed with sign-off's slow-corner parasitics and the b
 
    * - Class
      - Run 27, placed (ns)
-     - Run 34, routed (ns)
-   * - Homogeneity counts
-     - +0.763
-     - +0.662
-   * - Median
-     - +0.703
-     - +0.705
+     - Run 36, routed (ns)
    * - SRAM clock-to-output
      - +0.186
-     - +0.733
-   * - Lab matrix
-     - +1.105
-     - +1.029
-   * - Cube-root table and interpolation
-     - +1.313
-     - +1.049
-   * - Output ports (``bist_dout``)
-     - +2.001
-     - +1.064
-   * - Candidates and interpolation
-     - +1.226
-     - +1.101
+     - +0.224
+   * - Homogeneity counts
+     - +0.763
+     - +0.571
    * - Other core logic
      - +2.317
-     - +1.537
+     - +0.601
+   * - Median
+     - +0.703
+     - +0.635
+   * - Output ports (``bist_dout``)
+     - +2.001
+     - +0.775
+   * - Lab matrix
+     - +1.105
+     - +0.890
+   * - Candidates and interpolation
+     - +1.226
+     - +0.946
+   * - Cube-root table and interpolation
+     - +1.313
+     - +0.988
    * - Input ports
      - +2.257
-     - +1.612
+     - +1.680
    * - Reset recovery
      - +2.655
-     - +3.390
+     - +2.857
    * - Clock-gate enables
      - +5.369
-     - +4.022
+     - +4.200
    * - SRAM address and data
      - +6.153
-     - +5.142
+     - +5.186
    * - Crossings and the ``clk``-to-``pclk`` bound
      - +3.377
-     - +6.147
+     - +6.335
 
-The SRAM read gains the macro clock's lead once the tree is built. The enables lose about 1.3 ns to the
-gates' early clocks, as the review expected. Hold at the fast corner is least inside the raw buffer's
-strip, from ``u_raw_buffer.u_raw1.request_launch`` to ``address_launch[6]`` (+0.096 ns, every mode).
+The SRAM read keeps the macro clock's lead once the tree is built but loses it to the shared buffer above.
+The enables lose about 1.2 ns to the gates' early clocks, as the review expected. Hold at the fast corner
+is least in the median buffer's strip, from ``u_median_buffer.centre_right[12]`` to
+``u_median1.data_launch[44]`` (+0.088 ns, every mode).
 
 Spare cells and unloaded outputs
 --------------------------------
 
 The grade carries 68 spare groups, 624 cells: 64 groups at the sites that ``flow/spare_sites.py`` found in
 the first global placement, and four beside the RGB output registers. ``flow/spare_report.py`` on the
-routed DEF of run 35::
+routed DEF of run 36::
 
    type    cells  used  left
    nand2      68     0    68
@@ -194,17 +237,17 @@ routed DEF of run 35::
    buf        68     0    68
    flop       64     0    64
    nearest unused spare mux from 30 instances matching u_output_stage\.out_(red|green|blue):
-   median 19 um, largest 40 um; 20 unused muxes within 300 um of one of them
+   median 20 um, largest 40 um; 20 unused muxes within 300 um of one of them
 
 The same report on release 1.1's DEF gives 4 muxes within 300 um of those registers, and on release 1.2's
 none (median 1,357 um). ``checks/unloaded_outputs.py`` found no cell but a spare that drives nothing on the
-DEFs of runs 30, 31 (in run 32), 33 and 34; on release 1.1's and 1.2's DEFs it lists the 18 ties of release 1.1 and fails, and on its
-bad input it fails on the one idle tie.
+DEFs of runs 30, 31 (in run 32), 33, 34 (in run 35) and 36; on release 1.1's and 1.2's DEFs it lists the 18
+ties of release 1.1 and fails, and on its bad input it fails on the one idle tie.
 
 What was not run
 ----------------
 
-- The closure runs 28 to 31, 33 and 34 ran sign-off's ``slack``, ``electrical`` and ``frozen`` checks only
-  (run 33 also ``crossings``). Their databases were overwritten by the next run; only their reports are
-  quoted here.
+- The closure runs other than 35 ran only the sign-off checks named above, and run 36 also the views and
+  their read-back. The databases of runs 28 to 34 were overwritten by the next run; only their reports
+  are quoted here.
 - No useful skew was tried beyond the SRAM branch of release 1.0.
