@@ -56,16 +56,16 @@ fdms_eco2,wire_length_um,3.35382e+06
 fdms_130,bench_cycles,47021
 fdms_130,bench_latency_constant_cycles,35
 fdms_130,bench_pixels_per_cycle,1
-fdms_130,cell_area_um2,682886
+fdms_130,cell_area_um2,685780
 fdms_130,core_area_um2,3.36001e+06
 fdms_130,die_area_um2,3.44538e+06
 fdms_130,excepted_endpoints,3260
 fdms_130,exceptions,21
-fdms_130,hold_slack_ns,0.095568
+fdms_130,hold_slack_ns,0.087512
 fdms_130,max_delays_ns,7.69
 fdms_130,period_ns,7.69
-fdms_130,power_mw,123.356
-fdms_130,setup_slack_ns,0.662819
+fdms_130,power_mw,123.288
+fdms_130,setup_slack_ns,0.225793
 fdms_130,synth_cells,26342
 fdms_130,timed_endpoints,46813
-fdms_130,wire_length_um,3.31766e+06
+fdms_130,wire_length_um,3.32068e+06
