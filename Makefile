@@ -740,8 +740,14 @@ check-scan:
 	python3 checks/scan_shift.py $(CHECK_NETLIST) $(LIBERTY_ARGS) --log $(CHECKS)/scan_shift.log -- \
 	  $(call simulate_netlist,fdms_scan_tb,checks/scan_shift_tb.sv,$(CHECK_NETLIST))
 
+# The speed grade keeps release 1.2's outline, so its utilization is reported against the outline's 53%
+# with a second point for what the grade adds: the hold buffers of its larger margin, the spare groups and
+# the scan input flops (about 0.4 point over release 1.2's 53.66%).
+UTILIZATION_TOLERANCE = $(if $(GRADE),2,1)
+
 check-utilization:
-	python3 checks/utilization.py $(CHECK_DEF) $(foreach f,$(TECH_LEF) $(CELL_LEFS),--lef $(f))
+	python3 checks/utilization.py $(CHECK_DEF) $(foreach f,$(TECH_LEF) $(CELL_LEFS),--lef $(f)) \
+	  --tolerance $(UTILIZATION_TOLERANCE)
 
 check-unloaded-outputs:
 	python3 checks/unloaded_outputs.py $(CHECK_DEF) $(foreach f,$(TECH_LEF) $(CELL_LEFS),--lef $(f))
