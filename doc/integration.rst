@@ -663,9 +663,136 @@ Power of release 1.2
 The bypass saves no power, because the median's operands keep loading in bypass (section Release 1.1),
 and the swap only exchanges two output buses.
 
+Release 1.3
+-----------
+
+Release 1.3 is a speed grade of release 1.2: the same function, option bits, pins, pin order, outline,
+memories and modes, laid out again from synthesis with ``clk`` at 7.69 ns (130 MHz) in ``func`` and
+``capture`` (run record of release 1.3). Its views carry the tag
+``fdms_1.3_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f``: the RTL commit of release 1.0 and the commits
+of the three patches. The RTL is that of release 1.2.
+
+What the chip sees change:
+
+- ``clk`` runs at up to 130 MHz in ``func`` and ``capture``. The shift clock, ``pclk``, the uncertainties
+  and every port budget in nanoseconds are unchanged, so the top's constraints change by the period, by
+  the scan and BIST budget of half the period (3.845 ns) in ``func`` and ``capture``, and by the bound of
+  one core period on the resets and crossings (7.69 ns).
+- The pins and the outline are those of release 1.2, which sign-off's ``frozen`` check holds against
+  release 1.2's routed DEF. The LEF has the same pins, shapes and obstructions; the cells under the
+  obstruction are new.
+- The scan chains are 1,480, 1,480, 1,480 and 1,479 flops long. Each now starts with a scan input flop on
+  ``clk`` beside its ``scan_in`` pin, so the tester's patterns shift one bit more, and chain 0 has a second
+  lockup latch after that flop. The chain description in the views lists the new order.
+- Reset recovery is counted in cycles, so a frame start after a minimum ``rst_n`` pulse is accepted from
+  the 18th ``clk`` cycle after the release, where release 1.2 accepted it from the 16th. Software that serves
+  both parts waits 140 ns (specification, section Release 1.3: 130 MHz speed grade).
+- The timing views change as below (the views of run 36, first entry of each table, which is the smallest
+  input slew and load). A top that times the block through them clocks its neighbouring registers at the block's mean
+  register arrival, as for every release (section Port budgets): 2.642 ns for ``clk`` and 2.581 ns for
+  ``pclk`` at the slow corner, 1.170 and 1.090 ns at the fast corner (run 37).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Release 1.2, slow
+     - Release 1.3, slow
+     - Release 1.2, fast
+     - Release 1.3, fast
+   * - ``clk`` minimum period
+     - 8.087 ns
+     - 7.454 ns
+     - 3.352 ns
+     - 3.042 ns
+   * - ``clk`` tree, min and max
+     - 1.889, 3.048 ns
+     - 1.767, 2.863 ns
+     - 0.778, 1.218 ns
+     - 0.801, 1.227 ns
+   * - ``in_data[0]`` setup, hold
+     - -1.529, 1.933 ns
+     - -1.443, 1.840 ns
+     - -0.630, 0.797 ns
+     - -0.657, 0.828 ns
+   * - ``clk`` to ``out_red[0]``
+     - 3.318 ns
+     - 3.704 ns
+     - 1.367 ns
+     - 1.549 ns
+   * - ``pclk`` to ``prdata[0]``
+     - 3.138 ns
+     - 3.093 ns
+     - 1.330 ns
+     - 1.291 ns
+
+The output registers' clock-to-output grew by 0.39 ns at the slow corner. Against the mean arrival it is
+about 1.1 ns, within the 3.13 ns that the 4.3 ns budget leaves at 7.69 ns after the uncertainty.
+
+What a chip integrator changes: the ``clk`` period and the derived bounds in the top's constraints, the
+scan pattern length, the reset-to-frame delay in software where it is shorter than 140 ns, and the power
+budget below.
+
+Spare cells of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade has 68 spare groups, 624 cells: 64 groups as in release 1.1's plan and four beside the RGB
+output registers with five muxes each. All are unused: 68 NANDs, 68 NORs, 68 inverters, 84 muxes,
+68 buffers and 64 flops. Each RGB output register has an unused mux within 40 um, and 20 muxes lie within
+300 um of them (``flow/spare_report.py``, run 36). The 18 ties of release 1.1 that drive nothing are gone, and ``make checks`` fails on any cell but
+a spare that drives nothing.
+
+Power of release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+``make check-power`` on the database of release 1.3, at the typical corner, with the testbench's ``clk``
+at 7.69 ns (run 37).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Cells (mW)
+     - SRAMs, estimate (mW)
+     - Total, estimate (mW)
+     - Share of full-load cell power
+   * - Full load, option bits clear
+     - 65.415
+     - 58.346
+     - 123.761
+     -
+   * - Full load, ``MEDIAN_BYPASS`` set
+     - 65.412
+     - 58.329
+     - 123.742
+     - 100.0%
+   * - Full load, ``SWAP_RED_BLUE`` set
+     - 65.410
+     - 58.329
+     - 123.739
+     - 100.0%
+   * - Idle
+     - 8.057
+     - 0.003
+     - 8.060
+     - 12.3% (at most 15%)
+   * - Region of interest
+     - 37.635
+     - 15.564
+     - 53.198
+     - 57.5% (at most 60%)
+
+Full load rises by 15% with a clock 13% faster. Idle cell power rises by 34% (8.06 against 6.00 mW), to
+12.3% of full load from 10.7%; the runs do not break that difference down by cell. Sign-off's own power check gives 123.3 mW and its static
+drop 0.37% (4.4 mV) against the limit of 3%.
+
 Open items and known limits
 ---------------------------
 
+- Release 1.3 has +0.226 ns of setup at 7.69 ns, on the count memory's read, and +0.088 ns of hold at the
+  fast corner (run 37). Its utilization is 54.05% in the outline of release 1.2.
+- After a minimum ``rst_n`` pulse, release 1.3 may drop frame starts up to the 17th ``clk`` cycle after the
+  release with ``no_config``; release 1.2 may up to the 15th.
 - The first full global route of the routing stage ends one track over on one gcell edge at ``lab2``'s
   south-west corner. The incremental routes after the stage's repairs have no overflow, and detailed
   routing ends with no violation (run 12).

@@ -8,25 +8,20 @@ differences. It is hardened flat on IHP SG13G2 with eight single-port SRAMs.
 
 ![Routed layout](doc/layout.png)
 
-Three releases are signed off. Release 1.0 is commit 4a810f7, built from the frozen RTL of commit ab7f1da
-(runs 14 and 15 of the run table, views tagged `fdms_1.0_ab7f1da`). Release 1.1 adds a configuration bit
-that bypasses the 3x3 median, built as an ECO on release 1.0's routed database: the RTL, model and testbench
-change is the patch `eco/fdms_eco1.patch`, which make applies to a copy of the checkout under `build/eco1`,
-and `flow/eco.tcl` edits the routed database of release 1.0 until it matches the copy's netlist. Its views
-carry the tag `fdms_1.1_ab7f1da_eco1_d320a57`. Release 1.1 is commit 24752e7: `make signoff` in a clean clone (run 18) gave SIGNOFF PASS at `fdms`, on
-the same database as release 1.0, and at `fdms_eco1`, with every own check passing on both, and
-`signoff run signoff/fdms_eco1.toml --release` on that database (run 20) gave SIGNOFF PASS.
-Release 1.2 adds a configuration bit that exchanges the red and blue outputs, built in metal only on release
-1.1's routed database from the spare cells that release 1.1 placed: the patch `eco/fdms_eco2.patch` applies
-after the first to a copy under `build/eco2`, `flow/spare_plan.py` maps the new registers and gates onto
-spare cells, and `flow/eco_metal.tcl` rewires them and routes the touched nets, with no cell added,
-removed, resized or moved. Its views carry the tag `fdms_1.2_ab7f1da_eco1_d320a57_eco2_e1a21ba`.
-`make signoff` in a clean clone (run 24) gave SIGNOFF PASS at `fdms` and `fdms_eco1`, on the same databases
-as releases 1.0 and 1.1, and at `fdms_eco2`, with every own check passing on all three, and
-`signoff run signoff/fdms_eco2.toml --release` on that database (run 25) gave SIGNOFF PASS. Release 1.2 is commit 91c82b0.
-The text views of all three releases are in `views/`, the integration notes in `doc/integration.rst`, the
-specification, interface note and design review table in `doc/`, and the run table and run records in
-`runs/`.
+Four releases are signed off, each with its views in `views/`:
+
+| Release | Commit | What it is | Views tag | Sign-off runs |
+|---|---|---|---|---|
+| 1.0 | 4a810f7 | the frozen RTL of commit ab7f1da at 8.70 ns | `fdms_1.0_ab7f1da` | 14, 15 |
+| 1.1 | 24752e7 | a median bypass bit, an ECO on 1.0's routed database (`eco/fdms_eco1.patch`, `flow/eco.tcl`) | `fdms_1.1_ab7f1da_eco1_d320a57` | 18, 20 |
+| 1.2 | 91c82b0 | a red and blue swap bit, in metal only from 1.1's spare cells (`eco/fdms_eco2.patch`, `flow/eco_metal.tcl`) | `fdms_1.2_ab7f1da_eco1_d320a57_eco2_e1a21ba` | 24, 25 |
+| 1.3 | 9c175b7 | a 130 MHz speed grade of 1.2, laid out again from synthesis at 7.69 ns (`eco/fdms_130.patch`) | `fdms_1.3_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f` | 37, 38 |
+
+Each later release is built in a copy of the checkout under `build/` with the patches applied in order:
+`build/eco1`, `build/eco2` and `build/fdms_130`. Releases 1.1 and 1.2 edit the routed database before them;
+release 1.3 runs the whole flow in its copy with the pins of release 1.2, its own spare groups and a scan
+input flop on each chain. The integration notes are in `doc/integration.rst`, the specification, interface
+note and design review table in `doc/`, and the run table and run records in `runs/`.
 
 Closed in release 1.1: the median bypass with its registers, review and tests, the ECO stage with spare
 cell groups for metal-only changes, the ECO's own sign-off configuration (`signoff/fdms_eco1.toml`, with a
@@ -39,56 +34,81 @@ whose goals allow no cell added or removed; the 18 cells that sign-off counted a
 (tie cells that the router's repair left without a load, run record of release 1.2); power with each option
 bit set; and better tests for the mutant survivors that extra seeds found in release 1.0's logic.
 
+Closed in release 1.3: the core clock at 7.69 ns in `func` and `capture` with its plan, review and closure
+runs (run record of release 1.3); the pins, pin order and outline of release 1.2 (`signoff/fdms_130.toml`,
+`frozen`); a hold margin of 88 ps at the fast corner where release 1.2 had 16 ps; spare muxes beside the
+RGB output registers; no cell but a spare that drives nothing (`make check-unloaded-outputs`); a check that
+the grade's patch leaves the locked testbench alone (`make grade-scope`); and proofs of the mutant
+survivors that release 1.2 called equivalent (`make mutant-proofs`, two of four prove).
+
 ## Targets and results
 
-Figures of release 1.2 are from runs 24 and 25 (report excerpts in the run record of release 1.2), those of
-release 1.1 from runs 18 and 20, and release 1.0's are in the run record of release 1.0. Power figures are
-at the typical corner with the testbench's activity on the routed netlist and both option bits clear unless
-stated; the SRAM part rests on the SRAMs' abstract Liberty power model and is an estimate.
+Figures of release 1.3 are from runs 37 and 38 (`make signoff` in a clean clone, and the release run of
+`fdms_130` that it ends with; report excerpts in the run record of release 1.3), those of release 1.2 from
+runs 24 and 25, those of release 1.1 from runs 18 and 20, and release 1.0's are in the run record of
+release 1.0. Release 1.3 is measured against its own clock of 7.69 ns; every other target is the same for
+all four. Power figures are at the typical corner with the testbench's activity on the routed netlist, at
+each release's clock and with both option bits clear unless stated; the SRAM part rests on the SRAMs'
+abstract Liberty power model and is an estimate.
 
-| Target | Specification | Release 1.2 | Release 1.1 | Release 1.0 |
-|---|---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.70 ns met in every mode | worst setup slack +0.554 ns (`func`, `capture`) | +0.556 ns | +0.560 ns |
-| Hold, every mode, slow, typical and fast corners | met | +0.016 ns (fast, every mode) | +0.012 ns | +0.052 ns |
-| Throughput | 1 pixel per cycle | 1.0 pixel per cycle | 1.0 | 1.0 |
-| Latency constant | at most 48 cycles, fixed for every width | 35 cycles, with either option | 35 | 35 |
-| Size | about 32,000 cells (ceiling 64,000) | 26,405 synthesized, 36,039 placed | 26,338 and 36,039 | 26,106 and 35,185 |
-| Outline | die at most 3,445,381 um2 | 2611.68 x 1319.22 um, 3,445,380 um2, unchanged | same | same |
-| Utilization | 53% | 53.66% | 53.66% | 53.29% |
-| Static IR drop | at most 3% per rail | 0.30% (3.6 mV) | 0.30% | 0.30% |
-| Idle standard-cell power | at most 15% of full load | 10.7% (6.00 of 55.85 mW) | 10.7% | 10.8% |
-| Half-width region of interest | at most 60% of full load | 56.8% (31.72 of 55.85 mW) | 56.8% | 56.8% |
-| Power at full load | | 107.5 mW (cells 55.9, SRAMs 51.6, estimate); 107.4 mW with either option bit set | 107.4 mW | 106.7 mW |
-| Flops behind clock gates | at least 90% | 91.4% of 5,906 | 91.4% of 5,906 | 91.3% of 5,813 |
-| Scan | four chains, shifted through every chain | chains of 1,476 and 1,477 flops, no wrong bit | same | 1,453 and 1,454 |
-| DRC and LVS | clean, no waiver | 0 markers, LVS clean; extra rules 0 markers (run 26) | 0 markers; extra rules 0 (run 21) | same; extra rules in run 13 |
-| Routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | signals on Metal2 to Metal5, 0 TopMetal2 shapes | same | same |
-| Testbench line and branch coverage | at least 90% | 98.96% and 98.68% | 98.9% and 98.7% | 98.9% and 98.6% |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 28 of 30 and 20 of 20 |
-| ECO: cells added, removed, nets rerouted | goals of each ECO's plan | 0, 0, 149 (goals 0, 0, 300) | 854, 18, 1,149 (2,200, 2,000, 2,500) | |
-| ECO: base layers, ports, pins, outline | unchanged (`frozen`) | unchanged, base layers included | placement kept but 1,356 fillers | |
+| Target | Specification | Release 1.3 | Release 1.2 | Release 1.1 | Release 1.0 |
+|---|---|---|---|---|---|
+| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.70 ns met in every mode; 7.69 ns for 1.3 | worst setup slack +0.226 ns at 7.69 ns (`func`, `capture`) | +0.554 ns | +0.556 ns | +0.560 ns |
+| Hold, every mode, slow, typical and fast corners | met | +0.088 ns (fast, every mode) | +0.016 ns | +0.012 ns | +0.052 ns |
+| Throughput | 1 pixel per cycle | 1.0 pixel per cycle | 1.0 | 1.0 | 1.0 |
+| Latency constant | at most 48 cycles, fixed for every width | 35 cycles | 35, with either option | 35 | 35 |
+| Size | about 32,000 cells (ceiling 64,000) | 26,342 synthesized, 37,714 placed | 26,405 and 36,039 | 26,338 and 36,039 | 26,106 and 35,185 |
+| Outline | die at most 3,445,381 um2 | 2611.68 x 1319.22 um, 3,445,380 um2, pins of 1.2 | unchanged | same | same |
+| Utilization | 53% | 54.05%, reported in the outline of 1.2 (53% within 2 points for the grade) | 53.66% | 53.66% | 53.29% |
+| Static IR drop | at most 3% per rail | 0.37% (4.4 mV) | 0.30% (3.6 mV) | 0.30% | 0.30% |
+| Idle standard-cell power | at most 15% of full load | 12.3% (8.06 of 65.42 mW) | 10.7% (6.00 of 55.85 mW) | 10.7% | 10.8% |
+| Half-width region of interest | at most 60% of full load | 57.5% (37.64 of 65.42 mW) | 56.8% (31.72 of 55.85 mW) | 56.8% | 56.8% |
+| Power at full load | | 123.8 mW at 130 MHz (cells 65.4, SRAMs 58.3, estimate); 123.7 mW with either option bit set | 107.5 mW (cells 55.9, SRAMs 51.6, estimate); 107.4 mW with either option bit set | 107.4 mW | 106.7 mW |
+| Flops behind clock gates | at least 90% | 91.3% of 5,919 | 91.4% of 5,906 | 91.4% of 5,906 | 91.3% of 5,813 |
+| Scan | four chains, shifted through every chain | chains of 1,479 and 1,480 flops with the scan input flops, no wrong bit | chains of 1,476 and 1,477 flops, no wrong bit | same | 1,453 and 1,454 |
+| DRC and LVS | clean, no waiver | 0 markers, LVS clean; extra rules 0 markers (run 39) | 0 markers, LVS clean; extra rules 0 markers (run 26) | 0 markers; extra rules 0 (run 21) | same; extra rules in run 13 |
+| Routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | signals on Metal2 to Metal5, 0 TopMetal2 shapes | same | same | same |
+| Testbench line and branch coverage | at least 90% | 98.96% and 98.68% | 98.96% and 98.68% | 98.9% and 98.7% | 98.9% and 98.6% |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 28 of 30 and 20 of 20 |
+| Cells that drive nothing, spares aside | none (release 1.3) | 0 | 18 ties | 18 ties | 0 |
+| ECO: cells added, removed, nets rerouted | goals of each ECO's plan | | 0, 0, 149 (goals 0, 0, 300) | 854, 18, 1,149 (2,200, 2,000, 2,500) | |
+| ECO or grade: layers, ports, pins, outline | unchanged (`frozen`) | ports, pins, pin order and outline of 1.2 | unchanged, base layers included | placement kept but 1,356 fillers | |
 
 Open items and weaknesses that the runs do not show:
 
+- Release 1.3's worst setup path (+0.226 ns) is the count memory's read. The buffer behind `A_DOUT` drives
+  both the capture flop and the long branch to the BIST read mux, and its slow edge costs the flop about
+  0.5 ns of setup. A buffer of its own for the BIST branch would give that back; it is left for a later
+  revision (run record of release 1.3).
+- After a minimum `rst_n` pulse, release 1.3 accepts frame starts from the 18th `clk` cycle after the
+  release at the worst `pclk` phase, where release 1.2 accepted them from the 16th; 140 ns serves both. The
+  locked testbench still checks the 16th cycle and passed at 7.69 ns, with acceptance from the 14th cycle
+  in its runs, so the worst phase is shown by the specification's count, not by a test.
+- Of the four mutant survivors that release 1.2 called equivalent, the equivalence checker proves two
+  (`make mutant-proofs`, `runs/mutant_proofs.rst`). The line control's `blanking_short` term ends with no
+  answer, and the `bist_men` mutant is not equivalent: a BIST write with `bist_men` low followed by a read
+  would catch it. Their tests belong to the next functional release, since the testbench is locked for
+  release 1.3, so `make mutant-proofs` fails by design until then.
 - The worst hold slack is 16 ps in release 1.2 (12 ps in 1.1), on the path that release 1.1's ECO added
   (`stream_option` into the raw delay line's tag), and 26 ps on release 1.2's new path beside it. A
-  metal-only change may not pad it.
+  metal-only change may not pad it. Release 1.3 keeps 88 ps.
 - Release 1.1's ECO copies the line control's frame-accept decode (49 cells) for the new option bit, since
   synthesis built that decode differently in the two netlists and the ECO reuses only start nets of the
   same structure.
-- Release 1.2 leaves no spare mux near the output registers (the nearest is about 1,250 um away), and its
-  select path runs through a chain of three spare buffers; its setup slack is 2.09 ns.
-- The 18 tie cells that release 1.1's repair left without a load remain in the layout.
-- The first full global route of release 1.0's routing stage ends one track over on one gcell edge; the
-  routes after the stage's repairs have no overflow.
-- Liberty views model `func` at three corners and `shift` at slow and fast (release 1.1); `capture` has
-  none. The hand-off SPEF has nominal capacitance.
+- Release 1.2 leaves no spare mux near the output registers, and its select path runs through a chain of
+  three spare buffers; its setup slack is 2.09 ns. Release 1.3 has 20 unused muxes within 300 um of them.
+- The 18 tie cells that release 1.1's repair left without a load remain in releases 1.1 and 1.2.
+- Global routing ends a few tracks over on one or two gcell edges that still have free tracks (release
+  1.0: one track; release 1.3: one track after its repairs); detailed routing ends with no violation.
+- Liberty views model `func` at three corners and `shift` at slow and fast (from release 1.1); `capture`
+  has none. The hand-off SPEF has nominal capacitance.
 - The SRAM power is an estimate from the kit's abstract Liberty; the analysis reads a copy of it with a
   register behind the read data, so that their activity reaches the cells they drive.
 - The testbench checks the SRAMs' line-end reads through BIST, not the count of reads and writes at the
   SRAM pins. Mutant runs with seeds 2 to 7 on release 1.2 still leave survivors that the testbench cannot
   reach or that are equivalent (listed in the run record of release 1.2).
-- Clock-gating coverage is 1.4 points above its target.
+- Clock-gating coverage is 1.3 to 1.4 points above its target.
+- The kit's density rules were not run, and the block carries no metal fill.
 
 ## Layout of the repository
 
@@ -97,12 +117,12 @@ Open items and weaknesses that the runs do not show:
 | `rtl/` | SystemVerilog, one module per file; `fdms.sv` is the top |
 | `tb/` | self-checking testbench (`fdms_tb.sv`, twelve runs) and the RTL file list |
 | `model/` | Python reference model, its unit tests and the case generator |
-| `tests/cases/` | generated testbench cases, bad inputs of the project's own checks, the top of the views' read-back |
+| `tests/cases/` | generated testbench cases, bad inputs of the project's own checks, the top of the views' read-back, the mutants of the equivalence proofs |
 | `constraints/` | SDC for the modes `func`, `shift` and `capture`, and the flow's own SDC |
 | `flow/` | floorplan, macro and pin placement, power grid, scan, clock tree, routing, congestion map and view scripts |
-| `views/` | the text hand-off views of releases 1.0, 1.1 and 1.2 (LEF, Liberty, SDC, scan chains), generated by `make committed-views`, `make eco-committed-views` and `make eco2-committed-views` |
-| `eco/` | the patches of releases 1.1 and 1.2 on the RTL, model and testbench of release 1.0, applied in that order |
-| `checks/` | the project's own checks: clock gating, four-state reset, scan shift, utilization, TopMetal2, power |
+| `views/` | the text hand-off views of releases 1.0 to 1.3 (LEF, Liberty, SDC, scan chains), generated by `make committed-views`, `make eco-committed-views`, `make eco2-committed-views` and `make grade-committed-views` |
+| `eco/` | the patches of releases 1.1 and 1.2 on the RTL, model and testbench of release 1.0, and the speed grade's patch of constraints and flow settings, applied in that order |
+| `checks/` | the project's own checks: clock gating, four-state reset, scan shift, utilization, TopMetal2, power, cells that drive nothing |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | the run table and the records of runs that decided something |
 | `doc/` | specification, interface note, design review table, layout picture |
@@ -127,13 +147,24 @@ DEF.
 
 `make ci` also applies the ECO's patch to a copy (`make eco-copy`) and runs the model's tests and
 `signoff run signoff/fdms_eco1.toml --only lock,design,bench,coverage,mutants` there, and does the same
-for release 1.2 with both patches (`make eco2-function`, `signoff/fdms_eco2.toml`).
+for release 1.2 with both patches (`make eco2-function`, `signoff/fdms_eco2.toml`). For release 1.3 it
+checks that the grade's patch touches no file of `tb/`, `tests/cases/` or `model/` (`make grade-scope`),
+sees that check fail on a patch that does (`make grade-scope-bad-input`), and runs
+`signoff run signoff/fdms_130.toml --only design,bench,coverage,mutants` in the grade's copy
+(`make grade-function`).
 
 `make signoff` rebuilds everything from the checkout to GDS and runs the whole sign-off, the project's own
 checks (`make checks`, `make check-bad-inputs`), the manifest of the views and their read-back in the timer,
 for release 1.0, then for the ECO of release 1.1 in its patched copy (`make eco-signoff`), where
-`signoff/fdms_eco1.toml` is run from the copy's root, and then for the metal-only ECO of release 1.2 in the
-copy with both patches (`make eco2-signoff`, `signoff/fdms_eco2.toml`). `make eco-gds` and `make eco2-gds`
+`signoff/fdms_eco1.toml` is run from the copy's root, then for the metal-only ECO of release 1.2 in the
+copy with both patches (`make eco2-signoff`, `signoff/fdms_eco2.toml`), and last for the speed grade in
+the copy with all three patches (`make grade-signoff`, `signoff/fdms_130.toml`), followed by its release
+run (`make grade-release`, `signoff run signoff/fdms_130.toml --release`). It takes about two and a quarter
+hours on eight threads and needs `HOME` set to a writable folder: the layout extractor that sign-off runs
+for LVS crashed (signal 11) in a run with `HOME` unset and passed with it set, so the target stops at
+once without one. CI runs no LVS and gives its tools an empty `HOME` of their own.
+`make grade-gds`, `make grade-committed-views` and `make grade-picture` build, keep the views of and draw
+the grade, and `make mutant-proofs` runs the equivalence proofs of release 1.2's mutant survivors. `make eco-gds` and `make eco2-gds`
 stop after each ECO's layout, `make eco-picture` and `make eco2-picture` draw them, and
 `make eco2-plan-table` writes the spare cell map of the plan.
 `make views` writes the hand-off views into `build/fdms/views`: GDS, LEF, Liberty for each corner, the
