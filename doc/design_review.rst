@@ -337,34 +337,34 @@ Cases found later
      - minor
      - A second lockup latch follows chain 0's input flop, open while ``clk`` is low; the Test section
        names both.
-     - ``make check-scan`` and the chain description of the grade's views (run 35).
+     - ``make check-scan`` and the chain description of the grade's views (run 37).
    * - 41
      - The memory wrappers' clock gates sit on the SRAM branch and lead their enable registers by about
        1.4 ns, not the 0.5 ns that the plan gave for every gate.
      - minor
      - The plan gives both figures; the enables' slack of over 5 ns covers them.
-     - Sign-off's slack check, every mode (run 35).
+     - Sign-off's slack check, every mode (run 37).
    * - 42
      - The 0.8 ns lead of the SRAM branch is about 0.56 ns under the 5% derates, so the delay cells on the
        write side need up to 0.45 ns, not 0.25 ns.
      - minor
      - The grade's section gives the figures with derates.
-     - Sign-off's hold check at the slow and fast corners (run 35).
+     - Sign-off's hold check at the slow and fast corners (run 37).
    * - 43
      - The flow's constraints gave "up to 8 ns of setup" at the BIST pins as the reason for their four
        cycles; the Liberty gives under 1 ns, and the reason is the bus across the die.
      - minor
      - The comment gives the real reason. The new ``bist_read_data`` exception is written as a setup and
        hold pair.
-     - Flow constraints; sign-off times the BIST paths in ``shift`` (run 35).
+     - Flow constraints; sign-off times the BIST paths in ``shift`` (run 37).
    * - 44
      - The crossing bound was "one period of the destination clock" in the plan and one core period in the
        constraints.
      - minor
      - The plan says one core period in both directions.
-     - Sign-off's ``exceptions`` and ``crossings`` checks (run 35).
+     - Sign-off's ``exceptions`` and ``crossings`` checks (run 37).
    * - 45
      - Extraction took 0.062 and 0.074 ns of the hold repair's margin, not "up to about 0.05 ns".
      - minor
      - The plan quotes about 0.08 ns and the grade's margin of 0.15 ns.
-     - Hold at the fast corner (run 35).
+     - Hold at the fast corner: +0.088 ns (run 37).

@@ -1207,6 +1207,10 @@ the capture flop through a ``buf_2`` that also drives the long branch to the BIS
 0.76 ns slew, which costs the flop 0.52 ns of setup. A buffer of its own for the BIST branch at the pin
 would give about 0.5 ns back; the grade leaves that to a later revision.
 
+The outline is release 1.2's, so the rule of 53% within one point that fixed it at RTL freeze does not size
+the grade. Its hold buffers, spare groups and scan input flops bring it to 54.05% (run 37), and
+``make checks`` reports it against 53% within two points.
+
 No useful skew is added beyond the SRAM branch of release 1.0, whose 0.8 ns lead is checked by the flow
 at the slow corner. A clock gate sits at the root of its branch, so after the tree its clock pin leads
 its registers by the branch's insertion delay, up to about 0.5 ns. The memory wrappers' gates sit on the

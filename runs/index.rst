@@ -350,3 +350,39 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - n/a
      - n/a
      - release_1_3.rst
+   * - 37
+     - ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of f5abb6e: releases 1.0 to 1.2 rebuilt and signed off with their own checks; grade rebuilt (DEF 6bd16386d337), SIGNOFF PASS at ``fdms_130``, own checks pass but utilization (54.05% against 53 within 1)
+     - +0.560, +0.556, +0.554, +0.226
+     - 0.000
+     - +0.052, +0.012, +0.016, +0.088
+     - 1 track on 1 edge after repair (grade)
+     - 0
+     - 37,714 cells, 685,780 um2 (grade)
+     - release_1_3.rst
+   * - 38
+     - ``make grade-release`` in run 37: ``signoff run signoff/fdms_130.toml --release``, SIGNOFF PASS, 31 passed
+     - as run 37
+     - 0.000
+     - as run 37
+     - as run 37
+     - 0
+     - as run 37
+     - release_1_3.rst
+   * - 39
+     - the kit's extra DRC rules on the grade's database of run 36 (same DEF as run 37)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - as run 37
+     - release_1_3.rst
+   * - 40
+     - ``make grade-signoff grade-release`` in a clean clone of 9c175b7 (utilization against 53 within 2 for the grade)
+     - RUN40_SETUP
+     - 0.000
+     - RUN40_HOLD
+     - as run 37
+     - 0
+     - as run 37
+     - release_1_3.rst

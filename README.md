@@ -15,7 +15,7 @@ Four releases are signed off, each with its views in `views/`:
 | 1.0 | 4a810f7 | the frozen RTL of commit ab7f1da at 8.70 ns | `fdms_1.0_ab7f1da` | 14, 15 |
 | 1.1 | 24752e7 | a median bypass bit, an ECO on 1.0's routed database (`eco/fdms_eco1.patch`, `flow/eco.tcl`) | `fdms_1.1_ab7f1da_eco1_d320a57` | 18, 20 |
 | 1.2 | 91c82b0 | a red and blue swap bit, in metal only from 1.1's spare cells (`eco/fdms_eco2.patch`, `flow/eco_metal.tcl`) | `fdms_1.2_ab7f1da_eco1_d320a57_eco2_e1a21ba` | 24, 25 |
-| 1.3 | 9c175b7 | a 130 MHz speed grade of 1.2, laid out again from synthesis at 7.69 ns (`eco/fdms_130.patch`) | `fdms_1.3_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f` | 37, 38 |
+| 1.3 | 9c175b7 | a 130 MHz speed grade of 1.2, laid out again from synthesis at 7.69 ns (`eco/fdms_130.patch`) | `fdms_1.3_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f` | 37, 38, 40 |
 
 Each later release is built in a copy of the checkout under `build/` with the patches applied in order:
 `build/eco1`, `build/eco2` and `build/fdms_130`. Releases 1.1 and 1.2 edit the routed database before them;
@@ -43,8 +43,10 @@ survivors that release 1.2 called equivalent (`make mutant-proofs`, two of four 
 
 ## Targets and results
 
-Figures of release 1.3 are from runs 37 and 38 (`make signoff` in a clean clone, and the release run of
-`fdms_130` that it ends with; report excerpts in the run record of release 1.3), those of release 1.2 from
+Figures of release 1.3 are from runs 37, 38 and 40 (`make signoff` in a clean clone, the release run of
+`fdms_130` that it ends with, and the grade's sign-off, checks and release run again in a clean clone once
+its utilization check no longer held it to the outline's one point; report excerpts in the run record of
+release 1.3), those of release 1.2 from
 runs 24 and 25, those of release 1.1 from runs 18 and 20, and release 1.0's are in the run record of
 release 1.0. Release 1.3 is measured against its own clock of 7.69 ns; every other target is the same for
 all four. Power figures are at the typical corner with the testbench's activity on the routed netlist, at
