@@ -378,10 +378,12 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - as run 37
      - release_1_3.rst
    * - 40
-     - ``make grade-signoff grade-release`` in a clean clone of 9c175b7 (utilization against 53 within 2 for the grade)
-     - RUN40_SETUP
+     - ``make grade-signoff grade-release`` in a clean clone of 9c175b7 (utilization against 53 within 2
+       for the grade): SIGNOFF PASS at ``fdms_130`` (31 passed, record included), every own check passes
+       and fails on its bad input, read-back passes, release run SIGNOFF PASS, 50 minutes
+     - +0.226
      - 0.000
-     - RUN40_HOLD
+     - +0.088
      - as run 37
      - 0
      - as run 37

@@ -239,6 +239,10 @@ routed DEF of run 36::
    nearest unused spare mux from 30 instances matching u_output_stage\.out_(red|green|blue):
    median 20 um, largest 40 um; 20 unused muxes within 300 um of one of them
 
+The site script, on the grade's first global placement, placed the 64 groups so that every cell lies
+within 302 um of one (x plus y), 98.8% within 150 um, median 59 um; on release 1.0's routed DEF for
+release 1.1 the figures were 353 um, 97.2% and 65 um (log of run 40).
+
 The same report on release 1.1's DEF gives 4 muxes within 300 um of those registers, and on release 1.2's
 none (median 1,357 um). ``checks/unloaded_outputs.py`` found no cell but a spare that drives nothing on the
 DEFs of runs 30, 31 (in run 32), 33, 34 (in run 35) and 36; on release 1.1's and 1.2's DEFs it lists the 18
@@ -278,7 +282,20 @@ does not size it. Its hold buffers, spare groups and scan input flops add 0.4 po
 53.66%. The check now reports the grade against 53% within two points (commit 9c175b7), which still fails
 on its bad input at 69%. Run 40 then ran ``make grade-signoff grade-release`` in a clean clone of 9c175b7,
 which builds releases 1.0 to 1.2 to GDS and the grade, and signs off and checks the grade only; the
-sign-off of releases 1.0 to 1.2 is that of run 37, whose sources for them are the same.
+sign-off of releases 1.0 to 1.2 is that of run 37, whose sources for them are the same. Run 40 took 50
+minutes and ended without error, on the same DEF (6bd16386d337)::
+
+   SIGNOFF PASS fdms_130: 31 passed; not applicable: lock, levels, faults
+   utilization: PASS, 54.05% of the core (target 53% within 2 points)
+   power workloads: PASS, idle 12.3% of full load, roi 57.5% of full load (at most 15% and 60%), ...
+   unloaded outputs: 0 cells with an output that drives nothing, 624 spare cells left out, ...
+   manifest: 14 views in build/fdms/views/fdms_1.3_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f_manifest.txt
+   read-back: PASS, 0 port checks show more than 0.050 ns more slack through the views than at sign-off
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS fdms_130: 31 passed; not applicable: lock, levels, faults
+
+The last two lines are its release run (``signoff run signoff/fdms_130.toml --release``). Every own check
+failed on its bad input, as required. Release 1.3 is commit 9c175b7.
 
 Run 39 ran the kit's extra DRC rules on the grade's database of run 36 (the same DEF), from the grade's copy
 (``signoff run signoff/fdms_130_extra_rules.toml --only drc -j 2``), in 62 minutes::
