@@ -17,25 +17,34 @@ REPORTS = $(BUILD)/reports
 # commits of the RTL and of the patch, and the views name both. Release 1.2 is a metal-only ECO on the
 # routed database of release 1.1, built in a copy that carries both patches.
 # Release 1.3 is a speed grade of release 1.2, laid out again from synthesis in a copy that carries
-# the two patches of 1.1 and 1.2 and a third of its own.
+# the two patches of 1.1 and 1.2 and a third of its own. Release 1.4 is release 1.3 with its power
+# recovered, laid out again from synthesis in a copy that carries the three patches and a fourth; its
+# make runs with GRADE set to the fourth patch's name.
 ECO_NAME = eco1
 ECO2_NAME = eco2
 GRADE_NAME = 130
+LP_NAME = 130lp
 ifeq ($(ECO),)
 RTL_COMMIT := $(shell git log -1 --format=%H -- rtl/ 2>/dev/null | cut -c1-7)
 ECO_COMMIT := $(shell git log -1 --format=%H -- eco/$(DESIGN)_$(ECO_NAME).patch 2>/dev/null | cut -c1-7)
 ECO2_COMMIT := $(shell git log -1 --format=%H -- eco/$(DESIGN)_$(ECO2_NAME).patch 2>/dev/null | cut -c1-7)
 GRADE_COMMIT := $(shell git log -1 --format=%H -- eco/$(DESIGN)_$(GRADE_NAME).patch 2>/dev/null | cut -c1-7)
+LP_COMMIT := $(shell git log -1 --format=%H -- eco/$(DESIGN)_$(LP_NAME).patch 2>/dev/null | cut -c1-7)
 FLOW_VARIANT = base
 ifeq ($(GRADE),)
 RELEASE = 1.0
 VIEW_TAG = $(DESIGN)_$(RELEASE)_$(RTL_COMMIT)
 VIEW_SOURCE = $(RTL_COMMIT)
-else
+else ifeq ($(GRADE),$(GRADE_NAME))
 RELEASE = 1.3
 VIEW_TAG = $(DESIGN)_$(RELEASE)_$(RTL_COMMIT)_$(ECO_NAME)_$(ECO_COMMIT)_$(ECO2_NAME)_$(ECO2_COMMIT)_$(GRADE)_$(GRADE_COMMIT)
 VIEW_SOURCE = $(RTL_COMMIT) with patch $(ECO_NAME) of commit $(ECO_COMMIT), patch $(ECO2_NAME) of commit $(ECO2_COMMIT) \
 	and patch $(GRADE) of commit $(GRADE_COMMIT)
+else
+RELEASE = 1.4
+VIEW_TAG = $(DESIGN)_$(RELEASE)_$(RTL_COMMIT)_$(ECO_NAME)_$(ECO_COMMIT)_$(ECO2_NAME)_$(ECO2_COMMIT)_$(GRADE_NAME)_$(GRADE_COMMIT)_$(GRADE)_$(LP_COMMIT)
+VIEW_SOURCE = $(RTL_COMMIT) with patch $(ECO_NAME) of commit $(ECO_COMMIT), patch $(ECO2_NAME) of commit $(ECO2_COMMIT), \
+	patch $(GRADE_NAME) of commit $(GRADE_COMMIT) and patch $(GRADE) of commit $(LP_COMMIT)
 endif
 else ifeq ($(ECO),$(ECO_NAME))
 RELEASE = 1.1
@@ -148,8 +157,9 @@ place: $(PLACED_DEF)
 
 # A speed grade places its pins where release 1.2 has them. START_DEF names that release's routed DEF,
 # which is copied only when its content changes.
+# Release 1.4 places them where release 1.3 has them, the same places.
 ifneq ($(GRADE),)
-FROZEN_DEF = $(BUILD)/frozen/$(DESIGN)_1.2.def
+FROZEN_DEF = $(BUILD)/frozen/$(DESIGN)_$(if $(filter $(LP_NAME),$(GRADE)),1.3,1.2).def
 export PIN_DEF = $(abspath $(FROZEN_DEF))
 
 # The grade carries the spare groups of release 1.1's plan, found by the same site script, and groups
@@ -159,7 +169,7 @@ export SPARE_REACH = 150
 export SPARE_OUTPUT_GROUPS = 4
 
 $(FROZEN_DEF): FORCE
-	@test -n "$(START_DEF)" || { echo "grade: START_DEF names no routed DEF of release 1.2"; exit 1; }
+	@test -n "$(START_DEF)" || { echo "grade: START_DEF names no routed DEF of the release before"; exit 1; }
 	mkdir -p $(dir $@)
 	cmp -s $(START_DEF) $@ || cp $(START_DEF) $@
 endif
@@ -383,8 +393,9 @@ READ_BACK_CORNERS = slow:$(firstword $(SLOW_LIBS)):slow_1p08V_125C typ:$(firstwo
 READ_BACK_COMPARE = python3 flow/read_back.py --reference $(SIGNOFF_REFERENCE)/timing \
 	$(foreach view,$(SHIFT_VIEWS),--mode-view $(view))
 
-# The top's constraints of the speed grade differ from the others by the core period alone.
-VIEWS_TOP_SDC = tests/cases/views_top$(if $(GRADE),_$(GRADE))
+# The top's constraints of the speed grade differ from the others by the core period alone, and
+# release 1.4 has the grade's period.
+VIEWS_TOP_SDC = tests/cases/views_top$(if $(GRADE),_$(GRADE_NAME))
 
 # $(call read_back_views,RESULTS,LIBERTY_FOLDER) times every mode at every corner. A mode is read through
 # its own Liberty where the views have one at that corner, and through the functional one elsewhere.
@@ -446,7 +457,8 @@ review: $(VIEWS)/fdms.v flow/review.tcl
 # into the views, so the manifest follows the checks, and the views are read back against this run's port
 # slacks.
 # Release 1.0 is signed off first, the ECOs of releases 1.1 and 1.2 are then built on the routed database
-# before each and signed off in their patched copies, and the speed grade last, with its release run.
+# before each and signed off in their patched copies, then the speed grade with its release run, and the
+# low-power release of the grade last, with its release run.
 signoff:
 	@test -n "$$HOME" && test -d "$$HOME" && test -w "$$HOME" || { echo "signoff: HOME must name a writable folder, since the LVS extractor that sign-off runs crashed without one"; exit 1; }
 	$(MAKE) clean
@@ -459,6 +471,8 @@ signoff:
 	$(MAKE) eco2-signoff || status=1; \
 	$(MAKE) grade-signoff || status=1; \
 	$(MAKE) grade-release || status=1; \
+	$(MAKE) lp-signoff || status=1; \
+	$(MAKE) lp-release || status=1; \
 	exit $$status
 
 # RELEASE 1.1
@@ -659,6 +673,72 @@ grade-picture: grade-gds
 grade-function: grade-copy
 	cd $(GRADE_COPY) && signoff run $(GRADE_SIGNOFF) --only $(GRADE_FUNCTION) --out build/signoff_function
 
+# RELEASE 1.4
+# The power recovery's patch applies after the grade's to a fourth copy, whose make runs the whole flow
+# from synthesis at the grade's clock, in release 1.3's outline and with its pins.
+LP_COPY = build/$(DESIGN)_$(LP_NAME)
+LP_PATCH = eco/$(DESIGN)_$(LP_NAME).patch
+LP_MAKE = $(MAKE) --no-print-directory -C $(LP_COPY) GRADE=$(LP_NAME) RTL_COMMIT=$(RTL_COMMIT) \
+	ECO_COMMIT=$(ECO_COMMIT) ECO2_COMMIT=$(ECO2_COMMIT) GRADE_COMMIT=$(GRADE_COMMIT) LP_COMMIT=$(LP_COMMIT) \
+	SHIFT_LIBERTY=1 THREADS=$(THREADS) START_DEF=$(abspath $(GRADE_COPY)/$(FINAL_DEF))
+LP_SIGNOFF = signoff/$(DESIGN)_$(LP_NAME).toml
+
+.PHONY: lp-copy lp-scope lp-scope-bad-input lp-picture lp-place lp-gds lp-views lp-signoff lp-release lp-function \
+	lp-committed-views
+
+# Like the grade's, the patch may change the RTL, the constraints, design.json and the flow, never the
+# bench, its cases or the model.
+lp-scope:
+	python3 flow/patch_scope.py $(LP_PATCH) $(foreach path,$(GRADE_LOCKED),--locked $(path))
+
+lp-scope-bad-input:
+	python3 flow/patch_scope.py tests/cases/checks/bench_patch.patch $(foreach path,$(GRADE_LOCKED),--locked $(path)); \
+	  test $$? -eq 1
+
+lp-copy: lp-scope
+	@test -n "$(LP_COMMIT)" || { echo "lp: no commit has changed $(LP_PATCH)"; exit 1; }
+	rm -rf $(LP_COPY).new && mkdir -p $(LP_COPY).new $(LP_COPY)/build
+	git ls-files -z --cached --others --exclude-standard | xargs -0 cp --parents -t $(LP_COPY).new
+	patch -p1 -s -d $(LP_COPY).new < $(ECO_PATCH)
+	patch -p1 -s -d $(LP_COPY).new < $(ECO2_PATCH)
+	patch -p1 -s -d $(LP_COPY).new < $(GRADE_PATCH)
+	patch -p1 -s -d $(LP_COPY).new < $(LP_PATCH)
+	rsync -rlc --delete --exclude /build $(LP_COPY).new/ $(LP_COPY)/
+	rm -rf $(LP_COPY).new
+
+lp-place: grade-gds lp-copy
+	$(LP_MAKE) place
+
+lp-gds: grade-gds lp-copy
+	$(LP_MAKE) gds
+
+lp-views: grade-gds lp-copy
+	@git diff --quiet HEAD -- rtl/ eco/ || { echo "views: rtl/ or eco/ differs from its commit"; exit 1; }
+	$(LP_MAKE) views
+
+lp-signoff: lp-views
+	status=0; \
+	cd $(LP_COPY) && signoff run $(LP_SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	cd $(CURDIR); \
+	$(LP_MAKE) -k checks check-bad-inputs || status=1; \
+	$(LP_MAKE) manifest views-read-back || status=1; \
+	exit $$status
+
+lp-release:
+	cd $(LP_COPY) && signoff run $(LP_SIGNOFF) -j $(THREADS) --release --out build/signoff_release
+
+lp-committed-views: lp-views
+	$(LP_MAKE) committed-views
+	rm -f views/$(DESIGN)_1.4_*
+	cp $(LP_COPY)/views/$(DESIGN)_1.4_* views/
+
+lp-picture: lp-gds
+	$(LP_MAKE) $(BUILD)/routed.png
+	cp $(LP_COPY)/$(BUILD)/routed.png runs/release_1_4.png
+
+lp-function: lp-copy
+	cd $(LP_COPY) && signoff run $(LP_SIGNOFF) --only $(GRADE_FUNCTION) --out build/signoff_function
+
 # CHECKS OF THE PLACED DESIGN
 check-floorplan: $(PLACED_DEF) flow/check_floorplan.tcl
 	LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" CHECKED_DEF=$(PLACED_DEF) CHECKED_STAGE=placed \
@@ -690,7 +770,7 @@ $(BUILD)/routed.png: $(FINAL_GDS) flow/picture.tcl
 	openroad -exit -no_init -no_splash flow/picture.tcl > $(LOGS)/picture_routed.log 2>&1
 
 clean:
-	rm -rf $(BUILD) $(ECO_COPY) $(ECO2_COPY) $(GRADE_COPY)
+	rm -rf $(BUILD) $(ECO_COPY) $(ECO2_COPY) $(GRADE_COPY) $(LP_COPY)
 
 # CONTINUOUS INTEGRATION
 # The README's test command.
@@ -698,7 +778,8 @@ SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 GRADE_FUNCTION = design,bench,coverage,mutants
 
 .PHONY: ci model-test function
-ci: model-test function ci-flow eco-function eco2-function grade-scope grade-scope-bad-input grade-function
+ci: model-test function ci-flow eco-function eco2-function grade-scope grade-scope-bad-input grade-function \
+	lp-scope lp-scope-bad-input lp-function
 
 model-test:
 	python3 -m unittest discover -s model
@@ -742,12 +823,14 @@ check-scan:
 
 # The speed grade keeps release 1.2's outline, so its utilization is reported against the outline's 53%
 # with a second point for what the grade adds: the hold buffers of its larger margin, the spare groups and
-# the scan input flops (about 0.4 point over release 1.2's 53.66%).
-UTILIZATION_TOLERANCE = $(if $(GRADE),2,1)
+# the scan input flops (about 0.4 point over release 1.2's 53.66%). Release 1.4 is reported against
+# release 1.3's 54.05% within one point.
+UTILIZATION_TARGET = $(if $(filter $(LP_NAME),$(GRADE)),54.05,53)
+UTILIZATION_TOLERANCE = $(if $(filter $(GRADE_NAME),$(GRADE)),2,1)
 
 check-utilization:
 	python3 checks/utilization.py $(CHECK_DEF) $(foreach f,$(TECH_LEF) $(CELL_LEFS),--lef $(f)) \
-	  --tolerance $(UTILIZATION_TOLERANCE)
+	  --target $(UTILIZATION_TARGET) --tolerance $(UTILIZATION_TOLERANCE)
 
 check-unloaded-outputs:
 	python3 checks/unloaded_outputs.py $(CHECK_DEF) $(foreach f,$(TECH_LEF) $(CELL_LEFS),--lef $(f))
@@ -779,7 +862,7 @@ measure_option_power = $(call dump_activity,$(CHECK_NETLIST),workload +option=$(
 	status=$$?; rm -f $(CHECKS)/power/$(1).vcd; exit $$status
 
 # From release 1.2 on, the workload also runs with each option bit set alone.
-OPTION_POWER = $(filter 1.2 1.3,$(RELEASE))
+OPTION_POWER = $(filter 1.2 1.3 1.4,$(RELEASE))
 
 check-power:
 	rm -rf $(CHECKS)/power && mkdir -p $(CHECKS)/power
