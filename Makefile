@@ -758,6 +758,28 @@ ci-flow: place check-floorplan equivalence early
 power-sources: $(PLACED_DEF) flow/power_sources.py
 	python3 flow/power_sources.py $(PLACED_DEF) signoff/$(DESIGN)_power.toml
 
+# POWER AT A STAGE
+# The bench's full-load run on the netlist of one stage (STAGE = 4_cts or 5_1_grt; before the tree the
+# clock is ideal and has no power), with wires estimated from placement, to judge a lever before
+# routing. flow/power_breakdown.py groups the instances' power by class and unit.
+STAGE = 5_1_grt
+STAGE_POWER = $(BUILD)/stage_power/$(STAGE)
+
+.PHONY: stage-power
+
+stage-power:
+	rm -rf $(STAGE_POWER) && mkdir -p $(STAGE_POWER)
+	LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" STAGE_ODB=$(RESULTS)/$(STAGE).odb STAGE_OUT=$(STAGE_POWER)/stage \
+	  $(PNR) flow/stage_export.tcl > $(STAGE_POWER)/export.log 2>&1 || { tail -3 $(STAGE_POWER)/export.log; exit 1; }
+	$(call dump_activity,$(STAGE_POWER)/stage.v,workload +period_ns=$(BENCH_PERIOD),$(STAGE_POWER)/workload.vcd)
+	PB_LIBS="$(TYP_LIBS)" PB_LEFS="$(TECH_LEF) $(CELL_LEFS)" PB_DEF=$(STAGE_POWER)/stage.def PB_SDC=$(FLOW_SDC) \
+	  PB_VCD=$(STAGE_POWER)/workload.vcd PB_SCOPE=fdms_tb/dut PB_OUT=$(STAGE_POWER) PB_QUICK=1 \
+	  openroad -no_splash -no_init -threads 4 -exit flow/power_breakdown.tcl > $(STAGE_POWER)/breakdown.log 2>&1; \
+	  status=$$?; rm -f $(STAGE_POWER)/workload.vcd; test $$status -eq 0 || { tail -3 $(STAGE_POWER)/breakdown.log; exit 1; }
+	python3 flow/power_breakdown.py $(STAGE_POWER) --quick --label "$(STAGE), full load, estimated wires" \
+	  --json $(STAGE_POWER)/breakdown.json > $(STAGE_POWER)/breakdown.rst
+	sed -n 3,17p $(STAGE_POWER)/breakdown.rst
+
 # PICTURES
 picture: $(BUILD)/placed.png $(BUILD)/routed.png
 

@@ -147,17 +147,23 @@ def main():
     parser.add_argument("folder", type=Path, help="output folder of flow/power_breakdown.tcl")
     parser.add_argument("--label", default="", help="name of the database and workload, for the titles")
     parser.add_argument("--json", type=Path, help="write the figures as JSON too")
+    parser.add_argument("--quick", action="store_true",
+                        help="the folder has no SRAM pin groups and no flop clock pins (PB_QUICK=1)")
     args = parser.parse_args()
     try:
         rows = read_tsv(args.folder / "instances.tsv",
                         ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"))
         edges = read_tsv(args.folder / "graph.tsv", ())
-        groups = read_tsv(args.folder / "sram_groups.tsv", ("instance", "group", "pins", "toggles_per_s", "power_w"))
-        clock_pins = read_tsv(args.folder / "flop_clock.tsv", ("instance", "clock_pin_w"))
+        if args.quick:
+            groups, clock_pins = [], []
+        else:
+            groups = read_tsv(args.folder / "sram_groups.tsv",
+                              ("instance", "group", "pins", "toggles_per_s", "power_w"))
+            clock_pins = read_tsv(args.folder / "flop_clock.tsv", ("instance", "clock_pin_w"))
     except Miss as miss:
         print(f"power breakdown: {miss}", file=sys.stderr)
         return 1
-    if not rows or not groups or not clock_pins:
+    if not rows or not args.quick and (not groups or not clock_pins):
         print("power breakdown: an empty table", file=sys.stderr)
         return 1
 
@@ -223,12 +229,13 @@ def main():
     for inst, group, pins, rate, value in groups:
         sram[group][inst] += float(value)
         toggles[group] += float(rate)
-    memories = sorted({inst for inst, *_ in groups})
+    memories = sorted({inst for inst, *_ in groups} or {n for n in power if cells[n].startswith("RM_")})
     order = ["clock", "address", "data_in", "masks_enables", "read_data", "other"]
-    out.append(table(f"SRAM power by pin group{label}, mW (drop when the group stops toggling)",
-                     ["group", "toggles/s, all SRAMs"] + [m.split(".")[1] for m in memories] + ["total"],
-                     [[g, f"{toggles[g]:.3g}"] + [mw(sram[g][m]) for m in memories] + [mw(sum(sram[g].values()))]
-                      for g in order if g in sram]))
+    if groups:
+        out.append(table(f"SRAM power by pin group{label}, mW (drop when the group stops toggling)",
+                       ["group", "toggles/s, all SRAMs"] + [m.split(".")[1] for m in memories] + ["total"],
+                       [[g, f"{toggles[g]:.3g}"] + [mw(sram[g][m]) for m in memories] + [mw(sum(sram[g].values()))]
+                        for g in order if g in sram]))
 
     # READ DATA AND WHAT IT DRIVES
     def is_capture(name, unit_prefix):

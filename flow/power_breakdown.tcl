@@ -10,6 +10,7 @@
 #   PB_ACTIVITY  activity as a Tcl array file (::so::activity(PIN) {density duty}), or
 #   PB_VCD       a value dump of the bench, with PB_SCOPE, the design's scope in it
 #   PB_OUT       folder for the tables
+#   PB_QUICK     1: leave out the SRAM pin groups and the flop clock pins, which take half an hour
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
   return $default
@@ -81,6 +82,12 @@ foreach inst [sta::network_leaf_instances] {
 }
 close $table
 close $graph
+
+report_power > $out/report_power.txt
+if {[env_or PB_QUICK 0]} {
+  puts "BREAKDOWN instances [llength [sta::network_leaf_instances]] memories [llength $memories] flops [llength $flops] quick"
+  exit 0
+}
 
 # SRAM POWER BY PIN GROUP
 # A group's share is the drop in each macro's power when that group's pins stop toggling in every
@@ -167,5 +174,4 @@ dict for {inst internal} $before {
 close $clocked
 restore_pins $saved
 
-report_power > $out/report_power.txt
 puts "BREAKDOWN instances [llength [sta::network_leaf_instances]] memories [llength $memories] flops [llength $flops]"
