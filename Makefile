@@ -772,6 +772,7 @@ stage-power:
 	LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" STAGE_ODB=$(RESULTS)/$(STAGE).odb STAGE_OUT=$(STAGE_POWER)/stage \
 	  $(PNR) flow/stage_export.tcl > $(STAGE_POWER)/export.log 2>&1 || { tail -3 $(STAGE_POWER)/export.log; exit 1; }
 	$(call dump_activity,$(STAGE_POWER)/stage.v,workload +period_ns=$(BENCH_PERIOD),$(STAGE_POWER)/workload.vcd)
+	$(call vcd_ids,$(STAGE_POWER)/workload.vcd)
 	PB_LIBS="$(TYP_LIBS)" PB_LEFS="$(TECH_LEF) $(CELL_LEFS)" PB_DEF=$(STAGE_POWER)/stage.def PB_SDC=$(FLOW_SDC) \
 	  PB_VCD=$(STAGE_POWER)/workload.vcd PB_SCOPE=fdms_tb/dut PB_OUT=$(STAGE_POWER) PB_QUICK=1 \
 	  openroad -no_splash -no_init -threads 4 -exit flow/power_breakdown.tcl > $(STAGE_POWER)/breakdown.log 2>&1; \
@@ -873,13 +874,22 @@ POWER_MEASURE = python3 checks/power_workloads.py measure --netlist $(CHECK_NETL
 # Every run takes the core period of design.json, so the speed grade's power is that at 130 MHz.
 BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
+# The timer's dump reader takes a code that starts with '#' after a space for a time stamp and stops
+# (stoll). A dump of release 1.4's netlist gave one real variable such a code. Where the header gives
+# one, $(call vcd_ids,VCD) puts '~' in front of every code that starts with '#': four-character codes
+# are unused below 830,000 variables, so the codes stay unique. A dump without such a code is left as it is.
+vcd_ids = if awk '/^\$$enddefinitions/ { exit 1 } /^\$$var [^ ]+ [^ ]+ \#/ { exit 0 }' $(1); then \
+	sed -i -E 's/^([01xzXZ])\#/\1~\#/; s/^(\$$var \S+ \S+ )\#/\1~\#/; s/^([br]\S+ )\#/\1~\#/' $(1); fi
+
 # $(call measure_power,RUN)
 measure_power = $(call dump_activity,$(CHECK_NETLIST),$(1) +period_ns=$(BENCH_PERIOD),$(CHECKS)/power/$(1).vcd) \
+	&& $(call vcd_ids,$(CHECKS)/power/$(1).vcd) \
 	&& $(POWER_MEASURE) $(1) --activity $(CHECKS)/power/$(1).vcd --out $(CHECKS)/power/$(1); \
 	status=$$?; rm -f $(CHECKS)/power/$(1).vcd; exit $$status
 
 # $(call measure_option_power,RUN,OPTION) runs the workload with OPTION committed in every set.
 measure_option_power = $(call dump_activity,$(CHECK_NETLIST),workload +option=$(2) +period_ns=$(BENCH_PERIOD),$(CHECKS)/power/$(1).vcd) \
+	&& $(call vcd_ids,$(CHECKS)/power/$(1).vcd) \
 	&& $(POWER_MEASURE) $(1) --bench-run workload --activity $(CHECKS)/power/$(1).vcd --out $(CHECKS)/power/$(1); \
 	status=$$?; rm -f $(CHECKS)/power/$(1).vcd; exit $$status
 
