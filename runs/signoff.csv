@@ -15,6 +15,38 @@ fdms,setup_slack_ns,0.560073
 fdms,synth_cells,26106
 fdms,timed_endpoints,46233
 fdms,wire_length_um,3.25906e+06
+fdms_130,bench_cycles,47021
+fdms_130,bench_latency_constant_cycles,35
+fdms_130,bench_pixels_per_cycle,1
+fdms_130,cell_area_um2,685780
+fdms_130,core_area_um2,3.36001e+06
+fdms_130,die_area_um2,3.44538e+06
+fdms_130,excepted_endpoints,3260
+fdms_130,exceptions,21
+fdms_130,hold_slack_ns,0.087512
+fdms_130,max_delays_ns,7.69
+fdms_130,period_ns,7.69
+fdms_130,power_mw,123.288
+fdms_130,setup_slack_ns,0.225793
+fdms_130,synth_cells,26342
+fdms_130,timed_endpoints,46813
+fdms_130,wire_length_um,3.32068e+06
+fdms_130lp,bench_cycles,47021
+fdms_130lp,bench_latency_constant_cycles,35
+fdms_130lp,bench_pixels_per_cycle,1
+fdms_130lp,cell_area_um2,705831
+fdms_130lp,core_area_um2,3.36001e+06
+fdms_130lp,die_area_um2,3.44538e+06
+fdms_130lp,excepted_endpoints,3462
+fdms_130lp,exceptions,21
+fdms_130lp,hold_slack_ns,0.068881
+fdms_130lp,max_delays_ns,7.69
+fdms_130lp,period_ns,7.69
+fdms_130lp,power_mw,110.905
+fdms_130lp,setup_slack_ns,0.423591
+fdms_130lp,synth_cells,27825
+fdms_130lp,timed_endpoints,47070
+fdms_130lp,wire_length_um,3.49732e+06
 fdms_eco1,bench_cycles,47015
 fdms_eco1,bench_latency_constant_cycles,35
 fdms_eco1,bench_pixels_per_cycle,1
@@ -53,19 +85,3 @@ fdms_eco2,setup_slack_ns,0.554415
 fdms_eco2,synth_cells,26405
 fdms_eco2,timed_endpoints,46746
 fdms_eco2,wire_length_um,3.35382e+06
-fdms_130,bench_cycles,47021
-fdms_130,bench_latency_constant_cycles,35
-fdms_130,bench_pixels_per_cycle,1
-fdms_130,cell_area_um2,685780
-fdms_130,core_area_um2,3.36001e+06
-fdms_130,die_area_um2,3.44538e+06
-fdms_130,excepted_endpoints,3260
-fdms_130,exceptions,21
-fdms_130,hold_slack_ns,0.087512
-fdms_130,max_delays_ns,7.69
-fdms_130,period_ns,7.69
-fdms_130,power_mw,123.288
-fdms_130,setup_slack_ns,0.225793
-fdms_130,synth_cells,26342
-fdms_130,timed_endpoints,46813
-fdms_130,wire_length_um,3.32068e+06
