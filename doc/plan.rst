@@ -1231,3 +1231,210 @@ spread over their height, each with five muxes, a NAND2, a NOR2, an inverter and
 Every gate is tied low, no tie drives more than eight inputs, and the repairs may neither size nor remove
 them. ``make checks`` on the grade fails if any cell but a spare has an output that drives nothing, such
 as a tie that a repair replaced (release 1.1 left 18) or a dummy load of the clock tree.
+
+Release 1.4: power recovery of the 130 MHz grade
+------------------------------------------------
+
+The camera's 100 frames/s model allows the block 115 mW at full load at 130 MHz, and release 1.3 draws
+123.4 mW by sign-off's power check (run 37). Release 1.4 is release 1.3 with that power recovered. The
+function, both option bits, the pins and their order, the outline, the memories, the modes, the latency
+constant of 35 cycles, the port budgets in nanoseconds and the core clock of 7.69 ns stay. It is laid out
+again from synthesis in a copy that carries the three released patches and a fourth,
+``eco/fdms_130lp.patch``, which holds only what the power calls for. The bench, its cases and the model
+stay as released, and ``make lp-scope`` fails a patch that touches them.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``flow/power_breakdown.tcl`` reads a database with its parasitics and an activity, writes every
+instance's power and the instance graph, and finds each SRAM pin group's share and each flop's clock-pin
+share as the drop in power when those pins stop toggling. ``flow/power_breakdown.py`` groups the result
+by cell class and by unit; a cell without a hierarchical name belongs to the unit whose registers its
+outputs reach. On release 1.3's routed database with sign-off's own extraction and activity (run 41) it
+gives sign-off's 123.36 mW to the microwatt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - mW
+     - Share
+   * - SRAMs
+     - 8
+     - 58.45
+     - 47.4%
+   * - flop clock pins
+     - 5,921 flops
+     - 23.83
+     - 19.3%
+   * - flops, the rest (data pins, outputs)
+     -
+     - 15.86
+     - 12.9%
+   * - clock tree buffers
+     - 2,236
+     - 15.48
+     - 12.6%
+   * - logic
+     - 19,789
+     - 6.71
+     - 5.4%
+   * - repair and port buffers
+     - 5,613
+     - 1.73
+     - 1.4%
+   * - hold buffers
+     - 1,980
+     - 0.79
+     - 0.6%
+   * - clock gates
+     - 92
+     - 0.51
+     - 0.4%
+   * - spare cells
+     - 356
+     - 0.00
+     - 0.0%
+
+Of the SRAMs' 58.45 mW, 56.47 mW is the clock pin's state-dependent energy, that is the accesses
+themselves, 1.89 mW the write data pins and under 0.1 mW the address, mask, enable and read data pins.
+The macro clock is already gated to access cycles, and the line buffers make one access per pixel (a
+read and a write per pixel pair), which the memories' word width fixes. The units that spend most
+besides the SRAMs are the raw delay line (11.34 mW, of it 5.24 mW flop clock pins, 3.61 mW flops and
+2.13 mW tree), the Lab and median buffers' banks and windows (7.96 and 5.83 mW) and the root of the clock
+tree, which feeds every gate and ungated register (3.80 mW).
+
+The raw delay line is a shift register of 22 stages of 52 bits. Every stage loads behind every valid
+column, so at full load its 1,144 flops are clocked at nearly every edge to move each column by one
+place.
+
+Each SRAM's read data drives its capture bank and the branch to the BIST read multiplexer. The cells
+that lead only to the BIST read register draw 0.45 mW in all, and the buffers shared by both 0.06 mW,
+so the branch is a timing matter, not a power one.
+
+Idle power from 1.2 to 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 42 dumped the bench's full-load and idle runs on the routed netlists of releases 1.2 (8.70 ns) and
+1.3 (7.69 ns) and read them with each release's extracted parasitics. Idle cell power rose from 5.94 to
+7.98 mW (+34%), and full load from 106.3 to 122.5 mW (+15%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Idle, mW
+     - 1.2
+     - 1.3
+     - Change
+   * - clock tree buffers
+     - 3.39
+     - 5.09
+     - +50%
+   * - flops
+     - 2.38
+     - 2.70
+     - +13%
+   * - clock gates
+     - 0.16
+     - 0.18
+     - +13%
+
+The flops and gates that toggle at idle are the same in both releases (the line timing, status, APB and
+buffer control registers), so they rise with the clock alone (8.70/7.69 = 1.13). The buffers that still
+toggle at idle are the ungated part of the tree. In 1.2 these were 543 cells, in 1.3 694, with twice as
+many buf_1 (278 against 139), buf_2 (137 against 51) and three times as many buf_16 (39 against 12).
+Their internal power rose 73%. Release 1.3's tree was built anew at 7.69 ns and spends about 1 ns of skew
+on timing (CTS-0901: latency 1.63 to 2.61 ns, 34 levels), where 1.2 keeps release 1.0's tree. Full load
+rose less because the SRAMs and the gated flops, which are most of it, only follow the clock.
+
+Levers
+~~~~~~
+
+Each lever is judged with ``make stage-power`` at global route: the bench's full load on that stage's
+netlist, with wires estimated from placement. On release 1.3's routed database that estimate gives
+119.4 mW, the same activity with the extracted parasitics 122.5 mW, and sign-off 123.4 mW, so the
+estimate reads about 3.3% low, mostly in the clock tree (14.5 against 15.5 mW) and repair buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - At stake
+     - Cost
+     - Decision
+   * - Raw delay line as a ring: the columns wait in 21 entries, of which only the one written is
+       clocked, behind an output bank that loads as the last stage did
+     - 11.3 mW in the unit
+     - a 21-to-1 multiplexer of 50 bits before the output bank, about 1,000 cells; one cycle for its
+       path; registers change, so the bench is the evidence
+     - taken
+   * - Ring entries in banks of three, each bank's data held at zero unless the write pointer is in it
+     - the entries' data pins, about 2.3 mW of the ring's flops at first global route
+     - 350 AND gates
+     - taken
+   * - SRAM write data bank loaded only on writes
+     - 1.9 mW of write data pins and the bank's clock on read cycles
+     - one clock gate per memory
+     - taken
+   * - Clock tree cluster size above 8
+     - leaf buffers
+     - breaks the library's fanout limit of 8, which sign-off's electrical check holds
+     - not possible
+   * - Clock tree buffer distance of 160 um
+     - root wire
+     - the builder already reports cells up to 178 um apart (CTS-0945)
+     - kept
+   * - Bounded skew (``-max_skew`` 0.30 and 0.15 ns)
+     - the 1 ns of useful skew and its buffers
+     - more hold buffers (1,882 and 1,866 against 1,745)
+     - tried, not kept (run 44)
+   * - Clock gates placed by their flops
+     - gated branch wire
+     - the placer already puts each gate among its registers, and most gated branches toggle at full load
+     - none
+   * - Isolation gate on each SRAM's BIST read branch
+     - at most 0.45 mW
+     - 480 gates and a new path from their enable, timed at the core rate
+     - not taken for power; the shared buffer on the count memory's read stays listed
+   * - Hold margin 0.15 to 0.10 ns
+     - part of 0.79 mW
+     - hold at the fast corner falls toward the 50 ps floor
+     - not taken
+   * - Smaller cells where paths have slack
+     - part of 6.7 mW of logic
+     - under 1 mW at best, since logic is 5% of the power
+     - not taken
+   * - SRAM pins that toggle on cycles without access
+     - address, masks and enables under 0.03 mW; write data 1.9 mW
+     - covered by the write data bank above
+     - taken through the write data bank
+   * - Gating idle units between lines and frames
+     - idle power, 8.0 mW, of which the ungated tree is 5.1 mW
+     - only the raw delay line's valid chain is new here; it now stops while the line is empty
+     - taken for that chain
+
+RTL changes
+~~~~~~~~~~~
+
+- ``fdms_raw_delay``: the 22 stages become a ring of 21 entries and an output bank. A column that
+  enters in cycle t is written into the entry at the write pointer and moves into the output bank at
+  the edge that ends cycle t + 21, so it leaves in cycle t + 22 as before, and the output bank holds the
+  last column between valid ones as the last stage did. At most 21 columns are between the input and
+  the output bank, so 21 entries suffice; with 20 the bench fails. The first and last flags travel as
+  valid-qualified bits in the valid chain, whose clock stops while the chain is empty. Called for by
+  the unit's 11.3 mW in run 41.
+- ``fdms_sram_512x64`` and ``fdms_sram_512x32``: the write data bank has a clock gate of its own,
+  enabled by a write request. Called for by the SRAM data pins' 1.9 mW in run 41.
+
+Registers change in both units, so the evidence is the locked bench, bit-exact against the model at
+7.69 ns, and no equivalence proof against release 1.3's units applies. No stage is added and the
+latency constant stays 35 cycles. The new clock gates are the library's ``sg13g2_slgcp_1`` behind the
+project's wrapper, with scan enable as test enable.
+
+Layout
+~~~~~~
+
+The flow settings are release 1.3's. Outline, pins and pin order are release 1.3's, taken from its
+routed DEF, and the spare groups and output-side spare multiplexers are placed as in 1.3. Utilization
+is reported against release 1.3's 54.05% within one point.
