@@ -896,6 +896,9 @@ measure_option_power = $(call dump_activity,$(CHECK_NETLIST),workload +option=$(
 # From release 1.2 on, the workload also runs with each option bit set alone.
 OPTION_POWER = $(filter 1.2 1.3 1.4,$(RELEASE))
 
+# Release 1.4 idles at no more than release 1.3's 8.06 mW of standard-cell power (make check-power there).
+IDLE_POWER_BOUND = $(if $(filter $(LP_NAME),$(GRADE)),8.06)
+
 check-power:
 	rm -rf $(CHECKS)/power && mkdir -p $(CHECKS)/power
 	$(call measure_power,workload)
@@ -906,7 +909,8 @@ ifneq ($(OPTION_POWER),)
 	$(call measure_option_power,workload_swap,2)
 endif
 	python3 checks/power_workloads.py report $(CHECKS)/power --release $(RELEASE) --rtl-commit $(RTL_COMMIT) \
-	  $(if $(OPTION_POWER),--option-runs) --report $(VIEWS)/$(VIEW_TAG)_power.rpt
+	  $(if $(OPTION_POWER),--option-runs) $(if $(IDLE_POWER_BOUND),--idle-max-mw $(IDLE_POWER_BOUND)) \
+	  --report $(VIEWS)/$(VIEW_TAG)_power.rpt
 
 # Each check must report a miss (exit 1) on its bad input.
 check-bad-inputs:
@@ -938,6 +942,7 @@ check-bad-inputs:
 	  $(if $(OPTION_POWER),--option-runs) --release $(RELEASE) --rtl-commit $(RTL_COMMIT) \
 	  --report $(CHECKS)/bad/power.rpt > $(CHECKS)/bad/power.log; \
 	  status=$$?; cat $(CHECKS)/bad/power.log; test $$status -eq 1 && ! grep -q "^missing" $(CHECKS)/bad/power.log \
-	  && test $$(grep -c "of full load, target" $(CHECKS)/bad/power.log) -eq 2
+	  && test $$(grep -c "of full load, target" $(CHECKS)/bad/power.log) -eq 2 \
+	  && grep -q "^miss: idle standard-cell power is .* mW, target at most 1 mW" $(CHECKS)/bad/power.log
 	# The read-back's bad input is a timing view of the shift mode, which releases carry from 1.1 on.
 	$(if $(SHIFT_VIEWS),$(MAKE) --no-print-directory views-read-back-bad-input)

@@ -19,6 +19,8 @@ MIN_ANNOTATED = 0.95
 
 # SPECIFICATION TARGETS
 LIMITS = {"cycles_below": 50000, "idle_pct_max": 15.0, "roi_pct_max": 60.0}
+# Release 1.4 also bounds idle standard-cell power by release 1.3's, in mW (--idle-max-mw).
+IDLE_MW_KEY = "idle_mw_max"
 
 GENERATOR = "checks/power_workloads.py"
 
@@ -227,12 +229,14 @@ def report(args):
         except (OSError, tomllib.TOMLDecodeError) as error:
             print(f"power workloads: FAIL, limits unreadable: {error}")
             return 1
-        unknown = sorted(set(found) - set(LIMITS))
+        unknown = sorted(set(found) - set(LIMITS) - {IDLE_MW_KEY})
         if unknown:
             print(f"power workloads: FAIL, {args.limits} names no limit {', '.join(unknown)}")
             return 1
         limits.update(found)
         limits_source = args.limits
+    if args.idle_max_mw is not None and IDLE_MW_KEY not in limits:
+        limits[IDLE_MW_KEY] = args.idle_max_mw
 
     misses, missing = [], []
     figures = {}
@@ -291,6 +295,13 @@ def report(args):
             misses.append(f"{name} standard-cell power is {ratios[name]:.1f}% of full load, "
                           f"target at most {limits[key]:g}%")
 
+    idle_cells = rows.get("idle", {}).get("cells")
+    if IDLE_MW_KEY in limits:
+        if idle_cells is None:
+            missing.append("idle standard-cell power in mW")
+        elif idle_cells > limits[IDLE_MW_KEY]:
+            misses.append(f"idle standard-cell power is {idle_cells:.3f} mW, target at most {limits[IDLE_MW_KEY]:g} mW")
+
     first = next(iter(figures.values()), {})
     notes = sram_model(first.get("liberty", []))
     abstract = any(note["abstract"] or note["corners"] < 2 for note in notes) or not notes
@@ -344,6 +355,10 @@ def report(args):
         shown = f"{value:8.1f}%" if value is not None else f"{'-':>9s}"
         result = "missing" if value is None else ("met" if value <= limits[key] else "missed")
         lines.append(f"{name + ' to workload':32s} {shown} {'at most ' + format(limits[key], 'g') + '%':>14s}  {result}")
+    if IDLE_MW_KEY in limits:
+        shown = f"{idle_cells:6.3f} mW" if idle_cells is not None else f"{'-':>9s}"
+        result = "missing" if idle_cells is None else ("met" if idle_cells <= limits[IDLE_MW_KEY] else "missed")
+        lines.append(f"{'idle standard cells':32s} {shown} {'at most ' + format(limits[IDLE_MW_KEY], 'g') + ' mW':>14s}  {result}")
     if args.option_runs:
         lines += ["", "The workload with one option bit set, against the workload with none (no target).", ""]
         for name in OPTION_RUNS:
@@ -397,6 +412,8 @@ def report(args):
     for item in misses:
         print(f"miss: {item}")
     summary = ", ".join(f"{name} {value:.1f}% of full load" for name, value in ratios.items())
+    if IDLE_MW_KEY in limits and idle_cells is not None:
+        summary += f", idle {idle_cells:.3f} mW (at most {limits[IDLE_MW_KEY]:g} mW)"
     print(f"power workloads: {'PASS' if passed else 'FAIL'}, {summary or 'no ratio'} "
           f"(at most {limits['idle_pct_max']:g}% and {limits['roi_pct_max']:g}%), report {args.report}")
     return 0 if passed else 1
@@ -428,7 +445,8 @@ def main():
     every.add_argument("--report", required=True)
     every.add_argument("--release", required=True)
     every.add_argument("--rtl-commit", required=True)
-    every.add_argument("--limits", help="TOML with cycles_below, idle_pct_max and roi_pct_max")
+    every.add_argument("--limits", help="TOML with cycles_below, idle_pct_max, roi_pct_max and idle_mw_max")
+    every.add_argument("--idle-max-mw", type=float, help="bound on idle standard-cell power in mW")
     every.add_argument("--option-runs", action="store_true", help="also report the workload with each option set")
     args = parser.parse_args()
 
