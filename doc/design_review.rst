@@ -8,7 +8,10 @@ layout, its sign-off and the mutant run after RTL freeze, is entered after them.
 the review of the median bypass of release 1.1, which had the requirements and the change's plan
 (specification, section Release 1.1: median bypass) and worked its cases before the patch was written.
 Rows 37 to 45 come from the review of the 130 MHz speed grade, which had the requirements, the grade's
-limits and the plan with its first placement and first layouts (runs 27 to 31).
+limits and the plan with its first placement and first layouts (runs 27 to 31). Rows 46 to 51 come from
+the review of the power recovery of release 1.4, which had the requirements, the limits, the plan with
+the breakdown (runs 41 to 45) and the patched RTL, and ran the old and new raw delay lines side by side on
+random streams with gaps and a reset in mid-stream (no difference in 9,484 cycles; 912 with a ring of 20).
 Every fix below is part of the specification.
 
 The last column names the test or run that covers the case. A run of the testbench is written as
@@ -368,3 +371,43 @@ Cases found later
      - minor
      - The plan quotes about 0.08 ns and the grade's margin of 0.15 ns.
      - Hold at the fast corner: +0.088 ns (run 37).
+   * - 46
+     - The idle bound is a share of full load, which the release lowers on purpose. At about 54 mW of
+       full-load cells, release 1.3's idle of 8.06 mW is 15.0%, and the RTL alone saves only about 0.1 mW
+       of idle.
+     - moderate
+     - The plan derives the idle budget, and ``make check-power`` bounds release 1.4's idle cells at
+       8.06 mW as well as at 15%, with a bad input that misses it.
+     - ``make check-power`` on the 1.4 build: idle 6.78 mW, 12.6% (run 46).
+   * - 47
+     - The new gate enables (ring entries, valid chain, write data) are decoded in the cycle of use, where
+       the plan asks for enables that leave a register; the plan also gave scan enable as every new gate's
+       test enable.
+     - minor
+     - The plan states the exception and its timing, and the write data gates' test enable.
+     - Placement +1.35 ns in the raw delay line (run 45); sign-off setup +0.424 ns (run 46).
+   * - 48
+     - Release 1.3's power was quoted as 123.4 mW (run 32's figure) and the breakdown as matching
+       sign-off "to the microwatt", against run 37's 123.29 mW.
+     - minor
+     - The plan quotes run 37 and names the sign-off run whose extraction and activity the breakdown used.
+     - Run 41.
+   * - 49
+     - The plan gave release 1.3's tree cells 178 um apart and a latency of 1.63 to 2.61 ns, and called
+       its spread useful skew; the log gives 258 um and 1.77 to 2.65 ns, and the spread is the gates' and
+       the SRAMs' lead.
+     - minor
+     - Figures from 1.3's tree log; the spread described as gate and SRAM lead.
+     - Run 44.
+   * - 50
+     - The plan declined the BIST read isolation gate for a path "timed at the core rate"; sign-off times
+       it in shift only, and the gate would also unload the count memory's read data.
+     - minor
+     - Declined on power alone; the shared buffer on the count memory's read stays open with the gate or
+       a buffer of its own as the fix.
+     - Worst setup path of run 46 (count memory read, buf_2 at 195 fF).
+   * - 51
+     - Utilization against 54.05% within one point allows 55.05%, where 1.3's bound allowed 55.00%.
+     - minor
+     - Stated in the plan and the README; the release measures 54.65%.
+     - ``make check-utilization`` (run 46).

@@ -1236,7 +1236,7 @@ Release 1.4: power recovery of the 130 MHz grade
 ------------------------------------------------
 
 The camera's 100 frames/s model allows the block 115 mW at full load at 130 MHz, and release 1.3 draws
-123.4 mW by sign-off's power check (run 37). Release 1.4 is release 1.3 with that power recovered. The
+123.29 mW by sign-off's power check (run 37). Release 1.4 is release 1.3 with that power recovered. The
 function, both option bits, the pins and their order, the outline, the memories, the modes, the latency
 constant of 35 cycles, the port budgets in nanoseconds and the core clock of 7.69 ns stay. It is laid out
 again from synthesis in a copy that carries the three released patches and a fourth,
@@ -1249,9 +1249,10 @@ Where the power goes
 ``flow/power_breakdown.tcl`` reads a database with its parasitics and an activity, writes every
 instance's power and the instance graph, and finds each SRAM pin group's share and each flop's clock-pin
 share as the drop in power when those pins stop toggling. ``flow/power_breakdown.py`` groups the result
-by cell class and by unit; a cell without a hierarchical name belongs to the unit whose registers its
-outputs reach. On release 1.3's routed database with sign-off's own extraction and activity (run 41) it
-gives sign-off's 123.36 mW to the microwatt:
+by cell class and by unit. A cell without a hierarchical name belongs to the unit whose registers its
+outputs reach. Run 41 read release 1.3's routed database (DEF 6bd16386d337) with the extraction and
+activity of a later sign-off run of that DEF, whose power figure was 123.356 mW against run 37's
+123.288 mW. The breakdown adds up to that run's 123.356 mW:
 
 .. list-table::
    :header-rows: 1
@@ -1317,7 +1318,7 @@ Idle power from 1.2 to 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run 42 dumped the bench's full-load and idle runs on the routed netlists of releases 1.2 (8.70 ns) and
-1.3 (7.69 ns) and read them with each release's extracted parasitics. Idle cell power rose from 5.94 to
+1.3 (7.69 ns) and read them with each release's extracted parasitics (the views' SPEF). Idle cell power rose from 5.94 to
 7.98 mW (+34%), and full load from 106.3 to 122.5 mW (+15%):
 
 .. list-table::
@@ -1344,17 +1345,22 @@ The flops and gates that toggle at idle are the same in both releases (the line 
 buffer control registers), so they rise with the clock alone (8.70/7.69 = 1.13). The buffers that still
 toggle at idle are the ungated part of the tree. In 1.2 these were 543 cells, in 1.3 694, with twice as
 many buf_1 (278 against 139), buf_2 (137 against 51) and three times as many buf_16 (39 against 12).
-Their internal power rose 73%. Release 1.3's tree was built anew at 7.69 ns and spends about 1 ns of skew
-on timing (CTS-0901: latency 1.63 to 2.61 ns, 34 levels), where 1.2 keeps release 1.0's tree. Full load
-rose less because the SRAMs and the gated flops, which are most of it, only follow the clock.
+Their internal power rose 73%. Release 1.3's tree was built anew at 7.69 ns and reaches the registers
+later for the gates' own branches (CTS-0901: latency 1.77 to 2.65 ns), where 1.2 keeps release 1.0's
+tree. The builder balances each gate's branch against the free-running registers and puts the gates
+about 1.1 ns ahead of their last registers (CTS-0927), and the SRAM gates lead by a further 0.8 ns
+(``flow/clock_skew.tcl``), so the free-running part reaches far and deep. We did not find why the 1.3
+build chose more and smaller buffers for it than 1.0 did. Full load rose less because the SRAMs and the
+gated flops, which are most of it, only follow the clock.
 
 Levers
 ~~~~~~
 
 Each lever is judged with ``make stage-power`` at global route: the bench's full load on that stage's
 netlist, with wires estimated from placement. On release 1.3's routed database that estimate gives
-119.4 mW, the same activity with the extracted parasitics 122.5 mW, and sign-off 123.4 mW, so the
-estimate reads about 3.3% low, mostly in the clock tree (14.5 against 15.5 mW) and repair buffers.
+119.4 mW, the same activity with the extracted parasitics 122.5 mW, and sign-off 123.36 mW (123.29 mW
+in run 37), so the estimate reads about 3.2% low, mostly in the clock tree (14.5 against 15.5 mW) and the
+repair buffers.
 
 .. list-table::
    :header-rows: 1
@@ -1383,11 +1389,12 @@ estimate reads about 3.3% low, mostly in the clock tree (14.5 against 15.5 mW) a
      - not possible
    * - Clock tree buffer distance of 160 um
      - root wire
-     - the builder already reports cells up to 178 um apart (CTS-0945)
+     - the builder already reports cells up to 258 um apart in 1.3 and 256 um in 1.4 (CTS-0945)
      - kept
    * - Bounded skew (``-max_skew`` 0.30 and 0.15 ns)
-     - the 1 ns of useful skew and its buffers
-     - more hold buffers (1,882 and 1,866 against 1,745)
+     - the latency spread of about 0.9 ns and its buffers
+     - the spread is the gates' lead and the SRAM lead, not skew on purpose (CTS-0911 reports none), and
+       the SRAM lead of 0.8 ns is restored afterwards; more hold buffers (1,882 and 1,866 against 1,745)
      - tried, not kept (run 44)
    * - Clock gates placed by their flops
      - gated branch wire
@@ -1395,8 +1402,10 @@ estimate reads about 3.3% low, mostly in the clock tree (14.5 against 15.5 mW) a
      - none
    * - Isolation gate on each SRAM's BIST read branch
      - at most 0.45 mW
-     - 480 gates and a new path from their enable, timed at the core rate
-     - not taken for power; the shared buffer on the count memory's read stays listed
+     - 480 gates; sign-off holds ``bist_en`` low at the core rate and times the gate in ``shift`` only,
+       the flow's own constraints at one core period, as for ``bist_sel`` now
+     - not taken for power. The same gate, or a buffer of its own for the branch, would take the branch's
+       load off the count memory's read data, which sets the worst setup path; that stays open
    * - Hold margin 0.15 to 0.10 ns
      - part of 0.79 mW
      - hold at the fast corner falls toward the 50 ps floor
@@ -1430,11 +1439,32 @@ RTL changes
 Registers change in both units, so the evidence is the locked bench, bit-exact against the model at
 7.69 ns, and no equivalence proof against release 1.3's units applies. No stage is added and the
 latency constant stays 35 cycles. The new clock gates are the library's ``sg13g2_slgcp_1`` behind the
-project's wrapper, with scan enable as test enable.
+project's wrapper. The ring's gates take scan enable as test enable, and the write data gates take the
+wrapper's test enable (scan enable or BIST active), as its other gates do.
+
+The power section above asks for every gate enable to leave a register one cycle ahead. The new enables
+do not: each entry's enable decodes ``in_valid`` with the write pointer, the valid chain's enable is the
+OR of its bits and ``in_valid``, and the write data gate's enable is ``request & write``. Each is one or
+two levels of logic from registers and the column valid, which itself leaves a register in the window
+stage. The flow times them as every enable (setup to the gate's latch), they had +1.35 ns at placement
+(run 45) and sign-off met setup with +0.424 ns overall (run 46), so we take them as an exception to that
+rule rather than add a cycle of decode registers.
+
+Idle budget
+~~~~~~~~~~~
+
+Idle is bounded twice: at 15% of full-load standard-cell power and at release 1.3's 8.06 mW. With full
+load cut to about 54 mW of cells, 15% allows about 8.1 mW, so the two bounds are nearly the same, and
+release 1.3's own idle would sit at the limit. The ring takes the valid chain off the free-running tree
+(22 flops, about 0.1 mW) and adds 9 gates on it, so the RTL alone leaves idle near 8 mW. What holds it is
+``make check-power``, which now fails a release 1.4 build that idles above 8.06 mW, so any lever that
+rebuilds the tree is measured against idle as well. The region of interest follows idle, since it is
+about half idle and half active columns, and stays under 60% while idle stays under about 17%.
 
 Layout
 ~~~~~~
 
 The flow settings are release 1.3's. Outline, pins and pin order are release 1.3's, taken from its
 routed DEF, and the spare groups and output-side spare multiplexers are placed as in 1.3. Utilization
-is reported against release 1.3's 54.05% within one point.
+is reported against release 1.3's 54.05% within one point, which allows up to 55.05% where release 1.3's
+bound of 53% within two allowed 55.00%.
