@@ -203,7 +203,7 @@ def main():
             entry[0] += i
             entry[1] += s
             entry[2] += l
-            entry[3] += 1 if part == kind else 0
+            entry[3] += 1
             by_unit[units[name]][part] += i + s + l
     total = sum(sum(v[:3]) for v in by_class.values())
     out = []
