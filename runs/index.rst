@@ -388,3 +388,62 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - 0
      - as run 37
      - release_1_3.rst
+   * - 41
+     - power breakdown of release 1.3's routed database (DEF 6bd16386d337) with sign-off's extraction and
+       activity: 123.356 mW by class, unit, SRAM pin group and read-data cone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 140,659 instances
+     - release_1_4.rst
+   * - 42
+     - bench dumps of ``workload`` and ``idle`` on releases 1.2 and 1.3 with their SPEF: idle 5.94 and
+       7.98 mW, full load 106.26 and 122.51 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_4.rst
+   * - 43
+     - release 1.4 first layout to global route: ring of 21 entries, write data on writes; stage
+       estimate 109.01 mW
+     - +0.21 (placement)
+     - 0.000
+     - n/a
+     - none
+     - n/a
+     - 27,279 synthesized
+     - release_1_4.rst
+   * - 44
+     - as 43 with the tree's skew bounded at 0.30 and 0.15 ns: 108.85 and 110.65 mW, more hold buffers; not
+       kept
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - n/a
+     - as run 43
+     - release_1_4.rst
+   * - 45
+     - ring data in banks of three: stage estimate 107.05 mW at global route
+     - +0.21 (placement)
+     - 0.000
+     - n/a
+     - none
+     - n/a
+     - 27,833 synthesized
+     - release_1_4.rst
+   * - 46
+     - whole sign-off of ``fdms_130lp`` with ``--record`` in the working copy (DEF 42c5a4106e4e): every check
+       passes but ``rebuilt`` (views not yet committed); power 110.905 mW, IR 0.21%; own checks pass
+     - +0.424
+     - 0.000
+     - +0.069
+     - none
+     - 0
+     - 27,825 / 39,399 cells
+     - release_1_4.rst
