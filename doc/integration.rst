@@ -786,11 +786,117 @@ Full load rises by 15% with a clock 13% faster. Idle cell power rises by 34% (8.
 12.3% of full load from 10.7%; the runs do not break that difference down by cell. Sign-off's own power check gives 123.3 mW and its static
 drop 0.37% (4.4 mV) against the limit of 3%.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with its full-load power cut from 123.3 to 110.9 mW by sign-off's power check
+(runs 37 and 46): the same function, option bits, pins, pin order, outline, memories, modes, latency and
+clock. It is laid out again from synthesis with a fourth patch, which changes the raw delay line and the
+SRAM wrappers' write data banks (plan, section Release 1.4). Its views carry the tag
+``fdms_1.4_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f_130lp_5863be3``.
+
+What the chip sees change:
+
+- No pin moves. Sign-off's ``frozen`` check holds ports, pins, pin order and outline against release
+  1.3's routed DEF, and the LEF has the same pins, shapes and obstructions.
+- The scan chains are 1,482 to 1,483 flops long (1,479 to 1,480 in 1.3), since the raw delay line's ring
+  adds pointers and an output bank. The chain description in the views lists the new order.
+- Power falls at full load and at idle (table below).
+- The timing views change as below (first entry of each table). The mean register arrival, which a top
+  uses for the block's neighbours, is 2.805 ns for ``clk`` and 2.570 ns for ``pclk`` at the slow corner,
+  1.183 and 1.103 ns at the fast corner (run 46).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Release 1.3, slow
+     - Release 1.4, slow
+     - Release 1.3, fast
+     - Release 1.4, fast
+   * - ``clk`` minimum period
+     - 7.454 ns
+     - 7.341 ns
+     - 3.042 ns
+     - 3.022 ns
+   * - ``clk`` tree, min and max
+     - 1.767, 2.863 ns
+     - 1.885, 3.046 ns
+     - 0.801, 1.227 ns
+     - 0.799, 1.224 ns
+   * - ``in_data[0]`` setup, hold
+     - -1.443, 1.840 ns
+     - -1.524, 1.937 ns
+     - -0.657, 0.828 ns
+     - -0.665, 0.838 ns
+   * - ``clk`` to ``out_red[0]``
+     - 3.704 ns
+     - 3.971 ns
+     - 1.549 ns
+     - 1.638 ns
+   * - ``pclk`` to ``prdata[0]``
+     - 3.093 ns
+     - 3.126 ns
+     - 1.291 ns
+     - 1.321 ns
+
+The output registers' clock-to-output grew by 0.27 ns at the slow corner; against the mean arrival it is
+about 1.17 ns, within the 3.13 ns that the 4.3 ns budget leaves at 7.69 ns after the uncertainty.
+
+What a chip integrator changes: the power budget and the scan pattern length. The constraints are those
+of release 1.3.
+
+Power of release 1.4
+~~~~~~~~~~~~~~~~~~~~
+
+``make check-power`` on the database of release 1.4, at the typical corner, with the testbench's ``clk``
+at 7.69 ns (run 46's database, measured in the working copy).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Cells (mW)
+     - SRAMs, estimate (mW)
+     - Total, estimate (mW)
+     - Share of full-load cell power
+   * - Full load, option bits clear
+     - 53.687
+     - 57.589
+     - 111.276
+     -
+   * - Full load, ``MEDIAN_BYPASS`` set
+     - 53.686
+     - 57.572
+     - 111.257
+     - 100.0%
+   * - Full load, ``SWAP_RED_BLUE`` set
+     - 53.683
+     - 57.572
+     - 111.254
+     - 100.0%
+   * - Idle
+     - 6.775
+     - 0.003
+     - 6.777
+     - 12.6% (at most 15%, and at most 8.06 mW)
+   * - Region of interest
+     - 31.001
+     - 15.151
+     - 46.152
+     - 57.7% (at most 60%)
+
+Against release 1.3, full-load cell power falls by 18% (65.42 to 53.69 mW) and the SRAMs' by 1.3% (their
+write data pins), and idle by 16% (8.06 to 6.78 mW). Sign-off's own power check gives 110.9 mW against
+the goal of 115 mW, and its static drop is 0.21% (2.5 mV).
+
 Open items and known limits
 ---------------------------
 
 - Release 1.3 has +0.226 ns of setup at 7.69 ns, on the count memory's read, and +0.088 ns of hold at the
   fast corner (run 37). Its utilization is 54.05% in the outline of release 1.2.
+- Release 1.4 has +0.424 ns of setup, again on the count memory's read through a buffer shared with the
+  BIST branch, and +0.069 ns of hold at the fast corner (run 46). Its utilization is 54.65%.
 - After a minimum ``rst_n`` pulse, release 1.3 may drop frame starts up to the 17th ``clk`` cycle after the
   release with ``no_config``; release 1.2 may up to the 15th.
 - The first full global route of the routing stage ends one track over on one gcell edge at ``lab2``'s

@@ -447,3 +447,13 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - 0
      - 27,825 / 39,399 cells
      - release_1_4.rst
+   * - 48
+     - the kit's extra DRC rules on the database of run 46 (``signoff/fdms_130lp_extra_rules.toml``,
+       ``--only drc``), 27 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - as run 46
+     - release_1_4.rst

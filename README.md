@@ -8,7 +8,7 @@ differences. It is hardened flat on IHP SG13G2 with eight single-port SRAMs.
 
 ![Routed layout](doc/layout.png)
 
-Four releases are signed off, each with its views in `views/`:
+Five releases are signed off, each with its views in `views/`:
 
 | Release | Commit | What it is | Views tag | Sign-off runs |
 |---|---|---|---|---|
@@ -16,11 +16,12 @@ Four releases are signed off, each with its views in `views/`:
 | 1.1 | 24752e7 | a median bypass bit, an ECO on 1.0's routed database (`eco/fdms_eco1.patch`, `flow/eco.tcl`) | `fdms_1.1_ab7f1da_eco1_d320a57` | 18, 20 |
 | 1.2 | 91c82b0 | a red and blue swap bit, in metal only from 1.1's spare cells (`eco/fdms_eco2.patch`, `flow/eco_metal.tcl`) | `fdms_1.2_ab7f1da_eco1_d320a57_eco2_e1a21ba` | 24, 25 |
 | 1.3 | 9c175b7 | a 130 MHz speed grade of 1.2, laid out again from synthesis at 7.69 ns (`eco/fdms_130.patch`) | `fdms_1.3_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f` | 37, 38, 40 |
+| 1.4 | fb52017 | 1.3 with its power cut to 110.9 mW, laid out again from synthesis (`eco/fdms_130lp.patch`) | `fdms_1.4_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f_130lp_5863be3` | 46, 47 |
 
 Each later release is built in a copy of the checkout under `build/` with the patches applied in order:
-`build/eco1`, `build/eco2` and `build/fdms_130`. Releases 1.1 and 1.2 edit the routed database before them;
-release 1.3 runs the whole flow in its copy with the pins of release 1.2, its own spare groups and a scan
-input flop on each chain. The integration notes are in `doc/integration.rst`, the specification, interface
+`build/eco1`, `build/eco2`, `build/fdms_130` and `build/fdms_130lp`. Releases 1.1 and 1.2 edit the routed
+database before them; release 1.3 runs the whole flow in its copy with the pins of release 1.2, its own
+spare groups and a scan input flop on each chain, and release 1.4 does the same with release 1.3's pins. The integration notes are in `doc/integration.rst`, the specification, interface
 note and design review table in `doc/`, and the run table and run records in `runs/`.
 
 Closed in release 1.1: the median bypass with its registers, review and tests, the ECO stage with spare
@@ -41,44 +42,64 @@ RGB output registers; no cell but a spare that drives nothing (`make check-unloa
 the grade's patch leaves the locked testbench alone (`make grade-scope`); and proofs of the mutant
 survivors that release 1.2 called equivalent (`make mutant-proofs`, two of four prove).
 
+Closed in release 1.4: sign-off power at full load from 123.3 to 110.9 mW against the goal of 115 mW
+(`signoff/fdms_130lp.toml`), from a breakdown of release 1.3 by unit, cell class and SRAM pin group
+(`flow/power_breakdown.tcl`), a plan that weighs each lever, a review and two RTL changes: the raw delay
+line as a ring of registers that clocks one entry per column, and SRAM write data banks that load only
+on writes. Idle power fell from 8.06 to 6.78 mW, and the rise of idle power from 1.2 to 1.3 is broken
+down (the free-running part of 1.3's clock tree). Levers are judged with `make stage-power` at global
+route. The own power check bounds release 1.4's idle at release 1.3's 8.06 mW.
+
 ## Targets and results
 
+Figures of release 1.4 are from run 46 (its whole sign-off with `--record` and the project's checks in
+the working copy) and run 47 (`make signoff` in a clean clone of fb52017; run record of release 1.4).
 Figures of release 1.3 are from runs 37, 38 and 40 (`make signoff` in a clean clone, the release run of
 `fdms_130` that it ends with, and the grade's sign-off, checks and release run again in a clean clone once
 its utilization check no longer held it to the outline's one point; report excerpts in the run record of
 release 1.3), those of release 1.2 from
 runs 24 and 25, those of release 1.1 from runs 18 and 20, and release 1.0's are in the run record of
 release 1.0. Release 1.3 is measured against its own clock of 7.69 ns; every other target is the same for
-all four. Power figures are at the typical corner with the testbench's activity on the routed netlist, at
+all five, release 1.4 with 1.3's clock. Power figures are at the typical corner with the testbench's activity on the routed netlist, at
 each release's clock and with both option bits clear unless stated; the SRAM part rests on the SRAMs'
 abstract Liberty power model and is an estimate.
 
-| Target | Specification | Release 1.3 | Release 1.2 | Release 1.1 | Release 1.0 |
-|---|---|---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.70 ns met in every mode; 7.69 ns for 1.3 | worst setup slack +0.226 ns at 7.69 ns (`func`, `capture`) | +0.554 ns | +0.556 ns | +0.560 ns |
-| Hold, every mode, slow, typical and fast corners | met | +0.088 ns (fast, every mode) | +0.016 ns | +0.012 ns | +0.052 ns |
-| Throughput | 1 pixel per cycle | 1.0 pixel per cycle | 1.0 | 1.0 | 1.0 |
-| Latency constant | at most 48 cycles, fixed for every width | 35 cycles | 35, with either option | 35 | 35 |
-| Size | about 32,000 cells (ceiling 64,000) | 26,342 synthesized, 37,714 placed | 26,405 and 36,039 | 26,338 and 36,039 | 26,106 and 35,185 |
-| Outline | die at most 3,445,381 um2 | 2611.68 x 1319.22 um, 3,445,380 um2, pins of 1.2 | unchanged | same | same |
-| Utilization | 53% | 54.05%, reported in the outline of 1.2 (53% within 2 points for the grade) | 53.66% | 53.66% | 53.29% |
-| Static IR drop | at most 3% per rail | 0.37% (4.4 mV) | 0.30% (3.6 mV) | 0.30% | 0.30% |
-| Idle standard-cell power | at most 15% of full load | 12.3% (8.06 of 65.42 mW) | 10.7% (6.00 of 55.85 mW) | 10.7% | 10.8% |
-| Half-width region of interest | at most 60% of full load | 57.5% (37.64 of 65.42 mW) | 56.8% (31.72 of 55.85 mW) | 56.8% | 56.8% |
-| Power at full load | | 123.8 mW at 130 MHz (cells 65.4, SRAMs 58.3, estimate); 123.7 mW with either option bit set | 107.5 mW (cells 55.9, SRAMs 51.6, estimate); 107.4 mW with either option bit set | 107.4 mW | 106.7 mW |
-| Flops behind clock gates | at least 90% | 91.3% of 5,919 | 91.4% of 5,906 | 91.4% of 5,906 | 91.3% of 5,813 |
-| Scan | four chains, shifted through every chain | chains of 1,479 and 1,480 flops with the scan input flops, no wrong bit | chains of 1,476 and 1,477 flops, no wrong bit | same | 1,453 and 1,454 |
-| DRC and LVS | clean, no waiver | 0 markers, LVS clean; extra rules 0 markers (run 39) | 0 markers, LVS clean; extra rules 0 markers (run 26) | 0 markers; extra rules 0 (run 21) | same; extra rules in run 13 |
-| Routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | signals on Metal2 to Metal5, 0 TopMetal2 shapes | same | same | same |
-| Testbench line and branch coverage | at least 90% | 98.96% and 98.68% | 98.96% and 98.68% | 98.9% and 98.7% | 98.9% and 98.6% |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 28 of 30 and 20 of 20 |
-| Cells that drive nothing, spares aside | none (release 1.3) | 0 | 18 ties | 18 ties | 0 |
-| ECO: cells added, removed, nets rerouted | goals of each ECO's plan | | 0, 0, 149 (goals 0, 0, 300) | 854, 18, 1,149 (2,200, 2,000, 2,500) | |
-| ECO or grade: layers, ports, pins, outline | unchanged (`frozen`) | ports, pins, pin order and outline of 1.2 | unchanged, base layers included | placement kept but 1,356 fillers | |
+| Target | Specification | Release 1.4 | Release 1.3 | Release 1.2 | Release 1.1 | Release 1.0 |
+|---|---|---|---|---|---|---|
+| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.70 ns met in every mode; 7.69 ns for 1.3 | +0.424 ns at 7.69 ns (`func`, `capture`) | worst setup slack +0.226 ns at 7.69 ns (`func`, `capture`) | +0.554 ns | +0.556 ns | +0.560 ns |
+| Hold, every mode, slow, typical and fast corners | met | +0.069 ns (fast, `shift`), 1.3 had +0.088 ns | +0.088 ns (fast, every mode) | +0.016 ns | +0.012 ns | +0.052 ns |
+| Throughput | 1 pixel per cycle | 1.0 | 1.0 pixel per cycle | 1.0 | 1.0 | 1.0 |
+| Latency constant | at most 48 cycles, fixed for every width | 35 | 35 cycles | 35, with either option | 35 | 35 |
+| Size | about 32,000 cells (ceiling 64,000) | 27,825 synthesized, 39,399 placed | 26,342 synthesized, 37,714 placed | 26,405 and 36,039 | 26,338 and 36,039 | 26,106 and 35,185 |
+| Outline | die at most 3,445,381 um2 | that of 1.3, pins of 1.3 | 2611.68 x 1319.22 um, 3,445,380 um2, pins of 1.2 | unchanged | same | same |
+| Utilization | 53% | 54.65%, against 1.3's 54.05% within 1 point (allows 55.05%, where 1.3's band of 53% within 2 allowed 55.00%) | 54.05%, reported in the outline of 1.2 (53% within 2 points for the grade) | 53.66% | 53.66% | 53.29% |
+| Static IR drop | at most 3% per rail | 0.21% (2.5 mV) | 0.37% (4.4 mV) | 0.30% (3.6 mV) | 0.30% | 0.30% |
+| Idle standard-cell power | at most 15% of full load | 12.6% (6.78 mW, at most 8.06 mW) | 12.3% (8.06 of 65.42 mW) | 10.7% (6.00 of 55.85 mW) | 10.7% | 10.8% |
+| Half-width region of interest | at most 60% of full load | 57.7% (31.00 of 53.69 mW) | 57.5% (37.64 of 65.42 mW) | 56.8% (31.72 of 55.85 mW) | 56.8% | 56.8% |
+| Power at full load | | sign-off 110.9 mW (goal at most 115 mW); own check 111.3 mW (cells 53.7, SRAMs 57.6, estimate); 111.3 mW with either option bit set | 123.8 mW at 130 MHz (cells 65.4, SRAMs 58.3, estimate); 123.7 mW with either option bit set | 107.5 mW (cells 55.9, SRAMs 51.6, estimate); 107.4 mW with either option bit set | 107.4 mW | 106.7 mW |
+| Flops behind clock gates | at least 90% | 91.7% of 5,929 | 91.3% of 5,919 | 91.4% of 5,906 | 91.4% of 5,906 | 91.3% of 5,813 |
+| Scan | four chains, shifted through every chain | chains of 1,482 and 1,483 flops, no wrong bit | chains of 1,479 and 1,480 flops with the scan input flops, no wrong bit | chains of 1,476 and 1,477 flops, no wrong bit | same | 1,453 and 1,454 |
+| DRC and LVS | clean, no waiver | 0 markers, LVS clean; extra rules 0 markers (run 48) | 0 markers, LVS clean; extra rules 0 markers (run 39) | 0 markers, LVS clean; extra rules 0 markers (run 26) | 0 markers; extra rules 0 (run 21) | same; extra rules in run 13 |
+| Routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | same | signals on Metal2 to Metal5, 0 TopMetal2 shapes | same | same | same |
+| Testbench line and branch coverage | at least 90% | 98.98% and 98.73% | 98.96% and 98.68% | 98.96% and 98.68% | 98.9% and 98.7% | 98.9% and 98.6% |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 28 of 30 and 20 of 20 |
+| Cells that drive nothing, spares aside | none (release 1.3) | 0 | 0 | 18 ties | 18 ties | 0 |
+| ECO: cells added, removed, nets rerouted | goals of each ECO's plan |  | | 0, 0, 149 (goals 0, 0, 300) | 854, 18, 1,149 (2,200, 2,000, 2,500) | |
+| ECO or grade: layers, ports, pins, outline | unchanged (`frozen`) | ports, pins, pin order and outline of 1.3 | ports, pins, pin order and outline of 1.2 | unchanged, base layers included | placement kept but 1,356 fillers | |
 
 Open items and weaknesses that the runs do not show:
 
-- Release 1.3's worst setup path (+0.226 ns) is the count memory's read. The buffer behind `A_DOUT` drives
+- Release 1.4's timing views fail the project's read-back: 41 port checks show 51 to 69 ps more slack
+  through the views than at sign-off at the slow corner (the hold of 13 `bist_dout` bits in every mode,
+  and the setup of `bist_en` and `bist_men` in `shift`), against a tolerance of 50 ps (release 1.3's
+  largest was 47 ps). Every such check has over 0.9 ns of slack. The cause was not found; an early and
+  late derate that the view writer leaves out of long port paths would give about this much. So
+  `make signoff` ends with an error at `make lp-signoff`'s read-back, and no single `make signoff` of
+  every level has yet ended without error (run record of release 1.4).
+
+- Release 1.4's power rests on the SRAMs' abstract Liberty, which is 52% of it. Its clock-pin energy
+  depends on `A_MEN`, `A_WEN` and `A_REN`, which the analysis weighs by their duties as if independent.
+- Releases 1.3 and 1.4's worst setup path is the count memory's read (+0.226 and +0.424 ns). The buffer behind `A_DOUT` drives
   both the capture flop and the long branch to the BIST read mux, and its slow edge costs the flop about
   0.5 ns of setup. A buffer of its own for the BIST branch would give that back; it is left for a later
   revision (run record of release 1.3).
@@ -153,7 +174,8 @@ for release 1.2 with both patches (`make eco2-function`, `signoff/fdms_eco2.toml
 checks that the grade's patch touches no file of `tb/`, `tests/cases/` or `model/` (`make grade-scope`),
 sees that check fail on a patch that does (`make grade-scope-bad-input`), and runs
 `signoff run signoff/fdms_130.toml --only design,bench,coverage,mutants` in the grade's copy
-(`make grade-function`).
+(`make grade-function`). It does the same for release 1.4's patch (`make lp-scope`,
+`make lp-scope-bad-input`, `make lp-function` with `signoff/fdms_130lp.toml`).
 
 `make signoff` rebuilds everything from the checkout to GDS and runs the whole sign-off, the project's own
 checks (`make checks`, `make check-bad-inputs`), the manifest of the views and their read-back in the timer,
@@ -161,12 +183,14 @@ for release 1.0, then for the ECO of release 1.1 in its patched copy (`make eco-
 `signoff/fdms_eco1.toml` is run from the copy's root, then for the metal-only ECO of release 1.2 in the
 copy with both patches (`make eco2-signoff`, `signoff/fdms_eco2.toml`), and last for the speed grade in
 the copy with all three patches (`make grade-signoff`, `signoff/fdms_130.toml`), followed by its release
-run (`make grade-release`, `signoff run signoff/fdms_130.toml --release`). It takes about two and a quarter
-hours on eight threads and needs `HOME` set to a writable folder: the layout extractor that sign-off runs
+run (`make grade-release`, `signoff run signoff/fdms_130.toml --release`), and last for release 1.4 in the
+copy with all four patches (`make lp-signoff`, `signoff/fdms_130lp.toml`) with its release run
+(`make lp-release`). It takes about three hours on eight threads and needs `HOME` set to a writable folder: the layout extractor that sign-off runs
 for LVS crashed (signal 11) in a run with `HOME` unset and passed with it set, so the target stops at
 once without one. CI runs no LVS and gives its tools an empty `HOME` of their own.
 `make grade-gds`, `make grade-committed-views` and `make grade-picture` build, keep the views of and draw
-the grade, and `make mutant-proofs` runs the equivalence proofs of release 1.2's mutant survivors. `make eco-gds` and `make eco2-gds`
+the grade, `make lp-gds`, `make lp-committed-views` and `make lp-picture` do the same for release 1.4,
+`make stage-power STAGE=5_1_grt` estimates a stage's power on the testbench's full load, and `make mutant-proofs` runs the equivalence proofs of release 1.2's mutant survivors. `make eco-gds` and `make eco2-gds`
 stop after each ECO's layout, `make eco-picture` and `make eco2-picture` draw them, and
 `make eco2-plan-table` writes the spare cell map of the plan.
 `make views` writes the hand-off views into `build/fdms/views`: GDS, LEF, Liberty for each corner, the
