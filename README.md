@@ -92,10 +92,14 @@ Open items and weaknesses that the runs do not show:
 - Release 1.4's timing views fail the project's read-back: 41 port checks show 51 to 69 ps more slack
   through the views than at sign-off at the slow corner (the hold of 13 `bist_dout` bits in every mode,
   and the setup of `bist_en` and `bist_men` in `shift`), against a tolerance of 50 ps (release 1.3's
-  largest was 47 ps). Every such check has over 0.9 ns of slack. The cause was not found; an early and
-  late derate that the view writer leaves out of long port paths would give about this much. So
-  `make signoff` ends with an error at `make lp-signoff`'s read-back, and no single `make signoff` of
-  every level has yet ended without error (run record of release 1.4).
+  largest was 47 ps). Every such check has over 0.9 ns of slack. The views give each output
+  arc one delay, which a top uses for setup and hold alike, and it lies near sign-off's late path: the
+  BIST outputs read 4 to 69 ps less setup slack and 8 to 60 ps more hold slack through the views. Where
+  the `bist_read_data` registers sit far from their pins, as in 1.4, sign-off's early and late paths
+  differ by more than the tolerance. Placing those registers by the south pins, or a view with early
+  arcs of its own, are the fixes left open. So `make signoff` ends with an error at `make lp-signoff`'s
+  read-back, and no single `make signoff` of every level has yet ended without error (run record of
+  release 1.4).
 
 - Release 1.4's power rests on the SRAMs' abstract Liberty, which is 52% of it. Its clock-pin energy
   depends on `A_MEN`, `A_WEN` and `A_REN`, which the analysis weighs by their duties as if independent.
