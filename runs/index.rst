@@ -439,7 +439,8 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - release_1_4.rst
    * - 46
      - whole sign-off of ``fdms_130lp`` with ``--record`` in the working copy (DEF 42c5a4106e4e): every check
-       passes but ``rebuilt`` (views not yet committed); power 110.905 mW, IR 0.21%; own checks pass
+       passes but ``rebuilt`` (views not yet committed); power 110.905 mW, IR 0.21%; own checks pass but the
+       views' read-back (41 port checks over 50 ps optimistic at slow)
      - +0.424
      - 0.000
      - +0.069
