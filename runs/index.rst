@@ -458,3 +458,14 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - 0
      - as run 46
      - release_1_4.rst
+   * - 49
+     - scratch copy of run 46's sources with the BIST read registers moved beside their pins after global
+       placement: BIST outputs read back within 0.037 ns, ``bist_en`` and ``bist_men`` setup in ``shift``
+       still 0.078 and 0.068 ns optimistic; not in the patch
+     - +0.300
+     - 0.000
+     - +0.091
+     - none
+     - n/a
+     - as run 46
+     - release_1_4.rst
