@@ -1468,3 +1468,10 @@ The flow settings are release 1.3's. Outline, pins and pin order are release 1.3
 routed DEF, and the spare groups and output-side spare multiplexers are placed as in 1.3. Utilization
 is reported against release 1.3's 54.05% within one point, which allows up to 55.05% where release 1.3's
 bound of 53% within two allowed 55.00%.
+
+The timing views of release 1.4 read back up to 69 ps more optimistic than sign-off at the slow corner
+on the BIST ports (run record of release 1.4), over the read-back's 50 ps. The views give each output
+arc one delay near the late path and each input check the block's path without the late derate, so long
+port paths show the gap. We will place the BIST read registers beside their pins, which run 49 showed
+brings the BIST outputs within 37 ps, and shorten or re-time the ``bist_en`` and ``bist_men`` paths in
+``shift`` before release 1.4's views are handed off.
