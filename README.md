@@ -8,7 +8,7 @@ differences. It is hardened flat on IHP SG13G2 with eight single-port SRAMs.
 
 ![Routed layout](doc/layout.png)
 
-Five releases are signed off, each with its views in `views/`:
+Four releases are signed off and a fifth, 1.4, passes sign-off but is not yet released, each with its views in `views/`:
 
 | Release | Commit | What it is | Views tag | Sign-off runs |
 |---|---|---|---|---|
@@ -16,7 +16,7 @@ Five releases are signed off, each with its views in `views/`:
 | 1.1 | 24752e7 | a median bypass bit, an ECO on 1.0's routed database (`eco/fdms_eco1.patch`, `flow/eco.tcl`) | `fdms_1.1_ab7f1da_eco1_d320a57` | 18, 20 |
 | 1.2 | 91c82b0 | a red and blue swap bit, in metal only from 1.1's spare cells (`eco/fdms_eco2.patch`, `flow/eco_metal.tcl`) | `fdms_1.2_ab7f1da_eco1_d320a57_eco2_e1a21ba` | 24, 25 |
 | 1.3 | 9c175b7 | a 130 MHz speed grade of 1.2, laid out again from synthesis at 7.69 ns (`eco/fdms_130.patch`) | `fdms_1.3_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f` | 37, 38, 40 |
-| 1.4 | fb52017 | 1.3 with its power cut to 110.9 mW, laid out again from synthesis (`eco/fdms_130lp.patch`) | `fdms_1.4_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f_130lp_5863be3` | 46, 47 |
+| 1.4 (not yet released) | fb52017 | 1.3 with its power cut to 110.9 mW; its views fail the read-back (open items), laid out again from synthesis (`eco/fdms_130lp.patch`) | `fdms_1.4_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f_130lp_5863be3` | 46, 47 |
 
 Each later release is built in a copy of the checkout under `build/` with the patches applied in order:
 `build/eco1`, `build/eco2`, `build/fdms_130` and `build/fdms_130lp`. Releases 1.1 and 1.2 edit the routed
