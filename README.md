@@ -16,7 +16,7 @@ Four releases are signed off and a fifth, 1.4, passes sign-off but is not yet re
 | 1.1 | 24752e7 | a median bypass bit, an ECO on 1.0's routed database (`eco/fdms_eco1.patch`, `flow/eco.tcl`) | `fdms_1.1_ab7f1da_eco1_d320a57` | 18, 20 |
 | 1.2 | 91c82b0 | a red and blue swap bit, in metal only from 1.1's spare cells (`eco/fdms_eco2.patch`, `flow/eco_metal.tcl`) | `fdms_1.2_ab7f1da_eco1_d320a57_eco2_e1a21ba` | 24, 25 |
 | 1.3 | 9c175b7 | a 130 MHz speed grade of 1.2, laid out again from synthesis at 7.69 ns (`eco/fdms_130.patch`) | `fdms_1.3_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f` | 37, 38, 40 |
-| 1.4 (not yet released) | fb52017 | 1.3 with its power cut to 110.9 mW; its views fail the read-back (open items), laid out again from synthesis (`eco/fdms_130lp.patch`) | `fdms_1.4_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f_130lp_5863be3` | 46, 47 |
+| 1.4 (not yet released) | fb52017 | 1.3 with its power cut to 110.9 mW, laid out again from synthesis (`eco/fdms_130lp.patch`); its views fail the read-back (open items) | `fdms_1.4_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f_130lp_5863be3` | 46, 47 |
 
 Each later release is built in a copy of the checkout under `build/` with the patches applied in order:
 `build/eco1`, `build/eco2`, `build/fdms_130` and `build/fdms_130lp`. Releases 1.1 and 1.2 edit the routed
@@ -53,7 +53,8 @@ route. The own power check bounds release 1.4's idle at release 1.3's 8.06 mW.
 ## Targets and results
 
 Figures of release 1.4 are from run 46 (its whole sign-off with `--record` and the project's checks in
-the working copy) and run 47 (`make signoff` in a clean clone of fb52017; run record of release 1.4).
+the working copy, on the same DEF as a clean build); run 47 is `make signoff` in a clean clone of fb52017
+(run record of release 1.4).
 Figures of release 1.3 are from runs 37, 38 and 40 (`make signoff` in a clean clone, the release run of
 `fdms_130` that it ends with, and the grade's sign-off, checks and release run again in a clean clone once
 its utilization check no longer held it to the outline's one point; report excerpts in the run record of
