@@ -1471,7 +1471,8 @@ bound of 53% within two allowed 55.00%.
 
 The timing views of release 1.4 read back up to 69 ps more optimistic than sign-off at the slow corner
 on the BIST ports (run record of release 1.4), over the read-back's 50 ps. The views give each output
-arc one delay near the late path and each input check the block's path without the late derate, so long
-port paths show the gap. We will place the BIST read registers beside their pins, which run 49 showed
-brings the BIST outputs within 37 ps, and shorten or re-time the ``bist_en`` and ``bist_men`` paths in
-``shift`` before release 1.4's views are handed off.
+arc one delay near the late path, so the long paths from the BIST read registers to their pins show the
+gap in hold. We will place the BIST read registers beside their pins, which run 49 showed brings the
+BIST outputs within 37 ps. The setup of ``bist_en`` and ``bist_men`` in ``shift`` stays 68 to 78 ps
+optimistic; the views keep the derates, and their slow wires are the nominal extraction scaled by 1.12,
+which we will compare with sign-off's own slow extraction before release 1.4's views are handed off.

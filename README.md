@@ -97,8 +97,9 @@ Open items and weaknesses that the runs do not show:
   arc one delay, which a top uses for setup and hold alike, and it lies near sign-off's late path: the
   BIST outputs read 4 to 69 ps less setup slack and 8 to 60 ps more hold slack through the views. Where
   the `bist_read_data` registers sit far from their pins, as in 1.4, sign-off's early and late paths
-  differ by more than the tolerance. Placing those registers by the south pins, or a view with early
-  arcs of its own, are the fixes left open. So `make signoff` ends with an error at `make lp-signoff`'s
+  differ by more than the tolerance. Placing those registers by the south pins brings the BIST outputs within
+  37 ps (run 49); the `bist_en` and `bist_men` setup gap, on paths across the die, is not explained (the
+  views keep the derates; their slow wires are scaled from the nominal extraction). So `make signoff` ends with an error at `make lp-signoff`'s
   read-back, and no single `make signoff` of every level has yet ended without error (run record of
   release 1.4).
 
