@@ -470,10 +470,10 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - as run 46
      - release_1_4.rst
    * - 47
-     - ``make signoff`` in a clean clone of fb52017 (started 23:16): SIGNOFF PASS at ``fdms`` (30 passed),
-       ``fdms_eco1``, ``fdms_eco2`` and ``fdms_130`` (31 each), own checks and read-backs of 1.0 to 1.2 pass
-       and fail on their bad inputs; the grade's checks, its release run and release 1.4's part were still
-       running when this row was written, and 1.4's read-back fails as in run 46
+     - ``make signoff`` in a clean clone of fb52017, 210 minutes: SIGNOFF PASS at ``fdms`` (30 passed),
+       ``fdms_eco1``, ``fdms_eco2``, ``fdms_130`` and ``fdms_130lp`` (31 each), both release runs SIGNOFF PASS,
+       DEFs 15056dfac453, 107a69ff1a4a, 7ca1fed2c676, 6bd16386d337 and 42c5a4106e4e; every own check passes
+       but release 1.4's views' read-back (41 port checks) and its bad input, so the make ends with an error
      - as runs 37, 46
      - 0.000
      - as runs 37, 46
