@@ -124,7 +124,7 @@ $(eval $(call content_stamp,cts,flow/config.mk flow/cts_repair.tcl flow/clock_sk
 	constraints/flow.sdc $(TEST_MODE_SDC)))
 $(eval $(call content_stamp,route,flow/config.mk flow/global_route.tcl flow/detail_route.tcl flow/test_modes.tcl \
 	constraints/flow.sdc $(TEST_MODE_SDC)))
-$(eval $(call content_stamp,views,flow/views.tcl $(MODE_SDC)))
+$(eval $(call content_stamp,views,flow/views.tcl flow/extract.tcl $(MODE_SDC)))
 
 .PHONY: FORCE
 FORCE:
@@ -320,10 +320,16 @@ SHIFT_LIBERTY = 0
 SHIFT_SDC = constraints/shift.sdc
 SHIFT_VIEWS = $(if $(filter 1,$(SHIFT_LIBERTY)),shift_slow shift_fast)
 
+# From release 1.4 on, the views' parasitics are extracted from the routed DEF by OpenROAD's extractor,
+# as sign-off extracts its own. The router's extraction of release 1.4's layout read 6.3% more
+# capacitance (median over nets) than sign-off's with the same rules, which made its views up to 69 ps
+# optimistic at the slow corner (run 50). Releases 1.0 to 1.3 keep the views that they were released with.
+VIEW_OPEN_EXTRACTION = $(if $(filter $(LP_NAME),$(GRADE)),1,0)
+
 # The views are written again whenever the set of views or what they name as their source changes.
 $(SUMS)/view_set.sum: FORCE
 	@mkdir -p $(SUMS)
-	@echo "mode views: $(SHIFT_VIEWS); source: $(VIEW_SOURCE)" > $@.new
+	@echo "mode views: $(SHIFT_VIEWS); source: $(VIEW_SOURCE); open extraction: $(VIEW_OPEN_EXTRACTION)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # $(call write_view,VIEW,LIBERTY,ENVIRONMENT)
@@ -336,11 +342,18 @@ endef
 
 views: $(VIEWS)/fdms.v
 
-$(VIEWS)/$(VIEW_TAG).v: $(FINAL_GDS) $(SUMS)/views.sum $(SUMS)/view_scripts.sum $(SUMS)/view_set.sum
+$(VIEWS)/$(VIEW_TAG).v: $(FINAL_DEF) $(FINAL_GDS) $(SUMS)/views.sum $(SUMS)/view_scripts.sum $(SUMS)/view_set.sum
 	@test -n "$(RTL_COMMIT)" || { echo "views: no commit has changed rtl/, so the views have no tag"; exit 1; }
 	@test -n "$(ECO)$(GRADE)" || git diff --quiet HEAD -- rtl/ || { echo "views: rtl/ differs from its commit $(RTL_COMMIT)"; exit 1; }
 	rm -rf $(VIEWS) $(VIEW_WORK) && mkdir -p $(VIEWS) $(VIEW_WORK)
+ifeq ($(VIEW_OPEN_EXTRACTION),1)
+	LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" EXTRACT_DEF=$(FINAL_DEF) EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  EXTRACT_SPEF=$(VIEW_WORK)/extracted.spef openroad -exit -no_init -no_splash flow/extract.tcl \
+	  > $(LOGS)/views_extract.log 2>&1 || { tail -5 $(LOGS)/views_extract.log; exit 1; }
+	$(call write_view,layout,$(TYP_LIBS),VIEW_SPEF=$(VIEW_WORK)/extracted.spef)
+else
 	$(call write_view,layout,$(TYP_LIBS))
+endif
 	grep -v "^set_driving_cell" $(FLOW_SDC) > $(VIEW_WORK)/timing_view.sdc
 	$(call write_view,slow,$(SLOW_LIBS))
 	$(call write_view,typ,$(TYP_LIBS))

@@ -61,23 +61,29 @@ if {$view eq "layout"} {
     "END UNITS" "END UNITS\n\nPROPERTYDEFINITIONS\n  MACRO release STRING ;\n  MACRO rtl_commit STRING ;\nEND PROPERTYDEFINITIONS" \
     "END fdms" "  PROPERTY release \"$release\" ;\n  PROPERTY rtl_commit \"$commit\" ;\nEND fdms"]
 
-  # The flow's wire settings leave Via1 to TopVia2 at a tenth of the kit's resistance. Extraction
-  # takes the technology LEF's values back, as sign-off does.
-  set tech [open [lindex $::env(LEF_FILES) 0] r]
-  set cut 0
-  foreach line [split [read $tech] \n] {
-    if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
-      set cut 0
-    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-      set cut 1
-    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  # From release 1.4 on, the parasitics come from flow/extract.tcl (VIEW_SPEF), which extracts the
+  # routed DEF as sign-off does. Earlier releases keep the extraction below, which their views came from.
+  if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+    file copy -force $::env(VIEW_SPEF) $work/fdms.spef
+  } else {
+    # The flow's wire settings leave Via1 to TopVia2 at a tenth of the kit's resistance. Extraction
+    # takes the technology LEF's values back, as sign-off does.
+    set tech [open [lindex $::env(LEF_FILES) 0] r]
+    set cut 0
+    foreach line [split [read $tech] \n] {
+      if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
+        set cut 0
+      } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+        set cut 1
+      } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+      }
     }
-  }
-  close $tech
+    close $tech
 
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $work/fdms.spef
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $work/fdms.spef
+  }
   tagged_copy $work/fdms.spef $views/$tag.spef "" "" [dict create \
     "\\*PROGRAM *" "*PROGRAM \"flow/views.tcl\"" \
     "\\*VERSION *" "*VERSION \"$release $commit\""]
