@@ -1469,10 +1469,12 @@ routed DEF, and the spare groups and output-side spare multiplexers are placed a
 is reported against release 1.3's 54.05% within one point, which allows up to 55.05% where release 1.3's
 bound of 53% within two allowed 55.00%.
 
-The timing views of release 1.4 read back up to 69 ps more optimistic than sign-off at the slow corner
-on the BIST ports (run record of release 1.4), over the read-back's 50 ps. The views give each output
-arc one delay near the late path, so the long paths from the BIST read registers to their pins show the
-gap in hold. We will place the BIST read registers beside their pins, which run 49 showed brings the
-BIST outputs within 37 ps. The setup of ``bist_en`` and ``bist_men`` in ``shift`` stays 68 to 78 ps
-optimistic; the views keep the derates, and their slow wires are the nominal extraction scaled by 1.12,
-which we will compare with sign-off's own slow extraction before release 1.4's views are handed off.
+The timing views of release 1.4 first read back up to 69 ps more optimistic than sign-off at the slow
+corner on the BIST ports (run 46), over the read-back's 50 ps. The cause was the views' extraction, not
+their modelling (run 50): the router's extractor reads a median 6.3% more capacitance than OpenROAD's
+with the same rules on the same layout, and sign-off extracts with OpenROAD. The views' arcs carry the
+longer clock latency and wire delay, so the long paths from the BIST read registers to their pins, and
+from ``bist_en`` and ``bist_men`` to the far memories, showed the gap. From release 1.4 on, the views'
+parasitics come from OpenROAD's extraction of the final DEF (``flow/extract.tcl``), whose SPEF equals
+sign-off's; the views then read back within 43 ps at every mode and corner, and the BIST read registers
+stay where the placer put them. Releases 1.0 to 1.3 keep the views that they were released with.

@@ -481,3 +481,14 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - 0
      - as runs 37, 46
      - release_1_4.rst
+   * - 50
+     - read-back gap of run 46 traced to the router's extraction (median capacitance 6.3% above sign-off's
+       with the same rules); release 1.4's views extracted by OpenROAD from the final DEF
+       (``flow/extract.tcl``) read back within 0.043 ns at every mode and corner; bad input fails
+     - as run 46
+     - 0.000
+     - as run 46
+     - none
+     - n/a
+     - as run 46
+     - release_1_4.rst
