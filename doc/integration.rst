@@ -805,6 +805,10 @@ What the chip sees change:
 - The timing views change as below (first entry of each table). The mean register arrival, which a top
   uses for the block's neighbours, is 2.805 ns for ``clk`` and 2.570 ns for ``pclk`` at the slow corner,
   1.183 and 1.103 ns at the fast corner (run 46).
+- Release 1.4's views take their parasitics from OpenROAD's extraction of the final DEF, which is
+  sign-off's; those of release 1.3 and earlier from the router's, which read about 6% more capacitance
+  (run 50). Part of each change below is that difference: on release 1.4's own layout the router's
+  extraction gave ``clk`` to ``out_red[0]`` 3.971 ns at slow and a minimum period of 7.341 ns.
 
 .. list-table::
    :header-rows: 1
@@ -816,32 +820,33 @@ What the chip sees change:
      - Release 1.4, fast
    * - ``clk`` minimum period
      - 7.454 ns
-     - 7.341 ns
+     - 7.268 ns
      - 3.042 ns
-     - 3.022 ns
+     - 2.997 ns
    * - ``clk`` tree, min and max
      - 1.767, 2.863 ns
-     - 1.885, 3.046 ns
+     - 1.862, 2.990 ns
      - 0.801, 1.227 ns
-     - 0.799, 1.224 ns
+     - 0.793, 1.213 ns
    * - ``in_data[0]`` setup, hold
      - -1.443, 1.840 ns
-     - -1.524, 1.937 ns
+     - -1.499, 1.908 ns
      - -0.657, 0.828 ns
-     - -0.665, 0.838 ns
+     - -0.657, 0.830 ns
    * - ``clk`` to ``out_red[0]``
      - 3.704 ns
-     - 3.971 ns
+     - 3.936 ns
      - 1.549 ns
-     - 1.638 ns
+     - 1.628 ns
    * - ``pclk`` to ``prdata[0]``
      - 3.093 ns
-     - 3.126 ns
+     - 3.113 ns
      - 1.291 ns
-     - 1.321 ns
+     - 1.317 ns
 
-The output registers' clock-to-output grew by 0.27 ns at the slow corner; against the mean arrival it is
-about 1.17 ns, within the 3.13 ns that the 4.3 ns budget leaves at 7.69 ns after the uncertainty.
+The output registers' clock-to-output grew by 0.23 ns at the slow corner; against the mean arrival it is
+about 1.13 ns, within the 3.13 ns that the 4.3 ns budget leaves at 7.69 ns after the uncertainty. The
+views read back against sign-off's port checks within 0.043 ns at every mode and corner (run 50).
 
 What a chip integrator changes: the power budget and the scan pattern length. The constraints are those
 of release 1.3.
