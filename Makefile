@@ -342,7 +342,7 @@ endef
 
 views: $(VIEWS)/fdms.v
 
-$(VIEWS)/$(VIEW_TAG).v: $(FINAL_DEF) $(FINAL_GDS) $(SUMS)/views.sum $(SUMS)/view_scripts.sum $(SUMS)/view_set.sum
+$(VIEWS)/$(VIEW_TAG).v: $(FINAL_GDS) $(SUMS)/views.sum $(SUMS)/view_scripts.sum $(SUMS)/view_set.sum
 	@test -n "$(RTL_COMMIT)" || { echo "views: no commit has changed rtl/, so the views have no tag"; exit 1; }
 	@test -n "$(ECO)$(GRADE)" || git diff --quiet HEAD -- rtl/ || { echo "views: rtl/ differs from its commit $(RTL_COMMIT)"; exit 1; }
 	rm -rf $(VIEWS) $(VIEW_WORK) && mkdir -p $(VIEWS) $(VIEW_WORK)
