@@ -492,3 +492,14 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - n/a
      - as run 46
      - release_1_4.rst
+   * - 51
+     - ``make signoff`` in a clean clone of 9b7fa29: SIGNOFF PASS at ``fdms`` and its checks and read-back
+       pass, then release 1.1's views stop (``No rule to make target 'build/fdms/final.def'``): the views
+       listed the final DEF as a prerequisite, which no rule makes; removed in 1a67e46
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_4.rst
