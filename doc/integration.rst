@@ -855,7 +855,7 @@ Power of release 1.4
 ~~~~~~~~~~~~~~~~~~~~
 
 ``make check-power`` on the database of release 1.4, at the typical corner, with the testbench's ``clk``
-at 7.69 ns (run 46's database, measured in the working copy).
+at 7.69 ns, on the parasitics of the views (OpenROAD's extraction, equal to sign-off's), run 53.
 
 .. list-table::
    :header-rows: 1
@@ -866,40 +866,45 @@ at 7.69 ns (run 46's database, measured in the working copy).
      - Total, estimate (mW)
      - Share of full-load cell power
    * - Full load, option bits clear
-     - 53.687
-     - 57.589
-     - 111.276
+     - 53.398
+     - 57.587
+     - 110.986
      -
    * - Full load, ``MEDIAN_BYPASS`` set
-     - 53.686
-     - 57.572
-     - 111.257
+     - 53.397
+     - 57.570
+     - 110.967
      - 100.0%
    * - Full load, ``SWAP_RED_BLUE`` set
-     - 53.683
-     - 57.572
-     - 111.254
+     - 53.394
+     - 57.570
+     - 110.964
      - 100.0%
    * - Idle
-     - 6.775
+     - 6.736
      - 0.003
-     - 6.777
+     - 6.739
      - 12.6% (at most 15%, and at most 8.06 mW)
    * - Region of interest
-     - 31.001
+     - 30.836
      - 15.151
-     - 46.152
+     - 45.987
      - 57.7% (at most 60%)
 
-Against release 1.3, full-load cell power falls by 18% (65.42 to 53.69 mW) and the SRAMs' by 1.3% (their
-write data pins), and idle by 16% (8.06 to 6.78 mW). Sign-off's own power check gives 110.9 mW against
-the goal of 115 mW, and its static drop is 0.21% (2.5 mV).
+Against release 1.3, full-load cell power falls by 18% (65.42 to 53.40 mW) and the SRAMs' by 1.3% (their
+write data pins), and idle by 16% (8.06 to 6.74 mW). Release 1.3's figures rest on the router's
+extraction, which reads about 6% more wire capacitance (run 50); on release 1.4's layout that extraction
+gave cells 53.687 mW at full load and 6.775 mW at idle (run 46). Sign-off's own power check gives 110.9 mW
+against the goal of 115 mW, and its static drop is 0.21% (2.5 mV).
 
 Open items and known limits
 ---------------------------
 
 - Release 1.3 has +0.226 ns of setup at 7.69 ns, on the count memory's read, and +0.088 ns of hold at the
   fast corner (run 37). Its utilization is 54.05% in the outline of release 1.2.
+- The views of releases 1.0 to 1.3 carry the router's extraction, about 6% more wire capacitance than
+  sign-off's (measured on release 1.4's layout, run 50); their read-backs pass within 50 ps, and they
+  are not written again. Release 1.4's views carry sign-off's extraction.
 - Release 1.4 has +0.424 ns of setup, again on the count memory's read through a buffer shared with the
   BIST branch, and +0.069 ns of hold at the fast corner (run 46). Its utilization is 54.65%.
 - After a minimum ``rst_n`` pulse, release 1.3 may drop frame starts up to the 17th ``clk`` cycle after the

@@ -503,3 +503,24 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - n/a
      - n/a
      - release_1_4.rst
+   * - 52
+     - ``make signoff`` in a clean clone of 1a67e46 (record in release_1_4.rst once it ends)
+     - as runs 37, 46
+     - 0.000
+     - as runs 37, 46
+     - none
+     - 0
+     - as runs 37, 46
+     - release_1_4.rst
+   * - 53
+     - in the clone of run 51 brought to 1a67e46, at 4 threads: ``make lp-views`` (releases 1.1 to 1.4 built
+       again, DEFs 6bd16386d337 and 42c5a4106e4e, views equal to the committed ones) and ``make
+       lp-signoff``: SIGNOFF PASS ``fdms_130lp`` (31 passed), every own check passes and fails on its bad
+       input, read-back PASS (largest +0.043 ns); own power at full load 110.986 mW, idle 6.736 mW
+     - +0.424
+     - 0.000
+     - +0.069
+     - none
+     - 0
+     - 27,825 / 39,399 cells
+     - release_1_4.rst
