@@ -504,7 +504,10 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - n/a
      - release_1_4.rst
    * - 52
-     - ``make signoff`` in a clean clone of 1a67e46 (record in release_1_4.rst once it ends)
+     - ``make signoff`` in a clean clone of 1a67e46, 211 minutes, ends without error: SIGNOFF PASS at
+       ``fdms`` (30 passed), ``fdms_eco1``, ``fdms_eco2``, ``fdms_130`` and ``fdms_130lp`` (31 each), both
+       release runs SIGNOFF PASS, every own check and read-back passes and fails on its bad input; DEFs
+       15056dfac453, 107a69ff1a4a, 7ca1fed2c676, 6bd16386d337 and 42c5a4106e4e
      - as runs 37, 46
      - 0.000
      - as runs 37, 46

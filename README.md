@@ -8,7 +8,7 @@ differences. It is hardened flat on IHP SG13G2 with eight single-port SRAMs.
 
 ![Routed layout](doc/layout.png)
 
-Four releases are signed off and a fifth, 1.4, passes sign-off but is not yet released, each with its views in `views/`:
+Five releases are signed off, each with its views in `views/`:
 
 | Release | Commit | What it is | Views tag | Sign-off runs |
 |---|---|---|---|---|
@@ -16,7 +16,7 @@ Four releases are signed off and a fifth, 1.4, passes sign-off but is not yet re
 | 1.1 | 24752e7 | a median bypass bit, an ECO on 1.0's routed database (`eco/fdms_eco1.patch`, `flow/eco.tcl`) | `fdms_1.1_ab7f1da_eco1_d320a57` | 18, 20 |
 | 1.2 | 91c82b0 | a red and blue swap bit, in metal only from 1.1's spare cells (`eco/fdms_eco2.patch`, `flow/eco_metal.tcl`) | `fdms_1.2_ab7f1da_eco1_d320a57_eco2_e1a21ba` | 24, 25 |
 | 1.3 | 9c175b7 | a 130 MHz speed grade of 1.2, laid out again from synthesis at 7.69 ns (`eco/fdms_130.patch`) | `fdms_1.3_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f` | 37, 38, 40 |
-| 1.4 (not yet released) | fb52017 | 1.3 with its power cut to 110.9 mW, laid out again from synthesis (`eco/fdms_130lp.patch`); its views fail the read-back (open items) | `fdms_1.4_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f_130lp_5863be3` | 46, 47 |
+| 1.4 | 1a67e46 | 1.3 with its power cut to 110.9 mW, laid out again from synthesis (`eco/fdms_130lp.patch`) | `fdms_1.4_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f_130lp_5863be3` | 46, 52, 53 |
 
 Each later release is built in a copy of the checkout under `build/` with the patches applied in order:
 `build/eco1`, `build/eco2`, `build/fdms_130` and `build/fdms_130lp`. Releases 1.1 and 1.2 edit the routed
@@ -48,13 +48,15 @@ Closed in release 1.4: sign-off power at full load from 123.3 to 110.9 mW agains
 line as a ring of registers that clocks one entry per column, and SRAM write data banks that load only
 on writes. Idle power fell from 8.06 to 6.78 mW, and the rise of idle power from 1.2 to 1.3 is broken
 down (the free-running part of 1.3's clock tree). Levers are judged with `make stage-power` at global
-route. The own power check bounds release 1.4's idle at release 1.3's 8.06 mW.
+route. The own power check bounds release 1.4's idle at release 1.3's 8.06 mW. Release 1.4's views take
+their parasitics from OpenROAD's extraction of the routed DEF, which equals sign-off's, and read back
+within 43 ps (runs 50 and 53), and one `make signoff` of every level ended without error (run 52).
 
 ## Targets and results
 
-Figures of release 1.4 are from run 46 (its whole sign-off with `--record` and the project's checks in
-the working copy, on the same DEF as a clean build); run 47 is `make signoff` in a clean clone of fb52017
-(run record of release 1.4).
+Figures of release 1.4 are from run 46 (its whole sign-off with `--record` in the working copy, on the
+same DEF as a clean build) and run 53 (its own checks on the views' new parasitics); run 52 is `make
+signoff` in a clean clone of 1a67e46 (run record of release 1.4).
 Figures of release 1.3 are from runs 37, 38 and 40 (`make signoff` in a clean clone, the release run of
 `fdms_130` that it ends with, and the grade's sign-off, checks and release run again in a clean clone once
 its utilization check no longer held it to the outline's one point; report excerpts in the run record of
@@ -75,9 +77,9 @@ abstract Liberty power model and is an estimate.
 | Outline | die at most 3,445,381 um2 | that of 1.3, pins of 1.3 | 2611.68 x 1319.22 um, 3,445,380 um2, pins of 1.2 | unchanged | same | same |
 | Utilization | 53% | 54.65%, against 1.3's 54.05% within 1 point (allows 55.05%, where 1.3's band of 53% within 2 allowed 55.00%) | 54.05%, reported in the outline of 1.2 (53% within 2 points for the grade) | 53.66% | 53.66% | 53.29% |
 | Static IR drop | at most 3% per rail | 0.21% (2.5 mV) | 0.37% (4.4 mV) | 0.30% (3.6 mV) | 0.30% | 0.30% |
-| Idle standard-cell power | at most 15% of full load | 12.6% (6.78 mW, at most 8.06 mW) | 12.3% (8.06 of 65.42 mW) | 10.7% (6.00 of 55.85 mW) | 10.7% | 10.8% |
-| Half-width region of interest | at most 60% of full load | 57.7% (31.00 of 53.69 mW) | 57.5% (37.64 of 65.42 mW) | 56.8% (31.72 of 55.85 mW) | 56.8% | 56.8% |
-| Power at full load | | sign-off 110.9 mW (goal at most 115 mW); own check 111.3 mW (cells 53.7, SRAMs 57.6, estimate); 111.3 mW with either option bit set | 123.8 mW at 130 MHz (cells 65.4, SRAMs 58.3, estimate); 123.7 mW with either option bit set | 107.5 mW (cells 55.9, SRAMs 51.6, estimate); 107.4 mW with either option bit set | 107.4 mW | 106.7 mW |
+| Idle standard-cell power | at most 15% of full load | 12.6% (6.74 mW, at most 8.06 mW) | 12.3% (8.06 of 65.42 mW) | 10.7% (6.00 of 55.85 mW) | 10.7% | 10.8% |
+| Half-width region of interest | at most 60% of full load | 57.7% (30.84 of 53.40 mW) | 57.5% (37.64 of 65.42 mW) | 56.8% (31.72 of 55.85 mW) | 56.8% | 56.8% |
+| Power at full load | | sign-off 110.9 mW (goal at most 115 mW); own check 111.0 mW (cells 53.4, SRAMs 57.6, estimate); 111.0 mW with either option bit set | 123.8 mW at 130 MHz (cells 65.4, SRAMs 58.3, estimate); 123.7 mW with either option bit set | 107.5 mW (cells 55.9, SRAMs 51.6, estimate); 107.4 mW with either option bit set | 107.4 mW | 106.7 mW |
 | Flops behind clock gates | at least 90% | 91.7% of 5,929 | 91.3% of 5,919 | 91.4% of 5,906 | 91.4% of 5,906 | 91.3% of 5,813 |
 | Scan | four chains, shifted through every chain | chains of 1,482 and 1,483 flops, no wrong bit | chains of 1,479 and 1,480 flops with the scan input flops, no wrong bit | chains of 1,476 and 1,477 flops, no wrong bit | same | 1,453 and 1,454 |
 | DRC and LVS | clean, no waiver | 0 markers, LVS clean; extra rules 0 markers (run 48) | 0 markers, LVS clean; extra rules 0 markers (run 39) | 0 markers, LVS clean; extra rules 0 markers (run 26) | 0 markers; extra rules 0 (run 21) | same; extra rules in run 13 |
@@ -90,18 +92,11 @@ abstract Liberty power model and is an estimate.
 
 Open items and weaknesses that the runs do not show:
 
-- Release 1.4's timing views fail the project's read-back: 41 port checks show 51 to 69 ps more slack
-  through the views than at sign-off at the slow corner (the hold of 13 `bist_dout` bits in every mode,
-  and the setup of `bist_en` and `bist_men` in `shift`), against a tolerance of 50 ps (release 1.3's
-  largest was 47 ps). Every such check has over 0.9 ns of slack. The views give each output
-  arc one delay, which a top uses for setup and hold alike, and it lies near sign-off's late path: the
-  BIST outputs read 4 to 69 ps less setup slack and 8 to 60 ps more hold slack through the views. Where
-  the `bist_read_data` registers sit far from their pins, as in 1.4, sign-off's early and late paths
-  differ by more than the tolerance. Placing those registers by the south pins brings the BIST outputs within
-  37 ps (run 49); the `bist_en` and `bist_men` setup gap, on paths across the die, is not explained (the
-  views keep the derates; their slow wires are scaled from the nominal extraction). So `make signoff` ends with an error at `make lp-signoff`'s
-  read-back, and no single `make signoff` of every level has yet ended without error (run record of
-  release 1.4).
+- The views of releases 1.0 to 1.3 keep the router's extraction, whose wire capacitance was a median
+  6.3% above sign-off's on release 1.4's layout (run 50). Their read-backs pass within 50 ps, and they
+  are not written again, since they are released; the own power figures of 1.0 to 1.3 rest on it too.
+  Release 1.4's own figures are on sign-off's extraction (cells 53.40 mW at full load, where the
+  router's extraction gave 53.69 mW, run 46).
 
 - Release 1.4's power rests on the SRAMs' abstract Liberty, which is 52% of it. Its clock-pin energy
   depends on `A_MEN`, `A_WEN` and `A_REN`, which the analysis weighs by their duties as if independent.
