@@ -17,8 +17,11 @@ def strip_prefix(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("patch")
-    parser.add_argument("--locked", action="append", required=True, help="folder that the patch must not touch")
+    parser.add_argument("--locked", action="append", default=[], help="folder that the patch must not touch")
+    parser.add_argument("--allowed", action="append", default=[], help="folder or file that the patch may touch")
     args = parser.parse_args()
+    if bool(args.locked) == bool(args.allowed):
+        parser.error("give either --locked or --allowed paths")
 
     files = set()
     with open(args.patch) as patch:
@@ -32,10 +35,15 @@ def main():
         print(f"patch scope: FAIL no file header read in {args.patch}")
         return 1
 
-    touched = sorted(path for path in files if any(path.startswith(folder) for folder in args.locked))
+    if args.locked:
+        touched = sorted(path for path in files if any(path.startswith(folder) for folder in args.locked))
+        where = f"in {', '.join(args.locked)}"
+    else:
+        touched = sorted(path for path in files if not any(path.startswith(allowed) for allowed in args.allowed))
+        where = f"outside {', '.join(args.allowed)}"
     for path in touched:
         print(f"patch scope: FAIL {args.patch} changes {path}")
-    print(f"patch scope: {len(files)} files in {args.patch}, {len(touched)} in {', '.join(args.locked)}")
+    print(f"patch scope: {len(files)} files in {args.patch}, {len(touched)} {where}")
     return 1 if touched else 0
 
 
