@@ -1478,3 +1478,86 @@ from ``bist_en`` and ``bist_men`` to the far memories, showed the gap. From rele
 parasitics come from OpenROAD's extraction of the final DEF (``flow/extract.tcl``), whose SPEF equals
 sign-off's; the views then read back within 43 ps at every mode and corner, and the BIST read registers
 stay where the placer put them. Releases 1.0 to 1.3 keep the views that they were released with.
+
+Release 2.0: wide-line derivative
+---------------------------------
+
+The camera line gains a sensor of 2048 pixels a line, 2048 x 1536 at 30 frames/s. That is the pixel rate
+of 1024 x 1024 at 90 frames/s, so the core clock stays at 8.70 ns and one pixel per cycle. Release 2.0,
+the level ``fdms_wide``, is the function of release 1.4 for lines of 64 to 2048 pixels, with the eight
+line-buffer memories twice as deep. It is built in a copy that carries the four released patches and a
+fifth, ``eco/fdms_wide.patch``, and is laid out from synthesis in an outline of its own. Releases 1.0 to 1.4
+stay as they are.
+
+What changes
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Releases 1.0 to 1.4
+     - Release 2.0
+   * - Line width W
+     - 64 to 1024, odd values included
+     - 64 to 2048, odd values included
+   * - ``raw0``, ``raw1``, ``lab0`` to ``lab2``, ``median0``, ``median1``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``, 784.48 x 191.34 um
+     - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``, 784.48 x 336.46 um
+   * - ``count``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``, 416.64 x 191.34 um
+     - ``RM_IHPSG13_1P_1024x32_c2_bm_bist``, 416.64 x 336.46 um
+   * - Word address and ``bist_addr``
+     - 9 bits, ``bist_addr[8:0]``
+     - 10 bits, ``bist_addr[9:0]``
+   * - ``WIDTH`` and ``ACTIVE_WIDTH``
+     - bits 10:0
+     - bits 11:0
+   * - ``MAX_WIDTH`` at 0x038
+     - unlisted: reads 0 and answers with ``pslverr``
+     - read only, reads 2048 (0x800)
+   * - Core clock
+     - 8.70 ns (7.69 ns in releases 1.3 and 1.4)
+     - 8.70 ns
+   * - SRAM read clock-to-output, slow corner
+     - 6.42 ns (512x64), 6.38 ns (512x32)
+     - 7.27 ns (1024x64), 7.25 ns (1024x32)
+
+Everything else is that of release 1.4: heights, phases, both option bits, the blanking rules, the error
+flags and their handling, the reset behaviour and the latency constant of 35 cycles for every width. Each
+memory keeps its word contents, the pair-per-word packing, the alternation of reads and writes and the
+row bookkeeping. Only the word addresses and the column counters grow by a bit. Every other port keeps its
+name and width.
+
+What software sees
+~~~~~~~~~~~~~~~~~~
+
+- A width of 1024 or less is programmed the same way on both parts. ``WIDTH`` keeps every written bit of
+  bits 11:0, and ``COMMIT`` accepts 64 to 2048, so a staged width of 1025 to 2048 that the base part
+  rejects with ``commit_rejected`` is accepted here. A staged value above 2048 is rejected on both.
+- ``MAX_WIDTH`` tells the parts apart. Software reads 0x038: the derivative answers 2048 without an error,
+  and releases 1.0 to 1.4 answer 0 with ``pslverr``. A write to ``MAX_WIDTH`` is ignored and answers with
+  ``pslverr``, as for every read-only register. ``ID`` keeps its value 0x46444D53.
+- At W = 2048 with the minimum blanking a frame of 1536 rows takes 1541 line periods of 2064 cycles,
+  which is 27.7 ms at 115 MHz and allows 36 frames per second, above the sensor's 30.
+- The reset figures are those of releases 1.0 to 1.2 at 8.70 ns (section Resets): after a minimum ``rst_n``
+  pulse every frame start sampled from the 16th ``clk`` cycle after the release is accepted, at every
+  ``pclk`` phase.
+
+BIST
+~~~~
+
+``bist_addr[9:0]`` reaches every word of every memory. The bench writes all 1024 words of each memory with
+data derived from the address, such that words a and a^512 differ, and then reads all 1024 back. A test
+that writes and reads only one half passes with the top address bit tied low at the macro, since both
+halves then land on the same words.
+
+Units that change
+~~~~~~~~~~~~~~~~~
+
+The registers that widen are the staging, committed, held and active width fields, the line control's
+column and line-period counters, the buffers' column counters and word addresses, and the BIST address
+path. The memory wrappers are new files for the 1024-word macros, with the behaviour of release 1.4's
+wrappers. No equivalence proof against release 1.4 applies to a unit whose registers widen, so the bench
+covers each of them at widths above 1024. The list of units that change only in width follows from the
+RTL freeze of the derivative (section Wide-line RTL freeze).
