@@ -12,6 +12,11 @@ limits and the plan with its first placement and first layouts (runs 27 to 31). 
 the review of the power recovery of release 1.4, which had the requirements, the limits, the plan with
 the breakdown (runs 41 to 45) and the patched RTL, and ran the old and new raw delay lines side by side on
 random streams with gaps and a reset in mid-stream (no difference in 9,484 cycles; 912 with a ring of 20).
+Rows 52 to 54 are faults of the wide-line derivative's work order, found before it was written, and
+rows 55 to 59 come from the review of the derivative's plan, which had the requirements, the architecture
+plan, the derivative's limits and the specification's section Release 2.0, and worked widths 2048 and 2047
+at the last word of a line, width commits between 1024 and 2048, BIST at address 1023 and across
+``bist_en`` edges, the read path and flush timing at 2048, and idle power with the deeper memories.
 Every fix below is part of the specification.
 
 The last column names the test or run that covers the case. A run of the testbench is written as
@@ -411,3 +416,61 @@ Cases found later
      - minor
      - Stated in the plan and the README; the release measures 54.65%.
      - ``make check-utilization`` (run 46).
+   * - 52
+     - BIST writes and reads only addresses 512 to 1023 with distinct data. With ``A_BIST_ADDR[9]`` tied low
+       (the base part's 9-bit gating kept), a write to 512+k lands in word k and the read of 512+k returns
+       it, so the test passes; a bit stuck high or wired to bit 8 passes too.
+     - serious
+     - The derivative's BIST run writes all 1024 words of every SRAM with data derived from the address, so
+       that words a and a^512 differ, and then reads all 1024 back.
+     - ``+test=bist`` of release 2.0, which fails on a copy with the top address bit tied low at one macro.
+   * - 53
+     - The ``blanking_short`` mutant drops ``current_state != IDLE``. A test of 15 against 16 blanking cycles
+       runs inside a frame, where that term is 1 anyway, so the mutant survives; it is equivalent if
+       ``since_start`` is at least the width plus 16 in IDLE in every reachable state, so no test can catch it.
+     - serious
+     - A decided proof: the IDLE invariant and its FLUSH facts proved by induction, then the equivalence under
+       them. ``bist_men``, once caught by a test, leaves the proof list.
+     - ``make mutant-proofs`` (mutant proof record).
+   * - 54
+     - A new bench run added to the ``case (test_name)`` dispatch in main: release 1.2's locked patch deletes
+       those lines word for word, so its hunk is rejected, and releases 1.2 to 2.0 stop building.
+     - serious
+     - New tests are reached without editing any line that a locked hunk touches or uses as context, and
+       ``make`` applies the released patches with no fuzz allowed.
+     - Every copy target (``patch --fuzz=0``) in CI and in ``make signoff``.
+   * - 55
+     - At 2048 pixels a line the base part's workloads (40 rows) take 93,025 cycles, over the 50,000 that
+       the power runs allow; 19 rows is the most that fits.
+     - moderate
+     - The specification gives the derivative's workloads: full load 2048 x 18, region of interest 1024 x 18
+       at the full-load line period of 2064 cycles.
+     - ``make check-power`` of release 2.0 (cycles of each run in its report).
+   * - 56
+     - Telling the parts apart by reading ``MAX_WIDTH`` raises ``pslverr`` on every base part, which a bridge
+       may turn into a bus fault on exactly the parts it probes for.
+     - moderate
+     - Identification by writing 0x800 to ``WIDTH`` and reading it back (0x800 on release 2.0, 0 on the base
+       part); ``MAX_WIDTH`` gives the limit once the part is known.
+     - ``+test=apb`` of release 2.0 (``WIDTH`` read-back of 0x800, ``MAX_WIDTH`` read and write).
+   * - 57
+     - "A staged value above 2048 is rejected on both" is false on the base part: 3000 stages 952 there, and
+       ``COMMIT`` accepts it.
+     - moderate
+     - The specification states each part's stored field and gives the 3000 case with its outcome on each.
+     - ``+test=apb`` of release 2.0 (``COMMIT`` of 3000 rejected).
+   * - 58
+     - The interface note still described only the base part (``bist_addr`` of 9 bits, ``WIDTH`` to 1024, no
+       ``MAX_WIDTH``), so a bench written from it would leave widths over 1024 and the upper half of every
+       SRAM untested.
+     - moderate
+     - The interface note has a section on the derivative.
+     - The derivative's bench runs (widths, b2b, apb, bist of release 2.0).
+   * - 59
+     - The section on units that change pointed to a missing section, listed the line control's 16-bit
+       counters as widening (they hold 65,535 cycles and need not change), and left out the active width's
+       comparisons, the raw buffer's address slice and the schedule's addresses.
+     - moderate
+     - The RTL freeze section of the derivative lists each register that widens and each unit that changes
+       only in width, and the 16-bit counters stay.
+     - The derivative's RTL freeze (specification, section Release 2.0) and its bench at widths 2048 and 2047.

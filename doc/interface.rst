@@ -398,3 +398,36 @@ Where requests meet
    * - A frame start in the first three ``clk`` cycles after ``rst_n`` releases
      - Ignored without a flag, because the core reset synchronizer still holds the core in reset. From the
        fourth cycle until the core holds its set again, a frame start is dropped with ``no_config``.
+
+Wide-line derivative
+--------------------
+
+Release 2.0 (``fdms_wide``) has the ports, registers and behaviour above with the changes below. Its
+specification is section "Release 2.0: wide-line derivative" of the Fukuyamite-DMS specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Releases 1.0 to 1.4
+     - Release 2.0
+   * - ``bist_addr``
+     - 9 bits, words 0 to 511
+     - 10 bits, words 0 to 1023 of every SRAM
+   * - ``WIDTH`` (0x008)
+     - bits 10:0, legal 64 to 1024
+     - bits 11:0, legal 64 to 2048, reset 1024
+   * - ``ACTIVE_WIDTH`` (0x01C)
+     - bits 10:0
+     - bits 11:0
+   * - ``MAX_WIDTH`` (0x038)
+     - unlisted: reads 0 and answers with ``pslverr``
+     - RO, reset 0x800: the largest legal width, 2048
+   * - ``commit_rejected``
+     - staged width outside 64 to 1024, or height below 3
+     - staged width outside 64 to 2048, or height below 3
+
+A written width keeps only the bits of its field, so a write of 3000 (0xBB8) stages 952 on releases 1.0 to
+1.4 and 3000 on release 2.0, where ``COMMIT`` rejects it. Writing 0x800 to ``WIDTH`` and reading it back
+gives 0x800 on release 2.0 and 0 on the others, without a bus error on either. Pixel rows are W pixels for
+64 <= W <= 2048, and the latency constant C = 35 holds at every width.

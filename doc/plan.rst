@@ -1532,12 +1532,17 @@ name and width.
 What software sees
 ~~~~~~~~~~~~~~~~~~
 
-- A width of 1024 or less is programmed the same way on both parts. ``WIDTH`` keeps every written bit of
-  bits 11:0, and ``COMMIT`` accepts 64 to 2048, so a staged width of 1025 to 2048 that the base part
-  rejects with ``commit_rejected`` is accepted here. A staged value above 2048 is rejected on both.
-- ``MAX_WIDTH`` tells the parts apart. Software reads 0x038: the derivative answers 2048 without an error,
-  and releases 1.0 to 1.4 answer 0 with ``pslverr``. A write to ``MAX_WIDTH`` is ignored and answers with
-  ``pslverr``, as for every read-only register. ``ID`` keeps its value 0x46444D53.
+- A width of 1024 or less is programmed the same way on both parts. The staged field is bits 10:0 on the
+  base part and bits 11:0 here; higher bits of ``pwdata`` are ignored on both. ``COMMIT`` accepts a staged
+  field of 64 to 1024 on the base part and 64 to 2048 here. A written value therefore can act differently
+  on the two parts: 3000 (0xBB8) stages 952 on the base part, which ``COMMIT`` accepts, and stages 3000
+  here, which ``COMMIT`` rejects with ``commit_rejected``.
+- Software tells the parts apart without a bus error by writing 0x800 to ``WIDTH`` and reading it back:
+  the derivative returns 0x800 and the base part 0, since it keeps bits 10:0 only. A staging write has no
+  effect before ``COMMIT``, so software then writes its width again. ``MAX_WIDTH`` at 0x038 reads 2048 on the
+  derivative and gives the limit once the part is known; releases 1.0 to 1.4 answer that address with 0
+  and ``pslverr``. A write to ``MAX_WIDTH`` is ignored and answers with ``pslverr``, as for every read-only
+  register. ``ID`` keeps its value 0x46444D53.
 - At W = 2048 with the minimum blanking a frame of 1536 rows takes 1541 line periods of 2064 cycles,
   which is 27.7 ms at 115 MHz and allows 36 frames per second, above the sensor's 30.
 - The reset figures are those of releases 1.0 to 1.2 at 8.70 ns (section Resets): after a minimum ``rst_n``
@@ -1552,12 +1557,12 @@ data derived from the address, such that words a and a^512 differ, and then read
 that writes and reads only one half passes with the top address bit tied low at the macro, since both
 halves then land on the same words.
 
-Units that change
-~~~~~~~~~~~~~~~~~
+Workloads
+~~~~~~~~~
 
-The registers that widen are the staging, committed, held and active width fields, the line control's
-column and line-period counters, the buffers' column counters and word addresses, and the BIST address
-path. The memory wrappers are new files for the 1024-word macros, with the behaviour of release 1.4's
-wrappers. No equivalence proof against release 1.4 applies to a unit whose registers widen, so the bench
-covers each of them at widths above 1024. The list of units that change only in width follows from the
-RTL freeze of the derivative (section Wide-line RTL freeze).
+The power workloads keep each run under 50,000 cycles. At the full-load line period of 2048 + 16 = 2064
+cycles that allows 18 rows and the five flush lines:
+
+- full load: one frame of 2048 x 18 at the minimum blanking,
+- region of interest: one frame of 1024 x 18 at the same line period of 2064 cycles,
+- idle: clocks running between frames, as for the base part.
