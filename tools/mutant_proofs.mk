@@ -69,7 +69,61 @@ prove_mutant = ( \
 	  eqcheck --config original.yaml > original.out 2>&1; original=$$?; \
 	  verdict=$$($(call mutant_verdict,original.json)); }; \
 	if [ "$$own" = 0 ] && [ "$$original" = 0 ]; then result=PROVED; else result="NOT PROVED"; fi; \
-	printf '%-20s %-10s  eqcheck exit %s (%s) against the original, %s against its own RTL, %s s\n' \
+	printf '%-26s %-10s  eqcheck exit %s (%s) against the original, %s against its own RTL, %s s\n' \
 	  $(2) "$$result" "$$original" "$$verdict" "$$own" $$(( $$(date +%s) - start )); \
 	if [ "$$own" = 0 ] && [ "$$original" != - ]; then exit $$original; fi; \
+	exit 2 )
+
+# INDUCTION PROOFS
+# A claim that rests on an invariant of the states reached from reset goes to SymbiYosys: k-induction on
+# smtbmc with z3. The harness holds rst_n low in the first step and leaves every other input free. The
+# clock gate's latch needs both phases of the clock, so the model runs with multiclock on and one clock
+# cycle takes two steps.
+INDUCTION_DEPTH = 8
+INDUCTION_WALL_S = 300
+INDUCTION_MODULE = fdms_line_timing
+INDUCTION_LIBRARY = rtl/fdms_pkg.sv rtl/fdms_clock_gate.sv tb/models/sg13g2_slgcp_1.v
+
+# $(call induction_job,TOP,FILES,FILE) writes the job for the absolute paths in the shell words FILES.
+induction_job = { \
+	printf '%s\n' "[options]" "mode prove" "depth $(INDUCTION_DEPTH)" "multiclock on" \
+	  "timeout $(INDUCTION_WALL_S)" "" "[engines]" "smtbmc z3" "" "[script]"; \
+	printf 'read_slang --top $(1)'; for file in $(2); do printf ' %s' $$(basename $$file); done; \
+	printf '\n'; printf '%s\n' "prep -top $(1)" "" "[files]"; \
+	printf '%s\n' $(2); } > $(3)
+
+# $(call induct,TREE,NAME,PATCH,TOP,PROPERTIES) runs the job NAME on TREE's RTL under TREE/build and
+# prints one line. The module under proof comes from TREE, or with a PATCH from a patched copy. A miter
+# TOP reads both, the patched module renamed, and the PROPERTIES come from the case folder. It exits with
+# 0 where the proof passes, with 1 where the solver finds a trace from reset that breaks an assertion,
+# and with 2 for any other end, so that a time-out or a failed induction step never reads as either.
+induct = ( \
+	work=$(1)/build/mutant_proofs/$(2); status=; rc=-; trace=; start=$$(date +%s); \
+	rm -rf $$work && mkdir -p $$work/copy \
+	&& cp -r $(1)/rtl $$work/copy/ \
+	&& $(if $(3),patch -p1 -s -d $$work/copy < $(MUTANT_CASES)/$(3).patch,true) \
+	&& files="$(foreach f,$(INDUCTION_LIBRARY),$(abspath $(1)/$(f)))" \
+	&& if [ $(4) = $(INDUCTION_MODULE)_miter ]; then \
+	  sed 's/^module $(INDUCTION_MODULE)$$/module $(INDUCTION_MODULE)_mutant/' \
+	    $$work/copy/rtl/$(INDUCTION_MODULE).sv > $$work/$(INDUCTION_MODULE)_mutant.sv \
+	  && grep -q '^module $(INDUCTION_MODULE)_mutant$$' $$work/$(INDUCTION_MODULE)_mutant.sv \
+	  && files="$$files $(abspath $(1)/rtl/$(INDUCTION_MODULE).sv) $$(realpath $$work)/$(INDUCTION_MODULE)_mutant.sv"; \
+	else \
+	  files="$$files $$(realpath $$work)/copy/rtl/$(INDUCTION_MODULE).sv"; \
+	fi \
+	&& files="$$files $(foreach f,$(5),$(abspath $(MUTANT_CASES)/$(f)))" \
+	&& $(call induction_job,$(4),$$files,$$work/job.sby) \
+	&& { timeout $$(( $(INDUCTION_WALL_S) + 60 )) sby -f -j $(MUTANT_THREADS) -d $$work/job $$work/job.sby \
+	  > $$work/sby.out 2>&1; rc=$$?; \
+	  status=$$(sed -n 's/.* DONE (\([A-Z]*\), rc=[0-9]*).*/\1/p' $$work/sby.out); \
+	  if grep -q 'returned FAIL for basecase' $$work/sby.out; then \
+	    failed=$$(sed -n 's/.*failed assertion .*\.\([a-z_]*\) at .*/\1/p' $$work/sby.out | sort -u | xargs); \
+	    step=$$(sed -n 's/.*basecase: .*Checking assertions in step \([0-9]*\)\.\./\1/p' $$work/sby.out | tail -n 1); \
+	    trace=", $$failed at step $$step"; \
+	  fi; }; \
+	if [ "$$rc" = 0 ] && [ "$$status" = PASS ]; then result=PROVED; else result="NOT PROVED"; fi; \
+	printf '%-26s %-10s  sby exit %s (%s%s), %s s\n' $(2) "$$result" "$$rc" "$${status:-no status}" "$$trace" \
+	  $$(( $$(date +%s) - start )); \
+	if [ "$$rc" = 0 ] && [ "$$status" = PASS ]; then exit 0; fi; \
+	if [ "$$rc" = 2 ] && [ "$$status" = FAIL ] && [ -n "$$trace" ]; then exit 1; fi; \
 	exit 2 )
