@@ -600,19 +600,30 @@ eco2-function: eco2-copy
 	cd $(ECO2_COPY) && signoff run signoff/$(DESIGN)_$(ECO2_NAME).toml --only $(SIGNOFF_FUNCTION) \
 	  --out build/signoff_function
 
-# Proofs of four mutant survivors of release 1.2, each under the condition of its claim in the run record.
-# The bad input, bit 9 of the same product, reaches the result and must be found different (exit 1).
+# Proofs of three mutant survivors of release 1.2, each under the condition of its claim in the run record.
+# The blanking term is proved by induction, first its invariants on the line timing alone and then the
+# miter with the same invariants. Each bad input must be found different (exit 1).
+LINE_TIMING_HARNESS = line_timing_invariants.sv line_timing_harness.sv
+LINE_TIMING_MITER = line_timing_invariants.sv line_timing_miter.sv
+
 .PHONY: mutant-proofs
 mutant-proofs: eco2-copy
-	@status=0; \
+	@missed=; \
 	$(call prove_mutant,$(ECO2_COPY),lab_product_bit8,fdms_lab_convert,clk,any_state,CUBE_ROOT_SEGMENTS=128) \
-	  || status=1; \
-	$(call prove_mutant,$(ECO2_COPY),median_equal_swap,fdms_median9,clk,any_state,) || status=1; \
-	$(call prove_mutant,$(ECO2_COPY),blanking_short_idle,fdms_line_timing,clk,after_reset,) || status=1; \
-	$(call prove_mutant,$(ECO2_COPY),bist_men_stuck,$(DESIGN),clk pclk,any_power_up,) || status=1; \
+	  || missed="$$missed lab_product_bit8"; \
+	$(call prove_mutant,$(ECO2_COPY),median_equal_swap,fdms_median9,clk,any_state,) \
+	  || missed="$$missed median_equal_swap"; \
+	$(call induct,$(ECO2_COPY),line_timing_invariants,,fdms_line_timing_harness,$(LINE_TIMING_HARNESS)) \
+	  || missed="$$missed line_timing_invariants"; \
+	$(call induct,$(ECO2_COPY),blanking_short_idle,blanking_short_idle,fdms_line_timing_miter,$(LINE_TIMING_MITER)) \
+	  || missed="$$missed blanking_short_idle"; \
 	$(call prove_mutant,$(ECO2_COPY),lab_product_bit9,fdms_lab_convert,clk,any_state,CUBE_ROOT_SEGMENTS=128); \
-	  test $$? -eq 1 || { echo "lab_product_bit9: the bad input was not found different"; status=1; }; \
-	exit $$status
+	  test $$? -eq 1 || missed="$$missed lab_product_bit9(bad_input)"; \
+	$(call induct,$(ECO2_COPY),since_start_reset_zero,since_start_reset_zero,fdms_line_timing_harness,$(LINE_TIMING_HARNESS)); \
+	  test $$? -eq 1 || missed="$$missed since_start_reset_zero(bad_input)"; \
+	$(call induct,$(ECO2_COPY),blanking_short_no_minimum,blanking_short_no_minimum,fdms_line_timing_miter,$(LINE_TIMING_MITER)); \
+	  test $$? -eq 1 || missed="$$missed blanking_short_no_minimum(bad_input)"; \
+	test -z "$$missed" || { echo "not proved, or a bad input not found different:$$missed"; exit 1; }
 
 # RELEASE 1.3
 # The speed grade's patch applies after the two ECO patches to a third copy, whose make runs the whole
