@@ -2,18 +2,20 @@ Mutant proofs of release 1.2
 ============================
 
 The mutant runs of release 1.2 left four survivors that the run record of release 1.2 (section Testbench and
-mutants) lists as equivalent. We compared each mutated module with the original module in the equivalence
-checker, under the condition that its claim rests on and nothing looser. Two of them prove. The blanking
-term is equivalent by the argument below, but the checker finds no answer. The ``bist_men`` mutant is not
-equivalent.
+mutants) lists as equivalent. Three of them are equivalent and proved. The equivalence checker compares two
+of them with the original module under the condition that their claim rests on and nothing looser. The
+blanking term of the line control rests on an invariant of the states reached from reset, which the
+checker cannot take, so we prove it by induction on the invariant and a miter of the two modules. The
+``bist_men`` mutant is not equivalent. It is a survivor for the testbench to catch, not a claim to prove,
+so ``make mutant-proofs`` no longer runs it.
 
 How the proofs run
 ------------------
 
-``make mutant-proofs`` builds the copy of release 1.2 with both patches (``make eco2-copy``) and then, for
-each mutant:
+``make mutant-proofs`` builds the copy of release 1.2 with both patches (``make eco2-copy``). For the
+two mutants that the equivalence checker takes, it then:
 
-- applies its patch from ``tests/cases/mutants/`` to a scratch copy of that RTL,
+- applies the mutant's patch from ``tests/cases/mutants/`` to a scratch copy of that RTL,
 - synthesizes the mutated module with every register kept,
 - proves the netlist against the mutated RTL, then against the original RTL.
 
@@ -23,17 +25,37 @@ with the parameters that the top gives it (``CUBE_ROOT_SEGMENTS`` = 128), and as
 the sign-off mutant check. Each patch writes the printed change into the RTL text. The proof covers that
 edit, which matches the operator bit that the mutant check changed.
 
+The blanking term is proved in two runs of the formal tool, both by k-induction with the z3 solver on
+the RTL of release 1.2 (commands in ``tools/mutant_proofs.mk``):
+
+- ``line_timing_invariants``: ``fdms_line_timing`` alone in a harness (``line_timing_harness.sv``), with
+  the properties of ``line_timing_invariants.sv`` bound into it.
+- ``blanking_short_idle``: a miter (``line_timing_miter.sv``) of the original module and the patched
+  copy, renamed ``fdms_line_timing_mutant``. The same properties are bound into the original and proved
+  in the same induction as the miter's own assertions, so nothing is assumed of the states.
+
+The clock gate of ``stream_data`` is a library cell, which the proof reads in the testbench's behavioural
+model (a latch open while ``clk`` is low). Its latch needs both clock phases, so the harness drives
+``clk`` from a register that toggles at every solver step, and a clock cycle takes two steps. The
+induction depth is 8 steps (4 cycles). That depth is also the length of the base case, which checks every
+assertion in every step from reset. Each run has a time-out of 300 s and uses two solver processes, one
+for the base case and one for the induction step. Only a pass of both counts as a proof. A time-out, an
+error or a failed induction step is reported as not proved and listed at the end of the target, and a bad
+input passes only with a trace from reset that breaks an assertion.
+
 Results
 -------
 
-Figures are from one run of ``make mutant-proofs`` with 4 threads. The time is the wall time of the
-mutant's synthesis and both checker runs. The whole target took 326 s, the copy included.
+Figures are from one run of ``make mutant-proofs`` with 4 threads. The time of a checker proof is the wall
+time of the mutant's synthesis and both checker runs, and that of an induction is the wall time of the
+run with its elaboration. The whole target took 35 s, the copy included. The ``bist_men`` row is from
+the earlier run of the target and is no longer run.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant (draw)
-     - Patch
+     - Patch or job
      - Module compared
      - Condition
      - Result
@@ -43,19 +65,25 @@ mutant's synthesis and both checker runs. The whole target took 326 s, the copy 
      - ``fdms_lab_convert``
      - none, registers paired from any state
      - proved
-     - 14 s
+     - 13 s
    * - ``samples[77]`` stuck at 1 in ``second > third`` of ``row_high`` (seed 6)
      - ``median_equal_swap``
      - ``fdms_median9``
      - none, registers paired from any state
      - proved
      - 1 s
+   * - invariants of the blanking term
+     - ``line_timing_invariants``
+     - ``fdms_line_timing``
+     - from ``rst_n``, inputs free
+     - proved by induction
+     - 0.5 s
    * - ``current_state != IDLE`` stuck at 1 in ``blanking_short`` (seed 2)
      - ``blanking_short_idle``
-     - ``fdms_line_timing``
-     - states reached from ``rst_n``
-     - not proved, no answer
-     - 245 s
+     - ``fdms_line_timing`` against the mutant, miter
+     - from ``rst_n``, inputs free
+     - proved by induction
+     - 1.0 s
    * - ``bist_men`` stuck at 1 in ``bist_en && bist_men`` (seed 6)
      - ``bist_men_stuck``
      - ``fdms``, SRAMs compared at their pins
@@ -67,9 +95,39 @@ mutant's synthesis and both checker runs. The whole target took 326 s, the copy 
      - ``fdms_lab_convert``
      - none, registers paired from any state
      - differs, as required
-     - 19 s
+     - 18 s
+   * - bad input: ``since_start`` reset to 0
+     - ``since_start_reset_zero``
+     - ``fdms_line_timing``
+     - from ``rst_n``, inputs free
+     - fails at step 0, as required
+     - 0.3 s
+   * - bad input: the blanking term stuck as in seed 2, and ``MINIMUM_BLANKING`` dropped from the
+       comparison
+     - ``blanking_short_no_minimum``
+     - ``fdms_line_timing`` against the mutant, miter
+     - from ``rst_n``, inputs free
+     - fails at step 4, as required
+     - 0.5 s
 
-The netlist of every mutant, the bad input included, passed against its own RTL.
+The netlist of every mutant that the checker took, the bad input included, passed against its own RTL.
+The target's outcome before and after the induction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run of ``make mutant-proofs``
+     - ``blanking_short_idle``
+     - ``bist_men_stuck``
+     - Exit
+   * - before
+     - no answer after 245 s
+     - differs
+     - error, two not proved
+   * - after
+     - proved by induction in 1.0 s
+     - not run
+     - 0, nothing listed
 
 Lab converter product bit 8
 ---------------------------
@@ -90,29 +148,79 @@ median carries the mutant as well as ``u_blue_median``, and the proof of the mod
 Blanking term in IDLE
 ---------------------
 
-The original term is 0 in IDLE. The mutant's term in IDLE is the comparison alone, so it changes nothing
-if this holds in every state reached after reset: whenever ``current_state`` is IDLE, ``since_start`` is at
-least ``stream_width`` + 16. It holds for these reasons:
+The original term is 0 whenever ``current_state`` is IDLE, that is in IDLE and in the FLUSH cycle that
+ends the flush. The mutant's term there is the comparison alone, ``since_start < 16'(stream_width) +
+16'(MINIMUM_BLANKING)``, so the mutant is equivalent if the comparison is 0 in every such cycle reached
+from reset. The sum is taken in 16 bits as in the RTL. ``stream_width`` has 11 bits, so the limit is at
+most 2063 and never wraps, and ``since_start`` and ``flush_timer`` saturate at 0xFFFF instead of wrapping.
+
+The earlier run gave this argument to the equivalence checker as its reset mode, and the checker found no
+relation between the two designs' registers within 300 s. We now state the invariant and the facts that
+it rests on as assertions bound into ``fdms_line_timing``, all with the RTL's widths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Holds in
+     - Statement
+   * - ``state_known``
+     - every state
+     - ``state`` is never the unused code 3
+   * - ``idle_past_blanking``
+     - IDLE
+     - ``since_start`` >= ``stream_width`` + 16
+   * - ``flush_period_past_blanking``
+     - FLUSH
+     - ``period`` >= ``stream_width`` + 16
+   * - ``flush_timer_in_period``
+     - FLUSH
+     - 1 <= ``flush_timer`` <= ``period``
+   * - ``flush_since_timer``
+     - FLUSH
+     - ``since_start`` >= ``flush_timer``
+   * - ``flush_since_period``
+     - FLUSH
+     - ``since_start`` >= ``period`` once ``flush_count`` is above 0
+   * - ``flush_count_range``
+     - FLUSH
+     - ``flush_count`` <= 5
+   * - ``blanking_term_redundant``
+     - every cycle where ``current_state`` is IDLE
+     - ``since_start`` >= ``stream_width`` + 16
+
+They hold for these reasons:
 
 - Reset sets ``since_start`` to 0xFFFF and ``stream_width`` to 0.
-- IDLE is entered only at the end of a flush. The last accepted row passed the blanking check, so
-  ``period``, taken from ``since_start`` at that row, is at least ``stream_width`` + 16. ``since_start``
-  restarts at 1 together with ``flush_timer`` and counts with it, so at the flush end, six periods later,
-  it is at least ``period``.
+- FLUSH is entered only from RECEIVE, by the last row's accept. That row passed the blanking check, so
+  ``period``, taken from ``since_start`` in that cycle, is at least the limit. ``since_start`` and
+  ``flush_timer`` both restart at 1.
+- In FLUSH both counters count together, and only ``flush_timer`` restarts at the end of each flush line.
+  ``stream_width`` and ``period`` stand still, because a frame accept in FLUSH ends the flush.
+- The flush ends where ``flush_timer`` equals ``period``. ``since_start`` is then at least ``period``, so
+  at least the limit, and it only counts on into IDLE.
 - In IDLE, ``since_start`` and ``stream_width`` stand still until a frame accept leaves IDLE.
 
-The condition is given to the checker as its reset mode: ``rst_n`` low at one ``clk`` edge, then any input.
-The checker found no answer (exit code 2). Its search for a relation between the registers of the two
-designs used up its share of the budget after 244 s. The invariant is an inequality between 16-bit
-counters, and it is inductive only together with four facts of the FLUSH state: ``period`` is at least
-``stream_width`` + 16, ``flush_timer`` lies between 1 and ``period``, ``since_start`` is at least
-``flush_timer``, and ``since_start`` is at least ``period`` once ``flush_count`` is above 0. A hand run of the
-same job with a budget of 600 s ended the same way after 392 s. With registers paired from any state the
-checker gives no answer either. That is expected, because the two modules do differ in states that reset
-never reaches.
+The set is inductive, and the induction needs two of the FLUSH facts. Without
+``flush_period_past_blanking`` or without ``flush_since_timer`` the induction step fails at the target's
+depth, in the harness and in the miter. Any one of the other properties can be left out and both proofs
+still pass. ``flush_since_timer`` at the end of the flush already gives ``since_start`` >= ``period``, and
+``blanking_term_redundant`` covers IDLE as well. The earlier record named four FLUSH facts as needed. The
+other properties are kept, since they are proved and describe the flush.
 
-The mutant stays an open finding. The checker takes constants on inputs but no assumption on register
-state, so the invariant cannot be handed to it.
+The miter asserts that the two modules' outputs are equal in every step, ``stream_first_ahead`` included,
+and that their registers are equal one to one, the clock gate's latch included. The second assertion is
+what makes the miter inductive, since the two modules differ in states that reset never reaches. Both
+runs also pass with a depth of one step. A run of the miter with a depth of 40 steps (20 cycles) passed
+in 93 s.
+
+The proofs assume the following, and nothing else:
+
+- ``rst_n`` is low in the first step and free after it, so resets in mid-traffic are covered.
+- Every other input is free in every step, ``scan_en`` included. ``next_width`` and ``next_height`` take
+  every value of their width, not only what the register file commits.
+- ``input_data`` and ``stream_data``, which have no reset, start from the same value in both copies.
+- The clock gate cell acts as the testbench's model of it.
 
 SRAM BIST enable
 ----------------
@@ -133,20 +241,41 @@ The mutant would therefore be equivalent only if ``bist_wen`` and ``bist_ren`` n
 ``bist_men`` is low. The interface note (section SRAM BIST) describes an access as ``bist_men`` with
 ``bist_wen`` or ``bist_ren``, but it sets no rule on ``bist_wen`` or ``bist_ren`` alone, so we assumed
 nothing of the kind. A BIST write with ``bist_men`` low, followed by a read of the same word, shows the
-mutant at ``bist_dout``. This is an open finding. The mutant is a survivor that a test can catch, and the
-record of release 1.2 is wrong to list it as equivalent.
+mutant at ``bist_dout``. The mutant is a survivor that a test can catch, and the record of release 1.2 is
+wrong to list it as equivalent. It is left to that test and is no longer part of ``make mutant-proofs``.
 
-Bad input
----------
+Bad inputs
+----------
 
 Where bit 9 of the product is 0, forcing it to 1 adds 512, which carries into bit 10, so ``green_red``
 changes by one. The checker found the designs different (exit code 1) at ``green_red[0]``, with a trace 12
 cycles long. The target requires exit code 1, so a run that gives no answer fails it too.
 
+The two inductions have a bad input each, and the target requires a trace from reset that breaks an
+assertion. A failed induction step or a time-out does not count.
+
+- ``since_start_reset_zero`` resets ``since_start`` to 0. The harness breaks ``idle_past_blanking`` and
+  ``blanking_term_redundant`` at step 0. This is also the state in which the seed 2 mutant would reject
+  the first frame start.
+- ``blanking_short_no_minimum`` is the seed 2 mutant with ``MINIMUM_BLANKING`` dropped from the
+  comparison. The miter breaks ``outputs_equal`` at step 4. A frame is accepted with a width of 1, and a
+  frame start one cycle later is rejected for short blanking by the original and accepted again by the
+  mutant, which shows at ``stream_first_ahead``.
+
+We first tried ``MINIMUM_BLANKING`` + 1 as the bad input. It differs only at a line start exactly
+``stream_width`` + 16 cycles after the last accepted row start, at the earliest 17 cycles from reset,
+which lies beyond the base case of 4 cycles. The target's
+run ended as not decided (failed induction step), which the target reports as a miss, not as the
+required failure. With a base case of 40 steps, z3 had reached step 30 when the 600 s time-out ended it.
+A PDR engine found the trace at step 38 in 116 s. We kept the shorter bad input so that the target stays
+within a minute.
+
 Open items
 ----------
 
-- ``make mutant-proofs`` exits with an error because two of the four do not prove: the blanking term (no
-  answer) and ``bist_men`` (not equivalent).
-- The blanking invariant needs a checker that takes an invariant or an assumption on register state.
+- The induction covers the RTL with the testbench's model of the clock gate cell, not the cell or the
+  netlist.
+- No cover run shows the path from FLUSH into IDLE in the formal model. It lies over 100 cycles (200
+  steps) from reset, and a bounded search by hand had reached step 61 after 80 s when we stopped it.
+  ``since_start_reset_zero`` shows only that the IDLE property is checked from reset.
 - The ``bist_men`` survivor needs a test with ``bist_wen`` or ``bist_ren`` high while ``bist_men`` is low.
