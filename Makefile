@@ -19,17 +19,21 @@ REPORTS = $(BUILD)/reports
 # Release 1.3 is a speed grade of release 1.2, laid out again from synthesis in a copy that carries
 # the two patches of 1.1 and 1.2 and a third of its own. Release 1.4 is release 1.3 with its power
 # recovered, laid out again from synthesis in a copy that carries the three patches and a fourth; its
-# make runs with GRADE set to the fourth patch's name.
+# make runs with GRADE set to the fourth patch's name. Release 2.0, the wide-line derivative, is laid out
+# from synthesis in an outline of its own, in a copy that carries the four patches and a fifth, with GRADE
+# set to the fifth patch's name.
 ECO_NAME = eco1
 ECO2_NAME = eco2
 GRADE_NAME = 130
 LP_NAME = 130lp
+WIDE_NAME = wide
 ifeq ($(ECO),)
 RTL_COMMIT := $(shell git log -1 --format=%H -- rtl/ 2>/dev/null | cut -c1-7)
 ECO_COMMIT := $(shell git log -1 --format=%H -- eco/$(DESIGN)_$(ECO_NAME).patch 2>/dev/null | cut -c1-7)
 ECO2_COMMIT := $(shell git log -1 --format=%H -- eco/$(DESIGN)_$(ECO2_NAME).patch 2>/dev/null | cut -c1-7)
 GRADE_COMMIT := $(shell git log -1 --format=%H -- eco/$(DESIGN)_$(GRADE_NAME).patch 2>/dev/null | cut -c1-7)
 LP_COMMIT := $(shell git log -1 --format=%H -- eco/$(DESIGN)_$(LP_NAME).patch 2>/dev/null | cut -c1-7)
+WIDE_COMMIT := $(shell git log -1 --format=%H -- eco/$(DESIGN)_$(WIDE_NAME).patch 2>/dev/null | cut -c1-7)
 FLOW_VARIANT = base
 ifeq ($(GRADE),)
 RELEASE = 1.0
@@ -40,11 +44,16 @@ RELEASE = 1.3
 VIEW_TAG = $(DESIGN)_$(RELEASE)_$(RTL_COMMIT)_$(ECO_NAME)_$(ECO_COMMIT)_$(ECO2_NAME)_$(ECO2_COMMIT)_$(GRADE)_$(GRADE_COMMIT)
 VIEW_SOURCE = $(RTL_COMMIT) with patch $(ECO_NAME) of commit $(ECO_COMMIT), patch $(ECO2_NAME) of commit $(ECO2_COMMIT) \
 	and patch $(GRADE) of commit $(GRADE_COMMIT)
-else
+else ifeq ($(GRADE),$(LP_NAME))
 RELEASE = 1.4
 VIEW_TAG = $(DESIGN)_$(RELEASE)_$(RTL_COMMIT)_$(ECO_NAME)_$(ECO_COMMIT)_$(ECO2_NAME)_$(ECO2_COMMIT)_$(GRADE_NAME)_$(GRADE_COMMIT)_$(GRADE)_$(LP_COMMIT)
 VIEW_SOURCE = $(RTL_COMMIT) with patch $(ECO_NAME) of commit $(ECO_COMMIT), patch $(ECO2_NAME) of commit $(ECO2_COMMIT), \
 	patch $(GRADE_NAME) of commit $(GRADE_COMMIT) and patch $(GRADE) of commit $(LP_COMMIT)
+else
+RELEASE = 2.0
+VIEW_TAG = $(DESIGN)_$(RELEASE)_$(RTL_COMMIT)_$(ECO_NAME)_$(ECO_COMMIT)_$(ECO2_NAME)_$(ECO2_COMMIT)_$(GRADE_NAME)_$(GRADE_COMMIT)_$(LP_NAME)_$(LP_COMMIT)_$(GRADE)_$(WIDE_COMMIT)
+VIEW_SOURCE = $(RTL_COMMIT) with patch $(ECO_NAME) of commit $(ECO_COMMIT), patch $(ECO2_NAME) of commit $(ECO2_COMMIT), \
+	patch $(GRADE_NAME) of commit $(GRADE_COMMIT), patch $(LP_NAME) of commit $(LP_COMMIT) and patch $(GRADE) of commit $(WIDE_COMMIT)
 endif
 else ifeq ($(ECO),$(ECO_NAME))
 RELEASE = 1.1
@@ -69,7 +78,8 @@ MODE_SDC = $(FLOW_SDC) $(TEST_MODE_SDC)
 # KIT
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-MACRO_MASTERS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+# The memories are those that design.json lists, so the wide-line derivative takes its 1024-word macros.
+MACRO_MASTERS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach m,$(MACRO_MASTERS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -158,7 +168,7 @@ place: $(PLACED_DEF)
 # A speed grade places its pins where release 1.2 has them. START_DEF names that release's routed DEF,
 # which is copied only when its content changes.
 # Release 1.4 places them where release 1.3 has them, the same places.
-ifneq ($(GRADE),)
+ifneq ($(filter $(GRADE_NAME) $(LP_NAME),$(GRADE)),)
 FROZEN_DEF = $(BUILD)/frozen/$(DESIGN)_$(if $(filter $(LP_NAME),$(GRADE)),1.3,1.2).def
 export PIN_DEF = $(abspath $(FROZEN_DEF))
 
@@ -172,6 +182,14 @@ $(FROZEN_DEF): FORCE
 	@test -n "$(START_DEF)" || { echo "grade: START_DEF names no routed DEF of the release before"; exit 1; }
 	mkdir -p $(dir $@)
 	cmp -s $(START_DEF) $@ || cp $(START_DEF) $@
+endif
+
+# The wide-line derivative places its pins from its own plan. It carries the spare groups of release 1.3,
+# as many for each square millimetre of its larger outline, and the same spare muxes at the RGB outputs.
+ifeq ($(GRADE),$(WIDE_NAME))
+export SPARE_GROUPS = 96
+export SPARE_REACH = 150
+export SPARE_OUTPUT_GROUPS = 4
 endif
 
 $(PLACED): $(FLOORPLAN) $(SUMS)/place.sum $(FROZEN_DEF)
@@ -324,7 +342,7 @@ SHIFT_VIEWS = $(if $(filter 1,$(SHIFT_LIBERTY)),shift_slow shift_fast)
 # as sign-off extracts its own. The router's extraction of release 1.4's layout read 6.3% more
 # capacitance (median over nets) than sign-off's with the same rules, which made its views up to 69 ps
 # optimistic at the slow corner (run 50). Releases 1.0 to 1.3 keep the views that they were released with.
-VIEW_OPEN_EXTRACTION = $(if $(filter $(LP_NAME),$(GRADE)),1,0)
+VIEW_OPEN_EXTRACTION = $(if $(filter $(LP_NAME) $(WIDE_NAME),$(GRADE)),1,0)
 
 # The views are written again whenever the set of views or what they name as their source changes.
 $(SUMS)/view_set.sum: FORCE
@@ -407,8 +425,9 @@ READ_BACK_COMPARE = python3 flow/read_back.py --reference $(SIGNOFF_REFERENCE)/t
 	$(foreach view,$(SHIFT_VIEWS),--mode-view $(view))
 
 # The top's constraints of the speed grade differ from the others by the core period alone, and
-# release 1.4 has the grade's period.
-VIEWS_TOP_SDC = tests/cases/views_top$(if $(GRADE),_$(GRADE_NAME))
+# release 1.4 has the grade's period. The wide-line derivative has the base period, and its copy carries
+# a top with its wider BIST address.
+VIEWS_TOP_SDC = tests/cases/views_top$(if $(filter $(GRADE_NAME) $(LP_NAME),$(GRADE)),_$(GRADE_NAME))
 
 # $(call read_back_views,RESULTS,LIBERTY_FOLDER) times every mode at every corner. A mode is read through
 # its own Liberty where the views have one at that corner, and through the functional one elsewhere.
@@ -471,10 +490,23 @@ review: $(VIEWS)/fdms.v flow/review.tcl
 # slacks.
 # Release 1.0 is signed off first, the ECOs of releases 1.1 and 1.2 are then built on the routed database
 # before each and signed off in their patched copies, then the speed grade with its release run, and the
-# low-power release of the grade last, with its release run.
+# low-power release of the grade last, with its release run. The wide-line derivative needs no other
+# release's database, so it is built and signed off beside them, with its own threads and its own log.
+
+.PHONY: signoff-base signoff-wide
+
 signoff:
 	@test -n "$$HOME" && test -d "$$HOME" && test -w "$$HOME" || { echo "signoff: HOME must name a writable folder, since the LVS extractor that sign-off runs crashed without one"; exit 1; }
 	$(MAKE) clean
+	mkdir -p build
+	status=0; \
+	$(MAKE) signoff-wide > build/signoff_wide.log 2>&1 & wide=$$!; \
+	$(MAKE) signoff-base || status=1; \
+	wait $$wide || { status=1; echo "signoff: release 2.0 failed (build/signoff_wide.log)"; }; \
+	grep -E "^SIGNOFF |^make.*Error" build/signoff_wide.log; \
+	exit $$status
+
+signoff-base:
 	$(MAKE) gds views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
@@ -486,6 +518,12 @@ signoff:
 	$(MAKE) grade-release || status=1; \
 	$(MAKE) lp-signoff || status=1; \
 	$(MAKE) lp-release || status=1; \
+	exit $$status
+
+signoff-wide:
+	status=0; \
+	$(MAKE) wide-signoff || status=1; \
+	$(MAKE) wide-release || status=1; \
 	exit $$status
 
 # RELEASE 1.1
@@ -506,7 +544,7 @@ eco-copy:
 	@test -n "$(ECO_COMMIT)" || { echo "eco: no commit has changed eco/"; exit 1; }
 	rm -rf $(ECO_COPY).new && mkdir -p $(ECO_COPY).new $(ECO_COPY)/build
 	git ls-files -z --cached --others --exclude-standard | xargs -0 cp --parents -t $(ECO_COPY).new
-	patch -p1 -s -d $(ECO_COPY).new < $(ECO_PATCH)
+	patch -p1 -s --fuzz=0 -d $(ECO_COPY).new < $(ECO_PATCH)
 	rsync -rlc --delete --exclude /build $(ECO_COPY).new/ $(ECO_COPY)/
 	rm -rf $(ECO_COPY).new
 
@@ -559,8 +597,8 @@ eco2-copy:
 	@test -n "$(ECO2_COMMIT)" || { echo "eco2: no commit has changed $(ECO2_PATCH)"; exit 1; }
 	rm -rf $(ECO2_COPY).new && mkdir -p $(ECO2_COPY).new $(ECO2_COPY)/build
 	git ls-files -z --cached --others --exclude-standard | xargs -0 cp --parents -t $(ECO2_COPY).new
-	patch -p1 -s -d $(ECO2_COPY).new < $(ECO_PATCH)
-	patch -p1 -s -d $(ECO2_COPY).new < $(ECO2_PATCH)
+	patch -p1 -s --fuzz=0 -d $(ECO2_COPY).new < $(ECO_PATCH)
+	patch -p1 -s --fuzz=0 -d $(ECO2_COPY).new < $(ECO2_PATCH)
 	rsync -rlc --delete --exclude /build $(ECO2_COPY).new/ $(ECO2_COPY)/
 	rm -rf $(ECO2_COPY).new
 
@@ -654,9 +692,9 @@ grade-copy: grade-scope
 	@test -n "$(GRADE_COMMIT)" || { echo "grade: no commit has changed $(GRADE_PATCH)"; exit 1; }
 	rm -rf $(GRADE_COPY).new && mkdir -p $(GRADE_COPY).new $(GRADE_COPY)/build
 	git ls-files -z --cached --others --exclude-standard | xargs -0 cp --parents -t $(GRADE_COPY).new
-	patch -p1 -s -d $(GRADE_COPY).new < $(ECO_PATCH)
-	patch -p1 -s -d $(GRADE_COPY).new < $(ECO2_PATCH)
-	patch -p1 -s -d $(GRADE_COPY).new < $(GRADE_PATCH)
+	patch -p1 -s --fuzz=0 -d $(GRADE_COPY).new < $(ECO_PATCH)
+	patch -p1 -s --fuzz=0 -d $(GRADE_COPY).new < $(ECO2_PATCH)
+	patch -p1 -s --fuzz=0 -d $(GRADE_COPY).new < $(GRADE_PATCH)
 	rsync -rlc --delete --exclude /build $(GRADE_COPY).new/ $(GRADE_COPY)/
 	rm -rf $(GRADE_COPY).new
 
@@ -723,10 +761,10 @@ lp-copy: lp-scope
 	@test -n "$(LP_COMMIT)" || { echo "lp: no commit has changed $(LP_PATCH)"; exit 1; }
 	rm -rf $(LP_COPY).new && mkdir -p $(LP_COPY).new $(LP_COPY)/build
 	git ls-files -z --cached --others --exclude-standard | xargs -0 cp --parents -t $(LP_COPY).new
-	patch -p1 -s -d $(LP_COPY).new < $(ECO_PATCH)
-	patch -p1 -s -d $(LP_COPY).new < $(ECO2_PATCH)
-	patch -p1 -s -d $(LP_COPY).new < $(GRADE_PATCH)
-	patch -p1 -s -d $(LP_COPY).new < $(LP_PATCH)
+	patch -p1 -s --fuzz=0 -d $(LP_COPY).new < $(ECO_PATCH)
+	patch -p1 -s --fuzz=0 -d $(LP_COPY).new < $(ECO2_PATCH)
+	patch -p1 -s --fuzz=0 -d $(LP_COPY).new < $(GRADE_PATCH)
+	patch -p1 -s --fuzz=0 -d $(LP_COPY).new < $(LP_PATCH)
 	rsync -rlc --delete --exclude /build $(LP_COPY).new/ $(LP_COPY)/
 	rm -rf $(LP_COPY).new
 
@@ -763,6 +801,87 @@ lp-picture: lp-gds
 lp-function: lp-copy
 	cd $(LP_COPY) && signoff run $(LP_SIGNOFF) --only $(GRADE_FUNCTION) --out build/signoff_function
 
+# RELEASE 2.0
+# The wide-line derivative's patch applies after the four released patches to a fifth copy, whose make
+# runs the whole flow from synthesis in the derivative's own outline, with its own pins and memories. It
+# takes no database of another release, so it is built beside them.
+WIDE_COPY = build/$(DESIGN)_$(WIDE_NAME)
+WIDE_PATCH = eco/$(DESIGN)_$(WIDE_NAME).patch
+# The derivative is built beside the other releases in make signoff, so its thread count is pinned to
+# what the cores leave beside their eight, and every build of it uses the same count.
+WIDE_THREADS = 7
+WIDE_MAKE = $(MAKE) --no-print-directory -C $(WIDE_COPY) GRADE=$(WIDE_NAME) RTL_COMMIT=$(RTL_COMMIT) \
+	ECO_COMMIT=$(ECO_COMMIT) ECO2_COMMIT=$(ECO2_COMMIT) GRADE_COMMIT=$(GRADE_COMMIT) LP_COMMIT=$(LP_COMMIT) \
+	WIDE_COMMIT=$(WIDE_COMMIT) SHIFT_LIBERTY=1 THREADS=$(WIDE_THREADS)
+WIDE_SIGNOFF = signoff/$(DESIGN)_$(WIDE_NAME).toml
+
+.PHONY: wide-copy wide-scope wide-scope-bad-input wide-picture wide-place wide-gds wide-views wide-signoff wide-release \
+	wide-function wide-committed-views wide-power-sources
+
+# The derivative's patch may change the RTL, the model, the bench and its cases, the constraints, the flow,
+# design.json and the port lists of the own checks' two benches, and nothing else: not the released
+# patches, the sign-off configuration or its limits, the views, the checks' scripts or the documents.
+WIDE_ALLOWED = rtl/ model/ tb/ tests/cases/ constraints/ flow/ design.json checks/reset_x_tb.sv checks/scan_shift_tb.sv
+
+wide-scope:
+	python3 flow/patch_scope.py $(WIDE_PATCH) $(foreach path,$(WIDE_ALLOWED),--allowed $(path))
+
+# A patch that also edits the derivative's limits and a released patch must fail the scope check (exit 1).
+wide-scope-bad-input:
+	python3 flow/patch_scope.py tests/cases/checks/wide_patch.patch $(foreach path,$(WIDE_ALLOWED),--allowed $(path)); \
+	  test $$? -eq 1
+
+wide-copy: wide-scope
+	@test -n "$(WIDE_COMMIT)" || { echo "wide: no commit has changed $(WIDE_PATCH)"; exit 1; }
+	rm -rf $(WIDE_COPY).new && mkdir -p $(WIDE_COPY).new $(WIDE_COPY)/build
+	git ls-files -z --cached --others --exclude-standard | xargs -0 cp --parents -t $(WIDE_COPY).new
+	patch -p1 -s --fuzz=0 -d $(WIDE_COPY).new < $(ECO_PATCH)
+	patch -p1 -s --fuzz=0 -d $(WIDE_COPY).new < $(ECO2_PATCH)
+	patch -p1 -s --fuzz=0 -d $(WIDE_COPY).new < $(GRADE_PATCH)
+	patch -p1 -s --fuzz=0 -d $(WIDE_COPY).new < $(LP_PATCH)
+	patch -p1 -s --fuzz=0 -d $(WIDE_COPY).new < $(WIDE_PATCH)
+	rsync -rlc --delete --exclude /build $(WIDE_COPY).new/ $(WIDE_COPY)/
+	rm -rf $(WIDE_COPY).new
+
+wide-place: wide-copy
+	$(WIDE_MAKE) place
+
+wide-gds: wide-copy
+	$(WIDE_MAKE) gds
+
+wide-views: wide-copy
+	@git diff --quiet HEAD -- rtl/ eco/ || { echo "views: rtl/ or eco/ differs from its commit"; exit 1; }
+	$(WIDE_MAKE) views
+
+# The grid's feed points follow the derivative's own outline, and are kept beside the others in signoff/.
+wide-power-sources: wide-copy
+	$(WIDE_MAKE) power-sources
+	cp $(WIDE_COPY)/$(WIDE_SIGNOFF:.toml=_power.toml) signoff/
+
+wide-signoff: wide-views
+	status=0; \
+	cd $(WIDE_COPY) && signoff run $(WIDE_SIGNOFF) -j $(WIDE_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	cd $(CURDIR); \
+	$(WIDE_MAKE) -k checks check-bad-inputs || status=1; \
+	$(WIDE_MAKE) manifest views-read-back || status=1; \
+	exit $$status
+
+wide-release:
+	cd $(WIDE_COPY) && signoff run $(WIDE_SIGNOFF) -j $(WIDE_THREADS) --release --out build/signoff_release
+
+wide-committed-views: wide-views
+	$(WIDE_MAKE) committed-views
+	rm -f views/$(DESIGN)_2.0_*
+	cp $(WIDE_COPY)/views/$(DESIGN)_2.0_* views/
+
+wide-picture: wide-gds
+	$(WIDE_MAKE) $(BUILD)/routed.png
+	cp $(WIDE_COPY)/$(BUILD)/routed.png runs/release_2_0.png
+
+wide-function: wide-copy
+	cd $(WIDE_COPY) && python3 -m unittest discover -s model
+	cd $(WIDE_COPY) && signoff run $(WIDE_SIGNOFF) --only $(GRADE_FUNCTION) --out build/signoff_function
+
 # CHECKS OF THE PLACED DESIGN
 check-floorplan: $(PLACED_DEF) flow/check_floorplan.tcl
 	LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" CHECKED_DEF=$(PLACED_DEF) CHECKED_STAGE=placed \
@@ -780,7 +899,7 @@ ci-flow: place check-floorplan equivalence early
 
 # FEED POINTS FOR STATIC DROP
 power-sources: $(PLACED_DEF) flow/power_sources.py
-	python3 flow/power_sources.py $(PLACED_DEF) signoff/$(DESIGN)_power.toml
+	python3 flow/power_sources.py $(PLACED_DEF) signoff/$(DESIGN)$(if $(filter $(WIDE_NAME),$(GRADE)),_$(WIDE_NAME))_power.toml
 
 # POWER AT A STAGE
 # The bench's full-load run on the netlist of one stage (STAGE = 4_cts or 5_1_grt; before the tree the
@@ -817,7 +936,7 @@ $(BUILD)/routed.png: $(FINAL_GDS) flow/picture.tcl
 	openroad -exit -no_init -no_splash flow/picture.tcl > $(LOGS)/picture_routed.log 2>&1
 
 clean:
-	rm -rf $(BUILD) $(ECO_COPY) $(ECO2_COPY) $(GRADE_COPY) $(LP_COPY)
+	rm -rf $(BUILD) $(ECO_COPY) $(ECO2_COPY) $(GRADE_COPY) $(LP_COPY) $(WIDE_COPY)
 
 # CONTINUOUS INTEGRATION
 # The README's test command.
@@ -826,7 +945,7 @@ GRADE_FUNCTION = design,bench,coverage,mutants
 
 .PHONY: ci model-test function
 ci: model-test function ci-flow eco-function eco2-function grade-scope grade-scope-bad-input grade-function \
-	lp-scope lp-scope-bad-input lp-function
+	lp-scope lp-scope-bad-input lp-function wide-scope wide-scope-bad-input wide-function
 
 model-test:
 	python3 -m unittest discover -s model
@@ -918,7 +1037,7 @@ measure_option_power = $(call dump_activity,$(CHECK_NETLIST),workload +option=$(
 	status=$$?; rm -f $(CHECKS)/power/$(1).vcd; exit $$status
 
 # From release 1.2 on, the workload also runs with each option bit set alone.
-OPTION_POWER = $(filter 1.2 1.3 1.4,$(RELEASE))
+OPTION_POWER = $(filter 1.2 1.3 1.4 2.0,$(RELEASE))
 
 # Release 1.4 idles at no more than release 1.3's 8.06 mW of standard-cell power (make check-power there).
 IDLE_POWER_BOUND = $(if $(filter $(LP_NAME),$(GRADE)),8.06)
