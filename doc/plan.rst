@@ -1566,3 +1566,161 @@ cycles that allows 18 rows and the five flush lines:
 - full load: one frame of 2048 x 18 at the minimum blanking,
 - region of interest: one frame of 1024 x 18 at the same line period of 2064 cycles,
 - idle: clocks running between frames, as for the base part.
+
+Wide-line RTL freeze
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL adds 24 flops to release 1.4's 5,857. Synthesis at 8.70 ns gives 27,845 cells and
+0.500 mm2 of standard cells, against 27,751 cells and 0.498 mm2 for release 1.4's sources with the same
+settings. The units change as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - ``fdms_apb_regs``
+     - Function: ``WIDTH`` stores bits 11:0 and ``COMMIT`` accepts 64 to 2048, ``ACTIVE_WIDTH`` and the held
+       bundle are 12 bits, ``MAX_WIDTH`` reads 0x800
+   * - ``fdms_config_sync``
+     - Width only: the next set's width, 12 bits
+   * - ``fdms_line_timing``
+     - Width only: ``next_width``, ``stream_width`` and ``stream_column`` are 12 bits, and so are the comparisons
+       that use the width (``closing``, the blanking threshold)
+   * - ``fdms_raw_buffer``
+     - Width only: column, width and the pair comparisons (read-ahead, last pair) are 12 bits, the word
+       address is ``in_column[10:1]``
+   * - ``fdms_buffer_schedule``
+     - Width only: read, write and macro addresses are 10 bits
+   * - ``fdms_lab_buffer``, ``fdms_count_buffer``, ``fdms_median_buffer``
+     - Width only: 10-bit addresses and ``bist_addr``, and the new wrappers
+   * - ``fdms_sram_1024x64``, ``fdms_sram_1024x32``
+     - New files, release 1.4's wrappers for the 1024-word macros with 10-bit addresses: the same BIST enable
+       delay, write data bank, capture bank and pin ties
+   * - ``fdms``
+     - Width only: ``bist_addr[9:0]``, its gating by ``bist_en`` on all 10 bits, 12-bit width and column nets
+
+The line stream's column runs to 2047 at most, so bit 11 of ``stream_column`` is never set; the counter was
+widened with the width that it is compared with, and a mutant of that bit is equivalent. At widths 2047 and
+2048 the one read past a line's last pair wraps to word 0 after word 1023, as it wraps after word 511 at
+1023 and 1024 in the base part.
+
+Every other unit is release 1.4's. The line control's ``since_start``, ``period`` and ``flush_timer`` stay at 16
+bits, which hold line periods up to 65,535 cycles, and ``stream_line`` stays at 13 bits. The raw delay
+ring depends on its depth, not on the width, so the latency constant stays 35 cycles. No equivalence proof
+against release 1.4 covers a unit whose registers widen. The bench covers each of them at widths 2048 and
+2047, and with BIST at every word from 0 to 1023.
+
+Wide-line floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The trial synthesis above was placed and routed in a first outline of 3222.24 x 1611.12 um, sized for
+0.70 mm2 of routed cells. It routed with 40,320 cells and 0.722 mm2, 53.3% of that core. The scan netlist
+(0.585 mm2 with the scan flops) grew by 23% in layout, where release 1.0 grew by 15%: the derivative keeps
+release 1.3's hold margin, spare groups and scan input flops, and adds a buffer on every SRAM read branch.
+The floorplan script's allowance is 23% for the derivative. The outline that follows is
+
+- cells 0.722 mm2 and macros 1.988 mm2 at 53% give a core of 5.113 mm2,
+- at a 2:1 aspect with release 1.0's margins (10.08 um at the sides, 11.34 um at top and bottom) the die is
+  3230.88 x 1615.32 um, 5,218,905 um2, under the limits' 5,290,000 um2,
+- the core runs from (10.08, 11.34) to (3220.80, 1603.98).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Place (um)
+     - Orientation, pins
+   * - ``raw0``, ``lab0``, ``median0``
+     - x 10.08, 1223.04, 2436.00; y 1267.14
+     - R0, pins down into the upper band
+   * - ``raw1``, ``lab1``, ``median1``
+     - x 10.08, 1223.04, 2436.00; y 11.34
+     - MX, pins up into the lower band
+   * - ``lab2``
+     - 1281.60, 639.24
+     - MX, pins up into the upper band
+   * - ``count``
+     - 2608.32, 639.24
+     - R0, pins down into the lower band
+
+The columns stand flush with the core's west and east edges, which leaves gaps of 428.48 um between them
+where the base part had 118.88 um. The islands stand at mid-height, with 291.44 um of core between each
+macro row and the island row. Less the 30 um keep-out along each pin row and 10 um along other edges,
+the upper band has 251 um of rows under ``lab0`` and beside ``lab2``'s pins, and the lower band 231 um. As
+in the base part, each island's corners stand at least one gcell (7.2 um) from the TopMetal1 straps, which
+fixes ``lab2`` 58.56 um east of its column and ``count`` 172.32 um east of the median column's west edge.
+
+- The west gap, between the raw and Lab columns, holds the raw delay line, the candidates and the two
+  Lab converters (mean x of their cells 811, 650 to 750 and 1040 to 1090 um in the trial), with the raw
+  buffer's logic west of it, beside its macros. The APB registers sit at its north end, under their pins
+  (804.56 to 1213.04 um on the north edge), and the scan and BIST inputs enter at its south end (same
+  range on the south edge), from where the BIST bus runs to every macro.
+- The upper band of the Lab column holds the homogeneity maps (mean x 1928 um), between ``lab0``'s and
+  ``lab2``'s pins. The lower band of the median column holds the direction select, the interpolation and
+  the median (2600 to 2750 um), beside ``count``'s and ``median1``'s pins, and the output stage sits at the
+  east edge. The east gap, between the Lab and median columns, carries ``bist_mask`` and ``bist_dout`` on
+  the south edge (2017.52 to 2426.00 um).
+- The channel between the islands (2076.08 to 2598.32 um) is held to 15% density, as in the base part, for
+  the nets that cross the island row.
+- Pixels enter on the west edge and leave on the east edge, both between 377.80 and 1237.14 um, inside the
+  two bands and the island row.
+
+Every SRAM read bit goes straight into a capture register beside the pins. A bit that the BIST mux also
+reads drives that register and one buffer of its own, which is placed at the pin and drives the branch to
+the BIST mux; the pin's net is kept from later repairs until detailed routing. The trial placement gives
+these pin-to-capture-register distances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Captured bits
+     - Mean (um)
+     - Largest (um)
+     - Read by BIST only
+   * - ``raw0``
+     - 60
+     - 40.6
+     - 56.7
+     - 4
+   * - ``raw1``
+     - 60
+     - 35.3
+     - 42.9
+     - 4
+   * - ``lab0``
+     - 64
+     - 39.7
+     - 51.2
+     - 0
+   * - ``lab1``
+     - 64
+     - 36.7
+     - 46.0
+     - 0
+   * - ``lab2``
+     - 64
+     - 41.3
+     - 60.9
+     - 0
+   * - ``count``
+     - 22
+     - 40.1
+     - 52.7
+     - 10
+   * - ``median0``
+     - 64
+     - 41.0
+     - 56.8
+     - 0
+   * - ``median1``
+     - 64
+     - 36.9
+     - 51.6
+     - 0
+
+The read budget at the slow corner is 8.70 - 0.26 - 7.27 x 1.05 + 0.56 = 1.37 ns for the wire and the
+capture register's setup, where 0.56 ns is the macro clock's lead of 0.8 ns after the 5% derates. On
+release 1.4's basis (the derated clock-to-output of the 512-word macro, 6.78 ns) the same figure is
+1.32 ns at 8.70 ns against 1.21 ns in release 1.4 at 7.69 ns.
