@@ -128,7 +128,7 @@ $(eval $(call content_stamp,plan,flow/floorplan.py))
 $(eval $(call content_stamp,floorplan,flow/config.mk flow/tracks.tcl flow/layers.tcl flow/macros.tcl flow/pdn.tcl \
 	flow/scan.tcl flow/scan_swap.tcl))
 $(eval $(call content_stamp,place,flow/scan_stitch.tcl flow/pins.tcl flow/spare_groups.tcl flow/spare_sites.py \
-	flow/spare_outputs.tcl flow/global_place_end.tcl))
+	flow/spare_outputs.tcl flow/global_place_end.tcl $(wildcard flow/read_branches.tcl)))
 $(eval $(call content_stamp,place_report,flow/report_place.tcl flow/timing_triage.py $(MODE_SDC)))
 $(eval $(call content_stamp,cts,flow/config.mk flow/cts_repair.tcl flow/clock_skew.tcl flow/test_modes.tcl \
 	constraints/flow.sdc $(TEST_MODE_SDC)))
@@ -488,42 +488,57 @@ review: $(VIEWS)/fdms.v flow/review.tcl
 # where the sign-off command fails, and either failure fails the target. The power check writes its report
 # into the views, so the manifest follows the checks, and the views are read back against this run's port
 # slacks.
-# Release 1.0 is signed off first, the ECOs of releases 1.1 and 1.2 are then built on the routed database
-# before each and signed off in their patched copies, then the speed grade with its release run, and the
-# low-power release of the grade last, with its release run. The wide-line derivative needs no other
-# release's database, so it is built and signed off beside them, with its own threads and its own log.
+# The layouts are built first, one after the other: the ECOs of releases 1.1 and 1.2 edit the routed
+# database before each, and the grades take their pins from the release before. Each level's sign-off,
+# own checks, manifest and read-back then run in its own copy and folder, in three lanes side by side
+# with five threads each, so that the six levels end within about two and a half hours. VIEWS_BUILT
+# keeps the lanes from building copies or views again, which two lanes would otherwise do in one folder.
+LANE_THREADS = 5
+LANE_MAKE = $(MAKE) --no-print-directory THREADS=$(LANE_THREADS) WIDE_THREADS=$(LANE_THREADS) VIEWS_BUILT=1
 
-.PHONY: signoff-base signoff-wide
+.PHONY: base-signoff signoff-lane-1 signoff-lane-2 signoff-lane-3
 
 signoff:
 	@test -n "$$HOME" && test -d "$$HOME" && test -w "$$HOME" || { echo "signoff: HOME must name a writable folder, since the LVS extractor that sign-off runs crashed without one"; exit 1; }
 	$(MAKE) clean
-	mkdir -p build
+	$(MAKE) gds views eco-views eco2-views grade-views lp-views wide-views
 	status=0; \
-	$(MAKE) signoff-wide > build/signoff_wide.log 2>&1 & wide=$$!; \
-	$(MAKE) signoff-base || status=1; \
-	wait $$wide || { status=1; echo "signoff: release 2.0 failed (build/signoff_wide.log)"; }; \
-	grep -E "^SIGNOFF |^make.*Error" build/signoff_wide.log; \
+	$(LANE_MAKE) signoff-lane-1 > build/signoff_lane_1.log 2>&1 & one=$$!; \
+	$(LANE_MAKE) signoff-lane-2 > build/signoff_lane_2.log 2>&1 & two=$$!; \
+	$(LANE_MAKE) signoff-lane-3 > build/signoff_lane_3.log 2>&1 & three=$$!; \
+	wait $$one || status=1; wait $$two || status=1; wait $$three || status=1; \
+	grep -H -E "^SIGNOFF |^make.*Error|^read-back:" build/signoff_lane_*.log; \
 	exit $$status
 
-signoff-base:
-	$(MAKE) gds views
+# Release 1.4 with its release run, then release 1.0.
+signoff-lane-1:
+	status=0; \
+	$(MAKE) lp-signoff || status=1; \
+	$(MAKE) lp-release || status=1; \
+	$(MAKE) base-signoff || status=1; \
+	exit $$status
+
+# Release 1.3 with its release run, then release 1.1.
+signoff-lane-2:
+	status=0; \
+	$(MAKE) grade-signoff || status=1; \
+	$(MAKE) grade-release || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	exit $$status
+
+# Release 2.0 with its release run, then release 1.2.
+signoff-lane-3:
+	status=0; \
+	$(MAKE) wide-signoff || status=1; \
+	$(MAKE) wide-release || status=1; \
+	$(MAKE) eco2-signoff || status=1; \
+	exit $$status
+
+base-signoff: $(if $(VIEWS_BUILT),,views)
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks check-bad-inputs || status=1; \
 	$(MAKE) manifest views-read-back || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) eco2-signoff || status=1; \
-	$(MAKE) grade-signoff || status=1; \
-	$(MAKE) grade-release || status=1; \
-	$(MAKE) lp-signoff || status=1; \
-	$(MAKE) lp-release || status=1; \
-	exit $$status
-
-signoff-wide:
-	status=0; \
-	$(MAKE) wide-signoff || status=1; \
-	$(MAKE) wide-release || status=1; \
 	exit $$status
 
 # RELEASE 1.1
@@ -556,7 +571,7 @@ eco-views: $(FINAL_GDS) eco-copy
 	$(ECO_MAKE) views
 
 # The ECO's own checks read its views; its sign-off runs from the copy's root, where the RTL is patched.
-eco-signoff: eco-views
+eco-signoff: $(if $(VIEWS_BUILT),,eco-views)
 	status=0; \
 	cd $(ECO_COPY) && signoff run signoff/$(DESIGN)_$(ECO_NAME).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	cd $(CURDIR); \
@@ -609,7 +624,7 @@ eco2-views: eco-gds eco2-copy
 	@git diff --quiet HEAD -- rtl/ eco/ || { echo "views: rtl/ or eco/ differs from its commit"; exit 1; }
 	$(ECO2_MAKE) views
 
-eco2-signoff: eco2-views
+eco2-signoff: $(if $(VIEWS_BUILT),,eco2-views)
 	status=0; \
 	cd $(ECO2_COPY) && signoff run signoff/$(DESIGN)_$(ECO2_NAME).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	cd $(CURDIR); \
@@ -710,7 +725,7 @@ grade-views: eco2-gds grade-copy
 
 GRADE_SIGNOFF = signoff/$(DESIGN)_$(GRADE_NAME).toml
 
-grade-signoff: grade-views
+grade-signoff: $(if $(VIEWS_BUILT),,grade-views)
 	status=0; \
 	cd $(GRADE_COPY) && signoff run $(GRADE_SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	cd $(CURDIR); \
@@ -778,7 +793,7 @@ lp-views: grade-gds lp-copy
 	@git diff --quiet HEAD -- rtl/ eco/ || { echo "views: rtl/ or eco/ differs from its commit"; exit 1; }
 	$(LP_MAKE) views
 
-lp-signoff: lp-views
+lp-signoff: $(if $(VIEWS_BUILT),,lp-views)
 	status=0; \
 	cd $(LP_COPY) && signoff run $(LP_SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	cd $(CURDIR); \
@@ -807,9 +822,7 @@ lp-function: lp-copy
 # takes no database of another release, so it is built beside them.
 WIDE_COPY = build/$(DESIGN)_$(WIDE_NAME)
 WIDE_PATCH = eco/$(DESIGN)_$(WIDE_NAME).patch
-# The derivative is built beside the other releases in make signoff, so its thread count is pinned to
-# what the cores leave beside their eight, and every build of it uses the same count.
-WIDE_THREADS = 7
+WIDE_THREADS = $(THREADS)
 WIDE_MAKE = $(MAKE) --no-print-directory -C $(WIDE_COPY) GRADE=$(WIDE_NAME) RTL_COMMIT=$(RTL_COMMIT) \
 	ECO_COMMIT=$(ECO_COMMIT) ECO2_COMMIT=$(ECO2_COMMIT) GRADE_COMMIT=$(GRADE_COMMIT) LP_COMMIT=$(LP_COMMIT) \
 	WIDE_COMMIT=$(WIDE_COMMIT) SHIFT_LIBERTY=1 THREADS=$(WIDE_THREADS)
@@ -858,7 +871,7 @@ wide-power-sources: wide-copy
 	$(WIDE_MAKE) power-sources
 	cp $(WIDE_COPY)/$(WIDE_SIGNOFF:.toml=_power.toml) signoff/
 
-wide-signoff: wide-views
+wide-signoff: $(if $(VIEWS_BUILT),,wide-views)
 	status=0; \
 	cd $(WIDE_COPY) && signoff run $(WIDE_SIGNOFF) -j $(WIDE_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	cd $(CURDIR); \
