@@ -1,12 +1,14 @@
-// Line timing of release 1.2 alone, from reset, with every input free.
-module fdms_line_timing_harness (
+// Line timing alone, from reset, with every input free.
+module fdms_line_timing_harness #(
+  parameter int WIDTH_BITS = 11     // next_width of the release under proof
+) (
   input logic        rst_n,
   input logic        scan_en,
   input logic [9:0]  in_data,
   input logic        in_valid,
   input logic        in_line_start,
   input logic        in_frame_start,
-  input logic [10:0] next_width,
+  input logic [WIDTH_BITS-1:0] next_width,
   input logic [11:0] next_height,
   input logic [1:0]  next_phase,
   input logic        next_valid,

@@ -1,14 +1,16 @@
 // Invariants of the line timing that make its blanking term redundant in IDLE.
 module fdms_line_timing_invariants
   import fdms_pkg::*;
-(
+#(
+  parameter int WIDTH_BITS = 11
+) (
   input logic [1:0]  state,
   input logic [1:0]  current_state,
   input logic [15:0] since_start,
   input logic [15:0] period,
   input logic [15:0] flush_timer,
   input logic [2:0]  flush_count,
-  input logic [10:0] stream_width
+  input logic [WIDTH_BITS-1:0] stream_width
 );
 
   localparam logic [1:0] IDLE = 2'd0;   // state_t of the line timing
@@ -43,7 +45,7 @@ module fdms_line_timing_invariants
 
 endmodule
 
-bind fdms_line_timing fdms_line_timing_invariants invariants (
+bind fdms_line_timing fdms_line_timing_invariants #(.WIDTH_BITS($bits(stream_width))) invariants (
   .state         (state),
   .current_state (current_state),
   .since_start   (since_start),

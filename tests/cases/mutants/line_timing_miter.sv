@@ -1,12 +1,14 @@
-// Release 1.2 line timing against a mutated copy, both from the same reset and the same free inputs.
-module fdms_line_timing_miter (
+// Line timing against a mutated copy, both from the same reset and the same free inputs.
+module fdms_line_timing_miter #(
+  parameter int WIDTH_BITS = 11     // next_width of the release under proof
+) (
   input logic        rst_n,
   input logic        scan_en,
   input logic [9:0]  in_data,
   input logic        in_valid,
   input logic        in_line_start,
   input logic        in_frame_start,
-  input logic [10:0] next_width,
+  input logic [WIDTH_BITS-1:0] next_width,
   input logic [11:0] next_height,
   input logic [1:0]  next_phase,
   input logic        next_valid,
