@@ -69,7 +69,7 @@ prove_mutant = ( \
 	  eqcheck --config original.yaml > original.out 2>&1; original=$$?; \
 	  verdict=$$($(call mutant_verdict,original.json)); }; \
 	if [ "$$own" = 0 ] && [ "$$original" = 0 ]; then result=PROVED; else result="NOT PROVED"; fi; \
-	printf '%-26s %-10s  eqcheck exit %s (%s) against the original, %s against its own RTL, %s s\n' \
+	printf '%-30s %-10s  eqcheck exit %s (%s) against the original, %s against its own RTL, %s s\n' \
 	  $(2) "$$result" "$$original" "$$verdict" "$$own" $$(( $$(date +%s) - start )); \
 	if [ "$$own" = 0 ] && [ "$$original" != - ]; then exit $$original; fi; \
 	exit 2 )
@@ -84,19 +84,21 @@ INDUCTION_WALL_S = 300
 INDUCTION_MODULE = fdms_line_timing
 INDUCTION_LIBRARY = rtl/fdms_pkg.sv rtl/fdms_clock_gate.sv tb/models/sg13g2_slgcp_1.v
 
-# $(call induction_job,TOP,FILES,FILE) writes the job for the absolute paths in the shell words FILES.
+# $(call induction_job,TOP,FILES,FILE,PARAMETERS) writes the job for the absolute paths in the shell
+# words FILES, with each NAME=VALUE of PARAMETERS set on TOP.
 induction_job = { \
 	printf '%s\n' "[options]" "mode prove" "depth $(INDUCTION_DEPTH)" "multiclock on" \
 	  "timeout $(INDUCTION_WALL_S)" "" "[engines]" "smtbmc z3" "" "[script]"; \
-	printf 'read_slang --top $(1)'; for file in $(2); do printf ' %s' $$(basename $$file); done; \
+	printf 'read_slang --top $(1)$(foreach p,$(4), -G $(p))'; for file in $(2); do printf ' %s' $$(basename $$file); done; \
 	printf '\n'; printf '%s\n' "prep -top $(1)" "" "[files]"; \
 	printf '%s\n' $(2); } > $(3)
 
-# $(call induct,TREE,NAME,PATCH,TOP,PROPERTIES) runs the job NAME on TREE's RTL under TREE/build and
-# prints one line. The module under proof comes from TREE, or with a PATCH from a patched copy. A miter
-# TOP reads both, the patched module renamed, and the PROPERTIES come from the case folder. It exits with
-# 0 where the proof passes, with 1 where the solver finds a trace from reset that breaks an assertion,
-# and with 2 for any other end, so that a time-out or a failed induction step never reads as either.
+# $(call induct,TREE,NAME,PATCH,TOP,PROPERTIES,PARAMETERS) runs the job NAME on TREE's RTL under
+# TREE/build and prints one line. The module under proof comes from TREE, or with a PATCH from a patched
+# copy. A miter TOP reads both, the patched module renamed, and the PROPERTIES come from the case folder.
+# PARAMETERS give TOP the port widths of TREE's module. It exits with 0 where the proof passes, with 1
+# where the solver finds a trace from reset that breaks an assertion, and with 2 for any other end, so
+# that a time-out or a failed induction step never reads as either.
 induct = ( \
 	work=$(1)/build/mutant_proofs/$(2); status=; rc=-; trace=; start=$$(date +%s); \
 	rm -rf $$work && mkdir -p $$work/copy \
@@ -112,7 +114,7 @@ induct = ( \
 	  files="$$files $$(realpath $$work)/copy/rtl/$(INDUCTION_MODULE).sv"; \
 	fi \
 	&& files="$$files $(foreach f,$(5),$(abspath $(MUTANT_CASES)/$(f)))" \
-	&& $(call induction_job,$(4),$$files,$$work/job.sby) \
+	&& $(call induction_job,$(4),$$files,$$work/job.sby,$(6)) \
 	&& { timeout $$(( $(INDUCTION_WALL_S) + 60 )) sby -f -j $(MUTANT_THREADS) -d $$work/job $$work/job.sby \
 	  > $$work/sby.out 2>&1; rc=$$?; \
 	  status=$$(sed -n 's/.* DONE (\([A-Z]*\), rc=[0-9]*).*/\1/p' $$work/sby.out); \
@@ -122,7 +124,7 @@ induct = ( \
 	    trace=", $$failed at step $$step"; \
 	  fi; }; \
 	if [ "$$rc" = 0 ] && [ "$$status" = PASS ]; then result=PROVED; else result="NOT PROVED"; fi; \
-	printf '%-26s %-10s  sby exit %s (%s%s), %s s\n' $(2) "$$result" "$$rc" "$${status:-no status}" "$$trace" \
+	printf '%-30s %-10s  sby exit %s (%s%s), %s s\n' $(2) "$$result" "$$rc" "$${status:-no status}" "$$trace" \
 	  $$(( $$(date +%s) - start )); \
 	if [ "$$rc" = 0 ] && [ "$$status" = PASS ]; then exit 0; fi; \
 	if [ "$$rc" = 2 ] && [ "$$status" = FAIL ] && [ -n "$$trace" ]; then exit 1; fi; \
