@@ -655,12 +655,15 @@ eco2-function: eco2-copy
 
 # Proofs of three mutant survivors of release 1.2, each under the condition of its claim in the run record.
 # The blanking term is proved by induction, first its invariants on the line timing alone and then the
-# miter with the same invariants. Each bad input must be found different (exit 1).
+# miter with the same invariants. Release 2.0 leaves the same blanking survivor in its wider line timing,
+# which gets the same two inductions with the harness and miter set to its 12-bit width. Each bad input
+# must be found different (exit 1).
 LINE_TIMING_HARNESS = line_timing_invariants.sv line_timing_harness.sv
 LINE_TIMING_MITER = line_timing_invariants.sv line_timing_miter.sv
+WIDE_LINE_TIMING = WIDTH_BITS=12
 
 .PHONY: mutant-proofs
-mutant-proofs: eco2-copy
+mutant-proofs: eco2-copy wide-copy
 	@missed=; \
 	$(call prove_mutant,$(ECO2_COPY),lab_product_bit8,fdms_lab_convert,clk,any_state,CUBE_ROOT_SEGMENTS=128) \
 	  || missed="$$missed lab_product_bit8"; \
@@ -670,12 +673,20 @@ mutant-proofs: eco2-copy
 	  || missed="$$missed line_timing_invariants"; \
 	$(call induct,$(ECO2_COPY),blanking_short_idle,blanking_short_idle,fdms_line_timing_miter,$(LINE_TIMING_MITER)) \
 	  || missed="$$missed blanking_short_idle"; \
+	$(call induct,$(WIDE_COPY),wide_line_timing_invariants,,fdms_line_timing_harness,$(LINE_TIMING_HARNESS),$(WIDE_LINE_TIMING)) \
+	  || missed="$$missed wide_line_timing_invariants"; \
+	$(call induct,$(WIDE_COPY),wide_blanking_short_idle,blanking_short_idle,fdms_line_timing_miter,$(LINE_TIMING_MITER),$(WIDE_LINE_TIMING)) \
+	  || missed="$$missed wide_blanking_short_idle"; \
 	$(call prove_mutant,$(ECO2_COPY),lab_product_bit9,fdms_lab_convert,clk,any_state,CUBE_ROOT_SEGMENTS=128); \
 	  test $$? -eq 1 || missed="$$missed lab_product_bit9(bad_input)"; \
 	$(call induct,$(ECO2_COPY),since_start_reset_zero,since_start_reset_zero,fdms_line_timing_harness,$(LINE_TIMING_HARNESS)); \
 	  test $$? -eq 1 || missed="$$missed since_start_reset_zero(bad_input)"; \
 	$(call induct,$(ECO2_COPY),blanking_short_no_minimum,blanking_short_no_minimum,fdms_line_timing_miter,$(LINE_TIMING_MITER)); \
 	  test $$? -eq 1 || missed="$$missed blanking_short_no_minimum(bad_input)"; \
+	$(call induct,$(WIDE_COPY),wide_since_start_reset_zero,since_start_reset_zero,fdms_line_timing_harness,$(LINE_TIMING_HARNESS),$(WIDE_LINE_TIMING)); \
+	  test $$? -eq 1 || missed="$$missed wide_since_start_reset_zero(bad_input)"; \
+	$(call induct,$(WIDE_COPY),wide_blanking_short_narrow_sum,blanking_short_narrow_sum,fdms_line_timing_miter,$(LINE_TIMING_MITER),$(WIDE_LINE_TIMING)); \
+	  test $$? -eq 1 || missed="$$missed wide_blanking_short_narrow_sum(bad_input)"; \
 	test -z "$$missed" || { echo "not proved, or a bad input not found different:$$missed"; exit 1; }
 
 # RELEASE 1.3
