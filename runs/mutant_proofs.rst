@@ -1,5 +1,5 @@
-Mutant proofs of release 1.2
-============================
+Mutant proofs of releases 1.2 and 2.0
+=====================================
 
 The mutant runs of release 1.2 left four survivors that the run record of release 1.2 (section Testbench and
 mutants) lists as equivalent. Three of them are equivalent and proved. The equivalence checker compares two
@@ -9,11 +9,16 @@ checker cannot take, so we prove it by induction on the invariant and a miter of
 ``bist_men`` mutant is not equivalent. It is a survivor for the testbench to catch, not a claim to prove,
 so ``make mutant-proofs`` no longer runs it.
 
+Release 2.0, the wide-line derivative, keeps release 1.2's line control with a 12-bit width. Its mutant
+run (seed 2) leaves the same ``blanking_short`` survivor at line 124 of its ``rtl/fdms_line_timing.sv``,
+and the target proves it the same way.
+
 How the proofs run
 ------------------
 
-``make mutant-proofs`` builds the copy of release 1.2 with both patches (``make eco2-copy``). For the
-two mutants that the equivalence checker takes, it then:
+``make mutant-proofs`` builds the copy of release 1.2 with both patches (``make eco2-copy``) and the
+copy of release 2.0 with all five (``make wide-copy``). For the two mutants that the equivalence checker
+takes, it then:
 
 - applies the mutant's patch from ``tests/cases/mutants/`` to a scratch copy of that RTL,
 - synthesizes the mutated module with every register kept,
@@ -34,6 +39,10 @@ the RTL of release 1.2 (commands in ``tools/mutant_proofs.mk``):
   copy, renamed ``fdms_line_timing_mutant``. The same properties are bound into the original and proved
   in the same induction as the miter's own assertions, so nothing is assumed of the states.
 
+Release 2.0's line control gets the same two runs, ``wide_line_timing_invariants`` and
+``wide_blanking_short_idle``, on the RTL of its copy and with the same files (section Blanking term in
+release 2.0).
+
 The clock gate of ``stream_data`` is a library cell, which the proof reads in the testbench's behavioural
 model (a latch open while ``clk`` is low). Its latch needs both clock phases, so the harness drives
 ``clk`` from a register that toggles at every solver step, and a clock cycle takes two steps. The
@@ -48,8 +57,8 @@ Results
 
 Figures are from one run of ``make mutant-proofs`` with 4 threads. The time of a checker proof is the wall
 time of the mutant's synthesis and both checker runs, and that of an induction is the wall time of the
-run with its elaboration. The whole target took 35 s, the copy included. The ``bist_men`` row is from
-the earlier run of the target and is no longer run.
+run with its elaboration. The whole target took 41 s, both copies included. The ``bist_men`` row is from
+an earlier run of the target and is no longer run.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +74,7 @@ the earlier run of the target and is no longer run.
      - ``fdms_lab_convert``
      - none, registers paired from any state
      - proved
-     - 13 s
+     - 15 s
    * - ``samples[77]`` stuck at 1 in ``second > third`` of ``row_high`` (seed 6)
      - ``median_equal_swap``
      - ``fdms_median9``
@@ -84,6 +93,18 @@ the earlier run of the target and is no longer run.
      - from ``rst_n``, inputs free
      - proved by induction
      - 1.0 s
+   * - invariants of the blanking term, release 2.0
+     - ``wide_line_timing_invariants``
+     - ``fdms_line_timing`` of release 2.0
+     - from ``rst_n``, inputs free
+     - proved by induction
+     - 0.6 s
+   * - ``current_state != IDLE`` stuck at 1 in ``blanking_short``, release 2.0 (seed 2)
+     - ``wide_blanking_short_idle``
+     - ``fdms_line_timing`` of release 2.0 against the mutant, miter
+     - from ``rst_n``, inputs free
+     - proved by induction
+     - 1.0 s
    * - ``bist_men`` stuck at 1 in ``bist_en && bist_men`` (seed 6)
      - ``bist_men_stuck``
      - ``fdms``, SRAMs compared at their pins
@@ -95,7 +116,7 @@ the earlier run of the target and is no longer run.
      - ``fdms_lab_convert``
      - none, registers paired from any state
      - differs, as required
-     - 18 s
+     - 19 s
    * - bad input: ``since_start`` reset to 0
      - ``since_start_reset_zero``
      - ``fdms_line_timing``
@@ -108,10 +129,22 @@ the earlier run of the target and is no longer run.
      - ``fdms_line_timing`` against the mutant, miter
      - from ``rst_n``, inputs free
      - fails at step 4, as required
-     - 0.5 s
+     - 0.6 s
+   * - bad input: ``since_start`` reset to 0, release 2.0
+     - ``wide_since_start_reset_zero``
+     - ``fdms_line_timing`` of release 2.0
+     - from ``rst_n``, inputs free
+     - fails at step 0, as required
+     - 0.6 s
+   * - bad input: the blanking term stuck as in seed 2, and its limit summed in 12 bits, release 2.0
+     - ``wide_blanking_short_narrow_sum``
+     - ``fdms_line_timing`` of release 2.0 against the mutant, miter
+     - from ``rst_n``, inputs free
+     - fails at step 4, as required
+     - 0.6 s
 
 The netlist of every mutant that the checker took, the bad input included, passed against its own RTL.
-The target's outcome before and after the induction:
+The target's outcome before and after the induction of release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -222,6 +255,55 @@ The proofs assume the following, and nothing else:
 - ``input_data`` and ``stream_data``, which have no reset, start from the same value in both copies.
 - The clock gate cell acts as the testbench's model of it.
 
+Blanking term in release 2.0
+----------------------------
+
+Release 2.0 widens ``next_width``, ``stream_width`` and ``stream_column`` to 12 bits, and with them the
+``closing`` comparison and the blanking limit. ``since_start``, ``period`` and ``flush_timer`` keep 16 bits,
+and the rest of the line control is release 1.2's. The limit is now at most 4095 + 16 = 4111, which still
+never wraps in 16 bits, so the argument for IDLE and the properties carry over as they are. The patch
+``blanking_short_idle`` applies to the derivative's copy without change.
+
+The harness and the miter take the width of ``next_width`` as the parameter ``WIDTH_BITS``, 11 by
+default, and the target sets it to 12 for release 2.0. The invariants take the width of the bound
+module's own ``stream_width``. The harness and the miter connect ``next_width`` by name only
+(``.next_width``), and the elaboration rejects a type mismatch there. Run without the parameter, both
+jobs of release 2.0 stop with that error, so a missed setting is listed as not proved, where a silent
+extension would have covered widths below 2048 only. Release 1.2's four jobs are the same, byte for
+byte, as before the parameter.
+
+``next_width`` takes every 12-bit value in the proof, which is more than the register file commits (64 to
+2048). As for release 1.2, the induction step fails at the target's depth without
+``flush_period_past_blanking`` or without ``flush_since_timer``, in the harness and in the miter, and
+passes without ``flush_timer_in_period``.
+
+The derivative has two bad inputs of its own:
+
+- ``since_start_reset_zero`` applies to its copy unchanged. The harness breaks ``idle_past_blanking`` and
+  ``blanking_term_redundant`` at step 0.
+- ``blanking_short_narrow_sum`` is the seed 2 mutant with the limit summed in 12 bits before it is
+  extended (``{4'd0, stream_width + 12'(MINIMUM_BLANKING)}``). The sum wraps for widths of 4080 and above.
+  The miter breaks ``outputs_equal`` at step 4. A frame is accepted with a width of 4080, and a frame start
+  one cycle later is rejected for short blanking by the original and accepted by the mutant, whose limit
+  is 0. The difference shows at ``stream_first_ahead``.
+
+The second bad input differs only where bit 11 of the width reaches the proof. With ``next_width`` held
+below 2048 by an added assumption, the same run found no trace in the base case and ended with a failed
+induction step, which the target would list as a miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run of ``make mutant-proofs``
+     - Release 2.0's ``blanking_short``
+     - Exit
+   * - before
+     - not run, survivor without a proof
+     - 0, nothing listed
+   * - after
+     - invariants and miter proved by induction in 0.6 s and 1.0 s, both bad inputs fail
+     - 0, nothing listed
+
 SRAM BIST enable
 ----------------
 
@@ -273,9 +355,9 @@ within a minute.
 Open items
 ----------
 
-- The induction covers the RTL with the testbench's model of the clock gate cell, not the cell or the
-  netlist.
-- No cover run shows the path from FLUSH into IDLE in the formal model. It lies over 100 cycles (200
-  steps) from reset, and a bounded search by hand had reached step 61 after 80 s when we stopped it.
-  ``since_start_reset_zero`` shows only that the IDLE property is checked from reset.
+- The inductions of both releases cover the RTL with the testbench's model of the clock gate cell, not
+  the cell or the netlist.
+- No cover run shows the path from FLUSH into IDLE in the formal model of either release. It lies over
+  100 cycles (200 steps) from reset, and a bounded search by hand had reached step 61 after 80 s when we
+  stopped it. ``since_start_reset_zero`` shows only that the IDLE property is checked from reset.
 - The ``bist_men`` survivor needs a test with ``bist_wen`` or ``bist_ren`` high while ``bist_men`` is low.
