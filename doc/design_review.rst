@@ -445,20 +445,24 @@ Cases found later
      - moderate
      - The specification gives the derivative's workloads: full load 2048 x 18, region of interest 1024 x 18
        at the full-load line period of 2064 cycles.
-     - ``make check-power`` of release 2.0 (cycles of each run in its report).
+     - The workload, idle and region-of-interest runs of release 2.0 (47,749, 20,099 and 47,751 cycles,
+       run 61) and ``make check-power`` of release 2.0, which fails a run of 50,000 cycles or more.
    * - 56
      - Telling the parts apart by reading ``MAX_WIDTH`` raises ``pslverr`` on every base part, which a bridge
        may turn into a bus fault on exactly the parts it probes for.
      - moderate
      - Identification by writing 0x800 to ``WIDTH`` and reading it back (0x800 on release 2.0, 0 on the base
        part); ``MAX_WIDTH`` gives the limit once the part is known.
-     - ``+test=apb`` of release 2.0 (``WIDTH`` read-back of 0x800, ``MAX_WIDTH`` read and write).
+     - ``+test=apb`` and ``+test=reset_apb`` of release 2.0: ``MAX_WIDTH`` reads 2048 at reset and after writes,
+       which answer ``pslverr``; a set of width 2048 is committed and read back. No bench of releases 1.0 to
+       1.4 reads 0x800 back from ``WIDTH``.
    * - 57
      - "A staged value above 2048 is rejected on both" is false on the base part: 3000 stages 952 there, and
        ``COMMIT`` accepts it.
      - moderate
      - The specification states each part's stored field and gives the 3000 case with its outcome on each.
-     - ``+test=apb`` of release 2.0 (``COMMIT`` of 3000 rejected).
+     - ``+test=apb`` of release 2.0 rejects ``COMMIT`` of 63, 2049 and 4095 and accepts 2048. The 3000 case
+       itself is run on neither part; it is listed as open.
    * - 58
      - The interface note still described only the base part (``bist_addr`` of 9 bits, ``WIDTH`` to 1024, no
        ``MAX_WIDTH``), so a bench written from it would leave widths over 1024 and the upper half of every

@@ -183,6 +183,8 @@ Survivors that stay, with the reason that no port test reaches them:
   mutant is not equivalent: with ``bist_en`` high and ``bist_men`` low it enables the SRAMs' BIST port,
   which a BIST write with ``bist_men`` low followed by a read would show. Both stay open findings, and the
   better test belongs to the next functional release, since the testbench is locked for release 1.3.
+  In release 2.0's work both were closed: the ``blanking_short`` term is proved by induction and the bench
+  catches the ``bist_men`` mutant at every level (run record of release 2.0).
 - Lost resets of flops whose inputs are 0 while reset holds their sources, so the first edge of the
   four-cycle minimum reset clears them (SRAM request and window shift flops, seeds 2, 4 and 7), and
   synchronizer stages whose timing after a reset the specification leaves open (seeds 2, 6 and 7).
