@@ -527,3 +527,76 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - 0
      - 27,825 / 39,399 cells
      - release_1_4.rst
+   * - 54
+     - release 2.0: synthesis of the derivative at 8.70 ns, then the whole flow in a first outline of
+       3222.24 x 1611.12 um; routed at 53.30%, which fixed the outline at 3230.88 x 1615.32 um
+     - -1.52 (synthesis, before repair)
+     - n/a
+     - n/a
+     - none
+     - 0
+     - 27,845 cells, 0.500 mm2 synthesized; 40,320 / 0.722 mm2 routed
+     - release_2_0.rst
+   * - 55
+     - release 2.0 in its outline: SRAM read branches split at the end of global placement, after a first
+       try stopped on a bit that no capture register reads (FLW-0970); 462 branch buffers, 39 placement
+       buffers taken out
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - 40,126 cells, 52.82%
+     - release_2_0.rst
+   * - 56
+     - release 2.0: sign-off of slack and electrical rules on run 55: one read branch buffer (a buf_1) at
+       322 fF against its 300 fF limit
+     - +0.789
+     - 0.000
+     - +0.079
+     - none
+     - 0
+     - 40,126 cells
+     - release_2_0.rst
+   * - 57
+     - release 2.0 with repair keeping 10% of every capacitance limit (``CAP_MARGIN``): slack and
+       electrical pass; then run 58, the layout groups of sign-off (drc, lvs, ir, antenna and the rest), all
+       passed
+     - +0.686
+     - 0.000
+     - +0.070
+     - none
+     - 0
+     - 0.713 mm2 of cells
+     - release_2_0.rst
+   * - 59
+     - release 2.0 at 5ce4f00: whole sign-off with ``--record`` in its copy, SIGNOFF PASS ``fdms_wide``
+       (29 passed), power 114.18 mW
+     - +0.686
+     - 0.000
+     - +0.070
+     - none
+     - 0
+     - 27,837 synthesized, 0.713 mm2
+     - release_2_0.rst
+   * - 60
+     - release 2.0: read paths timed on run 59's database show ``count``'s bits 5 and 6 behind an inverter
+       pair that timing-driven placement had put in; the read branches are split before it, 464 captured
+       bits with a branch buffer each, 16 read by BIST alone
+     - +0.797 (slack and electrical only)
+     - 0.000
+     - +0.086
+     - none
+     - 0
+     - 40,285 cells
+     - release_2_0.rst
+   * - 61
+     - release 2.0 at 4e2eefc: whole sign-off with ``--record`` in its copy, SIGNOFF PASS ``fdms_wide``
+       (29 passed), power 115.31 mW, IR 0.45%; count memory's worst read +1.270 ns
+     - +0.797
+     - 0.000
+     - +0.086
+     - none
+     - 0
+     - 27,837 / 40,285 cells, 52.86%
+     - release_2_0.rst

@@ -1,0 +1,232 @@
+Release 2.0: wide-line derivative
+=================================
+
+Release 2.0 is the function of release 1.4 for lines of 64 to 2048 pixels, with the eight line buffers
+on 1024-word macros, at 8.70 ns, laid out from synthesis in an outline of its own (specification, section
+Release 2.0). ``make wide-gds`` applies the four released patches and then ``eco/fdms_wide.patch`` to a
+copy under ``build/fdms_wide`` and runs the whole flow there. The layout runs below used four or seven
+threads; the same sources gave the same DEF at both counts.
+
+Trial synthesis and the outline (run 54)
+----------------------------------------
+
+The derivative's RTL was synthesized at 8.70 ns with release 1.4's script and the 1024-word Liberty.
+
+==========================  ================  ================
+Figure                      Release 1.4 RTL   Derivative
+==========================  ================  ================
+cells, macros included      27,751            27,845
+registers                   5,857             5,881
+standard-cell area          0.498 mm2         0.500 mm2
+slack before repair         -1.10 ns          -1.52 ns
+==========================  ================  ================
+
+Both columns are from this run's settings (8.70 ns, the slow corner). The worst paths before repair are
+in the median, the homogeneity maps and the candidates, which did not change; synthesis met the clock by
+its own layout estimate with 5 ps to spare, as for release 1.4. The SRAM read with ideal clocks and no
+macro clock lead fell from +1.45 to +0.55 ns, the 0.86 ns of the slower macros.
+
+The netlist was then placed and routed in a first outline of 3222.24 x 1611.12 um, sized for 0.70 mm2 of
+routed cells. It routed with 40,320 cells and 0.722 mm2 (53.30% of that core), which fixed the outline at
+3230.88 x 1615.32 um (5,218,905 um2, limit 5,290,000) for 53% (specification, section Wide-line
+floorplan). The floorplan script's allowance for tree, repair, hold and spare cells became 23% of the
+scan netlist, from this run, where release 1.0's 15% would have placed the estimate at 52.0%.
+
+SRAM read branches (run 55)
+---------------------------
+
+The branch of each read bit to the BIST mux gets a buffer of its own at the pin, and the pin's net is
+kept from repair until detailed routing (``flow/global_place_end.tcl``). The first try, in the clock
+tree's hook, stopped on ``count``'s bit 16, which no capture register reads (FLW-0970). With such bits
+left alone it ran, but 42 bits had no capture register on the pin's net: timing-driven placement had
+already put one buffer behind 39 pins, 31 of them ``count``'s, for both loads, which was release 1.4's
+fault again. The step moved to the end of global placement, where it first takes those placement buffers
+out. It then gave
+
+::
+
+   [INFO FLW-0972] read branch: 39 placement buffers behind SRAM outputs taken out.
+   [INFO FLW-0971] read branch: 462 SRAM output bits drive their BIST branch through a buffer of their own,
+     18 bits that no capture register reads are left to the BIST mux alone.
+
+On the routed DEF, 462 pins drive a capture register and one buffer, and 18 drive a buffer alone (the raw
+words' spare bits and ``count``'s unused ones).
+
+Trial sign-off of timing and electrical rules (runs 56 and 57)
+--------------------------------------------------------------
+
+``signoff run signoff/fdms_wide.toml --only slack,electrical`` on the trial layout in the final outline:
+
+::
+
+   PASS  slack        63 of 63 items passed, 118 s
+   FAIL  electrical   25 of 28 items passed, 118 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst read_branch_buffer10529/X 322.3 fF (at most 300)
+   figures: period_ns=8.7 setup_slack_ns=0.78903 hold_slack_ns=0.078973
+
+Repair had sized that read branch buffer of ``raw1`` to a buf_1 for the 300 fF limit on its estimated
+wires, and the extraction read 7% more. Repair now keeps 10% of every capacitance limit in hand
+(``CAP_MARGIN`` in ``flow/config.mk``). Run 57, the same netlist laid out again:
+
+::
+
+   PASS  slack        63 of 63 items passed, 113 s
+   PASS  electrical   28 of 28 items passed, 113 s
+   figures: period_ns=8.7 setup_slack_ns=0.68617 hold_slack_ns=0.069776
+
+Layout groups of sign-off (run 58)
+----------------------------------
+
+The groups that judge the layout alone, on run 57's database (``--only size,equiv,rtl,structure,crossings,
+placement,macros,grid,routing,antenna,ir,drc,lvs,corners,parasitics,clocks,sdc,constrained,exceptions,
+goals,faults``, 8 threads), passed, ``drc`` and ``lvs`` included (773 s); ``goals`` could not judge the
+bench's figures in that run, since the bench was left out.
+
+First whole sign-off (run 59)
+-----------------------------
+
+The patch of commit 5ce4f00, views and all, was signed off in its copy with ``--record``::
+
+   figures: bench_cycles=47749 bench_latency_constant_cycles=35 bench_pixels_per_cycle=1 synth_cells=27837
+     die_area_um2=5.2189e+06 core_area_um2=5.1095e+06 cell_area_um2=7.1298e+05 power_mw=114.18
+     period_ns=8.7 setup_slack_ns=0.68617 hold_slack_ns=0.069776
+   SIGNOFF PASS fdms_wide: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+Read branches of the count memory (run 60)
+------------------------------------------
+
+The read paths of that database, timed as sign-off times them (its database, SPEF and ``func`` at the
+slow corner), showed that the fix had missed ``count``: ``A_DOUT[6]`` drove one buffer, which drove both
+the capture register and the BIST branch (0.163 pF), the fault of release 1.4 again. Timing-driven
+placement had put an inverter pair behind ``count``'s bits 5 and 6 before the step ran, and the step
+counted them among the bits that only BIST reads (18 where 16 are). The step now runs in the hook after
+the first global placement, before timing-driven placement, and keeps the pins' nets from every later
+repair::
+
+   [INFO FLW-0972] read branch: 0 placement buffers behind SRAM outputs taken out.
+   [INFO FLW-0971] read branch: 464 SRAM output bits drive their BIST branch through a buffer of their own,
+     16 bits that no capture register reads are left to the BIST mux alone.
+
+On the routed DEF every one of the 464 captured bits drives its capture register and one buffer, and the
+16 others (four spare bits of each raw word and eight unused bits of the count word) drive a buffer alone.
+``signoff --only slack,electrical`` on the new database: setup +0.797 ns, hold +0.086 ns, both groups
+passed.
+
+The capture register's net before and after, on each release's sign-off database and SPEF, timed in
+``func`` at the slow corner as sign-off times it (worst path out of the count memory)::
+
+   release 1.4, 7.69 ns (DEF 42c5a4106e4e)
+     1    0.012    0.082    6.763    8.908 ^ u_count_buffer.u_count.u_macro/A_DOUT[12] (RM_IHPSG13_1P_512x32_c2_bm_bist)
+     2    0.195    0.624    0.520    9.428 ^ rebuffer7860/X (sg13g2_buf_2)
+                   0.625    0.013    9.441 ^ u_count_buffer.u_count.read_data[12]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                           -0.500    9.865   library setup time
+                                     0.424   slack (MET)
+
+   release 2.0, 8.70 ns (run 61)
+     2    0.022    0.090    7.702    9.873 ^ u_count_buffer.u_count.u_macro/A_DOUT[3] (RM_IHPSG13_1P_1024x32_c2_bm_bist)
+                   0.068    0.001    9.874 ^ u_count_buffer.u_count.read_data[3]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                           -0.321   11.144   library setup time
+                                     1.270   slack (MET)
+
+==========================================  ======================  ======================
+Capture register of the count memory        Release 1.4             Release 2.0
+==========================================  ======================  ======================
+net into D                                  a buf_2's output        the macro pin's own
+loads on that net                           D and the BIST branch   D and the branch buffer
+capacitance                                 195 fF                  22 fF
+edge at D                                   0.625 ns                0.068 ns
+library setup time                          0.500 ns                0.321 ns
+slack                                       +0.424 ns at 7.69 ns    +1.270 ns at 8.70 ns
+==========================================  ======================  ======================
+
+The other memories' worst reads in run 61 are +1.155 ns (``lab2``), +1.244 ns (``raw0``) and +1.235 ns
+(``median1``), each through a 17 to 22 fF net of two loads. The macro's clock-to-output rose by 0.94 ns
+(6.763 to 7.702 ns), the plan's 0.86 ns plus the derate, and the faster edge and smaller setup give back
+0.18 ns of it. The worst setup path of the derivative is now in the median (``lowest_high`` to
+``u_median.red[1]``, +0.797 ns in ``func`` and ``capture``); the worst hold is +0.086 ns at the fast corner,
+from the median buffer's window into ``u_median1``'s write data launch register.
+
+Testbench
+---------
+
+The testbench is no longer locked. Two sets of checks were added to main's bench, each in a block of its
+own that no locked hunk touches or uses as context, so the four released patches still apply with no
+fuzz and every level runs them:
+
+- In the ``bist`` run, for each SRAM, a write with ``bist_men`` low and a read of the word at the other
+  half with ``bist_men`` low, then a read with ``bist_men`` high: the word and ``bist_dout`` keep their
+  values. The mutant that holds ``bist_men`` high (release 1.2, seed 6) is now caught by ``test=bist``.
+- In the ``reset_core`` run, a sweep of the ``pclk`` phase against ``clk``: with ``pclk`` set to a period
+  that repeats with ``clk`` (20.010 ns at 8.70 ns, 19.994 ns at 7.69 ns) and its grid moved between passes,
+  each phase's first accepted frame start after a minimum ``rst_n`` pulse is found and held to the
+  specification's count, 2 + ceil(6 pclk / clk) cycles (16 at 8.70 ns, 18 at 7.69 ns).
+
+===========  ======  ========================================  ===========  ========================
+Levels       Phases  First accepted cycle (phases)             Worst        Specification
+===========  ======  ========================================  ===========  ========================
+1.0 to 1.2   46      11 (8), 12 (20), 13 (18)                  13           16
+1.3, 1.4     52      12 (16), 13 (20), 14 (16)                 14           18
+2.0          46      11 (8), 12 (20), 13 (18)                  13           16
+===========  ======  ========================================  ===========  ========================
+
+Each new check failed once on a bad input: ``bist_men`` tied high in the top (16 errors, two for each
+SRAM), the known word written with an empty mask, one more ``pclk`` stage behind the acknowledge
+synchronizer (``frame start 16 cycles after rst_n released 1.552 ns before pclk: dropped``, where the old
+one-phase check passed), a sweep that does not move the phase, a status event that never reaches
+``STATUS``, and a ``clk`` period with no repeating ``pclk`` period. The twelve runs took 4.3 to 7.7 s in all
+at levels 1.0 to 1.4 (4.1 to 7.6 s before).
+
+The derivative's bench, written from the specification by another engineer than the RTL's, changes the
+bench where the derivative needs it (``MAX_WIDTH``, the 12-bit ``WIDTH``, the 10-bit ``bist_addr``, the
+configuration words' width bit 11) and its cases:
+
+============================================  ==========================================================
+Item                                          Run
+============================================  ==========================================================
+widths 2048, 2047, 1025, 65, 64 at minimum    ``widths``: segment 1 commits 1024, 2048, 1024, 2047, 1025
+blanking, width changes 1024 to 2048 and      after the released frames of 65, 64, 1023 and 1024
+back by ``COMMIT``
+back-to-back frames at 2048                   ``b2b +swap``: three 2048 x 3 frames, sideband checked row by row
+``MEDIAN_BYPASS`` and ``SWAP_RED_BLUE`` at     ``phases +bypass`` and ``b2b +swap``: 2048 x 3 frames with each
+2048                                          bit alone
+every word of every SRAM                      ``bist``: all 1024 words written with address-derived data
+                                              (words a and a^512 differ), then all read back
+``MAX_WIDTH``, ``WIDTH`` bits 11:0, limits     ``apb``, ``reset_apb``: 2048 committed, 63, 2049 and 4095 rejected
+full load, idle, region of interest           ``workload`` 2048 x 18 (47,749 cycles), ``idle`` (20,099),
+                                              ``roi`` 1024 x 18 at 2064 cycles a line (47,751)
+============================================  ==========================================================
+
+The derivative's bench failed on each bad input: ``A_BIST_ADDR[9]`` tied low at the count macro (``BIST
+count: 512 of 1024 words wrong``), word address bit 9 tied low at ``raw0``, ``lab2``, ``count`` or
+``median1`` (``widths`` fails at the 2048 frame), a width field cut to 11 bits, and ``MAX_WIDTH`` read
+wrong or writable. A BIST test of the upper half alone passed with the top address bit tied low, which is
+review row 52's case. A column counter cut to 11 bits passes every run: the line stream's column never
+exceeds 2047, so its bit 11 is never set.
+
+Coverage and mutants (runs 59 and 61): lines 98.98%, branches 98.73%; mutants 30 of 30 and 20 of 20
+with the default draw. Seed 2 was drawn again on the merged bench, with the same result as below; seeds 3
+and 4 were drawn only on the derivative's bench before main's new checks joined it:
+
+====  ======  ========  ====================================================================================
+Seed  All     Control   Survivors and what was done
+====  ======  ========  ====================================================================================
+2     29/30   19/20     request synchronizer's first stage without reset: a frame accepted one cycle earlier
+                        after a long ``rst_n``, inside the specification's bound, no test; ``blanking_short``
+                        term: proved equivalent by induction in the derivative's line control
+3     30/30   18/20     an extra read of written data at ``median1``: caught after a new line-end check at
+                        BIST entry; the capture bank loading every cycle (power only) and a shorter settle
+                        count after ``presetn`` (events kept that the specification allows to be lost)
+4     29/30   18/20     no reset on two memory request registers (settled at the first edge in reset), the
+                        event toggles' reset (absorbed by the settling cycles)
+====  ======  ========  ====================================================================================
+
+Mutant proofs
+-------------
+
+``make mutant-proofs`` now proves the ``blanking_short`` survivor of release 1.2 by k-induction: the IDLE
+invariant (``since_start`` at least the width plus 16) and the FLUSH facts that it rests on, proved from
+``rst_n``, and a miter of the original and the mutated line control under them (mutant proof record). It
+dropped ``bist_men_stuck``, which the bench now catches. The same two inductions, with the width as a
+parameter, prove the derivative's survivor in its 12-bit line control, with a bad input of its own (the
+blanking limit summed in 12 bits). The target ends with exit 0 and no listed failure in about 41 s; every
+induction's bad input fails as required (mutant proof record).
