@@ -897,6 +897,87 @@ extraction, which reads about 6% more wire capacitance (run 50); on release 1.4'
 gave cells 53.687 mW at full load and 6.775 mW at idle (run 46). Sign-off's own power check gives 110.9 mW
 against the goal of 115 mW, and its static drop is 0.21% (2.5 mV).
 
+Release 2.0: wide-line derivative
+---------------------------------
+
+Release 2.0 is a part of its own for sensors of up to 2048 pixels a line: release 1.4's function at
+8.70 ns with lines of 64 to 2048 pixels and 1024-word memories (plan, section Release 2.0). It is not a
+drop-in for releases 1.0 to 1.4. Its views carry the tag
+``fdms_2.0_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f_130lp_5863be3_wide_5ce4f00``.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 3230.88 x 1615.32 um (5,218,905 um2) with the core from (10.08, 11.34) to (3220.80, 1603.98).
+The pins keep the base part's edges: pixels in on the west edge and out on the east edge (377.80 to
+1237.14 um up each edge), APB on the north edge between 804.56 and 1213.04 um, scan and BIST inputs on
+the south edge in the same range, and ``bist_mask`` and ``bist_dout`` on the south edge between 2017.52 and
+2426.00 um. Every port of the base part keeps its name and width but ``bist_addr``, which gains bit 9, a
+Metal2 pin on the south edge at x 1208.64 um. The supply pins are TopMetal1 straps as in the base part, 35
+for each rail at the same pitch of 91.2 um; TopMetal2 stays free for the chip.
+
+Registers and identification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register map is the base part's with ``WIDTH`` and ``ACTIVE_WIDTH`` at bits 11:0 and a read-only
+``MAX_WIDTH`` at 0x038 that reads 2048 (interface note, section Wide-line derivative). ``ID`` keeps
+0x46444D53 on every part. Software that serves both parts tells them apart by writing 0x800 to ``WIDTH``
+and reading it back (0x800 here, 0 on releases 1.0 to 1.4), which raises no bus error on either, and then
+writes its width again before ``COMMIT``. A read of 0x038 on a base part answers ``pslverr``.
+
+Reset and the first frame
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset figures are those of releases 1.0 to 1.2 at 8.70 ns: after a minimum ``rst_n`` pulse of four
+``clk`` cycles, every frame start sampled from the 16th ``clk`` cycle after the release is accepted. The
+testbench sweeps 46 ``pclk`` phases against ``clk`` and finds the first accepted frame start at the 11th to
+13th cycle, never later than the 16th (``+test=reset_core``). Software that starts the sensor right after
+a core reset allows 140 ns, as for every release.
+
+Timing views
+~~~~~~~~~~~~
+
+The views take their parasitics from OpenROAD's extraction of the final DEF, as release 1.4's do. Against
+release 1.4 (first entry of each table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Release 1.4, slow
+     - Release 2.0, slow
+     - Release 1.4, fast
+     - Release 2.0, fast
+   * - ``clk`` minimum period
+     - 7.268 ns
+     - 8.014 ns
+     - 2.997 ns
+     - 3.912 ns
+   * - ``clk`` tree, min and max
+     - 1.862, 2.990 ns
+     - 2.025, 3.147 ns
+     - 0.793, 1.213 ns
+     - 0.865, 1.300 ns
+   * - ``in_data[0]`` setup, hold
+     - -1.499, 1.908 ns
+     - -1.701, 2.133 ns
+     - -0.657, 0.830 ns
+     - -0.721, 0.902 ns
+   * - ``clk`` to ``out_red[0]``
+     - 3.936 ns
+     - 3.908 ns
+     - 1.628 ns
+     - 1.637 ns
+   * - ``pclk`` to ``prdata[0]``
+     - 3.113 ns
+     - 3.208 ns
+     - 1.317 ns
+     - 1.348 ns
+
+The minimum period follows the slower memories: 8.014 ns at the slow corner, against the part's 8.70 ns.
+The tree is 0.16 ns longer across the wider die, which moves the input arcs by about as much. The mode
+constraints are those of releases 1.0 to 1.2 at 8.70 ns; ``bist_addr[*]`` takes in the new bit.
+
 Open items and known limits
 ---------------------------
 
