@@ -600,3 +600,43 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - 0
      - 27,837 / 40,285 cells, 52.86%
      - release_2_0.rst
+   * - 62
+     - release 2.0, own checks on run 61's database: every check passes and fails on its bad input but the
+       power check, idle 15.7% of full load (7.355 of 46.907 mW); read-back PASS
+     - +0.797
+     - 0.000
+     - +0.086
+     - none
+     - 0
+     - 40,285 cells, 52.86%
+     - release_2_0.rst
+   * - 63
+     - release 2.0, the tree balanced without the clock gates' insertion delay: sign-off slack and electrical
+       pass, idle 11.1% of full load (5.028 of 45.423 mW)
+     - +0.616
+     - 0.000
+     - +0.087
+     - none
+     - 0
+     - 0.728 mm2 of cells
+     - release_2_0.rst
+   * - 64
+     - ``make signoff`` in a clean clone of d6edbae, the six levels in three lanes: see the run record of
+       release 2.0
+     - see record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release_2_0.rst
+   * - 65
+     - release 2.0 at 3d6c201 (run 63's tree): whole sign-off with ``--record``, FAIL on port skew, 1.05 ns
+       against 0.5 ns at the gated port registers; the patch went back to run 61's tree
+     - +0.616
+     - 0.000
+     - +0.087
+     - none
+     - 0
+     - 0.728 mm2 of cells
+     - release_2_0.rst

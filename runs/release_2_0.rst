@@ -230,3 +230,68 @@ dropped ``bist_men_stuck``, which the bench now catches. The same two inductions
 parameter, prove the derivative's survivor in its 12-bit line control, with a bad input of its own (the
 blanking limit summed in 12 bits). The target ends with exit 0 and no listed failure in about 41 s; every
 induction's bad input fails as required (mutant proof record).
+
+Own checks and the idle miss (run 62)
+-------------------------------------
+
+``make -k checks check-bad-inputs`` and ``make manifest views-read-back`` in the copy, on run 61's
+database: clock gating 91.6% of 5,985 flops, reset X clean in RTL and netlist, four chains of 1,496 to
+1,497 flops shifted with no wrong bit, utilization 52.86%, no TopMetal2 shape, read-back PASS, and every
+bad input failing as it must. The power check missed:
+
+::
+
+   Run               Cycles    Dump  Internal  Switching  Leakage    Cells    SRAM*   Total*
+   workload           47749   47749    31.776     15.121   0.0110   46.907   68.372  115.279
+   idle               20099   20099     5.562      1.782   0.0107    7.355    0.006    7.361
+   roi                47751   47751    18.878      8.480   0.0110   27.368   17.619   44.987
+   idle to workload                     15.7%    at most 15%  missed
+   roi to workload                      58.3%    at most 60%  met
+
+Release 1.2 idled at 5.94 mW at the same clock in the base outline. The idle run was dumped again and read
+by ``flow/power_breakdown.tcl`` (quick, on sign-off's database, SPEF and the dump): 4.65 mW of the 7.29 mW
+is the free-running part of the ``clk`` tree, 337 tree cells and 169 leaf cells on the root's nets, and
+2.36 mW the clock pins of the 500 registers that have no gate. The builder balances each gate's branch,
+with its insertion delay, against the registers without a gate, and across the derivative's die it
+padded those registers' branches into chains of up to 30 levels, which toggle at idle.
+
+The tree without the gates' insertion delay (run 63)
+----------------------------------------------------
+
+The same sources with the tree built by ``clock_tree_synthesis -no_insertion_delay`` (``CTS_ARGS`` in
+``flow/config.mk``), measured as ``make check-power`` measures, with the final workload cases:
+
+==============================  ====================  ====================
+Figure                          Tree balanced across  Tree without the
+                                the gates (run 61)    gates' delay (run 63)
+==============================  ====================  ====================
+tree latency (CTS-0901)         1.94 to 3.05 ns       1.99 to 3.69 ns
+setup slack, sign-off           +0.797 ns             +0.616 ns
+hold slack, sign-off (fast)     +0.086 ns             +0.087 ns
+idle cells                      7.355 mW              5.028 mW
+  of which clock network        4.92 mW               2.63 mW
+full load cells                 46.907 mW             45.423 mW
+idle to full load               15.7%                 11.1%
+full load, total (estimate)     115.28 mW             113.80 mW
+==============================  ====================  ====================
+
+The gated registers now reach their clock later than the free-running ones, which cost 0.18 ns of setup
+on the worst path and no hold in the partial run. The patch took this tree (commit 3d6c201) and the views
+were written again from it, but the whole sign-off of that database (run 65, ``--record`` in the copy)
+failed on the port registers' skew, which the partial run had not judged::
+
+   FAIL  clocks       19 of 24 items passed, 454 s
+           fail port_skew/func/slow_1p08V_125C/clk: 1.0545 ns (at most 0.5), bist_read_data[15]$_DFF_PP0_/CLK at 4.015, mean 2.961; 88 of 119 port registers over
+           fail port_skew/shift/slow_1p08V_125C/clk: 1.5779 ns (at most 1.2), u_homogeneity.blue_yellow[34]$_DFF_P_/CLK at 4.539, mean 2.961; 246 of 5811 port registers over
+   SIGNOFF FAIL fdms_wide (not signed off): 28 passed; failed: clocks
+
+The registers at the ports sit behind gates (``bist_read_data``, the output and input banks), and without
+the gates' delay in the balance they reach their clock up to 1.05 ns after the mean, where the port
+budgets allow 0.5 ns. The patch went back to the balanced tree (commit 5813413, DEF bed4e0f82d75, the
+database of run 61), and the idle miss stands in ``signoff/pending``. A fix must keep the port registers'
+branches balanced while it stops padding the free-running ones, for example by moving the port
+registers' gates up the tree after it is built, as ``flow/clock_skew.tcl`` does for the SRAM gates; that
+is not yet tried.
+
+Run 66 is the whole sign-off and the own checks of that final database in its copy, with the views
+tagged 5813413.
