@@ -13,7 +13,7 @@ the review of the power recovery of release 1.4, which had the requirements, the
 the breakdown (runs 41 to 45) and the patched RTL, and ran the old and new raw delay lines side by side on
 random streams with gaps and a reset in mid-stream (no difference in 9,484 cycles; 912 with a ring of 20).
 Rows 52 to 54 are faults of the wide-line derivative's work order, found before it was written, and
-rows 55 to 59 come from the review of the derivative's plan, which had the requirements, the architecture
+rows 55 to 59 come from the review of the derivative's plan (row 60 was found later, in its layout), which had the requirements, the architecture
 plan, the derivative's limits and the specification's section Release 2.0, and worked widths 2048 and 2047
 at the last word of a line, width commits between 1024 and 2048, BIST at address 1023 and across
 ``bist_en`` edges, the read path and flush timing at 2048, and idle power with the deeper memories.
@@ -478,3 +478,14 @@ Cases found later
      - The RTL freeze section of the derivative lists each register that widens and each unit that changes
        only in width, and the 16-bit counters stay.
      - The derivative's RTL freeze (specification, section Release 2.0) and its bench at widths 2048 and 2047.
+   * - 60
+     - Idle standard-cell power of the derivative's first layouts: 7.36 mW, 15.7% of full load, over the 15%
+       bound. The tree builder balanced each clock gate's branch, with its insertion delay, against the
+       registers without a gate, and across the wider die padded the free-running branches into long
+       chains that toggle at idle (4.65 mW).
+     - serious
+     - Open. A tree balanced without the gates' insertion delay idles at 11.1% of full load but puts the
+       gated port registers 1.05 ns after the mean, over the 0.5 ns port skew limit (run 65), so it was
+       taken back. The miss stands in the pending list.
+     - ``make check-power`` of release 2.0, which fails at 15.7% (runs 62 and 66).
+

@@ -978,9 +978,65 @@ The minimum period follows the slower memories: 8.014 ns at the slow corner, aga
 The tree is 0.16 ns longer across the wider die, which moves the input arcs by about as much. The mode
 constraints are those of releases 1.0 to 1.2 at 8.70 ns; ``bist_addr[*]`` takes in the new bit.
 
+Power of release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+``make check-power`` on the database of release 2.0, at the typical corner, with the testbench's ``clk``
+at 8.70 ns and the views' parasitics (OpenROAD's extraction, as sign-off's), run 62. The full load is one
+2048 x 18 frame at the minimum blanking, and the region of interest 1024-pixel lines at the full load's
+line period of 2064 cycles (specification, section Release 2.0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Cells (mW)
+     - SRAMs, estimate (mW)
+     - Total, estimate (mW)
+     - Share of full-load cell power
+   * - Full load, option bits clear
+     - 46.907
+     - 68.372
+     - 115.279
+     -
+   * - Full load, ``MEDIAN_BYPASS`` set
+     - 46.905
+     - 68.347
+     - 115.252
+     - 100.0%
+   * - Full load, ``SWAP_RED_BLUE`` set
+     - 46.902
+     - 68.347
+     - 115.249
+     - 100.0%
+   * - Idle
+     - 7.355
+     - 0.006
+     - 7.361
+     - 15.7% (at most 15%: missed)
+   * - Region of interest
+     - 27.368
+     - 17.619
+     - 44.987
+     - 58.3% (at most 60%)
+
+Against release 1.4 (110.99 mW at 7.69 ns), the SRAMs draw 68.4 mW where 1.4's drew 57.6 mW: the
+1024-word macros take about a third more energy per access, at 0.88 times the clock. The cells draw
+46.9 mW against 53.4 mW, the clock ratio and the same logic. Sign-off's own power figure at full load is
+115.3 mW (run 61). Idle power misses its bound: 7.36 mW, of which 4.65 mW is the free-running part of
+the ``clk`` tree (337 tree and 169 leaf buffers that reach the 101 clock gates and the 500 registers
+without a gate across the wider die) and 2.36 mW those registers' clock pins. Release 1.2 idled at
+5.94 mW in the base outline at the same clock, with 3.39 mW in its tree. A tree balanced without the
+gates' insertion delay idled at 11.1% but moved the gated port registers' clock 1.05 ns from the mean,
+over the port skew limit (run 65), so the release keeps the balanced tree and the miss stands in the
+pending list. The static drop is 0.45% (5.4 mV).
+
 Open items and known limits
 ---------------------------
 
+- Release 2.0 idles at 15.7% of its full-load cell power, over the specification's 15% (section Power of
+  release 2.0). Its worst setup path is in the median (+0.797 ns at 8.70 ns), its SRAM reads have +1.16 to
+  +1.27 ns, and its worst hold is +0.086 ns at the fast corner (run 61).
 - Release 1.3 has +0.226 ns of setup at 7.69 ns, on the count memory's read, and +0.088 ns of hold at the
   fast corner (run 37). Its utilization is 54.05% in the outline of release 1.2.
 - The views of releases 1.0 to 1.3 carry the router's extraction, about 6% more wire capacitance than
