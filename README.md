@@ -4,11 +4,14 @@ Fukuyamite-DMS is the Bayer demosaic engine of an industrial machine-vision came
 10-bit raw pixel per cycle at 115 MHz and returns one 3x10-bit RGB pixel per cycle, five line periods plus
 35 cycles later, by the adaptive homogeneity-directed method: horizontal and vertical candidates, CIELAB
 homogeneity maps with an adaptive epsilon, a per-pixel direction select and a 3x3 median of the colour
-differences. It is hardened flat on IHP SG13G2 with eight single-port SRAMs.
+differences. It is hardened flat on IHP SG13G2 with eight single-port SRAMs. Release 2.0, the wide-line
+derivative `fdms_wide`, takes lines of up to 2048 pixels on 1024-word SRAMs in an outline of its own.
 
 ![Routed layout](doc/layout.png)
 
-Five releases are signed off, each with its views in `views/`:
+Five releases are signed off, each with its views in `views/`. Release 2.0 passes sign-off (SIGNOFF PASS
+`fdms_wide`, runs 61 and 66) but misses the idle power bound of the own checks (15.7% of full load against
+15%), which stands in `signoff/pending`, so it is not signed off; its views are in `views/` as well.
 
 | Release | Commit | What it is | Views tag | Sign-off runs |
 |---|---|---|---|---|
@@ -17,12 +20,15 @@ Five releases are signed off, each with its views in `views/`:
 | 1.2 | 91c82b0 | a red and blue swap bit, in metal only from 1.1's spare cells (`eco/fdms_eco2.patch`, `flow/eco_metal.tcl`) | `fdms_1.2_ab7f1da_eco1_d320a57_eco2_e1a21ba` | 24, 25 |
 | 1.3 | 9c175b7 | a 130 MHz speed grade of 1.2, laid out again from synthesis at 7.69 ns (`eco/fdms_130.patch`) | `fdms_1.3_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f` | 37, 38, 40 |
 | 1.4 | 1a67e46 | 1.3 with its power cut to 110.9 mW, laid out again from synthesis (`eco/fdms_130lp.patch`) | `fdms_1.4_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f_130lp_5863be3` | 46, 52, 53 |
+| 2.0 | not released | the wide-line derivative: 1.4's function for lines of 64 to 2048 pixels with 1024-word SRAMs, at 8.70 ns in an outline of its own (`eco/fdms_wide.patch`) | `fdms_2.0_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f_130lp_5863be3_wide_5813413` | 59, 61, 64, 66 |
 
 Each later release is built in a copy of the checkout under `build/` with the patches applied in order:
-`build/eco1`, `build/eco2`, `build/fdms_130` and `build/fdms_130lp`. Releases 1.1 and 1.2 edit the routed
-database before them; release 1.3 runs the whole flow in its copy with the pins of release 1.2, its own
-spare groups and a scan input flop on each chain, and release 1.4 does the same with release 1.3's pins. The integration notes are in `doc/integration.rst`, the specification, interface
-note and design review table in `doc/`, and the run table and run records in `runs/`.
+`build/eco1`, `build/eco2`, `build/fdms_130`, `build/fdms_130lp` and `build/fdms_wide`. Releases 1.1 and 1.2
+edit the routed database before them; release 1.3 runs the whole flow in its copy with the pins of
+release 1.2, its own spare groups and a scan input flop on each chain, and release 1.4 does the same with
+release 1.3's pins. Release 2.0 runs the whole flow in its copy from its own floorplan, pins and memories.
+The integration notes are in `doc/integration.rst`, the specification, interface note and design review
+table in `doc/`, and the run table and run records in `runs/`.
 
 Closed in release 1.1: the median bypass with its registers, review and tests, the ECO stage with spare
 cell groups for metal-only changes, the ECO's own sign-off configuration (`signoff/fdms_eco1.toml`, with a
@@ -52,7 +58,24 @@ route. The own power check bounds release 1.4's idle at release 1.3's 8.06 mW. R
 their parasitics from OpenROAD's extraction of the routed DEF, which equals sign-off's, and read back
 within 43 ps (runs 50 and 53), and one `make signoff` of every level ended without error (run 52).
 
+Closed in release 2.0: the wide-line derivative with its specification section, RTL freeze, floorplan
+and review (`signoff/fdms_wide.toml`, own outline of 3230.88 x 1615.32 um at 53%); its bench of widths
+2048, 2047, 1025, 65 and 64, back-to-back 2048-pixel frames, both option bits and width changes at 2048,
+and a BIST pass over every word of every SRAM; every SRAM read bit into its capture register with a
+buffer of its own for the BIST branch, which took the count memory's read from release 1.4's +0.424 ns
+to +1.270 ns (run record of release 2.0); a BIST test with `bist_men` low at every level, which catches
+that mutant; a sweep of the `pclk` phase that checks each level's first accepted frame after `rst_n`
+against its specification's count; the `blanking_short` mutant proved equivalent by induction, so `make
+mutant-proofs` ends without a listed failure; the released patches applied with no fuzz allowed; and
+`make signoff` running the six levels in three lanes side by side (run 64).
+
 ## Targets and results
+
+Figures of release 2.0 are from run 61 (its whole sign-off with `--record` in the working copy, on the
+same DEF as a clean build), run 62 (its own checks on that database) and run 66 (sign-off and own checks
+of the final commit's views); run 64 is `make signoff` of all six levels in a clean clone of d6edbae, the
+same layout of 2.0. Report excerpts are in the run record of release 2.0. Its power workloads have lines
+of 2048 pixels (specification, section Release 2.0).
 
 Figures of release 1.4 are from run 46 (its whole sign-off with `--record` in the working copy, on the
 same DEF as a clean build) and run 53 (its own checks on the views' new parasitics); run 52 is `make
@@ -67,28 +90,28 @@ all five, release 1.4 with 1.3's clock. Power figures are at the typical corner 
 each release's clock and with both option bits clear unless stated; the SRAM part rests on the SRAMs'
 abstract Liberty power model and is an estimate.
 
-| Target | Specification | Release 1.4 | Release 1.3 | Release 1.2 | Release 1.1 | Release 1.0 |
-|---|---|---|---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.70 ns met in every mode; 7.69 ns for 1.3 | +0.424 ns at 7.69 ns (`func`, `capture`) | worst setup slack +0.226 ns at 7.69 ns (`func`, `capture`) | +0.554 ns | +0.556 ns | +0.560 ns |
-| Hold, every mode, slow, typical and fast corners | met | +0.069 ns (fast, `shift`), 1.3 had +0.088 ns | +0.088 ns (fast, every mode) | +0.016 ns | +0.012 ns | +0.052 ns |
-| Throughput | 1 pixel per cycle | 1.0 | 1.0 pixel per cycle | 1.0 | 1.0 | 1.0 |
-| Latency constant | at most 48 cycles, fixed for every width | 35 | 35 cycles | 35, with either option | 35 | 35 |
-| Size | about 32,000 cells (ceiling 64,000) | 27,825 synthesized, 39,399 placed | 26,342 synthesized, 37,714 placed | 26,405 and 36,039 | 26,338 and 36,039 | 26,106 and 35,185 |
-| Outline | die at most 3,445,381 um2 | that of 1.3, pins of 1.3 | 2611.68 x 1319.22 um, 3,445,380 um2, pins of 1.2 | unchanged | same | same |
-| Utilization | 53% | 54.65%, against 1.3's 54.05% within 1 point (allows 55.05%, where 1.3's band of 53% within 2 allowed 55.00%) | 54.05%, reported in the outline of 1.2 (53% within 2 points for the grade) | 53.66% | 53.66% | 53.29% |
-| Static IR drop | at most 3% per rail | 0.21% (2.5 mV) | 0.37% (4.4 mV) | 0.30% (3.6 mV) | 0.30% | 0.30% |
-| Idle standard-cell power | at most 15% of full load | 12.6% (6.74 mW, at most 8.06 mW) | 12.3% (8.06 of 65.42 mW) | 10.7% (6.00 of 55.85 mW) | 10.7% | 10.8% |
-| Half-width region of interest | at most 60% of full load | 57.7% (30.84 of 53.40 mW) | 57.5% (37.64 of 65.42 mW) | 56.8% (31.72 of 55.85 mW) | 56.8% | 56.8% |
-| Power at full load | | sign-off 110.9 mW (goal at most 115 mW); own check 111.0 mW (cells 53.4, SRAMs 57.6, estimate); 111.0 mW with either option bit set | 123.8 mW at 130 MHz (cells 65.4, SRAMs 58.3, estimate); 123.7 mW with either option bit set | 107.5 mW (cells 55.9, SRAMs 51.6, estimate); 107.4 mW with either option bit set | 107.4 mW | 106.7 mW |
-| Flops behind clock gates | at least 90% | 91.7% of 5,929 | 91.3% of 5,919 | 91.4% of 5,906 | 91.4% of 5,906 | 91.3% of 5,813 |
-| Scan | four chains, shifted through every chain | chains of 1,482 and 1,483 flops, no wrong bit | chains of 1,479 and 1,480 flops with the scan input flops, no wrong bit | chains of 1,476 and 1,477 flops, no wrong bit | same | 1,453 and 1,454 |
-| DRC and LVS | clean, no waiver | 0 markers, LVS clean; extra rules 0 markers (run 48) | 0 markers, LVS clean; extra rules 0 markers (run 39) | 0 markers, LVS clean; extra rules 0 markers (run 26) | 0 markers; extra rules 0 (run 21) | same; extra rules in run 13 |
-| Routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | same | signals on Metal2 to Metal5, 0 TopMetal2 shapes | same | same | same |
-| Testbench line and branch coverage | at least 90% | 98.98% and 98.73% | 98.96% and 98.68% | 98.96% and 98.68% | 98.9% and 98.7% | 98.9% and 98.6% |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 28 of 30 and 20 of 20 |
-| Cells that drive nothing, spares aside | none (release 1.3) | 0 | 0 | 18 ties | 18 ties | 0 |
-| ECO: cells added, removed, nets rerouted | goals of each ECO's plan |  | | 0, 0, 149 (goals 0, 0, 300) | 854, 18, 1,149 (2,200, 2,000, 2,500) | |
-| ECO or grade: layers, ports, pins, outline | unchanged (`frozen`) | ports, pins, pin order and outline of 1.3 | ports, pins, pin order and outline of 1.2 | unchanged, base layers included | placement kept but 1,356 fillers | |
+| Target | Specification | Release 2.0 | Release 1.4 | Release 1.3 | Release 1.2 | Release 1.1 | Release 1.0 |
+|---|---|---|---|---|---|---|---|
+| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.70 ns met in every mode; 7.69 ns for 1.3 and 1.4 | +0.797 ns at 8.70 ns (`func`, `capture`, the median); SRAM reads +1.16 to +1.27 ns | +0.424 ns at 7.69 ns (`func`, `capture`) | worst setup slack +0.226 ns at 7.69 ns (`func`, `capture`) | +0.554 ns | +0.556 ns | +0.560 ns |
+| Hold, every mode, slow, typical and fast corners | met | +0.086 ns (fast, every mode) | +0.069 ns (fast, `shift`), 1.3 had +0.088 ns | +0.088 ns (fast, every mode) | +0.016 ns | +0.012 ns | +0.052 ns |
+| Throughput | 1 pixel per cycle | 1.0 | 1.0 | 1.0 pixel per cycle | 1.0 | 1.0 | 1.0 |
+| Latency constant | at most 48 cycles, fixed for every width | 35 at every width from 64 to 2048 | 35 | 35 cycles | 35, with either option | 35 | 35 |
+| Size | about 32,000 cells (ceiling 64,000) | 27,837 synthesized, 40,285 placed | 27,825 synthesized, 39,399 placed | 26,342 synthesized, 37,714 placed | 26,405 and 36,039 | 26,338 and 36,039 | 26,106 and 35,185 |
+| Outline | die at most 3,445,381 um2; 5,290,000 um2 for 2.0 | 3230.88 x 1615.32 um, 5,218,905 um2 (limit 5,290,000), its own pins | that of 1.3, pins of 1.3 | 2611.68 x 1319.22 um, 3,445,380 um2, pins of 1.2 | unchanged | same | same |
+| Utilization | 53% | 52.86% (53% within 1 point) | 54.65%, against 1.3's 54.05% within 1 point (allows 55.05%, where 1.3's band of 53% within 2 allowed 55.00%) | 54.05%, reported in the outline of 1.2 (53% within 2 points for the grade) | 53.66% | 53.66% | 53.29% |
+| Static IR drop | at most 3% per rail | 0.45% (5.4 mV) | 0.21% (2.5 mV) | 0.37% (4.4 mV) | 0.30% (3.6 mV) | 0.30% | 0.30% |
+| Idle standard-cell power | at most 15% of full load | 15.7% (7.36 mW), missed; in the pending list (run 62) | 12.6% (6.74 mW, at most 8.06 mW) | 12.3% (8.06 of 65.42 mW) | 10.7% (6.00 of 55.85 mW) | 10.7% | 10.8% |
+| Half-width region of interest | at most 60% of full load | 58.3% (27.37 of 46.91 mW) | 57.7% (30.84 of 53.40 mW) | 57.5% (37.64 of 65.42 mW) | 56.8% (31.72 of 55.85 mW) | 56.8% | 56.8% |
+| Power at full load | | sign-off 115.3 mW (no goal); own check 115.3 mW (cells 46.9, SRAMs 68.4, estimate); 115.3 mW with either option bit set | sign-off 110.9 mW (goal at most 115 mW); own check 111.0 mW (cells 53.4, SRAMs 57.6, estimate); 111.0 mW with either option bit set | 123.8 mW at 130 MHz (cells 65.4, SRAMs 58.3, estimate); 123.7 mW with either option bit set | 107.5 mW (cells 55.9, SRAMs 51.6, estimate); 107.4 mW with either option bit set | 107.4 mW | 106.7 mW |
+| Flops behind clock gates | at least 90% | 91.6% of 5,985 | 91.7% of 5,929 | 91.3% of 5,919 | 91.4% of 5,906 | 91.4% of 5,906 | 91.3% of 5,813 |
+| Scan | four chains, shifted through every chain | chains of 1,496 and 1,497 flops, no wrong bit | chains of 1,482 and 1,483 flops, no wrong bit | chains of 1,479 and 1,480 flops with the scan input flops, no wrong bit | chains of 1,476 and 1,477 flops, no wrong bit | same | 1,453 and 1,454 |
+| DRC and LVS | clean, no waiver | 0 markers, LVS clean; extra rules 0 markers (run 67) | 0 markers, LVS clean; extra rules 0 markers (run 48) | 0 markers, LVS clean; extra rules 0 markers (run 39) | 0 markers, LVS clean; extra rules 0 markers (run 26) | 0 markers; extra rules 0 (run 21) | same; extra rules in run 13 |
+| Routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | signals on Metal2 to Metal5, 0 TopMetal2 shapes | same | signals on Metal2 to Metal5, 0 TopMetal2 shapes | same | same | same |
+| Testbench line and branch coverage | at least 90% | 98.98% and 98.73% | 98.98% and 98.73% | 98.96% and 98.68% | 98.96% and 98.68% | 98.9% and 98.7% | 98.9% and 98.6% |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 (seed 2: 29 and 19) | 30 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 28 of 30 and 20 of 20 |
+| Cells that drive nothing, spares aside | none (release 1.3) | 0 (612 spares in 96 groups and 4 output groups) | 0 | 0 | 18 ties | 18 ties | 0 |
+| ECO: cells added, removed, nets rerouted | goals of each ECO's plan |  |  | | 0, 0, 149 (goals 0, 0, 300) | 854, 18, 1,149 (2,200, 2,000, 2,500) | |
+| ECO or grade: layers, ports, pins, outline | unchanged (`frozen`) | own outline, pins and pin order (no `frozen` table) | ports, pins, pin order and outline of 1.3 | ports, pins, pin order and outline of 1.2 | unchanged, base layers included | placement kept but 1,356 fillers | |
 
 Open items and weaknesses that the runs do not show:
 
@@ -100,19 +123,22 @@ Open items and weaknesses that the runs do not show:
 
 - Release 1.4's power rests on the SRAMs' abstract Liberty, which is 52% of it. Its clock-pin energy
   depends on `A_MEN`, `A_WEN` and `A_REN`, which the analysis weighs by their duties as if independent.
-- Releases 1.3 and 1.4's worst setup path is the count memory's read (+0.226 and +0.424 ns). The buffer behind `A_DOUT` drives
-  both the capture flop and the long branch to the BIST read mux, and its slow edge costs the flop about
-  0.5 ns of setup. A buffer of its own for the BIST branch would give that back; it is left for a later
-  revision (run record of release 1.3).
-- After a minimum `rst_n` pulse, release 1.3 accepts frame starts from the 18th `clk` cycle after the
-  release at the worst `pclk` phase, where release 1.2 accepted them from the 16th; 140 ns serves both. The
-  locked testbench still checks the 16th cycle and passed at 7.69 ns, with acceptance from the 14th cycle
-  in its runs, so the worst phase is shown by the specification's count, not by a test.
-- Of the four mutant survivors that release 1.2 called equivalent, the equivalence checker proves two
-  (`make mutant-proofs`, `runs/mutant_proofs.rst`). The line control's `blanking_short` term ends with no
-  answer, and the `bist_men` mutant is not equivalent: a BIST write with `bist_men` low followed by a read
-  would catch it. Their tests belong to the next functional release, since the testbench is locked for
-  release 1.3, so `make mutant-proofs` fails by design until then.
+- Releases 1.3 and 1.4 keep their worst setup path on the count memory's read (+0.226 and +0.424 ns),
+  where one buffer behind `A_DOUT` drives both the capture flop and the branch to the BIST read mux. They
+  are released and not laid out again; release 2.0 gives each branch a buffer of its own.
+- The specification's counts for the first accepted frame after a minimum `rst_n` pulse (16th `clk` cycle
+  at 8.70 ns, 18th at 7.69 ns) are bounds. The testbench's sweep of the `pclk` phase finds at most the
+  13th at 8.70 ns and the 14th at 7.69 ns, so it checks that no phase is later than the count, not that
+  the worst phase reaches it. The old one-phase check, in locked context, still fails a drop from the 16th
+  cycle on at 7.69 ns, which is stricter than the specification. The sweep needs a `pclk` period close to
+  20 ns that repeats with `clk` in whole picoseconds; it fails loudly at a period where none does.
+- Release 2.0's mutant run with seed 2 leaves two survivors: the request synchronizer's first stage without
+  its reset, whose only effect is a frame accepted one cycle earlier after a long `rst_n` pulse, inside the
+  specification's bound, and the `blanking_short` term, which `make mutant-proofs` proves equivalent in
+  the derivative's line control as in release 1.2's. Seeds 3 and 4 leave survivors that change only power
+  or reset settling that the specification leaves free (run record of release 2.0).
+- The base part's and the derivative's different outcomes for a written width of 3000 are specified but
+  run on neither part.
 - The worst hold slack is 16 ps in release 1.2 (12 ps in 1.1), on the path that release 1.1's ECO added
   (`stream_option` into the raw delay line's tag), and 26 ps on release 1.2's new path beside it. A
   metal-only change may not pad it. Release 1.3 keeps 88 ps.
@@ -144,8 +170,8 @@ Open items and weaknesses that the runs do not show:
 | `tests/cases/` | generated testbench cases, bad inputs of the project's own checks, the top of the views' read-back, the mutants of the equivalence proofs |
 | `constraints/` | SDC for the modes `func`, `shift` and `capture`, and the flow's own SDC |
 | `flow/` | floorplan, macro and pin placement, power grid, scan, clock tree, routing, congestion map and view scripts |
-| `views/` | the text hand-off views of releases 1.0 to 1.3 (LEF, Liberty, SDC, scan chains), generated by `make committed-views`, `make eco-committed-views`, `make eco2-committed-views` and `make grade-committed-views` |
-| `eco/` | the patches of releases 1.1 and 1.2 on the RTL, model and testbench of release 1.0, and the speed grade's patch of constraints and flow settings, applied in that order |
+| `views/` | the text hand-off views of releases 1.0 to 2.0 (LEF, Liberty, SDC, scan chains), generated by `make committed-views`, `make eco-committed-views`, `make eco2-committed-views`, `make grade-committed-views`, `make lp-committed-views` and `make wide-committed-views` |
+| `eco/` | the patches of releases 1.1 and 1.2 on the RTL, model and testbench of release 1.0, the speed grade's patch of constraints and flow settings, release 1.4's RTL patch and the wide-line derivative's patch, applied in that order |
 | `checks/` | the project's own checks: clock gating, four-state reset, scan shift, utilization, TopMetal2, power, cells that drive nothing |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | the run table and the records of runs that decided something |
@@ -176,22 +202,30 @@ checks that the grade's patch touches no file of `tb/`, `tests/cases/` or `model
 sees that check fail on a patch that does (`make grade-scope-bad-input`), and runs
 `signoff run signoff/fdms_130.toml --only design,bench,coverage,mutants` in the grade's copy
 (`make grade-function`). It does the same for release 1.4's patch (`make lp-scope`,
-`make lp-scope-bad-input`, `make lp-function` with `signoff/fdms_130lp.toml`).
+`make lp-scope-bad-input`, `make lp-function` with `signoff/fdms_130lp.toml`). For release 2.0 it checks
+that the derivative's patch changes only the RTL, the model, the bench and its cases, the constraints, the
+flow, `design.json` and the port lists of two own-check benches (`make wide-scope`), sees that check fail
+on a patch that also edits the limits and a released patch (`make wide-scope-bad-input`), and runs
+`signoff run signoff/fdms_wide.toml --only design,bench,coverage,mutants` in the derivative's copy
+(`make wide-function`). Every copy applies the released patches with no fuzz allowed, so a hunk that no
+longer matches stops the build.
 
 `make signoff` rebuilds everything from the checkout to GDS and runs the whole sign-off, the project's own
-checks (`make checks`, `make check-bad-inputs`), the manifest of the views and their read-back in the timer,
-for release 1.0, then for the ECO of release 1.1 in its patched copy (`make eco-signoff`), where
-`signoff/fdms_eco1.toml` is run from the copy's root, then for the metal-only ECO of release 1.2 in the
-copy with both patches (`make eco2-signoff`, `signoff/fdms_eco2.toml`), and last for the speed grade in
-the copy with all three patches (`make grade-signoff`, `signoff/fdms_130.toml`), followed by its release
-run (`make grade-release`, `signoff run signoff/fdms_130.toml --release`), and last for release 1.4 in the
-copy with all four patches (`make lp-signoff`, `signoff/fdms_130lp.toml`) with its release run
-(`make lp-release`). It takes about three hours on eight threads and needs `HOME` set to a writable folder: the layout extractor that sign-off runs
+checks (`make checks`, `make check-bad-inputs`), the manifest of the views and their read-back in the timer
+for every level: release 1.0 in the checkout, the ECO of release 1.1 in its patched copy (`signoff/fdms_eco1.toml`
+run from the copy's root), the metal-only ECO of release 1.2 in the copy with both patches
+(`signoff/fdms_eco2.toml`), the speed grade in the copy with three patches (`signoff/fdms_130.toml`) with its
+release run, release 1.4 in the copy with four (`signoff/fdms_130lp.toml`) with its release run, and release
+2.0 in the copy with all five (`signoff/fdms_wide.toml`) with its release run. It builds the six layouts
+one after the other, then runs the levels' sign-offs and checks in three lanes of five threads side by side
+(`make signoff-lane-1` to `-3`, logs in `build/signoff_lane_*.log`); this takes about two and a half hours.
+It needs `HOME` set to a writable folder: the layout extractor that sign-off runs
 for LVS crashed (signal 11) in a run with `HOME` unset and passed with it set, so the target stops at
 once without one. CI runs no LVS and gives its tools an empty `HOME` of their own.
 `make grade-gds`, `make grade-committed-views` and `make grade-picture` build, keep the views of and draw
 the grade, `make lp-gds`, `make lp-committed-views` and `make lp-picture` do the same for release 1.4,
-`make stage-power STAGE=5_1_grt` estimates a stage's power on the testbench's full load, and `make mutant-proofs` runs the equivalence proofs of release 1.2's mutant survivors. `make eco-gds` and `make eco2-gds`
+`make wide-gds`, `make wide-committed-views`, `make wide-picture` and `make wide-power-sources` for release 2.0,
+`make stage-power STAGE=5_1_grt` estimates a stage's power on the testbench's full load, and `make mutant-proofs` runs the proofs of the mutant survivors that the runs call equivalent. `make eco-gds` and `make eco2-gds`
 stop after each ECO's layout, `make eco-picture` and `make eco2-picture` draw them, and
 `make eco2-plan-table` writes the spare cell map of the plan.
 `make views` writes the hand-off views into `build/fdms/views`: GDS, LEF, Liberty for each corner, the
