@@ -454,15 +454,16 @@ Cases found later
      - Identification by writing 0x800 to ``WIDTH`` and reading it back (0x800 on release 2.0, 0 on the base
        part); ``MAX_WIDTH`` gives the limit once the part is known.
      - ``+test=apb`` and ``+test=reset_apb`` of release 2.0: ``MAX_WIDTH`` reads 2048 at reset and after writes,
-       which answer ``pslverr``; a set of width 2048 is committed and read back. No bench of releases 1.0 to
-       1.4 reads 0x800 back from ``WIDTH``.
+       which answer ``pslverr``; ``+test=reset_core`` at every level reads 0x800 back from ``WIDTH`` (0x800 on
+       release 2.0, 0 on releases 1.0 to 1.4).
    * - 57
      - "A staged value above 2048 is rejected on both" is false on the base part: 3000 stages 952 there, and
        ``COMMIT`` accepts it.
      - moderate
      - The specification states each part's stored field and gives the 3000 case with its outcome on each.
-     - ``+test=apb`` of release 2.0 rejects ``COMMIT`` of 63, 2049 and 4095 and accepts 2048. The 3000 case
-       itself is run on neither part; it is listed as open.
+     - ``+test=apb`` of release 2.0 rejects ``COMMIT`` of 63, 2049 and 4095 and accepts 2048;
+       ``+test=reset_core`` at every level writes 3000, which stages and commits 952 on releases 1.0 to 1.4
+       and is rejected on release 2.0 (run 64).
    * - 58
      - The interface note still described only the base part (``bist_addr`` of 9 bits, ``WIDTH`` to 1024, no
        ``MAX_WIDTH``), so a bench written from it would leave widths over 1024 and the upper half of every

@@ -621,14 +621,16 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - 0.728 mm2 of cells
      - release_2_0.rst
    * - 64
-     - ``make signoff`` in a clean clone of d6edbae, the six levels in three lanes: see the run record of
-       release 2.0
-     - see record
-     - 
-     - 
-     - 
-     - 
-     - 
+     - ``make signoff`` in a clean clone of d6edbae, the six layouts and then three lanes of five threads,
+       2 h 22 min: SIGNOFF PASS at all six levels and the three release runs, DEFs of releases 1.0 to 1.4
+       as released and bed4e0f82d75 for 2.0; every own check passes but 2.0's idle power, so make ends
+       with an error
+     - +0.797 (2.0)
+     - 0.000
+     - +0.086 (2.0)
+     - none
+     - 0
+     - 27,837 / 40,285 cells (2.0)
      - release_2_0.rst
    * - 65
      - release 2.0 at 3d6c201 (run 63's tree): whole sign-off with ``--record``, FAIL on port skew, 1.05 ns
@@ -639,4 +641,23 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - none
      - 0
      - 0.728 mm2 of cells
+     - release_2_0.rst
+   * - 66
+     - release 2.0 at 7ab7cf8 (DEF bed4e0f82d75, views tagged 5813413): SIGNOFF PASS ``fdms_wide`` (30
+       passed, rebuilt and record included); own checks pass but the idle power (15.7%); read-back PASS
+     - +0.797
+     - 0.000
+     - +0.086
+     - none
+     - 0
+     - 27,837 / 40,285 cells, 52.86%
+     - release_2_0.rst
+   * - 67
+     - release 2.0: the kit's extra DRC rules on DEF bed4e0f82d75, 0 markers (2286 s)
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - 40,285 cells
      - release_2_0.rst

@@ -295,3 +295,50 @@ is not yet tried.
 
 Run 66 is the whole sign-off and the own checks of that final database in its copy, with the views
 tagged 5813413.
+
+Clean make signoff of six levels (run 64)
+-----------------------------------------
+
+``make signoff`` with ``HOME`` set, in a clean clone of d6edbae (the patch of run 61's layout), 2 h 22 min
+wall time: the six layouts one after the other, then the three lanes of five threads. Two earlier starts
+were stopped before their lanes when the patch and the bench changed (commits 4e2eefc and d6edbae).
+
+::
+
+   build/signoff_lane_1.log:SIGNOFF PASS fdms_130lp: 31 passed; not applicable: lock, levels, faults
+   build/signoff_lane_1.log:SIGNOFF PASS fdms_130lp: 31 passed; not applicable: lock, levels, faults
+   build/signoff_lane_1.log:SIGNOFF PASS fdms: 30 passed; not applicable: lock, frozen, levels, faults
+   build/signoff_lane_2.log:SIGNOFF PASS fdms_130: 31 passed; not applicable: lock, levels, faults
+   build/signoff_lane_2.log:SIGNOFF PASS fdms_130: 31 passed; not applicable: lock, levels, faults
+   build/signoff_lane_2.log:SIGNOFF PASS fdms_eco1: 31 passed; not applicable: lock, levels, faults
+   build/signoff_lane_3.log:SIGNOFF PASS fdms_wide: 30 passed; not applicable: lock, frozen, levels, faults
+   build/signoff_lane_3.log:make[3]: *** [Makefile:1065: check-power] Error 1
+   build/signoff_lane_3.log:SIGNOFF PASS fdms_wide: 30 passed; not applicable: lock, frozen, levels, faults
+   build/signoff_lane_3.log:SIGNOFF PASS fdms_eco2: 31 passed; not applicable: lock, levels, faults
+   EXIT 2
+
+Every level's sign-off and release run passed, and every own check and read-back passed and failed on
+its bad input, but for release 2.0's power check, whose idle miss makes the target end with an error.
+The DEFs were those of the releases: 15056dfac453 (1.0), 107a69ff1a4a (1.1), 7ca1fed2c676 (1.2),
+6bd16386d337 (1.3), 42c5a4106e4e (1.4) and bed4e0f82d75 (2.0).
+
+Final sign-off of release 2.0 (runs 66 and 67)
+----------------------------------------------
+
+After the tree of run 63 was taken back, the views were written again with the patch's commit 5813413 in
+their tag, from the same DEF bed4e0f82d75. ``signoff run signoff/fdms_wide.toml`` and the own checks in the
+copy (run 66)::
+
+   PASS  rebuilt      10 of 10 items passed, 2 s
+   PASS  clocks       24 of 24 items passed, 506 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS fdms_wide: 30 passed; not applicable: lock, frozen, levels, faults
+   power workloads: FAIL, idle 15.7% of full load, roi 58.3% of full load (at most 15% and 60%)
+   read-back: PASS, 0 port checks show more than 0.050 ns more slack through the views than at sign-off
+
+Every other own check passed and failed on its bad input, as in run 62. The kit's extra DRC rules on the
+same database (``signoff run signoff/fdms_wide_extra_rules.toml --only drc``, run 67): ``PASS drc 3 of 3
+items passed, 2286 s``, no marker; the memories are black boxes there and density was not checked.
+
+CI (``.ci/run`` with an empty ``HOME`` in fresh clones) passed on f0ed9f3 in 12 min 40 s and on df22182 in
+12 min 10 s; it now runs the derivative's scope check, its bad input and its function groups.

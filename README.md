@@ -67,7 +67,9 @@ to +1.270 ns (run record of release 2.0); a BIST test with `bist_men` low at eve
 that mutant; a sweep of the `pclk` phase that checks each level's first accepted frame after `rst_n`
 against its specification's count; the `blanking_short` mutant proved equivalent by induction, so `make
 mutant-proofs` ends without a listed failure; the released patches applied with no fuzz allowed; and
-`make signoff` running the six levels in three lanes side by side (run 64).
+`make signoff` running the six levels in three lanes side by side, which took 2 h 22 min in a clean clone
+and gave SIGNOFF PASS at all six levels and the release runs, but ended with an error on release 2.0's
+idle power (run 64).
 
 ## Targets and results
 
@@ -137,8 +139,10 @@ Open items and weaknesses that the runs do not show:
   specification's bound, and the `blanking_short` term, which `make mutant-proofs` proves equivalent in
   the derivative's line control as in release 1.2's. Seeds 3 and 4 leave survivors that change only power
   or reset settling that the specification leaves free (run record of release 2.0).
-- The base part's and the derivative's different outcomes for a written width of 3000 are specified but
-  run on neither part.
+- Release 2.0's idle standard-cell power is 15.7% of its full load, over the 15% bound, so release 2.0 is
+  not signed off (`signoff/pending`, design review row 60). Most of it is the free-running part of the
+  clock tree, padded to balance the gated branches across the wider die. A tree balanced without the
+  gates' insertion delay idles at 11.1% but breaks the port registers' skew (runs 62, 63 and 65).
 - The worst hold slack is 16 ps in release 1.2 (12 ps in 1.1), on the path that release 1.1's ECO added
   (`stream_option` into the raw delay line's tag), and 26 ps on release 1.2's new path beside it. A
   metal-only change may not pad it. Release 1.3 keeps 88 ps.
