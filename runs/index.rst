@@ -661,3 +661,13 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - 0
      - 40,285 cells
      - release_2_0.rst
+   * - 68
+     - release 2.0, second attempt at the idle bound in a scratch copy: the balanced tree with sink clusters
+       up to 150 um; idle 15.6% of full load (7.290 of 46.720 mW), not taken
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - n/a
+     - release_2_0.rst

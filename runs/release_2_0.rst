@@ -342,3 +342,24 @@ items passed, 2286 s``, no marker; the memories are black boxes there and densit
 
 CI (``.ci/run`` with an empty ``HOME`` in fresh clones) passed on f0ed9f3 in 12 min 40 s and on df22182 in
 12 min 10 s; it now runs the derivative's scope check, its bad input and its function groups.
+
+Leaf clusters of the free-running registers (run 68)
+----------------------------------------------------
+
+The idle breakdown of run 62 counted 169 leaf buffers on the root's nets for about 500 registers without
+a gate, three to a buffer where clusters may hold eight. A second attempt at the idle bound let the tree
+builder gather wider clusters (``CTS_CLUSTER_DIAMETER = 150`` um, the balanced tree otherwise unchanged) in
+a scratch copy, measured as ``make check-power`` measures:
+
+==============================  ====================  ====================
+Figure                          Run 61's tree         Clusters up to 150 um
+==============================  ====================  ====================
+tree latency (CTS-0901)         1.94 to 3.05 ns       1.78 to 2.87 ns
+idle cells                      7.355 mW              7.290 mW
+  of which clock network        4.92 mW               4.89 mW
+full load cells                 46.907 mW             46.720 mW
+idle to full load               15.7%                 15.6%
+==============================  ====================  ====================
+
+Wider clusters hardly change the free-running network, so its cost is in the padded branches above the
+leaves, not in the leaves. The patch was not changed.
