@@ -88,16 +88,16 @@ fdms_eco2,wire_length_um,3.35382e+06
 fdms_wide,bench_cycles,47749
 fdms_wide,bench_latency_constant_cycles,35
 fdms_wide,bench_pixels_per_cycle,1
-fdms_wide,cell_area_um2,712898
+fdms_wide,cell_area_um2,705292
 fdms_wide,core_area_um2,5.10948e+06
 fdms_wide,die_area_um2,5.21891e+06
 fdms_wide,excepted_endpoints,3524
 fdms_wide,exceptions,21
-fdms_wide,hold_slack_ns,0.085509
+fdms_wide,hold_slack_ns,0.126076
 fdms_wide,max_delays_ns,8.7
 fdms_wide,period_ns,8.7
-fdms_wide,power_mw,115.313
-fdms_wide,setup_slack_ns,0.796662
+fdms_wide,power_mw,112.98
+fdms_wide,setup_slack_ns,0.938859
 fdms_wide,synth_cells,27837
 fdms_wide,timed_endpoints,47442
-fdms_wide,wire_length_um,3.80556e+06
+fdms_wide,wire_length_um,3.79373e+06
