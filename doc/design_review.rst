@@ -13,7 +13,7 @@ the review of the power recovery of release 1.4, which had the requirements, the
 the breakdown (runs 41 to 45) and the patched RTL, and ran the old and new raw delay lines side by side on
 random streams with gaps and a reset in mid-stream (no difference in 9,484 cycles; 912 with a ring of 20).
 Rows 52 to 54 are faults of the wide-line derivative's work order, found before it was written, and
-rows 55 to 59 come from the review of the derivative's plan (row 60 was found later, in its layout), which had the requirements, the architecture
+rows 55 to 59 come from the review of the derivative's plan (rows 60 and 61 were found later, in its layout and its views), which had the requirements, the architecture
 plan, the derivative's limits and the specification's section Release 2.0, and worked widths 2048 and 2047
 at the last word of a line, width commits between 1024 and 2048, BIST at address 1023 and across
 ``bist_en`` edges, the read path and flush timing at 2048, and idle power with the deeper memories.
@@ -485,8 +485,23 @@ Cases found later
        registers without a gate, and across the wider die padded the free-running branches into long
        chains that toggle at idle (4.65 mW).
      - serious
-     - Open. A tree balanced without the gates' insertion delay idles at 11.1% of full load but puts the
-       gated port registers 1.05 ns after the mean, over the 0.5 ns port skew limit (run 65), so it was
-       taken back. The miss stands in the pending list.
-     - ``make check-power`` of release 2.0, which fails at 15.7% (runs 62 and 66).
+     - The builder could not keep the base part's 160 um buffer spacing across the 3.2 mm die (CTS-0945)
+       and reached the east end through chains of single-load repeaters, whose latency every free-running
+       branch near the west ``clk`` pin was padded to. The derivative lets the builder space its own
+       buffers: the tree is 0.9 ns shorter, its part before the gates has 191 cells where it had 506, and
+       the gates' insertion delay stays in the balance, so the port registers keep their skew. Two earlier
+       attempts, a tree without the gates' insertion delay (port skew 1.05 ns over a 0.5 ns limit, run 65)
+       and wider sink clusters (15.6%, run 68), were not taken.
+     - ``make check-power`` of release 2.0: idle 11.9% of full load (runs 69 and 72); sign-off's port skew
+       0.13 ns (run 72).
+   * - 61
+     - Timing-driven placement pulled port buffers towards the registers that they feed, 88 of them more
+       than 200 um from their pins and the pixel inputs' 1.6 mm, so the port nets were long unbuffered
+       wires. A top sees such a pin as one lumped load: the timing views read ``in_frame_start``'s hold at
+       the slow corner 58 ps more optimistic than sign-off, over the read-back's 50 ps.
+     - moderate
+     - The derivative's tree step puts a buffer beside the pin of every port whose cells stand more than
+       50 um from it (136 ports), as it did for ports that meet logic.
+     - ``make views-read-back`` of release 2.0: within 4 ps of sign-off (runs 71 and 72); it failed on the
+       layout without these buffers (run 70).
 

@@ -1724,3 +1724,22 @@ The read budget at the slow corner is 8.70 - 0.26 - 7.27 x 1.05 + 0.56 = 1.37 ns
 capture register's setup, where 0.56 ns is the macro clock's lead of 0.8 ns after the 5% derates. On
 release 1.4's basis (the derated clock-to-output of the 512-word macro, 6.78 ns) the same figure is
 1.32 ns at 8.70 ns against 1.21 ns in release 1.4 at 7.69 ns.
+
+Wide-line clock tree and port buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base part's tree settings (clusters of eight, buffers at most 160 um apart) gave the derivative's
+first layouts a ``clk`` tree of 1.94 to 3.05 ns at the slow corner, 27 cells deep, whose part before the
+clock gates idled at 4.7 mW, and the idle power missed its bound (design review, row 60). The ``clk`` pin
+stands on the west edge, 3.2 mm from the east column's gates. The tree builder could not keep the 160 um
+spacing across that width (CTS-0945) and reached the east end through chains of single-load repeaters;
+every free-running register near the pin was then delayed through 21 or more cells to the latency that
+those chains set. The derivative therefore lets the builder space its own buffers (no
+``CTS_BUF_DISTANCE``): the tree is 1.20 to 2.11 ns, the part before the gates has 191 cells where it had
+506, and the gates' insertion delay stays in the balance, so the port registers keep their skew.
+
+Timing-driven placement pulls a port's buffer towards the register that it feeds, and across the wide
+die 88 port buffers stood more than 200 um from their pins, the pixel inputs' 1.6 mm. A top then
+drives a long unbuffered wire that the timing views can only show as one lumped load. The derivative's
+tree step puts a buffer beside the pin of every port whose cells stand more than 50 um from it, as it
+already did for ports that meet logic.
