@@ -671,3 +671,44 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - 0
      - n/a
      - release_2_0.rst
+   * - 69
+     - release 2.0, third attempt at the idle bound: the tree alone on run 61's placement with the
+       builder's own buffer spacing (trunk before the gates 191 cells and 2.76 mW, against 506 and
+       4.76 mW), then the patched flow in a scratch copy: timing and clocks pass, idle 11.9% of full load
+     - +0.726
+     - 0.000
+     - +0.110
+     - none
+     - 0
+     - n/a
+     - release_2_0.rst
+   * - 70
+     - release 2.0 at c9f8fd3 (DEF ba8a05a9b018): SIGNOFF PASS ``fdms_wide`` (29 passed, record written);
+       own checks pass, idle 11.9%, but the views' read-back (``in_frame_start`` hold, 58 ps optimistic)
+     - +0.726
+     - 0.000
+     - +0.110
+     - none
+     - 0
+     - 27,837 / 38,830 cells, 52.63%
+     - release_2_0.rst
+   * - 71
+     - release 2.0, a buffer beside every port pin whose cells stand over 50 um away (136 ports), in a
+       scratch copy: timing, clocks and electrical pass, read-back within 4 ps
+     - +0.939
+     - 0.000
+     - +0.126
+     - none
+     - 0
+     - n/a
+     - release_2_0.rst
+   * - 72
+     - release 2.0 at cced937 (DEF 9eafa315a22e): SIGNOFF PASS ``fdms_wide`` (29 passed, record written);
+       every own check passes, idle 11.9%, read-back within 4 ps
+     - +0.939
+     - 0.000
+     - +0.126
+     - none
+     - 0
+     - 27,837 / 39,173 cells, 52.71%
+     - release_2_0.rst

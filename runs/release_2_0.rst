@@ -363,3 +363,120 @@ idle to full load               15.7%                 15.6%
 
 Wider clusters hardly change the free-running network, so its cost is in the padded branches above the
 leaves, not in the leaves. The patch was not changed.
+
+The tree builder's own buffer spacing (run 69)
+----------------------------------------------
+
+The tree's log of run 61 warned ``CTS-0945: -distance_between_buffers is not kept ... Cells stand up to 459
+um apart``, and its depth ran from 15 to 27 cells. A scratch script built the tree alone on run 61's
+placed database, once with the flow's settings and once without the forced spacing of 160 um
+(``CTS_BUF_DISTANCE``), and counted the part of ``clk``'s tree that no clock gate stops, which is what
+toggles at idle. Power of that part is at the typical corner with placement parasitics and every tree
+net at the clock's rate:
+
+==============================  ====================  ====================
+Figure                          Spacing of 160 um     Builder's own spacing
+==============================  ====================  ====================
+clock buffers (CTS-0018)        1,898                 1,363
+latency (CTS-0901, slow)        1.94 to 3.05 ns       1.20 to 2.11 ns
+tree wire                       200,238 um            197,036 um
+cells before any gate           506                   191
+  of which drive one load       274                   47
+depth of the 449 free flops     21 to 24, mean 21.9   mean 11.5
+power of those cells            4.76 mW               2.76 mW
+==============================  ====================  ====================
+
+With the spacing forced, the trunk from the ``clk`` pin on the west edge (y 601.76 um) to the gates at the
+east end ran through chains of single-load repeaters, and every free-running register near the pin was
+delayed through 21 or more cells to meet the latency that those chains set. The builder's own spacing
+reaches the east end in fewer, larger steps, so the whole tree is 0.9 ns shorter and the free-running
+branches need less padding; the gates' insertion delay is still in the balance. ``-clone_clock_gates``
+changed nothing (the same tree, no gate copied).
+
+The patch dropped ``CTS_BUF_DISTANCE`` for the derivative (commit c9f8fd3) and the flow ran again in a
+scratch copy of the patched sources (same DEF, ba8a05a9b018, as ``make wide-gds`` later gave).
+``signoff run signoff/fdms_wide.toml --only timing,clocks`` on it::
+
+   PASS  slack        63 of 63 items passed, 89 s
+   PASS  clocks       24 of 24 items passed, 204 s
+   figures: period_ns=8.7 setup_slack_ns=0.72633 hold_slack_ns=0.11009 timed_endpoints=47442 ...
+   SIGNOFF PARTIAL fdms_wide (not signed off): 8 passed
+
+and the power of the ``idle`` and ``workload`` benches, measured as ``make check-power`` measures them on
+the trial's own views and parasitics: idle 5.315 mW (cells 5.309), full load 112.922 mW (cells 44.550),
+11.9% of full load. The SRAM memories' clocks lead their registers by 0.743 to 0.855 ns after the gate
+moves (FLW-0933), and ``pclk`` needs two delay cells at its root where it needed five.
+
+Sign-off of that tree, and the views' read-back (run 70)
+--------------------------------------------------------
+
+``make wide-committed-views`` and ``make wide-signoff SIGNOFF_ARGS=--record`` at c9f8fd3 (views tagged
+c9f8fd3, DEF ba8a05a9b018)::
+
+   PASS  clocks       24 of 24 items passed, 364 s
+   PASS  power        4 of 4 items passed, 497 s
+   figures: ... power_mw=112.95 period_ns=8.7 setup_slack_ns=0.72633 hold_slack_ns=0.11009 ...
+   SIGNOFF PASS fdms_wide: 29 passed; not applicable: lock, frozen, levels, faults, record
+   power workloads: PASS, idle 11.9% of full load, roi 56.5% of full load (at most 15% and 60%)
+   read-back: FAIL, 3 port checks show more than 0.050 ns more slack through the views than at sign-off
+
+The port skew was 0.131 ns and the tree's mean latency 2.059 ns (2.96 ns before). The three read-back
+misses are one port, ``in_frame_start``, whose hold at the slow corner read +0.677 ns through the views
+against +0.619 ns at sign-off in each mode (its setup read 0.067 ns less, which is on the safe side).
+The read-back's bad input failed as well, since it must fail in the shift mode's slow view alone. The
+port's net ran 1,656 um from its pin at (0, 378) to its placement buffer at (825, 1211), 0.223 pF of wire:
+sign-off drives that wire as a resistive line and the top of the read-back drives the view's pin as one
+lumped load, which delays the driver more. A count of every port net on the same database found 97 whose
+cells stood more than 100 um from the pin and 88 more than 200 um: ``scan_out[3]`` 2,357 um,
+``out_frame_start`` 1,957, the three pixel controls 1,612 to 1,656, and ``bist_dout`` bits up to 1,497. The
+own checks but the read-back passed and failed on their bad inputs.
+
+Port buffers beside their pins (run 71)
+---------------------------------------
+
+The derivative's tree step (``flow/cts_repair.tcl`` in the patch) now puts a buffer beside the pin of every
+port whose cells stand more than 50 um from it, as it did for ports that meet logic (FLW-0936: 136 ports).
+In the scratch copy, ``signoff run signoff/fdms_wide.toml --only timing,clocks,electrical`` passed (setup
++0.939 ns, hold +0.126 ns) and the read-back came within 4 ps of sign-off::
+
+   func     slow    fdms_slow               333       0          27  +0.004
+   shift    slow    fdms_shift_slow         484       0         170  +0.004
+   read-back: PASS, 0 port checks show more than 0.050 ns more slack through the views than at sign-off
+
+The patch took the change at cced937.
+
+Final sign-off and own checks (run 72)
+--------------------------------------
+
+``make wide-committed-views`` (views tagged cced937, DEF 9eafa315a22e, the DEF of run 71's scratch copy)
+and ``make wide-signoff SIGNOFF_ARGS=--record``::
+
+   PASS  clocks       24 of 24 items passed, 373 s
+   PASS  power        4 of 4 items passed, 580 s
+   PASS  drc          3 of 3 items passed, 810 s
+   PASS  lvs          11 of 11 items passed, 821 s
+   figures: ... cell_area_um2=7.0529e+05 wire_length_um=3.7937e+06 power_mw=112.98 period_ns=8.7
+     setup_slack_ns=0.93886 hold_slack_ns=0.12608 timed_endpoints=47442 ...
+   SIGNOFF PASS fdms_wide: 29 passed; not applicable: lock, frozen, levels, faults, record
+   clock gating: PASS, 91.6% of 5985 flops behind sg13g2_slgcp_1 (target at least 90%)
+   scan shift: PASS, 4 chains of 1496 to 1497 flops, 1505 bits or more shifted through each, 0 wrong
+   utilization: PASS, 52.71% of the core (target 53% within 1 points)
+   power workloads: PASS, idle 11.9% of full load, roi 56.5% of full load (at most 15% and 60%)
+   read-back: PASS, 0 port checks show more than 0.050 ns more slack through the views than at sign-off
+
+Every bad input failed as it must. The worst setup path is in the median (``red_window[46]`` to
+``middle_middle[1]``, +0.939 ns, ``func`` and ``capture``); the SRAM reads have +1.127 (``median0``) to
++1.257 ns (``lab1``), the count memory's +1.191 ns (``report_checks -through`` each macro's ``A_DOUT`` on
+sign-off's database and SPEF); the worst hold is +0.126 ns at the fast corner, ``u_median_buffer``'s
+``centre_left[17]`` into the median's ``blue_window[39]``, in every mode. The port skew is 0.138 ns, the
+tree's mean latency 2.071 ns and its skew 0.277 ns. The power of the own check, in mW::
+
+   Run               Cycles    Dump  Internal  Switching  Leakage    Cells    SRAM*   Total*
+   workload           47749   47749    29.951     14.633   0.0110   44.595   68.372  112.967
+   idle               20099   20099     3.854      1.456   0.0107    5.321    0.006    5.327
+   roi                47751   47751    17.110      8.073   0.0110   25.193   17.619   42.812
+   workload_bypass    47756   47756    29.950     14.633   0.0110   44.593   68.347  112.940
+   workload_swap      47756   47756    29.948     14.631   0.0110   44.590   68.347  112.936
+
+Against run 61's database: setup +0.797 to +0.939 ns, hold +0.086 to +0.126 ns, cells at full load 46.91
+to 44.60 mW, idle 7.36 to 5.32 mW, placed cells 40,285 to 39,173, static drop 0.45% to 0.21%.
