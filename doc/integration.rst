@@ -903,7 +903,7 @@ Release 2.0: wide-line derivative
 Release 2.0 is a part of its own for sensors of up to 2048 pixels a line: release 1.4's function at
 8.70 ns with lines of 64 to 2048 pixels and 1024-word memories (plan, section Release 2.0). It is not a
 drop-in for releases 1.0 to 1.4. Its views carry the tag
-``fdms_2.0_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f_130lp_5863be3_wide_5ce4f00``.
+``fdms_2.0_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f_130lp_5863be3_wide_cced937``.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -950,39 +950,44 @@ release 1.4 (first entry of each table):
      - Release 2.0, fast
    * - ``clk`` minimum period
      - 7.268 ns
-     - 8.014 ns
+     - 7.763 ns
      - 2.997 ns
-     - 3.912 ns
+     - 3.243 ns
    * - ``clk`` tree, min and max
      - 1.862, 2.990 ns
-     - 2.025, 3.147 ns
+     - 1.121, 2.144 ns
      - 0.793, 1.213 ns
-     - 0.865, 1.300 ns
+     - 0.512, 0.961 ns
    * - ``in_data[0]`` setup, hold
      - -1.499, 1.908 ns
-     - -1.701, 2.133 ns
+     - -1.063, 1.391 ns
      - -0.657, 0.830 ns
-     - -0.721, 0.902 ns
+     - -0.489, 0.627 ns
    * - ``clk`` to ``out_red[0]``
      - 3.936 ns
-     - 3.908 ns
+     - 2.778 ns
      - 1.628 ns
-     - 1.637 ns
+     - 1.210 ns
    * - ``pclk`` to ``prdata[0]``
      - 3.113 ns
-     - 3.208 ns
+     - 2.583 ns
      - 1.317 ns
-     - 1.348 ns
+     - 1.069 ns
 
-The minimum period follows the slower memories: 8.014 ns at the slow corner, against the part's 8.70 ns.
-The tree is 0.16 ns longer across the wider die, which moves the input arcs by about as much. The mode
-constraints are those of releases 1.0 to 1.2 at 8.70 ns; ``bist_addr[*]`` takes in the new bit.
+The release 2.0 columns are the rising arcs of the views tagged cced937. The minimum period follows the
+slower memories: 7.763 ns at the slow corner, against the part's 8.70 ns. The ``clk`` tree is about
+0.85 ns shorter than release 1.4's at the slow corner, since the derivative's tree builder spaces its own
+buffers (plan, section Wide-line clock tree and port buffers), which moves the input and output arcs by
+about as much; the APB tree's root delay follows the core tree's mean, so ``prdata`` comes earlier too.
+Every port's first or last cell stands beside its pin, so a top that drives these pins sees short port
+nets; the views read back within 4 ps of sign-off (run 72). The mode constraints are those of releases
+1.0 to 1.2 at 8.70 ns; ``bist_addr[*]`` takes in the new bit.
 
 Power of release 2.0
 ~~~~~~~~~~~~~~~~~~~~
 
 ``make check-power`` on the database of release 2.0, at the typical corner, with the testbench's ``clk``
-at 8.70 ns and the views' parasitics (OpenROAD's extraction, as sign-off's), run 62. The full load is one
+at 8.70 ns and the views' parasitics (OpenROAD's extraction, as sign-off's), run 72. The full load is one
 2048 x 18 frame at the minimum blanking, and the region of interest 1024-pixel lines at the full load's
 line period of 2064 cycles (specification, section Release 2.0).
 
@@ -995,48 +1000,46 @@ line period of 2064 cycles (specification, section Release 2.0).
      - Total, estimate (mW)
      - Share of full-load cell power
    * - Full load, option bits clear
-     - 46.907
+     - 44.595
      - 68.372
-     - 115.279
+     - 112.967
      -
    * - Full load, ``MEDIAN_BYPASS`` set
-     - 46.905
+     - 44.593
      - 68.347
-     - 115.252
+     - 112.940
      - 100.0%
    * - Full load, ``SWAP_RED_BLUE`` set
-     - 46.902
+     - 44.590
      - 68.347
-     - 115.249
+     - 112.936
      - 100.0%
    * - Idle
-     - 7.355
+     - 5.321
      - 0.006
-     - 7.361
-     - 15.7% (at most 15%: missed)
+     - 5.327
+     - 11.9% (at most 15%)
    * - Region of interest
-     - 27.368
+     - 25.193
      - 17.619
-     - 44.987
-     - 58.3% (at most 60%)
+     - 42.812
+     - 56.5% (at most 60%)
 
 Against release 1.4 (110.99 mW at 7.69 ns), the SRAMs draw 68.4 mW where 1.4's drew 57.6 mW: the
 1024-word macros take about a third more energy per access, at 0.88 times the clock. The cells draw
-46.9 mW against 53.4 mW, the clock ratio and the same logic. Sign-off's own power figure at full load is
-115.3 mW (run 61). Idle power misses its bound: 7.36 mW, of which 4.65 mW is the free-running part of
-the ``clk`` tree (337 tree and 169 leaf buffers that reach the 101 clock gates and the 500 registers
-without a gate across the wider die) and 2.36 mW those registers' clock pins. Release 1.2 idled at
-5.94 mW in the base outline at the same clock, with 3.39 mW in its tree. A tree balanced without the
-gates' insertion delay idled at 11.1% but moved the gated port registers' clock 1.05 ns from the mean,
-over the port skew limit (run 65), so the release keeps the balanced tree and the miss stands in the
-pending list. The static drop is 0.45% (5.4 mV).
+44.6 mW against 53.4 mW, the clock ratio, the same logic and a shorter clock tree. Sign-off's own power
+figure at full load is 113.0 mW (run 72); the breakdown by unit, cell class and SRAM pin group beside
+release 1.4's is in the run record of release 2.0 (run 73). In the idle run's breakdown (run 73), 2.71 mW
+of 5.26 mW is the ``clk`` tree before the clock gates (191 cells that reach the 97 gates and the 449
+registers without a gate), 2.35 mW those registers and 0.17 mW the gates' own clock pins. The derivative's first layouts idled at 7.36 mW,
+15.7%, over the bound, until the tree builder was left to space its own buffers (plan, section Wide-line
+clock tree and port buffers). The static drop is 0.21% (2.5 mV).
 
 Open items and known limits
 ---------------------------
 
-- Release 2.0 idles at 15.7% of its full-load cell power, over the specification's 15% (section Power of
-  release 2.0). Its worst setup path is in the median (+0.797 ns at 8.70 ns), its SRAM reads have +1.16 to
-  +1.27 ns, and its worst hold is +0.086 ns at the fast corner (run 61).
+- Release 2.0's worst setup path is in the median (+0.939 ns at 8.70 ns), its SRAM reads have +1.13 to
+  +1.26 ns, and its worst hold is +0.126 ns at the fast corner (run 72).
 - Release 1.3 has +0.226 ns of setup at 7.69 ns, on the count memory's read, and +0.088 ns of hold at the
   fast corner (run 37). Its utilization is 54.05% in the outline of release 1.2.
 - The views of releases 1.0 to 1.3 carry the router's extraction, about 6% more wire capacitance than

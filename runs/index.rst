@@ -712,3 +712,14 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - 0
      - 27,837 / 39,173 cells, 52.71%
      - release_2_0.rst
+   * - 73
+     - power breakdown of release 2.0 (run 72's database) beside release 1.4's (DEF 42c5a4106e4e) by class,
+       unit and SRAM pin group, and of 2.0's idle run: 112.981 against 110.906 mW, the rise all in the
+       1024-word macros' clock energy; idle tree 2.71 mW
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - 39,173 cells
+     - release_2_0.rst

@@ -480,3 +480,59 @@ tree's mean latency 2.071 ns and its skew 0.277 ns. The power of the own check, 
 
 Against run 61's database: setup +0.797 to +0.939 ns, hold +0.086 to +0.126 ns, cells at full load 46.91
 to 44.60 mW, idle 7.36 to 5.32 mW, placed cells 40,285 to 39,173, static drop 0.45% to 0.21%.
+
+Power breakdown beside release 1.4 (run 73)
+-------------------------------------------
+
+``flow/power_breakdown.tcl`` on run 72's sign-off database (its SPEF and activity) and, for release 1.4,
+on run 46's DEF 42c5a4106e4e with the extraction and activity of that level's last sign-off in the working
+copy (110.905 mW, against run 46's 110.906 mW); tables by ``flow/power_breakdown.py``, full load, in mW.
+Release 1.4 runs at 7.69 ns and release 2.0 at 8.70 ns, a clock ratio of 0.884:
+
+==================  ===============  ===============  ===========================
+class               1.4 cells / mW   2.0 cells / mW   1.4 x 0.884, for comparison
+==================  ===============  ===============  ===========================
+clock tree          2148 / 11.829    1400 / 9.033     10.457
+clock gate          101 / 0.521      101 / 0.448      0.461
+flop clock pin      5931 / 18.370    5987 / 16.387    16.239
+flop                5931 / 12.947    5987 / 10.741    11.445
+hold buffer         2073 / 0.394     1762 / 0.290     0.348
+repair/port buffer  6372 / 2.020     6222 / 1.296     1.786
+SRAM                8 / 57.676       8 / 68.471       50.986
+logic               20949 / 7.146    21603 / 6.312    6.317
+total               110.906          112.981          98.041
+==================  ===============  ===============  ===========================
+
+==============  ====================  ====================
+SRAM pin group  1.4 toggles/s, mW     2.0 toggles/s, mW
+==============  ====================  ====================
+clock           4.08e+09, 56.468      3.63e+09, 67.499
+address         2.40e+09, 0.018       2.14e+09, 0.018
+data_in         6.91e+09, 1.103       5.49e+09, 0.888
+masks_enables   2.04e+09, 0.006       1.82e+09, 0.017
+read_data       6.85e+09, 0.071       5.37e+09, 0.061
+==============  ====================  ====================
+
+==================  =====================  =====================
+unit                1.4 (tree / total)     2.0 (tree / total)
+==================  =====================  =====================
+u_lab_buffer        1.471 / 29.916         1.052 / 33.107
+u_median_buffer     1.169 / 20.832         0.921 / 22.864
+u_raw_buffer        0.492 / 17.521         0.344 / 19.987
+u_count_buffer      0.279 / 5.447          0.204 / 6.024
+u_homogeneity       0.937 / 4.898          0.768 / 4.216
+shared              3.496 / 4.018          2.787 / 3.219
+u_raw_delay         0.503 / 2.876          0.371 / 2.336
+==================  =====================  =====================
+
+The difference: the memories' clock pins toggle in proportion to the clock (3.63 against 4.08e9 a second,
+the clock ratio, so at the same duty), and each toggle costs 18.6 pJ on the 1024-word macros against
+13.8 pJ on the 512-word ones, 1.34 times, which is the whole rise of the total. Flop clock pins, flops and logic follow the clock
+ratio within 1.4 mW, the flops' data a little under it. The clock tree is 1.42 mW under the ratio with a die
+twice as wide, 748 fewer cells, since the builder spaces its own buffers; the shared root part is 2.79
+against 3.50 mW. Repair and port buffers draw 0.49 mW under the ratio, with 150 fewer cells.
+
+The ``idle`` run's quick breakdown on the same database (bench dump on the views' netlist, sign-off's
+SPEF): clock tree 2.710 mW, 2.181 mW of it in the shared root part (3.138 mW in run 62), clock gates
+0.169 mW, the 449 free-running flops and their clock pins 2.354 mW, 5.260 mW in all against 7.295 mW in
+run 62's breakdown.
