@@ -723,3 +723,23 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - 0
      - 39,173 cells
      - release_2_0.rst
+   * - 74
+     - ``make signoff`` in a clean clone of ad596f2 (2 h 10 min): SIGNOFF PASS at all six levels and the
+       release runs of 1.3, 1.4 and 2.0, every own check and read-back passing, exit 0; DEF of 2.0
+       9eafa315a22e
+     - +0.939
+     - 0.000
+     - +0.126
+     - none
+     - 0
+     - 27,837 / 39,173 cells, 52.71%
+     - release_2_0.rst
+   * - 75
+     - release 2.0: the kit's extra DRC rules on DEF 9eafa315a22e, 0 markers (4658 s)
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - 39,173 cells
+     - release_2_0.rst

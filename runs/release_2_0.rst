@@ -429,7 +429,9 @@ sign-off drives that wire as a resistive line and the top of the read-back drive
 lumped load, which delays the driver more. A count of every port net on the same database found 97 whose
 cells stood more than 100 um from the pin and 88 more than 200 um: ``scan_out[3]`` 2,357 um,
 ``out_frame_start`` 1,957, the three pixel controls 1,612 to 1,656, and ``bist_dout`` bits up to 1,497. The
-own checks but the read-back passed and failed on their bad inputs.
+same count on release 1.4's sign-off database (DEF 42c5a4106e4e) found 96 ports over 200 um, the farthest
+``out_frame_start`` at 1,216 um; release 1.4's read-back passes within 50 ps, and it is not laid out again.
+The own checks but the read-back passed and failed on their bad inputs.
 
 Port buffers beside their pins (run 71)
 ---------------------------------------
@@ -536,3 +538,32 @@ The ``idle`` run's quick breakdown on the same database (bench dump on the views
 SPEF): clock tree 2.710 mW, 2.181 mW of it in the shared root part (3.138 mW in run 62), clock gates
 0.169 mW, the 449 free-running flops and their clock pins 2.354 mW, 5.260 mW in all against 7.295 mW in
 run 62's breakdown.
+
+Clean make signoff of six levels (run 74)
+-----------------------------------------
+
+``make signoff`` with ``HOME`` set, in a clean clone of ad596f2 (the patch, views and record of run 72; later
+commits change documents only), 2 h 10 min wall time (``real 129m41s``): the six layouts one after the
+other, then three lanes of five threads. It ended with exit 0::
+
+   SIGNOFF PASS fdms_130lp: 31 passed; not applicable: lock, levels, faults      (lp-signoff)
+   SIGNOFF PASS fdms_130lp: 31 passed; not applicable: lock, levels, faults      (lp-release)
+   SIGNOFF PASS fdms: 30 passed; not applicable: lock, frozen, levels, faults    (base-signoff)
+   SIGNOFF PASS fdms_130: 31 passed; not applicable: lock, levels, faults        (grade-signoff)
+   SIGNOFF PASS fdms_130: 31 passed; not applicable: lock, levels, faults        (grade-release)
+   SIGNOFF PASS fdms_eco1: 31 passed; not applicable: lock, levels, faults       (eco-signoff)
+   SIGNOFF PASS fdms_wide: 30 passed; not applicable: lock, frozen, levels, faults   (wide-signoff)
+   SIGNOFF PASS fdms_wide: 30 passed; not applicable: lock, frozen, levels, faults   (wide-release)
+   SIGNOFF PASS fdms_eco2: 31 passed; not applicable: lock, levels, faults       (eco2-signoff)
+
+The DEFs are 15056dfac453, 107a69ff1a4a, 7ca1fed2c676, 6bd16386d337, 42c5a4106e4e (releases 1.0 to 1.4, as
+released) and 9eafa315a22e (release 2.0, as in run 72). Every own check passed at every level and every
+bad input failed as it must; the power checks read idle 10.8, 10.7, 10.7, 12.3, 12.6 and 11.9% of full
+load, and every views' read-back passed.
+
+The kit's extra DRC rules (run 75)
+----------------------------------
+
+``signoff run signoff/fdms_wide_extra_rules.toml --only drc`` in the copy, on DEF 9eafa315a22e:
+``PASS drc 3 of 3 items passed, 4658 s``, no marker; the memories are black boxes there and density was
+not checked.

@@ -9,9 +9,9 @@ derivative `fdms_wide`, takes lines of up to 2048 pixels on 1024-word SRAMs in a
 
 ![Routed layout](doc/layout.png)
 
-Five releases are signed off, each with its views in `views/`. Release 2.0 passes sign-off (SIGNOFF PASS
-`fdms_wide`, runs 61 and 66) but misses the idle power bound of the own checks (15.7% of full load against
-15%), which stands in `signoff/pending`, so it is not signed off; its views are in `views/` as well.
+Six releases are signed off, each with its views in `views/`. Release 2.0 passes sign-off (SIGNOFF PASS
+`fdms_wide` and its release run) and every own check, idle power included (11.9% of full load against
+15%), in one `make signoff` of all six levels from a clean clone (run 74).
 
 | Release | Commit | What it is | Views tag | Sign-off runs |
 |---|---|---|---|---|
@@ -20,7 +20,7 @@ Five releases are signed off, each with its views in `views/`. Release 2.0 passe
 | 1.2 | 91c82b0 | a red and blue swap bit, in metal only from 1.1's spare cells (`eco/fdms_eco2.patch`, `flow/eco_metal.tcl`) | `fdms_1.2_ab7f1da_eco1_d320a57_eco2_e1a21ba` | 24, 25 |
 | 1.3 | 9c175b7 | a 130 MHz speed grade of 1.2, laid out again from synthesis at 7.69 ns (`eco/fdms_130.patch`) | `fdms_1.3_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f` | 37, 38, 40 |
 | 1.4 | 1a67e46 | 1.3 with its power cut to 110.9 mW, laid out again from synthesis (`eco/fdms_130lp.patch`) | `fdms_1.4_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f_130lp_5863be3` | 46, 52, 53 |
-| 2.0 | not released | the wide-line derivative: 1.4's function for lines of 64 to 2048 pixels with 1024-word SRAMs, at 8.70 ns in an outline of its own (`eco/fdms_wide.patch`) | `fdms_2.0_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f_130lp_5863be3_wide_5813413` | 59, 61, 64, 66 |
+| 2.0 | ad596f2 | the wide-line derivative: 1.4's function for lines of 64 to 2048 pixels with 1024-word SRAMs, at 8.70 ns in an outline of its own (`eco/fdms_wide.patch`) | `fdms_2.0_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f_130lp_5863be3_wide_cced937` | 72, 74 |
 
 Each later release is built in a copy of the checkout under `build/` with the patches applied in order:
 `build/eco1`, `build/eco2`, `build/fdms_130`, `build/fdms_130lp` and `build/fdms_wide`. Releases 1.1 and 1.2
@@ -67,17 +67,17 @@ to +1.270 ns (run record of release 2.0); a BIST test with `bist_men` low at eve
 that mutant; a sweep of the `pclk` phase that checks each level's first accepted frame after `rst_n`
 against its specification's count; the `blanking_short` mutant proved equivalent by induction, so `make
 mutant-proofs` ends without a listed failure; the released patches applied with no fuzz allowed; and
-`make signoff` running the six levels in three lanes side by side, which took 2 h 22 min in a clean clone
-and gave SIGNOFF PASS at all six levels and the release runs, but ended with an error on release 2.0's
-idle power (run 64).
+`make signoff` running the six levels in three lanes side by side; a clock tree whose buffers the tree
+builder spaces itself, which took idle power from 15.7% to 11.9% of full load with the gates' insertion
+delay still balanced (runs 69 to 72); and a buffer beside the pin of every port whose cells stood more
+than 50 um away, after which the views read back within 4 ps of sign-off (runs 70 to 72).
 
 ## Targets and results
 
-Figures of release 2.0 are from run 61 (its whole sign-off with `--record` in the working copy, on the
-same DEF as a clean build), run 62 (its own checks on that database) and run 66 (sign-off and own checks
-of the final commit's views); run 64 is `make signoff` of all six levels in a clean clone of d6edbae, the
-same layout of 2.0. Report excerpts are in the run record of release 2.0. Its power workloads have lines
-of 2048 pixels (specification, section Release 2.0).
+Figures of release 2.0 are from run 72 (its whole sign-off with `--record` and its own checks in the
+working copy, on the same DEF as a clean build, 9eafa315a22e); run 74 is `make signoff` of all six levels
+in a clean clone of ad596f2. Report excerpts are in the run record of release 2.0. Its power workloads
+have lines of 2048 pixels (specification, section Release 2.0).
 
 Figures of release 1.4 are from run 46 (its whole sign-off with `--record` in the working copy, on the
 same DEF as a clean build) and run 53 (its own checks on the views' new parasitics); run 52 is `make
@@ -94,20 +94,20 @@ abstract Liberty power model and is an estimate.
 
 | Target | Specification | Release 2.0 | Release 1.4 | Release 1.3 | Release 1.2 | Release 1.1 | Release 1.0 |
 |---|---|---|---|---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.70 ns met in every mode; 7.69 ns for 1.3 and 1.4 | +0.797 ns at 8.70 ns (`func`, `capture`, the median); SRAM reads +1.16 to +1.27 ns | +0.424 ns at 7.69 ns (`func`, `capture`) | worst setup slack +0.226 ns at 7.69 ns (`func`, `capture`) | +0.554 ns | +0.556 ns | +0.560 ns |
-| Hold, every mode, slow, typical and fast corners | met | +0.086 ns (fast, every mode) | +0.069 ns (fast, `shift`), 1.3 had +0.088 ns | +0.088 ns (fast, every mode) | +0.016 ns | +0.012 ns | +0.052 ns |
+| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.70 ns met in every mode; 7.69 ns for 1.3 and 1.4 | +0.939 ns at 8.70 ns (`func`, `capture`, the median); SRAM reads +1.13 to +1.26 ns | +0.424 ns at 7.69 ns (`func`, `capture`) | worst setup slack +0.226 ns at 7.69 ns (`func`, `capture`) | +0.554 ns | +0.556 ns | +0.560 ns |
+| Hold, every mode, slow, typical and fast corners | met | +0.126 ns (fast, every mode) | +0.069 ns (fast, `shift`), 1.3 had +0.088 ns | +0.088 ns (fast, every mode) | +0.016 ns | +0.012 ns | +0.052 ns |
 | Throughput | 1 pixel per cycle | 1.0 | 1.0 | 1.0 pixel per cycle | 1.0 | 1.0 | 1.0 |
 | Latency constant | at most 48 cycles, fixed for every width | 35 at every width from 64 to 2048 | 35 | 35 cycles | 35, with either option | 35 | 35 |
-| Size | about 32,000 cells (ceiling 64,000) | 27,837 synthesized, 40,285 placed | 27,825 synthesized, 39,399 placed | 26,342 synthesized, 37,714 placed | 26,405 and 36,039 | 26,338 and 36,039 | 26,106 and 35,185 |
+| Size | about 32,000 cells (ceiling 64,000) | 27,837 synthesized, 39,173 placed | 27,825 synthesized, 39,399 placed | 26,342 synthesized, 37,714 placed | 26,405 and 36,039 | 26,338 and 36,039 | 26,106 and 35,185 |
 | Outline | die at most 3,445,381 um2; 5,290,000 um2 for 2.0 | 3230.88 x 1615.32 um, 5,218,905 um2 (limit 5,290,000), its own pins | that of 1.3, pins of 1.3 | 2611.68 x 1319.22 um, 3,445,380 um2, pins of 1.2 | unchanged | same | same |
-| Utilization | 53% | 52.86% (53% within 1 point) | 54.65%, against 1.3's 54.05% within 1 point (allows 55.05%, where 1.3's band of 53% within 2 allowed 55.00%) | 54.05%, reported in the outline of 1.2 (53% within 2 points for the grade) | 53.66% | 53.66% | 53.29% |
-| Static IR drop | at most 3% per rail | 0.45% (5.4 mV) | 0.21% (2.5 mV) | 0.37% (4.4 mV) | 0.30% (3.6 mV) | 0.30% | 0.30% |
-| Idle standard-cell power | at most 15% of full load | 15.7% (7.36 mW), missed; in the pending list (run 62) | 12.6% (6.74 mW, at most 8.06 mW) | 12.3% (8.06 of 65.42 mW) | 10.7% (6.00 of 55.85 mW) | 10.7% | 10.8% |
-| Half-width region of interest | at most 60% of full load | 58.3% (27.37 of 46.91 mW) | 57.7% (30.84 of 53.40 mW) | 57.5% (37.64 of 65.42 mW) | 56.8% (31.72 of 55.85 mW) | 56.8% | 56.8% |
-| Power at full load | | sign-off 115.3 mW (no goal); own check 115.3 mW (cells 46.9, SRAMs 68.4, estimate); 115.3 mW with either option bit set | sign-off 110.9 mW (goal at most 115 mW); own check 111.0 mW (cells 53.4, SRAMs 57.6, estimate); 111.0 mW with either option bit set | 123.8 mW at 130 MHz (cells 65.4, SRAMs 58.3, estimate); 123.7 mW with either option bit set | 107.5 mW (cells 55.9, SRAMs 51.6, estimate); 107.4 mW with either option bit set | 107.4 mW | 106.7 mW |
+| Utilization | 53% | 52.71% (53% within 1 point) | 54.65%, against 1.3's 54.05% within 1 point (allows 55.05%, where 1.3's band of 53% within 2 allowed 55.00%) | 54.05%, reported in the outline of 1.2 (53% within 2 points for the grade) | 53.66% | 53.66% | 53.29% |
+| Static IR drop | at most 3% per rail | 0.21% (2.5 mV) | 0.21% (2.5 mV) | 0.37% (4.4 mV) | 0.30% (3.6 mV) | 0.30% | 0.30% |
+| Idle standard-cell power | at most 15% of full load | 11.9% (5.32 of 44.60 mW); 15.7% before the tree's own spacing (run 62) | 12.6% (6.74 mW, at most 8.06 mW) | 12.3% (8.06 of 65.42 mW) | 10.7% (6.00 of 55.85 mW) | 10.7% | 10.8% |
+| Half-width region of interest | at most 60% of full load | 56.5% (25.19 of 44.60 mW) | 57.7% (30.84 of 53.40 mW) | 57.5% (37.64 of 65.42 mW) | 56.8% (31.72 of 55.85 mW) | 56.8% | 56.8% |
+| Power at full load | | sign-off 113.0 mW (no goal); own check 113.0 mW (cells 44.6, SRAMs 68.4, estimate); 112.9 mW with either option bit set | sign-off 110.9 mW (goal at most 115 mW); own check 111.0 mW (cells 53.4, SRAMs 57.6, estimate); 111.0 mW with either option bit set | 123.8 mW at 130 MHz (cells 65.4, SRAMs 58.3, estimate); 123.7 mW with either option bit set | 107.5 mW (cells 55.9, SRAMs 51.6, estimate); 107.4 mW with either option bit set | 107.4 mW | 106.7 mW |
 | Flops behind clock gates | at least 90% | 91.6% of 5,985 | 91.7% of 5,929 | 91.3% of 5,919 | 91.4% of 5,906 | 91.4% of 5,906 | 91.3% of 5,813 |
 | Scan | four chains, shifted through every chain | chains of 1,496 and 1,497 flops, no wrong bit | chains of 1,482 and 1,483 flops, no wrong bit | chains of 1,479 and 1,480 flops with the scan input flops, no wrong bit | chains of 1,476 and 1,477 flops, no wrong bit | same | 1,453 and 1,454 |
-| DRC and LVS | clean, no waiver | 0 markers, LVS clean; extra rules 0 markers (run 67) | 0 markers, LVS clean; extra rules 0 markers (run 48) | 0 markers, LVS clean; extra rules 0 markers (run 39) | 0 markers, LVS clean; extra rules 0 markers (run 26) | 0 markers; extra rules 0 (run 21) | same; extra rules in run 13 |
+| DRC and LVS | clean, no waiver | 0 markers, LVS clean; extra rules 0 markers (run 75) | 0 markers, LVS clean; extra rules 0 markers (run 48) | 0 markers, LVS clean; extra rules 0 markers (run 39) | 0 markers, LVS clean; extra rules 0 markers (run 26) | 0 markers; extra rules 0 (run 21) | same; extra rules in run 13 |
 | Routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | signals on Metal2 to Metal5, 0 TopMetal2 shapes | same | signals on Metal2 to Metal5, 0 TopMetal2 shapes | same | same | same |
 | Testbench line and branch coverage | at least 90% | 98.98% and 98.73% | 98.98% and 98.73% | 98.96% and 98.68% | 98.96% and 98.68% | 98.9% and 98.7% | 98.9% and 98.6% |
 | Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 (seed 2: 29 and 19) | 30 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 28 of 30 and 20 of 20 |
@@ -139,10 +139,10 @@ Open items and weaknesses that the runs do not show:
   specification's bound, and the `blanking_short` term, which `make mutant-proofs` proves equivalent in
   the derivative's line control as in release 1.2's. Seeds 3 and 4 leave survivors that change only power
   or reset settling that the specification leaves free (run record of release 2.0).
-- Release 2.0's idle standard-cell power is 15.7% of its full load, over the 15% bound, so release 2.0 is
-  not signed off (`signoff/pending`, design review row 60). Most of it is the free-running part of the
-  clock tree, padded to balance the gated branches across the wider die. A tree balanced without the
-  gates' insertion delay idles at 11.1% but breaks the port registers' skew (runs 62, 63 and 65).
+- Releases 1.0 to 1.4 keep port buffers that timing-driven placement pulled away from their pins (in
+  release 1.4, 96 ports more than 200 um away, `out_frame_start` 1.2 mm). Their views read back within
+  50 ps of sign-off, and they are released and not laid out again; release 2.0 puts a buffer beside
+  every such pin.
 - The worst hold slack is 16 ps in release 1.2 (12 ps in 1.1), on the path that release 1.1's ECO added
   (`stream_option` into the raw delay line's tag), and 26 ps on release 1.2's new path beside it. A
   metal-only change may not pad it. Release 1.3 keeps 88 ps.
@@ -222,7 +222,7 @@ run from the copy's root), the metal-only ECO of release 1.2 in the copy with bo
 release run, release 1.4 in the copy with four (`signoff/fdms_130lp.toml`) with its release run, and release
 2.0 in the copy with all five (`signoff/fdms_wide.toml`) with its release run. It builds the six layouts
 one after the other, then runs the levels' sign-offs and checks in three lanes of five threads side by side
-(`make signoff-lane-1` to `-3`, logs in `build/signoff_lane_*.log`); this takes about two and a half hours.
+(`make signoff-lane-1` to `-3`, logs in `build/signoff_lane_*.log`); run 74 took 2 h 10 min.
 It needs `HOME` set to a writable folder: the layout extractor that sign-off runs
 for LVS crashed (signal 11) in a run with `HOME` unset and passed with it set, so the target stops at
 once without one. CI runs no LVS and gives its tools an empty `HOME` of their own.
