@@ -21,12 +21,14 @@ REPORTS = $(BUILD)/reports
 # recovered, laid out again from synthesis in a copy that carries the three patches and a fourth; its
 # make runs with GRADE set to the fourth patch's name. Release 2.0, the wide-line derivative, is laid out
 # from synthesis in an outline of its own, in a copy that carries the four patches and a fifth, with GRADE
-# set to the fifth patch's name.
+# set to the fifth patch's name. Release 2.1 is release 2.0 laid out again in a smaller outline, in a copy
+# that carries the five patches and a sixth, with GRADE set to the sixth patch's name.
 ECO_NAME = eco1
 ECO2_NAME = eco2
 GRADE_NAME = 130
 LP_NAME = 130lp
 WIDE_NAME = wide
+COMPACT_NAME = wide_compact
 ifeq ($(ECO),)
 RTL_COMMIT := $(shell git log -1 --format=%H -- rtl/ 2>/dev/null | cut -c1-7)
 ECO_COMMIT := $(shell git log -1 --format=%H -- eco/$(DESIGN)_$(ECO_NAME).patch 2>/dev/null | cut -c1-7)
@@ -34,6 +36,7 @@ ECO2_COMMIT := $(shell git log -1 --format=%H -- eco/$(DESIGN)_$(ECO2_NAME).patc
 GRADE_COMMIT := $(shell git log -1 --format=%H -- eco/$(DESIGN)_$(GRADE_NAME).patch 2>/dev/null | cut -c1-7)
 LP_COMMIT := $(shell git log -1 --format=%H -- eco/$(DESIGN)_$(LP_NAME).patch 2>/dev/null | cut -c1-7)
 WIDE_COMMIT := $(shell git log -1 --format=%H -- eco/$(DESIGN)_$(WIDE_NAME).patch 2>/dev/null | cut -c1-7)
+COMPACT_COMMIT := $(shell git log -1 --format=%H -- eco/$(DESIGN)_$(COMPACT_NAME).patch 2>/dev/null | cut -c1-7)
 FLOW_VARIANT = base
 ifeq ($(GRADE),)
 RELEASE = 1.0
@@ -49,6 +52,12 @@ RELEASE = 1.4
 VIEW_TAG = $(DESIGN)_$(RELEASE)_$(RTL_COMMIT)_$(ECO_NAME)_$(ECO_COMMIT)_$(ECO2_NAME)_$(ECO2_COMMIT)_$(GRADE_NAME)_$(GRADE_COMMIT)_$(GRADE)_$(LP_COMMIT)
 VIEW_SOURCE = $(RTL_COMMIT) with patch $(ECO_NAME) of commit $(ECO_COMMIT), patch $(ECO2_NAME) of commit $(ECO2_COMMIT), \
 	patch $(GRADE_NAME) of commit $(GRADE_COMMIT) and patch $(GRADE) of commit $(LP_COMMIT)
+else ifeq ($(GRADE),$(COMPACT_NAME))
+RELEASE = 2.1
+VIEW_TAG = $(DESIGN)_$(RELEASE)_$(RTL_COMMIT)_$(ECO_NAME)_$(ECO_COMMIT)_$(ECO2_NAME)_$(ECO2_COMMIT)_$(GRADE_NAME)_$(GRADE_COMMIT)_$(LP_NAME)_$(LP_COMMIT)_$(WIDE_NAME)_$(WIDE_COMMIT)_$(GRADE)_$(COMPACT_COMMIT)
+VIEW_SOURCE = $(RTL_COMMIT) with patch $(ECO_NAME) of commit $(ECO_COMMIT), patch $(ECO2_NAME) of commit $(ECO2_COMMIT), \
+	patch $(GRADE_NAME) of commit $(GRADE_COMMIT), patch $(LP_NAME) of commit $(LP_COMMIT), patch $(WIDE_NAME) of commit $(WIDE_COMMIT) \
+	and patch $(GRADE) of commit $(COMPACT_COMMIT)
 else
 RELEASE = 2.0
 VIEW_TAG = $(DESIGN)_$(RELEASE)_$(RTL_COMMIT)_$(ECO_NAME)_$(ECO_COMMIT)_$(ECO2_NAME)_$(ECO2_COMMIT)_$(GRADE_NAME)_$(GRADE_COMMIT)_$(LP_NAME)_$(LP_COMMIT)_$(GRADE)_$(WIDE_COMMIT)
@@ -188,6 +197,14 @@ endif
 # as many for each square millimetre of its larger outline, and the same spare muxes at the RGB outputs.
 ifeq ($(GRADE),$(WIDE_NAME))
 export SPARE_GROUPS = 96
+export SPARE_REACH = 150
+export SPARE_OUTPUT_GROUPS = 4
+endif
+
+# Release 2.1 scales the general groups to its outline (96 x 4.17 / 5.22 mm2) and keeps the four groups
+# at the RGB outputs, whose number follows the output bits.
+ifeq ($(GRADE),$(COMPACT_NAME))
+export SPARE_GROUPS = 77
 export SPARE_REACH = 150
 export SPARE_OUTPUT_GROUPS = 4
 endif
@@ -342,7 +359,7 @@ SHIFT_VIEWS = $(if $(filter 1,$(SHIFT_LIBERTY)),shift_slow shift_fast)
 # as sign-off extracts its own. The router's extraction of release 1.4's layout read 6.3% more
 # capacitance (median over nets) than sign-off's with the same rules, which made its views up to 69 ps
 # optimistic at the slow corner (run 50). Releases 1.0 to 1.3 keep the views that they were released with.
-VIEW_OPEN_EXTRACTION = $(if $(filter $(LP_NAME) $(WIDE_NAME),$(GRADE)),1,0)
+VIEW_OPEN_EXTRACTION = $(if $(filter $(LP_NAME) $(WIDE_NAME) $(COMPACT_NAME),$(GRADE)),1,0)
 
 # The views are written again whenever the set of views or what they name as their source changes.
 $(SUMS)/view_set.sum: FORCE
@@ -906,6 +923,110 @@ wide-function: wide-copy
 	cd $(WIDE_COPY) && python3 -m unittest discover -s model
 	cd $(WIDE_COPY) && signoff run $(WIDE_SIGNOFF) --only $(GRADE_FUNCTION) --out build/signoff_function
 
+# RELEASE 2.1
+# The area-recovered derivative's patch applies after the five released patches to a sixth copy, whose
+# make runs the whole flow from synthesis in the derivative's smaller outline, with release 2.0's RTL,
+# bench, pins in their order and memories.
+COMPACT_COPY = build/$(DESIGN)_$(COMPACT_NAME)
+COMPACT_PATCH = eco/$(DESIGN)_$(COMPACT_NAME).patch
+COMPACT_THREADS = $(THREADS)
+COMPACT_MAKE = $(MAKE) --no-print-directory -C $(COMPACT_COPY) GRADE=$(COMPACT_NAME) RTL_COMMIT=$(RTL_COMMIT) \
+	ECO_COMMIT=$(ECO_COMMIT) ECO2_COMMIT=$(ECO2_COMMIT) GRADE_COMMIT=$(GRADE_COMMIT) LP_COMMIT=$(LP_COMMIT) \
+	WIDE_COMMIT=$(WIDE_COMMIT) COMPACT_COMMIT=$(COMPACT_COMMIT) SHIFT_LIBERTY=1 THREADS=$(COMPACT_THREADS)
+COMPACT_SIGNOFF = signoff/$(DESIGN)_$(COMPACT_NAME).toml
+
+# The patch may change the constraints, the flow, the floorplan, the synthesis settings and its own
+# sign-off files, never the RTL, the model, the bench, its cases or the released patches. Of design.json
+# it may change the flow, goal, spec and lineage entries, but not the bench or the file lists.
+COMPACT_RELEASED = $(ECO_PATCH) $(ECO2_PATCH) $(GRADE_PATCH) $(LP_PATCH) $(WIDE_PATCH)
+COMPACT_LOCKED = rtl/ model/ tb/ tests/cases/ $(COMPACT_RELEASED)
+COMPACT_FROZEN = bench files inc top model macros
+COMPACT_SCOPE = $(foreach path,$(COMPACT_LOCKED),--locked $(path)) --json design.json \
+	$(foreach key,$(COMPACT_FROZEN),--frozen $(key)) $(foreach released,$(COMPACT_RELEASED),--base $(released))
+COMPACT_BAD_INPUTS = rtl model tb cases bench files released
+
+.PHONY: compact-copy compact-scope compact-scope-bad-input compact-picture compact-place compact-groute compact-gds \
+	compact-views compact-signoff compact-release compact-function compact-committed-views compact-power-sources
+
+compact-scope:
+	python3 flow/patch_scope.py $(COMPACT_PATCH) $(COMPACT_SCOPE)
+
+# Each bad input must fail the scope check (exit 1), and a patch of the flow alone must pass it.
+compact-scope-bad-input:
+	status=0; \
+	for input in $(COMPACT_BAD_INPUTS); do \
+	  python3 flow/patch_scope.py tests/cases/checks/compact_$$input.patch $(COMPACT_SCOPE); \
+	  test $$? -eq 1 || { echo "compact scope: compact_$$input.patch was not rejected"; status=1; }; \
+	done; \
+	python3 flow/patch_scope.py tests/cases/checks/compact_flow.patch $(COMPACT_SCOPE) || status=1; \
+	exit $$status
+
+compact-copy: compact-scope
+	@test -n "$(COMPACT_COMMIT)" || { echo "compact: no commit has changed $(COMPACT_PATCH)"; exit 1; }
+	rm -rf $(COMPACT_COPY).new && mkdir -p $(COMPACT_COPY).new $(COMPACT_COPY)/build
+	git ls-files -z --cached --others --exclude-standard | xargs -0 cp --parents -t $(COMPACT_COPY).new
+	patch -p1 -s --fuzz=0 -d $(COMPACT_COPY).new < $(ECO_PATCH)
+	patch -p1 -s --fuzz=0 -d $(COMPACT_COPY).new < $(ECO2_PATCH)
+	patch -p1 -s --fuzz=0 -d $(COMPACT_COPY).new < $(GRADE_PATCH)
+	patch -p1 -s --fuzz=0 -d $(COMPACT_COPY).new < $(LP_PATCH)
+	patch -p1 -s --fuzz=0 -d $(COMPACT_COPY).new < $(WIDE_PATCH)
+	patch -p1 -s --fuzz=0 -d $(COMPACT_COPY).new < $(COMPACT_PATCH)
+	rsync -rlc --delete --exclude /build $(COMPACT_COPY).new/ $(COMPACT_COPY)/
+	rm -rf $(COMPACT_COPY).new
+
+compact-place: compact-copy
+	$(COMPACT_MAKE) place
+
+compact-groute: compact-copy
+	$(COMPACT_MAKE) groute
+
+compact-gds: compact-copy
+	$(COMPACT_MAKE) gds
+
+compact-views: compact-copy
+	@git diff --quiet HEAD -- rtl/ eco/ || { echo "views: rtl/ or eco/ differs from its commit"; exit 1; }
+	$(COMPACT_MAKE) views
+
+# The grid's feed points follow the smaller outline, and are kept beside the others in signoff/.
+compact-power-sources: compact-copy
+	$(COMPACT_MAKE) power-sources
+	cp $(COMPACT_COPY)/$(COMPACT_SIGNOFF:.toml=_power.toml) signoff/
+
+compact-signoff: $(if $(VIEWS_BUILT),,compact-views)
+	status=0; \
+	cd $(COMPACT_COPY) && signoff run $(COMPACT_SIGNOFF) -j $(COMPACT_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	cd $(CURDIR); \
+	$(COMPACT_MAKE) -k checks check-bad-inputs || status=1; \
+	$(COMPACT_MAKE) manifest views-read-back || status=1; \
+	exit $$status
+
+compact-release:
+	cd $(COMPACT_COPY) && signoff run $(COMPACT_SIGNOFF) -j $(COMPACT_THREADS) --release --out build/signoff_release
+
+compact-committed-views: compact-views
+	$(COMPACT_MAKE) committed-views
+	rm -f views/$(DESIGN)_2.1_*
+	cp $(COMPACT_COPY)/views/$(DESIGN)_2.1_* views/
+
+compact-picture: compact-gds
+	$(COMPACT_MAKE) $(BUILD)/routed.png
+	cp $(COMPACT_COPY)/$(BUILD)/routed.png runs/release_2_1.png
+
+# The area-recovered derivative runs release 2.0's bench, model tests, coverage and mutants in its copy.
+compact-function: compact-copy
+	cd $(COMPACT_COPY) && python3 -m unittest discover -s model
+	cd $(COMPACT_COPY) && signoff run $(COMPACT_SIGNOFF) --only $(GRADE_FUNCTION) --out build/signoff_function
+
+# STANDARD-CELL AREA BY CLASS
+# The routed layout's cells by class beside another routed DEF (AREA_BEFORE, for example release 2.0's).
+AREA_BEFORE =
+
+.PHONY: area-breakdown
+
+area-breakdown: $(FINAL_GDS)
+	python3 flow/area_breakdown.py $(FINAL_DEF) $(foreach f,$(TECH_LEF) $(CELL_LEFS),--lef $(f)) --label $(RELEASE) \
+	  $(if $(AREA_BEFORE),--before $(AREA_BEFORE))
+
 # CHECKS OF THE PLACED DESIGN
 check-floorplan: $(PLACED_DEF) flow/check_floorplan.tcl
 	LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" CHECKED_DEF=$(PLACED_DEF) CHECKED_STAGE=placed \
@@ -923,7 +1044,7 @@ ci-flow: place check-floorplan equivalence early
 
 # FEED POINTS FOR STATIC DROP
 power-sources: $(PLACED_DEF) flow/power_sources.py
-	python3 flow/power_sources.py $(PLACED_DEF) signoff/$(DESIGN)$(if $(filter $(WIDE_NAME),$(GRADE)),_$(WIDE_NAME))_power.toml
+	python3 flow/power_sources.py $(PLACED_DEF) signoff/$(DESIGN)$(if $(filter $(WIDE_NAME) $(COMPACT_NAME),$(GRADE)),_$(GRADE))_power.toml
 
 # POWER AT A STAGE
 # The bench's full-load run on the netlist of one stage (STAGE = 4_cts or 5_1_grt; before the tree the
@@ -960,7 +1081,7 @@ $(BUILD)/routed.png: $(FINAL_GDS) flow/picture.tcl
 	openroad -exit -no_init -no_splash flow/picture.tcl > $(LOGS)/picture_routed.log 2>&1
 
 clean:
-	rm -rf $(BUILD) $(ECO_COPY) $(ECO2_COPY) $(GRADE_COPY) $(LP_COPY) $(WIDE_COPY)
+	rm -rf $(BUILD) $(ECO_COPY) $(ECO2_COPY) $(GRADE_COPY) $(LP_COPY) $(WIDE_COPY) $(COMPACT_COPY)
 
 # CONTINUOUS INTEGRATION
 # The README's test command.
@@ -1014,8 +1135,8 @@ check-scan:
 # The speed grade keeps release 1.2's outline, so its utilization is reported against the outline's 53%
 # with a second point for what the grade adds: the hold buffers of its larger margin, the spare groups and
 # the scan input flops (about 0.4 point over release 1.2's 53.66%). Release 1.4 is reported against
-# release 1.3's 54.05% within one point.
-UTILIZATION_TARGET = $(if $(filter $(LP_NAME),$(GRADE)),54.05,53)
+# release 1.3's 54.05% within one point, and release 2.1 against the 65.8% of its routed trial (run 76).
+UTILIZATION_TARGET = $(if $(filter $(LP_NAME),$(GRADE)),54.05,$(if $(filter $(COMPACT_NAME),$(GRADE)),65.8,53))
 UTILIZATION_TOLERANCE = $(if $(filter $(GRADE_NAME),$(GRADE)),2,1)
 
 check-utilization:
@@ -1061,7 +1182,7 @@ measure_option_power = $(call dump_activity,$(CHECK_NETLIST),workload +option=$(
 	status=$$?; rm -f $(CHECKS)/power/$(1).vcd; exit $$status
 
 # From release 1.2 on, the workload also runs with each option bit set alone.
-OPTION_POWER = $(filter 1.2 1.3 1.4 2.0,$(RELEASE))
+OPTION_POWER = $(filter 1.2 1.3 1.4 2.0 2.1,$(RELEASE))
 
 # Release 1.4 idles at no more than release 1.3's 8.06 mW of standard-cell power (make check-power there).
 IDLE_POWER_BOUND = $(if $(filter $(LP_NAME),$(GRADE)),8.06)
