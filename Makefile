@@ -507,24 +507,30 @@ review: $(VIEWS)/fdms.v flow/review.tcl
 # slacks.
 # The layouts are built first, one after the other: the ECOs of releases 1.1 and 1.2 edit the routed
 # database before each, and the grades take their pins from the release before. Each level's sign-off,
-# own checks, manifest and read-back then run in its own copy and folder, in three lanes side by side
-# with five threads each, so that the six levels end within about two and a half hours. VIEWS_BUILT
-# keeps the lanes from building copies or views again, which two lanes would otherwise do in one folder.
-LANE_THREADS = 5
+# own checks, manifest and read-back then run in its own copy and folder, in four lanes side by side
+# with four, four, four and three threads, and release 2.1's release run follows them.
+# VIEWS_BUILT keeps the lanes from building copies or views again, which two lanes would otherwise do
+# in one folder.
+LANE_THREADS = 4
+LAST_LANE_THREADS = 3
 LANE_MAKE = $(MAKE) --no-print-directory THREADS=$(LANE_THREADS) WIDE_THREADS=$(LANE_THREADS) VIEWS_BUILT=1
+LAST_LANE_MAKE = $(MAKE) --no-print-directory THREADS=$(LAST_LANE_THREADS) COMPACT_THREADS=$(LAST_LANE_THREADS) VIEWS_BUILT=1
 
-.PHONY: base-signoff signoff-lane-1 signoff-lane-2 signoff-lane-3
+.PHONY: base-signoff signoff-lane-1 signoff-lane-2 signoff-lane-3 signoff-lane-4
 
 signoff:
 	@test -n "$$HOME" && test -d "$$HOME" && test -w "$$HOME" || { echo "signoff: HOME must name a writable folder, since the LVS extractor that sign-off runs crashed without one"; exit 1; }
 	$(MAKE) clean
-	$(MAKE) gds views eco-views eco2-views grade-views lp-views wide-views
+	$(MAKE) gds views eco-views eco2-views grade-views lp-views wide-views compact-views
 	status=0; \
 	$(LANE_MAKE) signoff-lane-1 > build/signoff_lane_1.log 2>&1 & one=$$!; \
 	$(LANE_MAKE) signoff-lane-2 > build/signoff_lane_2.log 2>&1 & two=$$!; \
 	$(LANE_MAKE) signoff-lane-3 > build/signoff_lane_3.log 2>&1 & three=$$!; \
-	wait $$one || status=1; wait $$two || status=1; wait $$three || status=1; \
+	$(LAST_LANE_MAKE) signoff-lane-4 > build/signoff_lane_4.log 2>&1 & four=$$!; \
+	wait $$one || status=1; wait $$two || status=1; wait $$three || status=1; wait $$four || status=1; \
 	grep -H -E "^SIGNOFF |^make.*Error|^read-back:" build/signoff_lane_*.log; \
+	$(MAKE) --no-print-directory compact-release > build/signoff_release_2_1.log 2>&1 || status=1; \
+	grep -H -E "^SIGNOFF |^make.*Error" build/signoff_release_2_1.log; \
 	exit $$status
 
 # Release 1.4 with its release run, then release 1.0.
@@ -535,12 +541,11 @@ signoff-lane-1:
 	$(MAKE) base-signoff || status=1; \
 	exit $$status
 
-# Release 1.3 with its release run, then release 1.1.
+# Release 1.3 with its release run.
 signoff-lane-2:
 	status=0; \
 	$(MAKE) grade-signoff || status=1; \
 	$(MAKE) grade-release || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # Release 2.0 with its release run, then release 1.2.
@@ -549,6 +554,13 @@ signoff-lane-3:
 	$(MAKE) wide-signoff || status=1; \
 	$(MAKE) wide-release || status=1; \
 	$(MAKE) eco2-signoff || status=1; \
+	exit $$status
+
+# Release 2.1, then release 1.1. Release 2.1's release run ends make signoff, once every lane is done.
+signoff-lane-4:
+	status=0; \
+	$(MAKE) compact-signoff || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 base-signoff: $(if $(VIEWS_BUILT),,views)
@@ -1012,9 +1024,9 @@ compact-picture: compact-gds
 	$(COMPACT_MAKE) $(BUILD)/routed.png
 	cp $(COMPACT_COPY)/$(BUILD)/routed.png runs/release_2_1.png
 
-# The area-recovered derivative runs release 2.0's bench, model tests, coverage and mutants in its copy.
+# The area-recovered derivative runs release 2.0's bench, coverage and mutants in its copy. Its model is
+# release 2.0's, whose tests wide-function runs.
 compact-function: compact-copy
-	cd $(COMPACT_COPY) && python3 -m unittest discover -s model
 	cd $(COMPACT_COPY) && signoff run $(COMPACT_SIGNOFF) --only $(GRADE_FUNCTION) --out build/signoff_function
 
 # STANDARD-CELL AREA BY CLASS
@@ -1090,7 +1102,8 @@ GRADE_FUNCTION = design,bench,coverage,mutants
 
 .PHONY: ci model-test function
 ci: model-test function ci-flow eco-function eco2-function grade-scope grade-scope-bad-input grade-function \
-	lp-scope lp-scope-bad-input lp-function wide-scope wide-scope-bad-input wide-function
+	lp-scope lp-scope-bad-input lp-function wide-scope wide-scope-bad-input wide-function \
+	compact-scope compact-scope-bad-input compact-function
 
 model-test:
 	python3 -m unittest discover -s model
