@@ -207,6 +207,15 @@ ifeq ($(GRADE),$(COMPACT_NAME))
 export SPARE_GROUPS = 77
 export SPARE_REACH = 150
 export SPARE_OUTPUT_GROUPS = 4
+
+# Release 2.1 places its pins in release 2.0's order, read from release 2.0's routed DEF (START_DEF).
+FROZEN_DEF = $(BUILD)/frozen/$(DESIGN)_2.0.def
+export PIN_ORDER_DEF = $(abspath $(FROZEN_DEF))
+
+$(FROZEN_DEF): FORCE
+	@test -n "$(START_DEF)" || { echo "compact: START_DEF names no routed DEF of release 2.0"; exit 1; }
+	mkdir -p $(dir $@)
+	cmp -s $(START_DEF) $@ || cp $(START_DEF) $@
 endif
 
 $(PLACED): $(FLOORPLAN) $(SUMS)/place.sum $(FROZEN_DEF)
@@ -944,7 +953,8 @@ COMPACT_PATCH = eco/$(DESIGN)_$(COMPACT_NAME).patch
 COMPACT_THREADS = $(THREADS)
 COMPACT_MAKE = $(MAKE) --no-print-directory -C $(COMPACT_COPY) GRADE=$(COMPACT_NAME) RTL_COMMIT=$(RTL_COMMIT) \
 	ECO_COMMIT=$(ECO_COMMIT) ECO2_COMMIT=$(ECO2_COMMIT) GRADE_COMMIT=$(GRADE_COMMIT) LP_COMMIT=$(LP_COMMIT) \
-	WIDE_COMMIT=$(WIDE_COMMIT) COMPACT_COMMIT=$(COMPACT_COMMIT) SHIFT_LIBERTY=1 THREADS=$(COMPACT_THREADS)
+	WIDE_COMMIT=$(WIDE_COMMIT) COMPACT_COMMIT=$(COMPACT_COMMIT) SHIFT_LIBERTY=1 THREADS=$(COMPACT_THREADS) \
+	START_DEF=$(abspath $(WIDE_COPY)/$(FINAL_DEF))
 COMPACT_SIGNOFF = signoff/$(DESIGN)_$(COMPACT_NAME).toml
 
 # The patch may change the constraints, the flow, the floorplan, the synthesis settings and its own
@@ -986,21 +996,21 @@ compact-copy: compact-scope
 	rsync -rlc --delete --exclude /build $(COMPACT_COPY).new/ $(COMPACT_COPY)/
 	rm -rf $(COMPACT_COPY).new
 
-compact-place: compact-copy
+compact-place: wide-gds compact-copy
 	$(COMPACT_MAKE) place
 
-compact-groute: compact-copy
+compact-groute: wide-gds compact-copy
 	$(COMPACT_MAKE) groute
 
-compact-gds: compact-copy
+compact-gds: wide-gds compact-copy
 	$(COMPACT_MAKE) gds
 
-compact-views: compact-copy
+compact-views: wide-gds compact-copy
 	@git diff --quiet HEAD -- rtl/ eco/ || { echo "views: rtl/ or eco/ differs from its commit"; exit 1; }
 	$(COMPACT_MAKE) views
 
 # The grid's feed points follow the smaller outline, and are kept beside the others in signoff/.
-compact-power-sources: compact-copy
+compact-power-sources: wide-gds compact-copy
 	$(COMPACT_MAKE) power-sources
 	cp $(COMPACT_COPY)/$(COMPACT_SIGNOFF:.toml=_power.toml) signoff/
 

@@ -128,3 +128,108 @@ index 2d77fc0..1e41fb1 100644
                         "ports": ["bist_mask[*]", "bist_dout[*]"]},
  }
  
+diff --git a/flow/pins.tcl b/flow/pins.tcl
+index b112471..5bfa89a 100644
+--- a/flow/pins.tcl
++++ b/flow/pins.tcl
+@@ -37,6 +37,100 @@ if {[info exists ::env(PIN_DEF)] && $::env(PIN_DEF) ne ""} {
+     utl::error FLW 992 "pins: $placed pins read from $::env(PIN_DEF), the design has $signal_ports"
+   }
+   puts "pins: $placed pins placed as in $::env(PIN_DEF)"
++} elseif {[info exists ::env(PIN_ORDER_DEF)] && $::env(PIN_ORDER_DEF) ne ""} {
++
++  # PINS IN AN EARLIER RELEASE'S ORDER
++  # A smaller outline of the same part keeps every pin's edge, layer and order from the earlier release's
++  # routed DEF. Each group keeps its order and relative spacing in its new range, at one track or more
++  # between pins, so that the pin placer picks no order of its own.
++  set channel [open $::env(PIN_ORDER_DEF)]
++  set text [read $channel]
++  close $channel
++  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_units]
++      || ![regexp {\nDIEAREA\s+\(\s*-?\d+\s+-?\d+\s*\)\s+\(\s*(\d+)\s+(\d+)\s*\)} $text -> earlier_x earlier_y]
++      || ![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pin_section]} {
++    utl::error FLW 993 "pins: no units, die area or PINS section in $::env(PIN_ORDER_DEF)"
++  }
++  set earlier_x [expr {double($earlier_x) / $def_units}]
++  set earlier_y [expr {double($earlier_y) / $def_units}]
++  set earlier [dict create]
++  foreach entry [split $pin_section ";"] {
++    if {![regexp {^\s*-\s+(\S+)} $entry -> name] || [regexp {\+\s+USE\s+(POWER|GROUND)} $entry]} {
++      continue
++    }
++    set name [string map {\\ ""} $name]
++    if {![regexp {\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $entry -> layer x1 y1 x2 y2]
++        || ![regexp {\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+N\s*$} $entry -> x y]} {
++      utl::error FLW 994 "pins: cannot read the place of $name in $::env(PIN_ORDER_DEF)"
++    }
++    dict set earlier $name [list $layer [expr {double($x) / $def_units}] [expr {double($y) / $def_units}] \
++      [expr {double($x2 - $x1) / $def_units}] [expr {double($y2 - $y1) / $def_units}]]
++  }
++
++  set die [[ord::get_db_block] getDieArea]
++  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
++  set die_x [expr {double([$die xMax]) / $dbu}]
++  set die_y [expr {double([$die yMax]) / $dbu}]
++  set placed 0
++  dict for {group region} [dict get $::plan pins] {
++    set edge [dict get $region edge]
++    set along_y [expr {$edge in {left right}}]
++    set pitch [expr {$along_y ? 0.42 : 0.48}]
++    set ports {}
++    foreach pattern [dict get $region ports] {
++      foreach port [get_ports $pattern] {
++        set name [get_name $port]
++        if {![dict exists $earlier $name]} {
++          utl::error FLW 995 "pins: $name is not in $::env(PIN_ORDER_DEF)"
++        }
++        lassign [dict get $earlier $name] layer x y
++        lappend ports [list $name [expr {$along_y ? $y : $x}]]
++      }
++    }
++    set ports [lsort -real -index 1 $ports]
++    lassign [dict get $region range] low high
++    set first [lindex $ports 0 1]
++    set span [expr {[lindex $ports end 1] - $first}]
++    set room [expr {$high - $low - 2 * $pitch}]
++    set scale [expr {$span > $room ? $room / $span : 1.0}]
++    set start [expr {$low + $pitch + ($room - $scale * $span) / 2.0}]
++
++    # Order first, then one track at least between neighbours, then back inside the range.
++    set places {}
++    foreach entry $ports {
++      set place [expr {round(($start + $scale * ([lindex $entry 1] - $first)) / $pitch) * $pitch}]
++      if {[llength $places] && $place < [lindex $places end] + $pitch - 1e-6} {
++        set place [expr {[lindex $places end] + $pitch}]
++      }
++      lappend places $place
++    }
++    set limit [expr {floor(($high - $pitch) / $pitch + 1e-6) * $pitch}]
++    for {set index [expr {[llength $places] - 1}]} {$index >= 0} {incr index -1} {
++      if {[lindex $places $index] > $limit + 1e-6} {
++        lset places $index $limit
++      }
++      set limit [expr {[lindex $places $index] - $pitch}]
++    }
++    if {[lindex $places 0] < $low - 1e-6} {
++      utl::error FLW 996 "pins: the [llength $ports] pins of $group do not fit between $low and $high um"
++    }
++
++    foreach entry $ports place $places {
++      lassign [dict get $earlier [lindex $entry 0]] layer x y width height
++      switch $edge {
++        left   { set location [list $x $place] }
++        right  { set location [list [expr {$die_x - ($earlier_x - $x)}] $place] }
++        bottom { set location [list $place $y] }
++        top    { set location [list $place [expr {$die_y - ($earlier_y - $y)}]] }
++      }
++      place_pin -pin_name [lindex $entry 0] -layer $layer -location $location -pin_size [list $width $height]
++      incr placed
++    }
++  }
++  if {$placed != [dict size $earlier]} {
++    utl::error FLW 997 "pins: $placed pins placed in order, $::env(PIN_ORDER_DEF) has [dict size $earlier]"
++  }
++  puts "pins: $placed pins placed in the order of $::env(PIN_ORDER_DEF)"
+ } else {
+ 
+   # PINS BY EDGE

@@ -101,6 +101,12 @@ from = ["u_status_sync.event_toggle"]
 to = ["u_status_sync.u_event_sync.stage1"]
 reason = "Status events as toggles, which change at most once in four clk cycles."
 
+# PINS
+[frozen]
+start = "build/fdms/frozen/fdms_2.0.def"
+keep = ["ports", "pin_order"]
+reason = "Release 2.1 is release 2.0 in a smaller outline: the same ports, each on its edge in release 2.0's order."
+
 # HAND-OFF VIEWS
 [[rebuilt]]
 committed = "views/fdms_2.1_*.lef"
