@@ -101,3 +101,19 @@ fdms_wide,setup_slack_ns,0.938859
 fdms_wide,synth_cells,27837
 fdms_wide,timed_endpoints,47442
 fdms_wide,wire_length_um,3.79373e+06
+fdms_wide_compact,bench_cycles,47749
+fdms_wide_compact,bench_latency_constant_cycles,35
+fdms_wide_compact,bench_pixels_per_cycle,1
+fdms_wide_compact,cell_area_um2,684005
+fdms_wide_compact,core_area_um2,4.07828e+06
+fdms_wide_compact,die_area_um2,4.17489e+06
+fdms_wide_compact,excepted_endpoints,3524
+fdms_wide_compact,exceptions,21
+fdms_wide_compact,hold_slack_ns,0.087718
+fdms_wide_compact,max_delays_ns,8.7
+fdms_wide_compact,period_ns,8.7
+fdms_wide_compact,power_mw,113.254
+fdms_wide_compact,setup_slack_ns,0.731142
+fdms_wide_compact,synth_cells,27837
+fdms_wide_compact,timed_endpoints,47366
+fdms_wide_compact,wire_length_um,3.58348e+06
