@@ -17,6 +17,11 @@ rows 55 to 59 come from the review of the derivative's plan (rows 60 and 61 were
 plan, the derivative's limits and the specification's section Release 2.0, and worked widths 2048 and 2047
 at the last word of a line, width commits between 1024 and 2048, BIST at address 1023 and across
 ``bist_en`` edges, the read path and flush timing at 2048, and idle power with the deeper memories.
+Rows 62 to 66 are faults of the area-recovered derivative's plan and limits, found before the limits were
+locked, and rows from 67 on come from the review of its specification section (Release 2.1) and its
+first routed trial (run 76), which worked the narrower gaps at the macros' pin edges, the south edge's
+pins, hold at the fast corner after downsizing, scan shift across the smaller die and an output ECO with
+the kept spare multiplexers.
 Every fix below is part of the specification.
 
 The last column names the test or run that covers the case. A run of the testbench is written as
@@ -504,4 +509,93 @@ Cases found later
        50 um from it (136 ports), as it did for ports that meet logic.
      - ``make views-read-back`` of release 2.0: within 4 ps of sign-off (runs 71 and 72); it failed on the
        layout without these buffers (run 70).
+   * - 62
+     - The area-recovered derivative's limits first asked for 670,000 um2 of standard cells, 5% under
+       release 2.0. Release 1.0 added about as much tree, repair, hold and port buffer area in a 3.45 mm2
+       die as release 2.0 did in 5.22 mm2, so the smaller die predicts about 699,000 um2, and no trial of
+       area mapping or downsizing supported the rest.
+     - serious
+     - ``cell_area_um2`` at most release 2.0's 705,292 um2, and the release reports what each area lever
+       recovers.
+     - Sign-off's goal ``cell_area_um2`` of ``fdms_wide_compact`` (684,005 um2, run 79) and the area by class beside
+       release 2.0's (runs 76, 77 and 79).
+   * - 63
+     - The first outline, 2890 x 1445 um, is 4,176,050 um2, over its own bound, and 65% from a first
+       placement would put the routed figure 2 to 3 points higher, outside one point.
+     - moderate
+     - The outline is 2889.60 x 1444.80 um (core 2869.44 x 1422.12 um), with utilization fixed from a
+       routed trial.
+     - The routed trial at 65.8% (run 76); ``make check-utilization`` of release 2.1 against 65.8% within
+       one point (65.51%, run 79).
+   * - 64
+     - The plan asked for 50 ps of hold at the fast corner, but the limits had no hold goal, so a layout at
+       +0.012 ns (release 1.1's figure) would pass while the job trims hold buffers.
+     - moderate
+     - A goal on ``hold_slack_ns`` of at least 0.05 ns.
+     - Sign-off's goal ``hold_slack_ns`` of ``fdms_wide_compact`` (run 79).
+   * - 65
+     - The lock compares the checkout, and the derivative's bench exists only in the copy after the fifth
+       patch. A sixth patch that lightens ``tests/cases/workload.cfg`` in the copy, or the bench entries
+       of design.json, lowers ``power_mw`` and still signs off.
+     - serious
+     - A scope check on the sixth patch rejects changes to ``rtl/``, ``model/``, ``tb/``, ``tests/cases/``,
+       design.json's bench and file entries and the released patches.
+     - ``make compact-scope`` in CI, and ``make compact-scope-bad-input``, which sees the check fail on a
+       patch of each kind (seven bad inputs) and pass on a patch of the flow alone.
+   * - 66
+     - Scaling every spare group with the area leaves three output-side groups (15 multiplexers) for 20 red
+       and blue output bits, so an output ECO like release 1.2's swap again reaches multiplexers far away
+       through buffer chains.
+     - moderate
+     - The four output-side groups stay, and only the 96 general groups scale (77).
+     - The spare count of release 2.1 (77 general groups and 4 at the outputs, run 79) and ``make check-spares``.
+   * - 67
+     - The first layout of release 2.1 left the pin order to the pin placer within each group's range, so
+       no edge kept release 2.0's order (11 of 33 RGB outputs in sequence, ``bist_dout[54]`` between
+       ``bist_mask[42]`` and ``bist_mask[43]``). The 33 RGB outputs were packed into 13 um at one track,
+       and eight output pins stood 62 to 75 um from their port buffers.
+     - serious
+     - The patch's pin step places each group in the order of release 2.0's routed DEF within its new
+       range, at its relative spacing where that fits and one track at least, and sign-off holds ports
+       and pin order to that DEF (``[frozen]``).
+     - Sign-off's ``frozen`` check of release 2.1 (run 79); the spread pins also took 0.44 mW off full
+       load.
+   * - 68
+     - The specification said that global routing left no overflow. The trial left 8 tracks and the
+       first layout 14, under the island row at ``lab2``'s corners and ``count``'s south-east corner, and
+       the Lab buffer's and the homogeneity maps' nets routed 4 and 5% longer than their bounding boxes
+       against under 3% in release 2.0.
+     - moderate
+     - The specification states the overflow and where it lies. Detailed routing ends without a
+       violation, and the router reports free tracks on those edges.
+     - Sign-off's ``routing`` check of release 2.1, 0 violations (run 79).
+   * - 69
+     - The specification gave every band 166 um of rows. Where two pin rows face each other, in the upper
+       band of the Lab column and in the band under ``count``, 146 um remain, and these are the densest
+       bands (53% and 59% cell area). It also named the interpolation among ``count``'s neighbours, where
+       the direction select, the median and the count buffer stand.
+     - moderate
+     - The specification gives both depths and the units in each band.
+     - Sign-off's capacitance check at the macro outputs and the read slacks of release 2.1 (run 79).
+   * - 70
+     - The specification said that the strap rule fixes the islands' offsets. Both islands flush with their
+       columns also clear the straps (16 and 10 um), and ``lab2``'s offset narrows the mouth of the channel
+       between the islands, where the overflow of row 68 lies.
+     - moderate
+     - The specification gives the reason for the offsets, release 2.0's wider gaps beside the islands,
+       and lists ``lab2`` flush with its column as untried.
+     - The floorplan check in CI (strap clearance); the untried place is listed in the specification.
+   * - 71
+     - Full-load power of 113.69 mW over the 113.0 mW bound was said to be listed as open, but no pending
+       row held it.
+     - moderate
+     - ``signoff/pending`` holds the row with the release's figure and the attempts.
+     - Sign-off of release 2.1 ends OPEN on that row alone (run 79).
+   * - 72
+     - Figures of the section were wrong or missing: the read slacks, the downsizing counts of the
+       committed flow, "site grid" for the routing grid, the spare flops in the area lever, and the
+       release's own figures.
+     - moderate
+     - Corrected from the release's layout and sign-off.
+     - The specification, section Release 2.1, and the run record (runs 76 to 79).
 

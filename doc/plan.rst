@@ -1743,3 +1743,258 @@ die 88 port buffers stood more than 200 um from their pins, the pixel inputs' 1.
 drives a long unbuffered wire that the timing views can only show as one lumped load. The derivative's
 tree step puts a buffer beside the pin of every port whose cells stand more than 50 um from it, as it
 already did for ports that meet logic.
+
+Release 2.1: area-recovered derivative
+--------------------------------------
+
+Release 2.0 spends 5.22 mm2 of die on 2.69 mm2 of cells and macros, because 53% utilization fixed its
+outline. Release 2.1, the level ``fdms_wide_compact``, is the same product in a 2:1 outline 20% smaller:
+release 2.0's RTL, function, clocks, modes, port budgets, pin sides and pin order, laid out again from
+synthesis. It is built in a copy that carries the five released patches and a sixth,
+``eco/fdms_wide_compact.patch``, which changes the floorplan, the pin placement, the flow settings and the
+floorplan check only. The RTL, the model, the testbench and its cases are release 2.0's, and
+``make compact-scope`` rejects a sixth patch that touches them, design.json's bench and file entries or a
+released patch. Releases 1.0 to 2.0 stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - Die
+     - 3230.88 x 1615.32 um, 5,218,905 um2
+     - 2889.60 x 1444.80 um, 4,174,894 um2 (limit 4,175,000)
+   * - Core
+     - (10.08, 11.34) to (3220.80, 1603.98)
+     - (10.08, 11.34) to (2879.52, 1433.46); 376 rows, 2869.44 x 1421.28 um
+   * - Utilization, cells and macros over the core
+     - 52.71%
+     - 65.8% in the routed trial (run 76), held within one point
+   * - Column gaps, bands
+     - 428.48 um, 291.44 um
+     - 257.60 and 258.08 um, 206.18 um
+   * - Standard-cell area
+     - 705,292 um2
+     - at most 705,292 um2
+   * - Power at full load
+     - 112.98 mW
+     - at most 113.0 mW (open, see Power)
+   * - Hold, sign-off
+     - +0.126 ns (fast)
+     - at least +0.05 ns
+
+Outline
+~~~~~~~
+
+The die is the largest 2:1 rectangle on the routing grid (track pitches of 0.48 um across and 0.42 um up)
+whose area stays within the limit: 6020 x 3440 steps, 2889.60 x 1444.80 um. The next step, 2892.96 x
+1446.48 um, would be 4,184,600 um2. The core keeps release 1.0's margins (10.08 um at the sides, 11.34 um
+at top and bottom) and holds 376 rows of 3.78 um. Cells and macros are those of release 2.0, so the
+question was whether 0.70 mm2 of cells route in the 2.09 mm2 that the macros leave. The routed trial
+(run 76) put 38,560 cells and 0.694 mm2 of standard cells in that core, 65.8% with the macros, and
+detailed routing ended without a violation. Global routing left overflow on 5 to 8 gcell edges (one
+track each, where the router reports free tracks), under the island row at ``lab2``'s corners and
+``count``'s south-east corner. The floorplan script's estimate (synthesized and scan area plus 23%)
+gives 66.4%, and the outline is fixed at 66% within one point.
+
+Macros, gaps and bands
+~~~~~~~~~~~~~~~~~~~~~~
+
+The arrangement is release 2.0's: three columns, each with a macro at the top edge (pins down) and one
+at the bottom edge (pins up), and ``lab2`` and ``count`` as islands at mid-height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Place (um)
+     - Orientation, pins
+   * - ``raw0``, ``lab0``, ``median0``
+     - x 10.08, 1052.16, 2094.72; y 1096.62
+     - R0, pins down into the upper band
+   * - ``raw1``, ``lab1``, ``median1``
+     - x 10.08, 1052.16, 2094.72; y 11.34
+     - MX, pins up into the lower band
+   * - ``lab2``
+     - 1099.68, 553.98
+     - MX, pins up into the upper band
+   * - ``count``
+     - 2241.12, 553.98
+     - R0, pins down into the lower band
+
+- The columns stand flush with the core's west and east edges. The middle column sits on the grid
+  nearest the centre, which leaves gaps of 257.60 um (west) and 258.08 um (east).
+- The islands stand at mid-height, with 206.18 um of core between each macro row and the island row.
+  Where a pin row faces an edge across a band, 166 um of rows stand between the keep-outs. Where two pin
+  rows face each other, 146 um remain: in the upper band of the Lab column (``lab2``'s and ``lab0``'s
+  pins, 128 capture registers) and in the lower band under ``count`` (``count``'s and ``median1``'s pins,
+  with the direction select, the median and the count buffer's logic). These are the densest bands.
+- As in release 2.0, the islands stand east of their columns' west edges, which widens the gaps beside
+  them for the BIST bus and the Lab buffer's crossing nets: ``lab2`` by 47.52 um and ``count`` by
+  146.40 um. Both places keep each island corner more than one gcell (7.2 um) from the TopMetal1 straps,
+  which the floorplan script checks. The channel between the islands runs from 1894.16 to 2231.12 um and
+  is held to 15% density. ``lab2`` flush with its column would widen that channel to 384 um; it was not
+  tried.
+- Keep-outs (30 um along a pin row, 10 um elsewhere), the grid (TopMetal1 straps every 45.6 um, Metal5
+  straps over the macros) and the routing layers (Metal2 to Metal5) are release 2.0's.
+
+Pins
+~~~~
+
+Every port keeps its edge, its layer and its order along the edge from release 2.0. The patch's pin step
+reads release 2.0's routed DEF and places each group in that order within its new range. A group keeps
+its relative spacing where it fits and is pressed together where it does not, with at least one track
+between pins. Sign-off holds the ports and the pin order to release 2.0's DEF (``[frozen]``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Pins
+     - Release 2.0 (um)
+     - Release 2.1 (um)
+   * - clock, reset and pixel input
+     - west
+     - 15
+     - 377.80 to 1237.14
+     - 377.80 to 1066.62
+   * - RGB output
+     - east
+     - 33
+     - 377.80 to 1237.14
+     - 377.80 to 1066.62
+   * - APB
+     - north, west gap
+     - 83
+     - 804.56 to 1213.04
+     - 804.56 to 1042.16
+   * - scan, BIST control, ``bist_addr``, ``bist_din``
+     - south, west gap
+     - 91
+     - 804.56 to 1213.04
+     - 804.56 to 1042.16
+   * - ``bist_mask``, ``bist_dout``
+     - south, east gap
+     - 128
+     - 2017.52 to 2426.00
+     - 1846.64 to 2084.72
+
+The densest group is ``bist_mask`` and ``bist_dout``, 128 pins in 238 um. The first layout let the pin
+placer order each group (design review, row 67), which packed the RGB outputs into 13 um at one track.
+
+Read capture
+~~~~~~~~~~~~
+
+Each SRAM read bit still goes straight into a capture register beside the pins, and a bit that the BIST
+mux also reads drives one buffer of its own at the pin. The release's placement gives these
+pin-to-capture-register distances beside those of release 2.0's placement, and the routed read paths
+keep the slacks at the slow corner in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Captured bits
+     - Release 2.0 mean, largest (um)
+     - Release 2.1 mean, largest (um)
+     - Read slack, release 2.0 and 2.1 (ns)
+   * - ``raw0``
+     - 60
+     - 39.4, 45.5
+     - 40.4, 56.6
+     - 1.183, 1.106
+   * - ``raw1``
+     - 60
+     - 35.9, 44.3
+     - 38.5, 74.2
+     - 1.198, 1.272
+   * - ``lab0``
+     - 64
+     - 39.7, 47.6
+     - 41.6, 56.6
+     - 1.178, 1.093
+   * - ``lab1``
+     - 64
+     - 37.8, 53.1
+     - 39.6, 52.9
+     - 1.257, 1.385
+   * - ``lab2``
+     - 64
+     - 41.5, 58.9
+     - 42.2, 58.3
+     - 1.168, 1.078
+   * - ``count``
+     - 24
+     - 44.8, 70.3
+     - 51.0, 89.2
+     - 1.191, 1.170
+   * - ``median0``
+     - 64
+     - 41.6, 57.1
+     - 45.0, 61.2
+     - 1.127, 1.080
+   * - ``median1``
+     - 64
+     - 37.4, 52.5
+     - 40.3, 57.6
+     - 1.166, 1.190
+
+The count memory's register row is the one that moves most. Its pins face down into the 146 um band
+under the island, which it shares with ``median1``'s pin row, and its farthest capture register stands
+89 um away, yet its read keeps +1.17 ns. The reads of ``lab0``, ``lab2`` and ``median0`` lose 85, 90
+and 47 ps against release 2.0, since their capture rows stand a few um farther out. Every read keeps
++1.07 ns or more, out of the 1.37 ns that the wire and the capture register's setup may take (section
+Wide-line floorplan).
+
+Where the area goes
+~~~~~~~~~~~~~~~~~~~
+
+Synthesis gives the same netlist as for release 2.0 (0.500 mm2), and the layout adds the scan flops, the
+tree, repair, hold, port and read-branch buffers, spares and ties. In the smaller outline repair needs
+fewer buffers, since wires are shorter. Each lever was judged on the routed trial's placement and global
+route before it went into the flow (run 77):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Standard-cell area
+     - Taken
+   * - Smaller outline alone (the trial against release 2.0)
+     - 705,292 to 694,030 um2: repair buffers -11,800, spare groups -1,300 (and 19 spare flops, -1,300),
+       hold buffers +2,300, tree +1,100
+     - yes
+   * - Area mapping in synthesis (an area goal, the highest effort, a 10.5 ns or 105 ns clock)
+     - within 0.1% of the 0.500 mm2 netlist; synthesis keeps its balanced build
+     - no
+   * - Downsizing under positive slack after repair (``repair_timing -recover_power 100``)
+     - -2,700 um2 on the trial (989 cells down, 331 up; setup after the tree +0.41 to +0.27 ns)
+     - yes
+   * - Hold margin 0.12 ns in place of 0.15 ns
+     - hold buffers 1,950 to about 1,200, -7,000 um2; 0.10 ns gave 920 but 56 to 76 ps at sign-off
+     - yes
+
+In the release the downsizing step sized 1,107 cells down and 313 up. The general spare groups scale
+with the outline, 96 x 4.17 / 5.22 = 77 groups, and the four groups of spare multiplexers stay beside the
+RGB output registers, since their number follows the 20 red and blue output bits.
+
+Power
+~~~~~
+
+The trial read 113.79 mW at full load against release 2.0's 112.98 mW, and the release reads
+113.25 mW, over the bound of 113.0 mW. The SRAMs draw release 2.0's 68.47 mW, so the whole difference is
+in the standard cells, although the wires are 5% shorter. Two causes were found (runs 76 and 78):
+
+- The clock tree above its leaves has 509 cells where release 2.0's has 442, 185 of its nets drive a
+  single cell where 102 did, and it draws 4.08 mW against 3.63 mW. The shorter distances leave less
+  natural delay on the branches that the builder balances against the clock gates' insertion delay, so
+  it pads them with repeaters. The leaves draw the same 5.35 mW.
+- Wire capacitance rose by 13.7 pF (2%) at the slow corner while the wire length fell by 200 mm. The
+  saving is on Metal4 and Metal5, and Metal2 and Metal3 carry as much wire as before at a higher density,
+  so their coupling grows. Flops, logic and repair buffers draw 0.3 mW more.
+
+Placing the pins in release 2.0's order spread the RGB outputs and the BIST pins along their ranges, and
+took 0.44 mW off the first layout's 113.69 mW. The other levers each recovered less than the rest of the
+miss (run 78). The power bound is therefore listed as open.
