@@ -1035,8 +1035,149 @@ registers without a gate), 2.35 mW those registers and 0.17 mW the gates' own cl
 15.7%, over the bound, until the tree builder was left to space its own buffers (plan, section Wide-line
 clock tree and port buffers). The static drop is 0.21% (2.5 mV).
 
+Release 2.1: area-recovered derivative
+--------------------------------------
+
+Release 2.1 is release 2.0 in an outline 20% smaller (plan, section Release 2.1): the same function,
+registers, reset figures, port budgets and pin order, so software and a top that serve release 2.0 serve
+it unchanged but for the outline and the pin places. Its views carry the tag
+``fdms_2.1_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f_130lp_5863be3_wide_cced937_wide_compact_26b454b``.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 2889.60 x 1444.80 um (4,174,894 um2, against release 2.0's 3230.88 x 1615.32 um), with the
+core from (10.08, 11.34) to (2879.52, 1433.46). Every pin keeps its edge, its layer and its place in the
+order along that edge; only the ranges shrink:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge and group
+     - Release 2.0 pins (um)
+     - Release 2.1 pins (um)
+     - Example, release 2.0 and 2.1
+   * - west, clock, reset and pixel input (15, Metal3)
+     - 378.00 to 1206.66
+     - 378.42 to 1065.96
+     - ``clk`` at y 601.86 and 564.06
+   * - east, RGB output (33, Metal3)
+     - 414.96 to 507.78
+     - 675.78 to 768.60
+     - ``out_red[0]`` at y 457.80 and 718.62
+   * - north, APB (83, Metal2)
+     - 804.96 to 1212.96
+     - 804.96 to 1041.60
+     - ``pclk`` at x 1157.76 and 1011.84
+   * - south, scan and BIST inputs (91, Metal2)
+     - 838.56 to 1212.96
+     - 804.96 to 1041.60
+     - ``scan_in[0]`` at x 1116.48 and 980.64
+   * - south, ``bist_mask`` and ``bist_dout`` (128, Metal2)
+     - 2017.92 to 2078.88
+     - 1935.36 to 1996.32
+     - ``bist_mask[0]`` at x 2048.64 and 1966.08
+
+The east and west pins stand 0.36 um inside the die edge as before, at x 2889.24 um on the east edge.
+The supply pins are TopMetal1 straps at release 2.0's pitch of 45.6 um from the core's west edge, and
+TopMetal2 stays free for the chip.
+
+Timing views
+~~~~~~~~~~~~
+
+The views take their parasitics from OpenROAD's extraction of the final DEF, as release 2.0's do:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Release 2.0, slow
+     - Release 2.1, slow
+     - Release 2.0, fast
+     - Release 2.1, fast
+   * - ``clk`` minimum period
+     - 7.763 ns
+     - 7.969 ns
+     - 3.243 ns
+     - 3.245 ns
+   * - ``clk`` tree, min and max
+     - 1.121, 2.144 ns
+     - 0.835, 2.283 ns
+     - 0.512, 0.961 ns
+     - 0.369, 0.970 ns
+   * - ``in_data[0]`` setup, hold
+     - -1.063, 1.391 ns
+     - -0.822, 1.139 ns
+     - -0.489, 0.627 ns
+     - -0.406, 0.536 ns
+   * - ``clk`` to ``out_red[0]``
+     - 2.778 ns
+     - 2.470 ns
+     - 1.210 ns
+     - 1.072 ns
+   * - ``pclk`` to ``prdata[0]``
+     - 2.583 ns
+     - 2.270 ns
+     - 1.069 ns
+     - 0.943 ns
+
+The columns are the rising arcs. The tree's spread is wider than release 2.0's, 0.83 to 2.28 ns at the
+slow corner: the memories' clock lead and the builder's balance of the clock gates give the earliest
+pins, and the port registers keep a port skew of 0.41 ns against the 0.5 ns limit (run 79). The minimum
+period is 7.97 ns at the slow corner against the part's 8.70 ns. The mode constraints are release 2.0's.
+
+Power of release 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+``make check-power`` on the database of release 2.1, at the typical corner, with the testbench's ``clk``
+at 8.70 ns and the views' parasitics (OpenROAD's extraction, as sign-off's), run 79. The workloads are
+release 2.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Cells (mW)
+     - SRAMs, estimate (mW)
+     - Total, estimate (mW)
+     - Share of full-load cell power
+   * - Full load, option bits clear
+     - 44.865
+     - 68.374
+     - 113.239
+     -
+   * - Full load, ``MEDIAN_BYPASS`` set
+     - 44.864
+     - 68.351
+     - 113.214
+     - 100.0%
+   * - Full load, ``SWAP_RED_BLUE`` set
+     - 44.859
+     - 68.351
+     - 113.210
+     - 100.0%
+   * - Idle
+     - 5.039
+     - 0.006
+     - 5.045
+     - 11.2% (at most 15%)
+   * - Region of interest
+     - 25.190
+     - 17.619
+     - 42.810
+     - 56.1% (at most 60%)
+
+Against release 2.0, the SRAMs draw the same and the cells 0.27 mW more at full load (44.87 against
+44.60 mW) and 0.28 mW less at idle. Sign-off's own figure at full load is 113.25 mW against the limit of
+113.0 mW, which release 2.1 does not meet (plan, section Release 2.1, Power); the breakdown beside
+release 2.0's is in the run record of release 2.1 (run 79). The static drop is 0.31% (3.7 mV).
+
 Open items and known limits
 ---------------------------
+
+- Release 2.1 draws 113.25 mW at full load by sign-off's figure, over its limit of 113.0 mW, and its
+  sign-off ends OPEN on that goal. Its worst setup path is in the median (+0.731 ns), its SRAM reads keep
+  +1.08 to +1.39 ns, its worst hold is +0.088 ns at the fast corner and its port skew 0.41 ns (run 79).
 
 - Release 2.0's worst setup path is in the median (+0.939 ns at 8.70 ns), its SRAM reads have +1.13 to
   +1.26 ns, and its worst hold is +0.126 ns at the fast corner (run 72).

@@ -743,3 +743,39 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - 0
      - 39,173 cells
      - release_2_0.rst
+   * - 76
+     - release 2.1 routed trial in the 2889.60 x 1444.80 um outline (release 2.0's flow, 77 spare groups); sign-off fails the power goal alone (113.79 mW)
+     - +0.678
+     - 0.000
+     - +0.098
+     - 5 edges, one track each
+     - 0
+     - 27,837 / 38,560 cells, 694,030 um2, 65.76%
+     - release_2_1.rst
+   * - 77
+     - release 2.1 area levers: synthesis for area (no change), downsizing after repair (-2,671 um2), hold margin 0.10 ns (-9,954 um2, hold +0.056 to +0.076 ns)
+     - +0.606
+     - 0.000
+     - +0.076
+     - up to 8 tracks
+     - 0
+     - 37,520 cells, 681,429 um2 (both levers)
+     - release_2_1.rst
+   * - 78
+     - release 2.1 power attempts: sixteen layouts (clock spacing and trunk layers, density, timing weights, skew bounds, hold margin, route reserves); best with timing and electrical rules met 113.20 mW
+     - +0.009 to +0.731
+     - 0.000
+     - +0.027 to +0.098
+     - up to 14 tracks
+     - 0
+     - 113.20 to 114.93 mW
+     - release_2_1.rst
+   * - 79
+     - release 2.1 at 26b454b, pins in release 2.0's order: sign-off with --record OPEN on the power goal alone (113.25 mW, 29 checks pass), own checks and read-back
+     - +0.731
+     - 0.000
+     - +0.088
+     - 7 edges, one track each
+     - 0
+     - 27,837 / 37,851 cells, 684,005 um2, 65.51%
+     - release_2_1.rst
