@@ -1985,16 +1985,20 @@ Power
 
 The trial read 113.79 mW at full load against release 2.0's 112.98 mW, and the release reads
 113.25 mW, over the bound of 113.0 mW. The SRAMs draw release 2.0's 68.47 mW, so the whole difference is
-in the standard cells, although the wires are 5% shorter. Two causes were found (runs 76 and 78):
+in the standard cells, although the wires are 5% shorter. The breakdown of the release against release
+2.0's (run 79) shows where:
 
-- The clock tree above its leaves has 509 cells where release 2.0's has 442, 185 of its nets drive a
-  single cell where 102 did, and it draws 4.08 mW against 3.63 mW. The shorter distances leave less
-  natural delay on the branches that the builder balances against the clock gates' insertion delay, so
-  it pads them with repeaters. The leaves draw the same 5.35 mW.
-- Wire capacitance rose by 13.7 pF (2%) at the slow corner while the wire length fell by 200 mm. The
-  saving is on Metal4 and Metal5, and Metal2 and Metal3 carry as much wire as before at a higher density,
-  so their coupling grows. Flops, logic and repair buffers draw 0.3 mW more.
+- The clock tree draws the same in all (9.01 against 9.03 mW). Its shared root part draws 0.49 mW less
+  across the smaller die, and the branches inside the units 0.47 mW more, most in the Lab buffer and the
+  homogeneity maps, since the shorter branches leave less natural delay against the clock gates'
+  insertion delay and the builder pads them with repeaters. In the trial, with the pins packed, the tree
+  above its leaves had 509 cells against 442 and drew 0.45 mW more (run 76).
+- Flops' outputs and logic draw 0.39 mW more, most in the Lab buffer and the homogeneity maps, whose
+  registers fill the 146 um upper band of the Lab column. There Metal2 and Metal3 carry as much wire as
+  before at a higher density, and the nets route longer than their bounding boxes (design review,
+  row 68), so their capacitance grows while the wires on Metal4 and Metal5 get shorter.
 
 Placing the pins in release 2.0's order spread the RGB outputs and the BIST pins along their ranges, and
-took 0.44 mW off the first layout's 113.69 mW. The other levers each recovered less than the rest of the
-miss (run 78). The power bound is therefore listed as open.
+took 0.44 mW off the first layout's 113.69 mW. Sixteen other attempts each recovered less than the rest
+of the miss with timing and the electrical rules met (run 78). The power bound is therefore listed as
+open.

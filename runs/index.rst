@@ -779,3 +779,12 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - 0
      - 27,837 / 37,851 cells, 684,005 um2, 65.51%
      - release_2_1.rst
+   * - 81
+     - release 2.1: the kit's extra DRC rules on DEF dd1278278dfc, 0 markers (4098 s)
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - 37,851 cells
+     - release_2_1.rst

@@ -204,6 +204,57 @@ setup, shift      +1.905 ``rst_n`` to ``u_median0.read_pending``              +1
 hold, every mode  +0.126 ``centre_left[17]`` to ``u_median.blue_window[39]``  +0.088 ``up_left[1]`` to ``u_red_median.middle_middle[2]``
 ================  ==========================================================  ===============================================================
 
+Power breakdown beside release 2.0's (run 73): ``flow/power_breakdown.tcl`` on run 79's sign-off
+database with its typical SPEF, activity and SRAM Liberty copies, tables by ``flow/power_breakdown.py``,
+full load, in mW. It gives sign-off's 113.254 mW:
+
+==================  ==============  ==============  ==========
+class               2.0 cells / mW  2.1 cells / mW  change, mW
+==================  ==============  ==============  ==========
+clock tree          1400 / 9.033    1438 / 9.010    -0.023
+clock gate          101 / 0.448     101 / 0.452     +0.005
+flop clock pin      5987 / 16.387   5968 / 16.295   -0.092
+flop                5987 / 10.741   5968 / 10.984   +0.242
+hold buffer         1762 / 0.290    1211 / 0.281    -0.009
+repair/port buffer  6222 / 1.296    5586 / 1.299    +0.003
+SRAM                8 / 68.471      8 / 68.474      +0.002
+logic               21603 / 6.312   21603 / 6.457   +0.145
+total               112.981         113.254         +0.273
+==================  ==============  ==============  ==========
+
+==================  ==================  ==================
+unit                2.0 (tree / total)  2.1 (tree / total)
+==================  ==================  ==================
+u_lab_buffer        1.052 / 33.107      1.309 / 33.457
+u_median_buffer     0.921 / 22.864      0.971 / 22.955
+u_raw_buffer        0.344 / 19.987      0.309 / 19.938
+u_count_buffer      0.204 / 6.024       0.214 / 6.049
+u_homogeneity       0.768 / 4.216       0.902 / 4.440
+shared              2.787 / 3.219       2.301 / 2.727
+u_median            0.477 / 2.918       0.531 / 3.007
+u_raw_delay         0.371 / 2.336       0.325 / 2.293
+u_candidate_window  0.359 / 2.297       0.298 / 2.222
+==================  ==================  ==================
+
+==============  =======  =======
+SRAM pin group  2.0, mW  2.1, mW
+==============  =======  =======
+clock           67.499   67.499
+address         0.018    0.018
+data_in         0.888    0.888
+masks_enables   0.017    0.017
+read_data       0.061    0.063
+==============  =======  =======
+
+The SRAMs draw the same, pin group by pin group, and so does the clock tree as a whole: its shared root
+part is 0.49 mW less across the smaller die, and the branches inside the units 0.47 mW more, most in the
+Lab buffer (+0.26 mW) and the homogeneity maps (+0.13 mW), whose branches the builder pads to balance the
+clock gates. The rise of 0.27 mW is in the flops' outputs (+0.24 mW, switching 2.47 to 2.71 mW) and the
+logic (+0.15 mW, switching 4.32 to 4.47 mW), again most in the Lab buffer and the homogeneity maps, whose
+registers fill the 146 um upper band of the Lab column and whose nets there route 4 to 5% longer than
+their bounding boxes (design review, row 68). The flops' clock pins draw 0.09 mW less, with 19 fewer
+spare flops.
+
 SRAM reads at the slow corner, worst bit of each macro (sign-off's database and slow SPEF, the functional
 constraints, OpenSTA): ``raw0`` 1.183 and 1.106 ns, ``raw1`` 1.198 and 1.272, ``lab0`` 1.178 and 1.093,
 ``lab1`` 1.257 and 1.385, ``lab2`` 1.168 and 1.078, ``count`` 1.191 and 1.170, ``median0`` 1.127 and
@@ -219,3 +270,10 @@ with no port check more than 3 ps more optimistic through the views than at sign
 corner::
 
    read-back: PASS, 0 port checks show more than 0.050 ns more slack through the views than at sign-off
+
+The kit's extra DRC rules (run 81)
+----------------------------------
+
+``signoff run signoff/fdms_wide_compact_extra_rules.toml --only drc -j 1`` in the copy, on DEF
+dd1278278dfc: ``PASS drc 3 of 3 items passed, 4098 s``, no marker; the memories are black boxes there and
+density was not checked.

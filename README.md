@@ -5,13 +5,18 @@ Fukuyamite-DMS is the Bayer demosaic engine of an industrial machine-vision came
 35 cycles later, by the adaptive homogeneity-directed method: horizontal and vertical candidates, CIELAB
 homogeneity maps with an adaptive epsilon, a per-pixel direction select and a 3x3 median of the colour
 differences. It is hardened flat on IHP SG13G2 with eight single-port SRAMs. Release 2.0, the wide-line
-derivative `fdms_wide`, takes lines of up to 2048 pixels on 1024-word SRAMs in an outline of its own.
+derivative `fdms_wide`, takes lines of up to 2048 pixels on 1024-word SRAMs in an outline of its own, and
+release 2.1, `fdms_wide_compact`, is release 2.0 in an outline 20% smaller.
 
 ![Routed layout](doc/layout.png)
 
 Six releases are signed off, each with its views in `views/`. Release 2.0 passes sign-off (SIGNOFF PASS
 `fdms_wide` and its release run) and every own check, idle power included (11.9% of full load against
-15%), in one `make signoff` of all six levels from a clean clone (run 74).
+15%), in one `make signoff` of all six levels from a clean clone (run 74). Release 2.1 is released with
+its views but is not signed off: its sign-off ends OPEN on one goal, full-load power of 113.25 mW against
+113.0 mW, which stands in `signoff/pending` after the attempts of run 78, and its release run fails on that
+row. Every other check of release 2.1 passes, its standard-cell area is 684,005 um2 against release
+2.0's 705,292 um2, and its die 4,174,894 um2 against 5,218,905 um2 (run 79).
 
 | Release | Commit | What it is | Views tag | Sign-off runs |
 |---|---|---|---|---|
@@ -21,12 +26,15 @@ Six releases are signed off, each with its views in `views/`. Release 2.0 passes
 | 1.3 | 9c175b7 | a 130 MHz speed grade of 1.2, laid out again from synthesis at 7.69 ns (`eco/fdms_130.patch`) | `fdms_1.3_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f` | 37, 38, 40 |
 | 1.4 | 1a67e46 | 1.3 with its power cut to 110.9 mW, laid out again from synthesis (`eco/fdms_130lp.patch`) | `fdms_1.4_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f_130lp_5863be3` | 46, 52, 53 |
 | 2.0 | ad596f2 | the wide-line derivative: 1.4's function for lines of 64 to 2048 pixels with 1024-word SRAMs, at 8.70 ns in an outline of its own (`eco/fdms_wide.patch`) | `fdms_2.0_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f_130lp_5863be3_wide_cced937` | 72, 74 |
+| 2.1 | fa54cfb | the area-recovered derivative: 2.0 laid out again in a 2889.60 x 1444.80 um outline with 2.0's pins in order (`eco/fdms_wide_compact.patch`); not signed off, full-load power open | `fdms_2.1_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f_130lp_5863be3_wide_cced937_wide_compact_26b454b` | 79, 80 |
 
 Each later release is built in a copy of the checkout under `build/` with the patches applied in order:
-`build/eco1`, `build/eco2`, `build/fdms_130`, `build/fdms_130lp` and `build/fdms_wide`. Releases 1.1 and 1.2
-edit the routed database before them; release 1.3 runs the whole flow in its copy with the pins of
-release 1.2, its own spare groups and a scan input flop on each chain, and release 1.4 does the same with
-release 1.3's pins. Release 2.0 runs the whole flow in its copy from its own floorplan, pins and memories.
+`build/eco1`, `build/eco2`, `build/fdms_130`, `build/fdms_130lp`, `build/fdms_wide` and
+`build/fdms_wide_compact`. Releases 1.1 and 1.2 edit the routed database before them; release 1.3 runs the
+whole flow in its copy with the pins of release 1.2, its own spare groups and a scan input flop on each
+chain, and release 1.4 does the same with release 1.3's pins. Release 2.0 runs the whole flow in its copy
+from its own floorplan, pins and memories, and release 2.1 from its own floorplan with release 2.0's pin
+order, read from release 2.0's routed DEF.
 The integration notes are in `doc/integration.rst`, the specification, interface note and design review
 table in `doc/`, and the run table and run records in `runs/`.
 
@@ -52,7 +60,7 @@ Closed in release 1.4: sign-off power at full load from 123.3 to 110.9 mW agains
 (`signoff/fdms_130lp.toml`), from a breakdown of release 1.3 by unit, cell class and SRAM pin group
 (`flow/power_breakdown.tcl`), a plan that weighs each lever, a review and two RTL changes: the raw delay
 line as a ring of registers that clocks one entry per column, and SRAM write data banks that load only
-on writes. Idle power fell from 8.06 to 6.78 mW, and the rise of idle power from 1.2 to 1.3 is broken
+on writes. Idle power fell from 8.06 to 6.74 mW (run 53, on the views' parasitics), and the rise of idle power from 1.2 to 1.3 is broken
 down (the free-running part of 1.3's clock tree). Levers are judged with `make stage-power` at global
 route. The own power check bounds release 1.4's idle at release 1.3's 8.06 mW. Release 1.4's views take
 their parasitics from OpenROAD's extraction of the routed DEF, which equals sign-off's, and read back
@@ -72,7 +80,21 @@ builder spaces itself, which took idle power from 15.7% to 11.9% of full load wi
 delay still balanced (runs 69 to 72); and a buffer beside the pin of every port whose cells stood more
 than 50 um away, after which the views read back within 4 ps of sign-off (runs 70 to 72).
 
+Closed in release 2.1: the area-recovered derivative with its specification section and review
+(`signoff/fdms_wide_compact.toml`): the largest 2:1 outline on the routing grid under 4,175,000 um2
+(2889.60 x 1444.80 um), fixed at 65.8% from a routed trial (run 76) and held within one point (65.51%);
+standard-cell area 684,005 um2, 3% under release 2.0, from the smaller die (repair buffers), downsizing
+after repair and a hold margin of 0.12 ns, with each lever judged before it went in and area mapping in
+synthesis found to recover nothing (run 77); hold +0.088 ns against the 50 ps goal; release 2.0's pin
+order kept on every edge and held by sign-off's `frozen` check; 77 general spare groups with the four at
+the RGB outputs; a scope check on the sixth patch that fails on each kind of bad input
+(`make compact-scope-bad-input`); and `make signoff` of seven levels in four lanes.
+
 ## Targets and results
+
+Figures of release 2.1 are from run 79 (its whole sign-off with `--record`, its own checks and the
+views' read-back in the working copy, on the DEF that `make compact-gds` builds); run 80 is `make signoff`
+of all seven levels in a clean clone (run record of release 2.1).
 
 Figures of release 2.0 are from run 72 (its whole sign-off with `--record` and its own checks in the
 working copy, on the same DEF as a clean build, 9eafa315a22e); run 74 is `make signoff` of all six levels
@@ -92,30 +114,44 @@ all five, release 1.4 with 1.3's clock. Power figures are at the typical corner 
 each release's clock and with both option bits clear unless stated; the SRAM part rests on the SRAMs'
 abstract Liberty power model and is an estimate.
 
-| Target | Specification | Release 2.0 | Release 1.4 | Release 1.3 | Release 1.2 | Release 1.1 | Release 1.0 |
-|---|---|---|---|---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.70 ns met in every mode; 7.69 ns for 1.3 and 1.4 | +0.939 ns at 8.70 ns (`func`, `capture`, the median); SRAM reads +1.13 to +1.26 ns | +0.424 ns at 7.69 ns (`func`, `capture`) | worst setup slack +0.226 ns at 7.69 ns (`func`, `capture`) | +0.554 ns | +0.556 ns | +0.560 ns |
-| Hold, every mode, slow, typical and fast corners | met | +0.126 ns (fast, every mode) | +0.069 ns (fast, `shift`), 1.3 had +0.088 ns | +0.088 ns (fast, every mode) | +0.016 ns | +0.012 ns | +0.052 ns |
-| Throughput | 1 pixel per cycle | 1.0 | 1.0 | 1.0 pixel per cycle | 1.0 | 1.0 | 1.0 |
-| Latency constant | at most 48 cycles, fixed for every width | 35 at every width from 64 to 2048 | 35 | 35 cycles | 35, with either option | 35 | 35 |
-| Size | about 32,000 cells (ceiling 64,000) | 27,837 synthesized, 39,173 placed | 27,825 synthesized, 39,399 placed | 26,342 synthesized, 37,714 placed | 26,405 and 36,039 | 26,338 and 36,039 | 26,106 and 35,185 |
-| Outline | die at most 3,445,381 um2; 5,290,000 um2 for 2.0 | 3230.88 x 1615.32 um, 5,218,905 um2 (limit 5,290,000), its own pins | that of 1.3, pins of 1.3 | 2611.68 x 1319.22 um, 3,445,380 um2, pins of 1.2 | unchanged | same | same |
-| Utilization | 53% | 52.71% (53% within 1 point) | 54.65%, against 1.3's 54.05% within 1 point (allows 55.05%, where 1.3's band of 53% within 2 allowed 55.00%) | 54.05%, reported in the outline of 1.2 (53% within 2 points for the grade) | 53.66% | 53.66% | 53.29% |
-| Static IR drop | at most 3% per rail | 0.21% (2.5 mV) | 0.21% (2.5 mV) | 0.37% (4.4 mV) | 0.30% (3.6 mV) | 0.30% | 0.30% |
-| Idle standard-cell power | at most 15% of full load | 11.9% (5.32 of 44.60 mW); 15.7% before the tree's own spacing (run 62) | 12.6% (6.74 mW, at most 8.06 mW) | 12.3% (8.06 of 65.42 mW) | 10.7% (6.00 of 55.85 mW) | 10.7% | 10.8% |
-| Half-width region of interest | at most 60% of full load | 56.5% (25.19 of 44.60 mW) | 57.7% (30.84 of 53.40 mW) | 57.5% (37.64 of 65.42 mW) | 56.8% (31.72 of 55.85 mW) | 56.8% | 56.8% |
-| Power at full load | | sign-off 113.0 mW (no goal); own check 113.0 mW (cells 44.6, SRAMs 68.4, estimate); 112.9 mW with either option bit set | sign-off 110.9 mW (goal at most 115 mW); own check 111.0 mW (cells 53.4, SRAMs 57.6, estimate); 111.0 mW with either option bit set | 123.8 mW at 130 MHz (cells 65.4, SRAMs 58.3, estimate); 123.7 mW with either option bit set | 107.5 mW (cells 55.9, SRAMs 51.6, estimate); 107.4 mW with either option bit set | 107.4 mW | 106.7 mW |
-| Flops behind clock gates | at least 90% | 91.6% of 5,985 | 91.7% of 5,929 | 91.3% of 5,919 | 91.4% of 5,906 | 91.4% of 5,906 | 91.3% of 5,813 |
-| Scan | four chains, shifted through every chain | chains of 1,496 and 1,497 flops, no wrong bit | chains of 1,482 and 1,483 flops, no wrong bit | chains of 1,479 and 1,480 flops with the scan input flops, no wrong bit | chains of 1,476 and 1,477 flops, no wrong bit | same | 1,453 and 1,454 |
-| DRC and LVS | clean, no waiver | 0 markers, LVS clean; extra rules 0 markers (run 75) | 0 markers, LVS clean; extra rules 0 markers (run 48) | 0 markers, LVS clean; extra rules 0 markers (run 39) | 0 markers, LVS clean; extra rules 0 markers (run 26) | 0 markers; extra rules 0 (run 21) | same; extra rules in run 13 |
-| Routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | signals on Metal2 to Metal5, 0 TopMetal2 shapes | same | signals on Metal2 to Metal5, 0 TopMetal2 shapes | same | same | same |
-| Testbench line and branch coverage | at least 90% | 98.98% and 98.73% | 98.98% and 98.73% | 98.96% and 98.68% | 98.96% and 98.68% | 98.9% and 98.7% | 98.9% and 98.6% |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 (seed 2: 29 and 19) | 30 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 28 of 30 and 20 of 20 |
-| Cells that drive nothing, spares aside | none (release 1.3) | 0 (612 spares in 96 groups and 4 output groups) | 0 | 0 | 18 ties | 18 ties | 0 |
-| ECO: cells added, removed, nets rerouted | goals of each ECO's plan |  |  | | 0, 0, 149 (goals 0, 0, 300) | 854, 18, 1,149 (2,200, 2,000, 2,500) | |
-| ECO or grade: layers, ports, pins, outline | unchanged (`frozen`) | own outline, pins and pin order (no `frozen` table) | ports, pins, pin order and outline of 1.3 | ports, pins, pin order and outline of 1.2 | unchanged, base layers included | placement kept but 1,356 fillers | |
+| Target | Specification | Release 2.1 | Release 2.0 | Release 1.4 | Release 1.3 | Release 1.2 | Release 1.1 | Release 1.0 |
+|---|---|---|---|---|---|---|---|---|
+| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.70 ns met in every mode; 7.69 ns for 1.3 and 1.4 | +0.731 ns at 8.70 ns (`func`, `capture`, the median); SRAM reads +1.08 to +1.39 ns | +0.939 ns at 8.70 ns (`func`, `capture`, the median); SRAM reads +1.13 to +1.26 ns | +0.424 ns at 7.69 ns (`func`, `capture`) | worst setup slack +0.226 ns at 7.69 ns (`func`, `capture`) | +0.554 ns | +0.556 ns | +0.560 ns |
+| Hold, every mode, slow, typical and fast corners | met | +0.088 ns (fast, every mode; goal at least 0.05 ns) | +0.126 ns (fast, every mode) | +0.069 ns (fast, `shift`), 1.3 had +0.088 ns | +0.088 ns (fast, every mode) | +0.016 ns | +0.012 ns | +0.052 ns |
+| Throughput | 1 pixel per cycle | 1.0 | 1.0 | 1.0 | 1.0 pixel per cycle | 1.0 | 1.0 | 1.0 |
+| Latency constant | at most 48 cycles, fixed for every width | 35 at every width from 64 to 2048 | 35 at every width from 64 to 2048 | 35 | 35 cycles | 35, with either option | 35 | 35 |
+| Size | about 32,000 cells (ceiling 64,000) | 27,837 synthesized, 37,851 placed | 27,837 synthesized, 39,173 placed | 27,825 synthesized, 39,399 placed | 26,342 synthesized, 37,714 placed | 26,405 and 36,039 | 26,338 and 36,039 | 26,106 and 35,185 |
+| Standard-cell area | at most 705,292 um2 for 2.1 | 684,005 um2 | 705,292 um2 | | | | | |
+| Outline | die at most 3,445,381 um2; 5,290,000 um2 for 2.0; 4,175,000 um2 for 2.1 | 2889.60 x 1444.80 um, 4,174,894 um2 (limit 4,175,000), pins of 2.0 in their order | 3230.88 x 1615.32 um, 5,218,905 um2 (limit 5,290,000), its own pins | that of 1.3, pins of 1.3 | 2611.68 x 1319.22 um, 3,445,380 um2, pins of 1.2 | unchanged | same | same |
+| Utilization | 53%; for 2.1 the routed trial's figure | 65.51% (the routed trial's 65.8% within 1 point) | 52.71% (53% within 1 point) | 54.65%, against 1.3's 54.05% within 1 point (allows 55.05%, where 1.3's band of 53% within 2 allowed 55.00%) | 54.05%, reported in the outline of 1.2 (53% within 2 points for the grade) | 53.66% | 53.66% | 53.29% |
+| Static IR drop | at most 3% per rail | 0.31% (3.7 mV) | 0.21% (2.5 mV) | 0.21% (2.5 mV) | 0.37% (4.4 mV) | 0.30% (3.6 mV) | 0.30% | 0.30% |
+| Idle standard-cell power | at most 15% of full load | 11.2% (5.04 of 44.87 mW) | 11.9% (5.32 of 44.60 mW); 15.7% before the tree's own spacing (run 62) | 12.6% (6.74 mW, at most 8.06 mW) | 12.3% (8.06 of 65.42 mW) | 10.7% (6.00 of 55.85 mW) | 10.7% | 10.8% |
+| Half-width region of interest | at most 60% of full load | 56.1% (25.19 of 44.87 mW) | 56.5% (25.19 of 44.60 mW) | 57.7% (30.84 of 53.40 mW) | 57.5% (37.64 of 65.42 mW) | 56.8% (31.72 of 55.85 mW) | 56.8% | 56.8% |
+| Power at full load | | sign-off 113.25 mW against at most 113.0 mW, open; own check 113.2 mW (cells 44.9, SRAMs 68.4, estimate); 113.2 mW with either option bit set | sign-off 113.0 mW (no goal); own check 113.0 mW (cells 44.6, SRAMs 68.4, estimate); 112.9 mW with either option bit set | sign-off 110.9 mW (goal at most 115 mW); own check 111.0 mW (cells 53.4, SRAMs 57.6, estimate); 111.0 mW with either option bit set | 123.8 mW at 130 MHz (cells 65.4, SRAMs 58.3, estimate); 123.7 mW with either option bit set | 107.5 mW (cells 55.9, SRAMs 51.6, estimate); 107.4 mW with either option bit set | 107.4 mW | 106.7 mW |
+| Flops behind clock gates | at least 90% | 91.5% of 5,966 | 91.6% of 5,985 | 91.7% of 5,929 | 91.3% of 5,919 | 91.4% of 5,906 | 91.4% of 5,906 | 91.3% of 5,813 |
+| Scan | four chains, shifted through every chain | chains of 1,491 and 1,492 flops, no wrong bit | chains of 1,496 and 1,497 flops, no wrong bit | chains of 1,482 and 1,483 flops, no wrong bit | chains of 1,479 and 1,480 flops with the scan input flops, no wrong bit | chains of 1,476 and 1,477 flops, no wrong bit | same | 1,453 and 1,454 |
+| DRC and LVS | clean, no waiver | 0 markers, LVS clean; extra rules 0 markers (run 81) | 0 markers, LVS clean; extra rules 0 markers (run 75) | 0 markers, LVS clean; extra rules 0 markers (run 48) | 0 markers, LVS clean; extra rules 0 markers (run 39) | 0 markers, LVS clean; extra rules 0 markers (run 26) | 0 markers; extra rules 0 (run 21) | same; extra rules in run 13 |
+| Routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | same | signals on Metal2 to Metal5, 0 TopMetal2 shapes | same | signals on Metal2 to Metal5, 0 TopMetal2 shapes | same | same | same |
+| Testbench line and branch coverage | at least 90% | 98.98% and 98.73% | 98.98% and 98.73% | 98.98% and 98.73% | 98.96% and 98.68% | 98.96% and 98.68% | 98.9% and 98.7% | 98.9% and 98.6% |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 (seed 2: 29 and 19) | 30 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 28 of 30 and 20 of 20 |
+| Cells that drive nothing, spares aside | none (release 1.3) | 0 (498 spares in 77 groups and 4 output groups) | 0 (612 spares in 96 groups and 4 output groups) | 0 | 0 | 18 ties | 18 ties | 0 |
+| ECO: cells added, removed, nets rerouted | goals of each ECO's plan | |  |  | | 0, 0, 149 (goals 0, 0, 300) | 854, 18, 1,149 (2,200, 2,000, 2,500) | |
+| ECO or grade: layers, ports, pins, outline | unchanged (`frozen`) | ports and pin order of 2.0 (`frozen`), own outline | own outline, pins and pin order (no `frozen` table) | ports, pins, pin order and outline of 1.3 | ports, pins, pin order and outline of 1.2 | unchanged, base layers included | placement kept but 1,356 fillers | |
 
 Open items and weaknesses that the runs do not show:
+
+- Release 2.1's full-load power is 113.25 mW against its limit of 113.0 mW (release 2.0: 112.98 mW), so
+  its sign-off ends OPEN and its release run fails. The SRAMs and the clock tree draw what release 2.0's
+  do; flops' outputs and logic draw 0.39 mW more in the dense upper band of the Lab column, where Metal2
+  and Metal3 carry as much wire as before at a higher density (run 79). Sixteen layouts in run 78 tried fewer hold buffers, clock
+  net spacing, clock trunk layers, placement density, placement without timing weights (0.3 mW less, but
+  the SRAM capture registers drift from the pins and break the output capacitance limit), bounds on the
+  tree's skew and a tree without the gates' insertion delay; none met the bound with timing and the
+  electrical rules met.
+- Release 2.1's port skew is 0.41 ns against the 0.5 ns limit (release 2.0: 0.14 ns), and global routing
+  leaves a few tracks over on up to 7 gcell edges under the island row, where the router reports free
+  tracks; detailed routing ends with no violation. `lab2` flush with its column, which would widen the
+  channel between the islands, was not tried.
 
 - The views of releases 1.0 to 1.3 keep the router's extraction, whose wire capacitance was a median
   6.3% above sign-off's on release 1.4's layout (run 50). Their read-backs pass within 50 ps, and they
@@ -174,8 +210,8 @@ Open items and weaknesses that the runs do not show:
 | `tests/cases/` | generated testbench cases, bad inputs of the project's own checks, the top of the views' read-back, the mutants of the equivalence proofs |
 | `constraints/` | SDC for the modes `func`, `shift` and `capture`, and the flow's own SDC |
 | `flow/` | floorplan, macro and pin placement, power grid, scan, clock tree, routing, congestion map and view scripts |
-| `views/` | the text hand-off views of releases 1.0 to 2.0 (LEF, Liberty, SDC, scan chains), generated by `make committed-views`, `make eco-committed-views`, `make eco2-committed-views`, `make grade-committed-views`, `make lp-committed-views` and `make wide-committed-views` |
-| `eco/` | the patches of releases 1.1 and 1.2 on the RTL, model and testbench of release 1.0, the speed grade's patch of constraints and flow settings, release 1.4's RTL patch and the wide-line derivative's patch, applied in that order |
+| `views/` | the text hand-off views of releases 1.0 to 2.1 (LEF, Liberty, SDC, scan chains), generated by `make committed-views`, `make eco-committed-views`, `make eco2-committed-views`, `make grade-committed-views`, `make lp-committed-views`, `make wide-committed-views` and `make compact-committed-views` |
+| `eco/` | the patches of releases 1.1 and 1.2 on the RTL, model and testbench of release 1.0, the speed grade's patch of constraints and flow settings, release 1.4's RTL patch, the wide-line derivative's patch and the area-recovered derivative's patch of floorplan, pins and flow settings, applied in that order |
 | `checks/` | the project's own checks: clock gating, four-state reset, scan shift, utilization, TopMetal2, power, cells that drive nothing |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | the run table and the records of runs that decided something |
@@ -211,8 +247,12 @@ that the derivative's patch changes only the RTL, the model, the bench and its c
 flow, `design.json` and the port lists of two own-check benches (`make wide-scope`), sees that check fail
 on a patch that also edits the limits and a released patch (`make wide-scope-bad-input`), and runs
 `signoff run signoff/fdms_wide.toml --only design,bench,coverage,mutants` in the derivative's copy
-(`make wide-function`). Every copy applies the released patches with no fuzz allowed, so a hunk that no
-longer matches stops the build.
+(`make wide-function`). For release 2.1 it checks that the sixth patch leaves `rtl/`, `model/`, `tb/`,
+`tests/cases/`, design.json's bench and file entries and the released patches alone (`make compact-scope`),
+sees that check fail on one bad patch of each kind and pass on a patch of the flow alone
+(`make compact-scope-bad-input`), and runs `signoff run signoff/fdms_wide_compact.toml --only
+design,bench,coverage,mutants` in its copy (`make compact-function`). Every copy applies the released
+patches with no fuzz allowed, so a hunk that no longer matches stops the build.
 
 `make signoff` rebuilds everything from the checkout to GDS and runs the whole sign-off, the project's own
 checks (`make checks`, `make check-bad-inputs`), the manifest of the views and their read-back in the timer
@@ -220,15 +260,19 @@ for every level: release 1.0 in the checkout, the ECO of release 1.1 in its patc
 run from the copy's root), the metal-only ECO of release 1.2 in the copy with both patches
 (`signoff/fdms_eco2.toml`), the speed grade in the copy with three patches (`signoff/fdms_130.toml`) with its
 release run, release 1.4 in the copy with four (`signoff/fdms_130lp.toml`) with its release run, and release
-2.0 in the copy with all five (`signoff/fdms_wide.toml`) with its release run. It builds the six layouts
-one after the other, then runs the levels' sign-offs and checks in three lanes of five threads side by side
-(`make signoff-lane-1` to `-3`, logs in `build/signoff_lane_*.log`); run 74 took 2 h 10 min.
+2.0 in the copy with all five (`signoff/fdms_wide.toml`) with its release run, and release 2.1 in the copy
+with all six (`signoff/fdms_wide_compact.toml`). It builds the seven layouts one after the other, then
+runs the levels' sign-offs and checks in four lanes of four, four, four and three threads side by side
+(`make signoff-lane-1` to `-4`, logs in `build/signoff_lane_*.log`), and ends with release 2.1's release
+run (`build/signoff_release_2_1.log`).
 It needs `HOME` set to a writable folder: the layout extractor that sign-off runs
 for LVS crashed (signal 11) in a run with `HOME` unset and passed with it set, so the target stops at
 once without one. CI runs no LVS and gives its tools an empty `HOME` of their own.
 `make grade-gds`, `make grade-committed-views` and `make grade-picture` build, keep the views of and draw
 the grade, `make lp-gds`, `make lp-committed-views` and `make lp-picture` do the same for release 1.4,
 `make wide-gds`, `make wide-committed-views`, `make wide-picture` and `make wide-power-sources` for release 2.0,
+`make compact-gds`, `make compact-committed-views`, `make compact-picture` and `make compact-power-sources`
+for release 2.1, `make area-breakdown AREA_BEFORE=DEF` lists a layout's standard-cell area by class,
 `make stage-power STAGE=5_1_grt` estimates a stage's power on the testbench's full load, and `make mutant-proofs` runs the proofs of the mutant survivors that the runs call equivalent. `make eco-gds` and `make eco2-gds`
 stop after each ECO's layout, `make eco-picture` and `make eco2-picture` draw them, and
 `make eco2-plan-table` writes the spare cell map of the plan.
