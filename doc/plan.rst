@@ -1999,6 +1999,6 @@ in the standard cells, although the wires are 5% shorter. The breakdown of the r
   row 68), so their capacitance grows while the wires on Metal4 and Metal5 get shorter.
 
 Placing the pins in release 2.0's order spread the RGB outputs and the BIST pins along their ranges, and
-took 0.44 mW off the first layout's 113.69 mW. Sixteen other attempts each recovered less than the rest
+took 0.44 mW off the first layout's 113.69 mW. Seventeen other attempts each recovered less than the rest
 of the miss with timing and the electrical rules met (run 78). The power bound is therefore listed as
 open.

@@ -762,7 +762,7 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - 37,520 cells, 681,429 um2 (both levers)
      - release_2_1.rst
    * - 78
-     - release 2.1 power attempts: sixteen layouts (clock spacing and trunk layers, density, timing weights, skew bounds, hold margin, route reserves); best with timing and electrical rules met 113.20 mW
+     - release 2.1 power attempts: seventeen layouts (clock spacing and trunk layers, density, island heights, timing weights, skew bounds, hold margin, route reserves); best with timing and electrical rules met 113.20 mW
      - +0.009 to +0.731
      - 0.000
      - +0.027 to +0.098

@@ -113,6 +113,7 @@ pins in release 2.0's order, 26b454b                 113.25    +0.731    +0.088 
 + global route reserves 0.55 and 0.50 (Metal2, 3)    113.31    +0.480    +0.079
 + hold 0.10 ns and clock trunks                      113.25    +0.466    +0.063
 + no timing weights, capture registers at the pins   114.30    +0.093    +0.078   A_DOUT over
++ islands 10 um apart in height, dense bands 156 um  113.42    +0.392    +0.079
 ===================================================  ========  ========  =======  =================
 
 - Spreading the pins (design review, row 67) took 0.44 mW off.
@@ -122,6 +123,8 @@ pins in release 2.0's order, 26b454b                 113.25    +0.731    +0.088 
   endpoints did not keep them either.
 - A bound on the tree's skew gave a later tree with more padding. A tree without the gates' insertion
   delay saved 0.09 mW and put 25 port registers over the 0.5 ns port skew limit.
+- Moving ``lab2`` down and ``count`` up by 10 um, so that both bands where two pin rows face each other
+  keep 156 um, gave 113.42 mW.
 - The remaining settings each moved power by 0.06 mW or less, within the spread between layouts.
 
 Full-load power therefore stays open in ``signoff/pending`` at the release's 113.25 mW.

@@ -143,8 +143,8 @@ Open items and weaknesses that the runs do not show:
 - Release 2.1's full-load power is 113.25 mW against its limit of 113.0 mW (release 2.0: 112.98 mW), so
   its sign-off ends OPEN and its release run fails. The SRAMs and the clock tree draw what release 2.0's
   do; flops' outputs and logic draw 0.39 mW more in the dense upper band of the Lab column, where Metal2
-  and Metal3 carry as much wire as before at a higher density (run 79). Sixteen layouts in run 78 tried fewer hold buffers, clock
-  net spacing, clock trunk layers, placement density, placement without timing weights (0.3 mW less, but
+  and Metal3 carry as much wire as before at a higher density (run 79). Seventeen layouts in run 78 tried fewer hold buffers, clock
+  net spacing, clock trunk layers, placement density, the islands' heights, placement without timing weights (0.3 mW less, but
   the SRAM capture registers drift from the pins and break the output capacitance limit), bounds on the
   tree's skew and a tree without the gates' insertion delay; none met the bound with timing and the
   electrical rules met.
