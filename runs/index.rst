@@ -788,3 +788,16 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - 0
      - 37,851 cells
      - release_2_1.rst
+   * - 80
+     - ``make signoff`` in a clean clone of 373a4e8 (2 h 21 min): SIGNOFF PASS at the six released levels and
+       the release runs of 1.3, 1.4 and 2.0, SIGNOFF OPEN release 2.1 on power alone, every own check and
+       read-back passing at all seven levels; release 2.1's release run fails on the open power goal, so
+       make ends with an error; DEF of 2.1 dd1278278dfc
+     - +0.731
+     - 0.000
+     - +0.088
+     - 7 edges, one track each
+     - 0
+     - 27,837 / 37,851 cells, 65.51%
+     - release_2_1.rst
+

@@ -280,3 +280,31 @@ The kit's extra DRC rules (run 81)
 ``signoff run signoff/fdms_wide_compact_extra_rules.toml --only drc -j 1`` in the copy, on DEF
 dd1278278dfc: ``PASS drc 3 of 3 items passed, 4098 s``, no marker; the memories are black boxes there and
 density was not checked.
+
+Clean make signoff of seven levels (run 80)
+-------------------------------------------
+
+``make signoff`` with ``HOME`` set, in a clean clone of 373a4e8 (the patch, views and record of run 79;
+later commits change documents only), 2 h 21 min wall time (``real 141m13s``): the seven layouts one
+after the other in 12 minutes, then four lanes of four, four, four and three threads, then release 2.1's
+release run. A first start, on the same commit, was stopped after its layouts: the disk had filled with
+scratch layouts of runs 77 and 78 and the lanes' power dumps, and the power checks of releases 1.3 and 1.4
+failed with ``No space left on device``. The scratch copies were removed and the run started again::
+
+   build/signoff_lane_1.log:SIGNOFF PASS fdms_130lp: 31 passed; not applicable: lock, levels, faults
+   build/signoff_lane_1.log:SIGNOFF PASS fdms: 30 passed; not applicable: lock, frozen, levels, faults
+   build/signoff_lane_2.log:SIGNOFF PASS fdms_130: 31 passed; not applicable: lock, levels, faults
+   build/signoff_lane_3.log:SIGNOFF PASS fdms_wide: 30 passed; not applicable: lock, frozen, levels, faults
+   build/signoff_lane_3.log:SIGNOFF PASS fdms_eco2: 31 passed; not applicable: lock, levels, faults
+   build/signoff_lane_4.log:SIGNOFF OPEN fdms_wide_compact (not signed off): 30 passed; open: goals; not applicable: lock, levels, faults
+   build/signoff_lane_4.log:SIGNOFF PASS fdms_eco1: 31 passed; not applicable: lock, levels, faults
+   build/signoff_release_2_1.log:SIGNOFF FAIL fdms_wide_compact (not signed off): 30 passed; failed: goals; not applicable: lock, levels, faults
+   make: *** [Makefile:534: signoff] Error 1
+
+The release runs of 1.3, 1.4 and 2.0 passed (31, 31 and 30 checks). The DEFs were 15056dfac453,
+107a69ff1a4a, 7ca1fed2c676, 6bd16386d337, 42c5a4106e4e and 9eafa315a22e as released, and dd1278278dfc for
+2.1, the DEF of run 79. Every own check passed at all seven levels and failed on its bad input, every
+views' read-back passed (its bad input failing with 315 to 318 optimistic port checks at shift, slow), and
+release 2.1's power check read idle 11.2% and region of interest 56.1% of full load again. The make ends
+with an error only because release 2.1's release run allows no open row, and its power goal is open.
+

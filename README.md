@@ -16,7 +16,10 @@ Six releases are signed off, each with its views in `views/`. Release 2.0 passes
 its views but is not signed off: its sign-off ends OPEN on one goal, full-load power of 113.25 mW against
 113.0 mW, which stands in `signoff/pending` after the attempts of run 78, and its release run fails on that
 row. Every other check of release 2.1 passes, its standard-cell area is 684,005 um2 against release
-2.0's 705,292 um2, and its die 4,174,894 um2 against 5,218,905 um2 (run 79).
+2.0's 705,292 um2, and its die 4,174,894 um2 against 5,218,905 um2 (run 79). One `make signoff` of all
+seven levels from a clean clone (run 80, 2 h 21 min) gave SIGNOFF PASS at the six released levels and
+their release runs, SIGNOFF OPEN at release 2.1, and every own check and read-back passing at all seven;
+it ends with an error because release 2.1's release run allows no open row.
 
 | Release | Commit | What it is | Views tag | Sign-off runs |
 |---|---|---|---|---|
@@ -88,7 +91,7 @@ after repair and a hold margin of 0.12 ns, with each lever judged before it went
 synthesis found to recover nothing (run 77); hold +0.088 ns against the 50 ps goal; release 2.0's pin
 order kept on every edge and held by sign-off's `frozen` check; 77 general spare groups with the four at
 the RGB outputs; a scope check on the sixth patch that fails on each kind of bad input
-(`make compact-scope-bad-input`); and `make signoff` of seven levels in four lanes.
+(`make compact-scope-bad-input`); and `make signoff` of seven levels in four lanes (run 80, 2 h 21 min).
 
 ## Targets and results
 
