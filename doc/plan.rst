@@ -1973,7 +1973,8 @@ route before it went into the flow (run 77):
      - -2,700 um2 on the trial (989 cells down, 331 up; setup after the tree +0.41 to +0.27 ns)
      - yes
    * - Hold margin 0.12 ns in place of 0.15 ns
-     - hold buffers 1,950 to about 1,200, -7,000 um2; 0.10 ns gave 920 but 56 to 76 ps at sign-off
+     - hold buffers 1,952 to 1,211 in the release (19,677 to 13,325 um2); 0.10 ns gave 922 but 56 to
+       76 ps at sign-off
      - yes
 
 In the release the downsizing step sized 1,107 cells down and 313 up. The general spare groups scale
