@@ -326,10 +326,11 @@ Cases found later
        past the 16th ``clk`` cycle (123.0 ns), so the promise that every frame start from the 16th cycle on
        is accepted no longer follows. The section's other figures in nanoseconds were those of 8.70 ns.
      - moderate
-     - The grade's section gives its reset figures: frame starts accepted from the 18th cycle, minimum
-       ``rst_n`` 30.76 ns, and 140 ns for software that must serve both parts.
-     - ``+test=reset_core`` at 7.69 ns in the grade's sign-off: the sweep accepted from the 14th cycle on
-       (run 32).
+     - The grade's section gives its reset figures: frame starts accepted when sampled 18 ``clk`` periods
+       (138.4 ns) or more after the release, minimum ``rst_n`` 30.76 ns, and 140 ns for software that must
+       serve both parts.
+     - ``+test=reset_core`` at 7.69 ns in the grade's sign-off: the sweep accepted from the 15th rising
+       ``clk`` edge on, counting the first edge after the release as the first (run 32).
    * - 38
      - The plan did not say at which clock the grade's bench and power runs work; at 8.70 ns they would
        show release 1.2's ratios between the clocks and its power.

@@ -257,12 +257,14 @@ Both resets assert asynchronously and release through a two-flop synchronizer in
      - APB registers, committed set, ``STATUS`` and the transfer request
      - ``pready`` stays low for three ``pclk`` cycles, and the core keeps running with its set
 
-After ``rst_n`` alone, with a committed set on the APB side, every frame start sampled 16 or more ``clk``
-cycles after the release is accepted.
-Frame starts in the first three cycles are ignored without a flag, and later ones are dropped with
-``no_config`` until the set has arrived. After both resets, software writes ``WIDTH``, ``HEIGHT`` and
-``PHASE``, writes ``CTRL.COMMIT`` and polls ``CONFIG_STATE`` until ``core_ready`` is 1 and
-``transfer_busy`` and ``transfer_pending`` are 0. The next frame start is accepted.
+After ``rst_n`` alone, with a committed set on the APB side, every frame start sampled 16 ``clk`` periods
+(139.2 ns) or more after the release is accepted. With ``test_mode`` low, frame starts sampled at the
+first two rising ``clk`` edges after the release are ignored without a flag, and later ones are dropped
+with ``no_config`` until the set has arrived. In silicon the synchronizer may take one edge more.
+
+After both resets, software writes ``WIDTH``, ``HEIGHT`` and ``PHASE``, writes ``CTRL.COMMIT`` and polls
+``CONFIG_STATE`` until ``core_ready`` is 1 and ``transfer_busy`` and ``transfer_pending`` are 0. The next
+frame start is accepted.
 
 Port budgets
 ------------
@@ -684,9 +686,10 @@ What the chip sees change:
 - The scan chains are 1,480, 1,480, 1,480 and 1,479 flops long. Each now starts with a scan input flop on
   ``clk`` beside its ``scan_in`` pin, so the tester's patterns shift one bit more, and chain 0 has a second
   lockup latch after that flop. The chain description in the views lists the new order.
-- Reset recovery is counted in cycles, so a frame start after a minimum ``rst_n`` pulse is accepted from
-  the 18th ``clk`` cycle after the release, where release 1.2 accepted it from the 16th. Software that serves
-  both parts waits 140 ns (specification, section Release 1.3: 130 MHz speed grade).
+- Reset recovery is counted in cycles, so a frame start after a minimum ``rst_n`` pulse is accepted when
+  sampled 18 ``clk`` periods (138.4 ns) or more after the release, where release 1.2 accepts it after 16
+  (139.2 ns). Software that serves both parts waits 140 ns (specification, section Release 1.3: 130 MHz
+  speed grade).
 - The timing views change as below (the views of run 36, first entry of each table, which is the smallest
   input slew and load). A top that times the block through them clocks its neighbouring registers at the block's mean
   register arrival, as for every release (section Port budgets): 2.642 ns for ``clk`` and 2.581 ns for
@@ -929,10 +932,11 @@ Reset and the first frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The reset figures are those of releases 1.0 to 1.2 at 8.70 ns: after a minimum ``rst_n`` pulse of four
-``clk`` cycles, every frame start sampled from the 16th ``clk`` cycle after the release is accepted. The
-testbench sweeps 46 ``pclk`` phases against ``clk`` and finds the first accepted frame start at the 11th to
-13th cycle, never later than the 16th (``+test=reset_core``). Software that starts the sensor right after
-a core reset allows 140 ns, as for every release.
+``clk`` cycles, every frame start sampled 16 ``clk`` periods (139.2 ns) or more after the release is
+accepted. The testbench sweeps 46 ``pclk`` phases against ``clk`` and finds the first accepted frame start
+at the 12th to 14th rising ``clk`` edge, counting the first edge after the release as the first, inside
+that bound (``+test=reset_core``). Software that starts the sensor right after a core reset allows
+140 ns, as for every release.
 
 Timing views
 ~~~~~~~~~~~~
@@ -1188,8 +1192,8 @@ Open items and known limits
   are not written again. Release 1.4's views carry sign-off's extraction.
 - Release 1.4 has +0.424 ns of setup, again on the count memory's read through a buffer shared with the
   BIST branch, and +0.069 ns of hold at the fast corner (run 46). Its utilization is 54.65%.
-- After a minimum ``rst_n`` pulse, release 1.3 may drop frame starts up to the 17th ``clk`` cycle after the
-  release with ``no_config``; release 1.2 may up to the 15th.
+- After a minimum ``rst_n`` pulse, release 1.3 may drop with ``no_config`` a frame start sampled less than
+  18 ``clk`` periods after the release, and release 1.2 one sampled less than 16.
 - The first full global route of the routing stage ends one track over on one gcell edge at ``lab2``'s
   south-west corner. The incremental routes after the stage's repairs have no overflow, and detailed
   routing ends with no violation (run 12).

@@ -63,12 +63,12 @@ edge and outputs change after it.
      - out
      - 1
      - east
-     - high with column 0 of every output row
+     - high with column 0 of every output row and low otherwise
    * - ``out_frame_start``
      - out
      - 1
      - east
-     - high with pixel (0, 0) of every output frame
+     - high with pixel (0, 0) of every output frame and low otherwise
    * - ``pclk``
      - in
      - 1
@@ -295,7 +295,9 @@ ignored and answers with ``pslverr``.
 ``CONFIG_STATE`` bits:
 
 - ``committed_valid``: a set has been committed since ``presetn``.
-- ``transfer_busy``: a set is crossing to the core.
+- ``transfer_busy``: a set is crossing to the core, or the core still holds its acknowledge high, as it
+  does during ``rst_n`` and until it has seen the request low after the release (specification, section
+  Resets). It can therefore read 1 after ``presetn`` with no set committed.
 - ``transfer_pending``: a newer committed set waits for the transfer to end.
 - ``core_ready``: the core holds a valid set (synchronized from ``clk``).
 
@@ -304,7 +306,8 @@ Configuration sequence
 
 1. Write ``WIDTH``, ``HEIGHT``, ``PHASE`` and ``OPTION`` in any order.
 2. Write 1 to ``CTRL.COMMIT``. A valid set is copied to the committed set and ``ACTIVE_*`` at once. An invalid
-   one sets ``commit_rejected`` and changes nothing else.
+   one changes nothing else and sets ``commit_rejected`` at the ``pclk`` edge that ends its access phase, so
+   the next access reads it.
 3. Poll ``CONFIG_STATE`` until ``transfer_busy`` and ``transfer_pending`` are 0 and ``core_ready`` is 1. The
    next frame start after that uses the new set.
 
@@ -315,6 +318,10 @@ register). A frame start sampled before the load's edge uses the old set, one sa
 edge may use either set (section Where requests meet), and one sampled at any later edge uses the new set.
 In silicon the synchronizer may take one ``clk`` edge more, so software waits for ``core_ready`` as in
 step 3.
+
+``core_ready`` shows the core's state up to three ``pclk`` cycles late (one more in silicon). A set that
+waits for a transfer in flight reaches the core at an edge that the ports do not fix, so a frame start
+before step 3 reports that set at the core may use the older or the newer set, whole.
 
 SRAM BIST
 ~~~~~~~~~
@@ -395,9 +402,10 @@ Where requests meet
      - Accepted as usual. A ``COMMIT`` waits for the core to leave reset, then the set is sent.
    * - Pixels while ``rst_n`` is asserted
      - Ignored. Nothing is driven on the outputs (``out_valid`` low, data 0).
-   * - A frame start in the first three ``clk`` cycles after ``rst_n`` releases
-     - Ignored without a flag, because the core reset synchronizer still holds the core in reset. From the
-       fourth cycle until the core holds its set again, a frame start is dropped with ``no_config``.
+   * - A frame start sampled at the first two rising ``clk`` edges after ``rst_n`` releases, with
+       ``test_mode`` low
+     - Ignored without a flag. Later frame starts are dropped with ``no_config`` until the set has arrived.
+       In silicon the synchronizer may take one edge more.
 
 Wide-line derivative
 --------------------

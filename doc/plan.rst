@@ -378,7 +378,8 @@ Further rules that the model fixes:
 - A line start that is ignored for ``short_blanking`` and falls inside the current row does not stop that
   row, which keeps sampling ``in_data`` wherever ``in_valid`` is high. The ignored line's later pixels raise
   no ``long_line``.
-- The window for ``long_line`` opens after column W-1 of an accepted row and closes at the next line start.
+- The window for ``long_line`` opens after column W-1 of an accepted row and closes at the next line start
+  or when the flush ends.
   A pixel with ``in_frame_start`` but without ``in_line_start`` counts as an ordinary pixel.
 - The flush period P is ``T(H-1) - T(H-2)``, even when earlier rows had other periods.
 - In a short frame of R rows, output rows 0 to R-6 appear in full. The tail of row R-6 is still sent after
@@ -409,8 +410,8 @@ Both resets assert asynchronously and release through a two-flop synchronizer in
   are dropped with ``no_config``. The core acknowledge is held high during the reset and falls three
   ``clk`` cycles after the release, once the request is seen low, so a transfer in flight is abandoned
   without a load. From the release of an ``rst_n`` pulse of the minimum length, the core holds a valid set
-  again after at most 6 ``pclk`` + 2 ``clk`` cycles (137.4 ns), so every frame start sampled 16 or more
-  ``clk`` cycles after the release is accepted. For pulses longer than 42.6 ns the bound is
+  again after at most 6 ``pclk`` + 2 ``clk`` cycles (137.4 ns), so every frame start sampled 16 ``clk``
+  periods (139.2 ns) or more after the release is accepted. For pulses longer than 42.6 ns the bound is
   3 ``pclk`` + 8 ``clk`` cycles (129.6 ns).
 - ``presetn`` alone clears the APB registers, the committed set, ``STATUS`` and the transfer request. The held
   bundle has no reset and changes only while no transfer is in flight, so a reset at any point of a transfer
@@ -418,11 +419,12 @@ Both resets assert asynchronously and release through a two-flop synchronizer in
   No transfer starts in the first three ``pclk`` cycles after the release. Events raised while ``presetn``
   is asserted, or in those three cycles, may be lost.
 - Neither reset alone sets a status flag. The clk-side event toggles are never reset by ``rst_n`` (they
-  take ``presetn`` through a synchronizer of their own), and the pclk side samples the synchronized
+  take ``presetn`` through a synchronizer of their own), but an event whose input is sampled at either of
+  the last two ``clk`` edges before ``rst_n`` asserts may be lost. The pclk side samples the synchronized
   toggles for three cycles after ``presetn`` releases before it detects edges. Each toggle changes at most
   once every four ``clk`` cycles and events in between are collected, so every level lasts longer than a
-  ``pclk`` period and a burst is never lost. An event reaches ``STATUS`` within 4 ``clk`` + 4 ``pclk``
-  cycles.
+  ``pclk`` period and a burst is never lost. An event is returned by every read of ``STATUS`` whose access
+  phase starts 5 ``clk`` + 4 ``pclk`` cycles or more after the ``clk`` edge that samples its input.
 - Gated register banks that have a reset keep their clock gates open while the reset is asserted, so a
   reset that arrives without a clock edge still clears them.
 - No port accepts a transfer while the logic behind it is in reset. Pixel inputs are ignored while the core
@@ -1081,9 +1083,9 @@ Reset recovery is counted in cycles of two clocks, so its figures in nanoseconds
    * - Valid set after a minimum pulse, 6 ``pclk`` + 2 ``clk``
      - 137.4 ns
      - 135.4 ns
-   * - Frame starts accepted from the release on
-     - 16th ``clk`` cycle
-     - 18th ``clk`` cycle
+   * - Frame start accepted when sampled at least this long after the release
+     - 16 ``clk`` periods (139.2 ns)
+     - 18 ``clk`` periods (138.4 ns)
    * - Long pulse, 3 ``pclk`` - 2 ``clk`` or more: valid set after 3 ``pclk`` + 8 ``clk``
      - 42.6 ns, 129.6 ns
      - 44.6 ns, 121.5 ns
@@ -1091,9 +1093,9 @@ Reset recovery is counted in cycles of two clocks, so its figures in nanoseconds
      - 9 ``clk`` cycles
      - 10 ``clk`` cycles
 
-A frame start at the 16th or 17th ``clk`` cycle after the release of a minimum ``rst_n`` pulse may be
-dropped with ``no_config`` in the grade, where release 1.2 accepts it. Software that starts the sensor
-right after a core reset must allow 140 ns, which holds for both parts.
+A frame start sampled at least 16 but less than 18 ``clk`` periods after the release of a minimum
+``rst_n`` pulse may be dropped with ``no_config`` in the grade, where release 1.2 accepts it. Software
+that starts the sensor right after a core reset must allow 140 ns, which holds for both parts.
 
 First placement at 7.69 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1546,8 +1548,8 @@ What software sees
 - At W = 2048 with the minimum blanking a frame of 1536 rows takes 1541 line periods of 2064 cycles,
   which is 27.7 ms at 115 MHz and allows 36 frames per second, above the sensor's 30.
 - The reset figures are those of releases 1.0 to 1.2 at 8.70 ns (section Resets): after a minimum ``rst_n``
-  pulse every frame start sampled from the 16th ``clk`` cycle after the release is accepted, at every
-  ``pclk`` phase.
+  pulse every frame start sampled 16 ``clk`` periods (139.2 ns) or more after the release is accepted, at
+  every ``pclk`` phase.
 
 BIST
 ~~~~

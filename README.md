@@ -167,12 +167,14 @@ Open items and weaknesses that the runs do not show:
 - Releases 1.3 and 1.4 keep their worst setup path on the count memory's read (+0.226 and +0.424 ns),
   where one buffer behind `A_DOUT` drives both the capture flop and the branch to the BIST read mux. They
   are released and not laid out again; release 2.0 gives each branch a buffer of its own.
-- The specification's counts for the first accepted frame after a minimum `rst_n` pulse (16th `clk` cycle
-  at 8.70 ns, 18th at 7.69 ns) are bounds. The testbench's sweep of the `pclk` phase finds at most the
-  13th at 8.70 ns and the 14th at 7.69 ns, so it checks that no phase is later than the count, not that
-  the worst phase reaches it. The old one-phase check, in locked context, still fails a drop from the 16th
-  cycle on at 7.69 ns, which is stricter than the specification. The sweep needs a `pclk` period close to
-  20 ns that repeats with `clk` in whole picoseconds; it fails loudly at a period where none does.
+- The specification's figures for the first accepted frame after a minimum `rst_n` pulse (16 `clk`
+  periods after the release at 8.70 ns, 18 at 7.69 ns) are bounds. The testbench's sweep of the `pclk`
+  phase finds at most the 14th rising `clk` edge at 8.70 ns and the 15th at 7.69 ns, counting the first
+  edge after the release as the first, so it checks that no phase is later than the bound, not that the
+  worst phase reaches it. The old one-phase check, in locked context, still fails a drop of a frame start
+  sampled 16 `clk` periods or more after the release at 7.69 ns, which is stricter than the specification.
+  The sweep needs a `pclk` period close to 20 ns that repeats with `clk` in whole picoseconds; it fails
+  loudly at a period where none does.
 - Release 2.0's mutant run with seed 2 leaves two survivors: the request synchronizer's first stage without
   its reset, whose only effect is a frame accepted one cycle earlier after a long `rst_n` pulse, inside the
   specification's bound, and the `blanking_short` term, which `make mutant-proofs` proves equivalent in
