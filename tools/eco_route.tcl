@@ -25,8 +25,8 @@ proc eco::place_and_route {} {
 proc eco::route_edits {} {
   set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
   set result [follow_edits -detailed -extract_args [list -ext_model_file $rules]]
-  puts "ECO2 routed: $result"
+  puts "METAL routed: $result"
   global_route -end_incremental
   set markers [detailed_route -check_only]
-  puts "ECO2 routing markers $markers"
+  puts "METAL routing markers $markers"
 }
