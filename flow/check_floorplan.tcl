@@ -38,11 +38,13 @@ proc um {value} {
   return [expr {$value / $::dbu}]
 }
 
-set core [$block getCoreArea]
-set core_x1 [um [$core xMin]]
-set core_y1 [um [$core yMin]]
-set core_x2 [um [$core xMax]]
-set core_y2 [um [$core yMax]]
+# The core is the plan's, since a DEF carries only the rows, whose last one can end short of the core's
+# top edge.
+package require json
+set plan_file [open $::env(FLOW_PLAN)]
+set plan [json::json2dict [read $plan_file]]
+close $plan_file
+lassign [dict get $plan core] core_x1 core_y1 core_x2 core_y2
 set core_height [expr {$core_y2 - $core_y1}]
 
 # UTILIZATION
@@ -63,7 +65,12 @@ if {$::env(CHECKED_STAGE) eq "placed"} {
   expect {$utilization <= $utilization_target && $utilization >= $utilization_target - $utilization_before_tree} \
     "utilization [format %.3f $utilization] is outside [expr {$utilization_target - $utilization_before_tree}] to $utilization_target"
 } else {
-  expect {abs($utilization - $utilization_target) <= 0.01} "utilization [format %.3f $utilization] is not $utilization_target"
+  # A routed layout is held to the figure of its own utilization check, in percent, which follows what
+  # each release adds to its outline.
+  set routed_target [expr {$::env(UTILIZATION_TARGET) / 100.0}]
+  set routed_tolerance [expr {$::env(UTILIZATION_TOLERANCE) / 100.0}]
+  expect {abs($utilization - $routed_target) <= $routed_tolerance} \
+    "utilization [format %.4f $utilization] is not within $routed_tolerance of $routed_target"
 }
 
 # MACROS
@@ -209,17 +216,16 @@ set layers [open $::env(FLOW_LAYERS)]
 set found [regexp {set_routing_layers -signal (\S+)-(\S+)} [read $layers] -> low high]
 close $layers
 expect {$found && $low in $signal_layers && $high in $signal_layers} "global routing layers are not within $signal_layers"
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL" && ![$net isSpecial]} {
-    foreach shape [$wire getShapes] {
-      expect {[[$shape getTechLayer] getName] in $signal_layers || [$shape isVia]} "signal net [$net getName] has a wire on [[$shape getTechLayer] getName]"
-    }
-  }
-  foreach swire [$net getSWires] {
-    foreach shape [$swire getWires] {
-      if {![$shape isVia]} {
-        expect {[[$shape getTechLayer] getName] ne "TopMetal2"} "supply net [$net getName] uses TopMetal2"
+
+# At placement the grid is the only wiring. Routed wires are held to their layers by sign-off's layout
+# check (top_layer and top_supply_layer).
+if {$::env(CHECKED_STAGE) eq "placed"} {
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia]} {
+          expect {[[$shape getTechLayer] getName] ne "TopMetal2"} "supply net [$net getName] uses TopMetal2"
+        }
       }
     }
   }
@@ -230,6 +236,63 @@ foreach net [$block getNets] {
 # through. A load reached through an odd number of inverters counts as a broken chain.
 proc is_buffer {inst} {
   return [regexp {^sg13g2_(buf_|inv_|dlygate)} [[$inst getMaster] getName]]
+}
+
+proc driver_cell {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Port that clocks a register, through the tree's buffers and inverters, the delay cells that balance
+# the pclk branch, and clock gates.
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set cell [driver_cell $net]
+    if {$cell eq ""} {
+      return ""
+    }
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_*lgcp_* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[is_buffer $cell]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# First stage of a synchronizer: its data comes, through buffers and hold delay cells, from a flop of
+# the other clock or from a tie cell.
+proc first_stage {inst} {
+  set net [[$inst findITerm D] getNet]
+  set cell ""
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set cell [driver_cell $net]
+    if {$cell eq "" || ![is_buffer $cell]} {
+      break
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  if {$net eq "NULL" || $cell eq ""} {
+    return 0
+  }
+  set master [[$cell getMaster] getName]
+  if {[string match sg13g2_tie* $master]} {
+    return 1
+  }
+  return [expr {[string match sg13g2_sdfrbpq_* $master] && [clock_port $cell] ne [clock_port $inst]}]
 }
 
 proc inverts {inst} {
@@ -278,15 +341,15 @@ proc driving_port {net} {
   return ""
 }
 
-proc reaches_port {net name} {
-  if {$name in [lmap bterm [$net getBTerms] {$bterm getName}]} {
+proc reaches_port {net name {inverted 0}} {
+  if {!$inverted && $name in [lmap bterm [$net getBTerms] {$bterm getName}]} {
     return 1
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isOutputSignal] && [is_buffer $inst] && ![inverts $inst]} {
-      set out [[$inst findITerm X] getNet]
-      if {$out ne "NULL" && [reaches_port $out $name]} {
+    if {![$iterm isOutputSignal] && [is_buffer $inst]} {
+      set out [[$inst findITerm [expr {[inverts $inst] ? "Y" : "X"}]] getNet]
+      if {$out ne "NULL" && [reaches_port $out $name [expr {$inverted ^ [inverts $inst]}]]} {
         return 1
       }
     }
@@ -320,6 +383,7 @@ for {set chain 0} {$chain < $scan::chains} {incr chain} {
   set length 0
   set domain ""
   set changes {}
+  set lockup 0
   set last ""
   set ended 0
   for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
@@ -344,19 +408,28 @@ for {set chain 0} {$chain < $scan::chains} {incr chain} {
       set tie [scan::source_cell [[$inst findITerm D] getNet]]
       expect {$tie ne "" && [[$tie getMaster] getName] eq "sg13g2_tielo"} "chain $chain output flop has a live functional input"
       expect {[driving_port [[$inst findITerm SCE] getNet]] eq "scan_en"} "chain $chain output flop is not enabled by scan_en"
-      expect {[scan::clock_root $inst] eq "clk"} "chain $chain output flop is not clocked by clk"
+      expect {[clock_port $inst] eq "clk"} "chain $chain output flop is not clocked by clk"
       dict set chained [$inst getName] $chain
       incr length
       set ended 1
       break
     }
+    # Every change of clock in a chain passes a lockup latch right before the first flop of the new
+    # clock, and no latch stands where the clock stays.
     if {$master eq $scan::lockup_master} {
       lappend changes lockup
+      expect {!$lockup} "chain $chain has two lockup latches in a row at [$inst getName]"
+      set lockup 1
     } else {
-      set root [scan::clock_root $inst]
+      set root [clock_port $inst]
+      expect {$root in {clk pclk}} "flop [$inst getName] is clocked from '$root', not clk or pclk"
       if {$domain ne "" && $root ne $domain} {
         lappend changes "$domain-$root"
+        expect {$lockup} "chain $chain passes from $domain to $root at [$inst getName] without a lockup latch"
+      } else {
+        expect {!$lockup} "chain $chain has a lockup latch before [$inst getName] where the clock stays $root"
       }
+      set lockup 0
       set domain $root
       set last $inst
       incr length
@@ -367,14 +440,14 @@ for {set chain 0} {$chain < $scan::chains} {incr chain} {
     set net [[$inst findITerm Q] getNet]
   }
   expect {$ended} "chain $chain does not reach its scan output"
-  expect {[llength $changes] == 0 || $changes eq {lockup pclk-clk}} "chain $chain changes clock as '$changes'"
-  expect {$last eq "" || ![scan::first_stage $last]} "chain $chain ends on the first stage of a synchronizer"
+  expect {!$lockup} "chain $chain ends on a lockup latch"
+  expect {$last eq "" || ![first_stage $last]} "chain $chain ends on the first stage of a synchronizer"
   lappend lengths $length
   puts "Chain $chain: $length flops, clock changes: [expr {[llength $changes] ? $changes : {none}}]"
 }
 set flops 0
 foreach inst [$block getInsts] {
-  if {[regexp {^sg13g2_(df|sdf|dl)} [[$inst getMaster] getName]] && [[$inst getMaster] getName] ne $scan::lockup_master} {
+  if {[regexp {^sg13g2_(df|sdf|dl[hl])} [[$inst getMaster] getName]] && [[$inst getMaster] getName] ne $scan::lockup_master} {
     incr flops
     expect {[dict exists $chained [$inst getName]]} "register [$inst getName] is in no chain"
   }
