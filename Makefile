@@ -22,13 +22,16 @@ REPORTS = $(BUILD)/reports
 # make runs with GRADE set to the fourth patch's name. Release 2.0, the wide-line derivative, is laid out
 # from synthesis in an outline of its own, in a copy that carries the four patches and a fifth, with GRADE
 # set to the fifth patch's name. Release 2.1 is release 2.0 laid out again in a smaller outline, in a copy
-# that carries the five patches and a sixth, with GRADE set to the sixth patch's name.
+# that carries the five patches and a sixth, with GRADE set to the sixth patch's name. Releases 1.5 and 2.2
+# are a metal-only ECO on the routed databases of releases 1.4 and 2.1, in copies that carry those releases'
+# patches and one more each; their make runs with GRADE set to the part's patch and ECO to the third ECO's.
 ECO_NAME = eco1
 ECO2_NAME = eco2
 GRADE_NAME = 130
 LP_NAME = 130lp
 WIDE_NAME = wide
 COMPACT_NAME = wide_compact
+ECO3_NAME = eco3
 ifeq ($(ECO),)
 RTL_COMMIT := $(shell git log -1 --format=%H -- rtl/ 2>/dev/null | cut -c1-7)
 ECO_COMMIT := $(shell git log -1 --format=%H -- eco/$(DESIGN)_$(ECO_NAME).patch 2>/dev/null | cut -c1-7)
@@ -37,6 +40,8 @@ GRADE_COMMIT := $(shell git log -1 --format=%H -- eco/$(DESIGN)_$(GRADE_NAME).pa
 LP_COMMIT := $(shell git log -1 --format=%H -- eco/$(DESIGN)_$(LP_NAME).patch 2>/dev/null | cut -c1-7)
 WIDE_COMMIT := $(shell git log -1 --format=%H -- eco/$(DESIGN)_$(WIDE_NAME).patch 2>/dev/null | cut -c1-7)
 COMPACT_COMMIT := $(shell git log -1 --format=%H -- eco/$(DESIGN)_$(COMPACT_NAME).patch 2>/dev/null | cut -c1-7)
+LP_ECO3_COMMIT := $(shell git log -1 --format=%H -- eco/$(DESIGN)_$(LP_NAME)_$(ECO3_NAME).patch 2>/dev/null | cut -c1-7)
+COMPACT_ECO3_COMMIT := $(shell git log -1 --format=%H -- eco/$(DESIGN)_$(COMPACT_NAME)_$(ECO3_NAME).patch 2>/dev/null | cut -c1-7)
 FLOW_VARIANT = base
 ifeq ($(GRADE),)
 RELEASE = 1.0
@@ -64,6 +69,20 @@ VIEW_TAG = $(DESIGN)_$(RELEASE)_$(RTL_COMMIT)_$(ECO_NAME)_$(ECO_COMMIT)_$(ECO2_N
 VIEW_SOURCE = $(RTL_COMMIT) with patch $(ECO_NAME) of commit $(ECO_COMMIT), patch $(ECO2_NAME) of commit $(ECO2_COMMIT), \
 	patch $(GRADE_NAME) of commit $(GRADE_COMMIT), patch $(LP_NAME) of commit $(LP_COMMIT) and patch $(GRADE) of commit $(WIDE_COMMIT)
 endif
+else ifeq ($(ECO),$(ECO3_NAME))
+FLOW_VARIANT = $(ECO)
+ifeq ($(GRADE),$(LP_NAME))
+RELEASE = 1.5
+VIEW_TAG = $(DESIGN)_$(RELEASE)_$(RTL_COMMIT)_$(ECO_NAME)_$(ECO_COMMIT)_$(ECO2_NAME)_$(ECO2_COMMIT)_$(GRADE_NAME)_$(GRADE_COMMIT)_$(GRADE)_$(LP_COMMIT)_$(ECO)_$(LP_ECO3_COMMIT)
+VIEW_SOURCE = $(RTL_COMMIT) with patch $(ECO_NAME) of commit $(ECO_COMMIT), patch $(ECO2_NAME) of commit $(ECO2_COMMIT), \
+	patch $(GRADE_NAME) of commit $(GRADE_COMMIT), patch $(GRADE) of commit $(LP_COMMIT) and patch $(GRADE)_$(ECO) of commit $(LP_ECO3_COMMIT)
+else
+RELEASE = 2.2
+VIEW_TAG = $(DESIGN)_$(RELEASE)_$(RTL_COMMIT)_$(ECO_NAME)_$(ECO_COMMIT)_$(ECO2_NAME)_$(ECO2_COMMIT)_$(GRADE_NAME)_$(GRADE_COMMIT)_$(LP_NAME)_$(LP_COMMIT)_$(WIDE_NAME)_$(WIDE_COMMIT)_$(GRADE)_$(COMPACT_COMMIT)_$(ECO)_$(COMPACT_ECO3_COMMIT)
+VIEW_SOURCE = $(RTL_COMMIT) with patch $(ECO_NAME) of commit $(ECO_COMMIT), patch $(ECO2_NAME) of commit $(ECO2_COMMIT), \
+	patch $(GRADE_NAME) of commit $(GRADE_COMMIT), patch $(LP_NAME) of commit $(LP_COMMIT), patch $(WIDE_NAME) of commit $(WIDE_COMMIT), \
+	patch $(GRADE) of commit $(COMPACT_COMMIT) and patch $(GRADE)_$(ECO) of commit $(COMPACT_ECO3_COMMIT)
+endif
 else ifeq ($(ECO),$(ECO_NAME))
 RELEASE = 1.1
 VIEW_TAG = $(DESIGN)_$(RELEASE)_$(RTL_COMMIT)_$(ECO)_$(ECO_COMMIT)
@@ -75,6 +94,8 @@ VIEW_TAG = $(DESIGN)_$(RELEASE)_$(RTL_COMMIT)_$(ECO_NAME)_$(ECO_COMMIT)_$(ECO)_$
 FLOW_VARIANT = $(ECO)
 VIEW_SOURCE = $(RTL_COMMIT) with patch $(ECO_NAME) of commit $(ECO_COMMIT) and patch $(ECO) of commit $(ECO2_COMMIT)
 endif
+# Each level has its own sign-off configuration, signoff/LEVEL.toml.
+LEVEL = $(DESIGN)$(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO))
 SYNTH_RESULTS = $(BUILD)/results/ihp-sg13g2/$(DESIGN)/base
 RESULTS = $(BUILD)/results/ihp-sg13g2/$(DESIGN)/$(FLOW_VARIANT)
 LOGS = $(BUILD)/logs/ihp-sg13g2/$(DESIGN)/$(FLOW_VARIANT)
@@ -117,8 +138,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) FLOW_VARIANT=$(FLOW_VARIANT) \
 	-o $(abspath $(NETLIST)) -o $(abspath $(SYNTH_RESULTS)/1_2_yosys.sdc)
 
-.PHONY: synth floorplan place cts groute route gds views review signoff equivalence early check-floorplan power-sources picture \
-	ci-flow clean
+.PHONY: synth floorplan place cts groute route gds views review signoff equivalence early early-netlist check-floorplan \
+	check-floorplan-bad-input check-routed-floorplan power-sources picture ci-flow clean
 
 # CONTENT STAMPS
 # A stage is redone when the content of its inputs changes, not their dates. Each stamp is rewritten
@@ -313,26 +334,37 @@ $(FINAL_GDS): $(ECO_FILLED)
 	cp $(RESULTS)/6_final.gds $(FINAL_GDS)
 else
 # METAL-ONLY ECO STAGE
-# The plan maps the new registers and gates onto spare cells of release 1.1's database, and the stage
-# rewires them, routes the touched nets and times their paths. It fails if any cell is added, removed,
-# resized or moved.
+# The plan rewires cells of the start database, and the stage routes the touched nets and times their
+# paths. It fails if any cell is added, removed, resized or moved. Release 1.2 maps the new registers and
+# gates onto spare cells of release 1.1's database. Releases 1.5 and 2.2 tie the resets of the registers
+# that the new netlist leaves without one to spare high ties of the database of release 1.4 or 2.1.
 ECO_FILLED = $(RESULTS)/6_1_fill.odb
 START_DB = $(BUILD)/start
-$(eval $(call content_stamp,eco2,flow/eco_metal.tcl flow/spare_plan.py flow/test_modes.tcl tools/eco_route.tcl \
+ifeq ($(ECO),$(ECO3_NAME))
+METAL_PLAN_SCRIPT = flow/reset_tie_plan.py
+METAL_EDITS = $(RESULTS)/reset_edits.tcl
+METAL_PLAN = python3 $(METAL_PLAN_SCRIPT) --def $(START_DEF) --netlist $(NETLIST) --edits $(METAL_EDITS) \
+	--report $(REPORTS)/reset_tie_plan.txt
+else
+METAL_PLAN_SCRIPT = flow/spare_plan.py
+METAL_EDITS = $(RESULTS)/spare_edits.tcl
+METAL_PLAN = python3 $(METAL_PLAN_SCRIPT) $(START_DEF) --edits $(METAL_EDITS) --report $(REPORTS)/spare_plan.txt \
+	> /dev/null || { cat $(REPORTS)/spare_plan.txt; exit 1; }
+endif
+$(eval $(call content_stamp,$(ECO),flow/eco_metal.tcl $(METAL_PLAN_SCRIPT) flow/test_modes.tcl tools/eco_route.tcl \
 	constraints/flow.sdc $(TEST_MODE_SDC)))
 
-$(ECO_FILLED): $(NETLIST) $(SUMS)/eco2.sum
-	@test -n "$(START_ODB)" || { echo "eco: START_ODB names no routed database of release 1.1"; exit 1; }
+$(ECO_FILLED): $(NETLIST) $(SUMS)/$(ECO).sum
+	@test -n "$(START_ODB)" || { echo "eco: START_ODB names no routed database to start from"; exit 1; }
 	rm -rf $(RESULTS) $(START_DB) && mkdir -p $(RESULTS) $(LOGS) $(REPORTS) $(START_DB)
 	cp $(START_DEF) $(START_DB)/$(DESIGN).def
 	cp $(START_SDC) $(RESULTS)/6_1_fill.sdc
-	python3 flow/spare_plan.py $(START_DEF) --edits $(RESULTS)/spare_edits.tcl --report $(REPORTS)/spare_plan.txt \
-	  > /dev/null || { cat $(REPORTS)/spare_plan.txt; exit 1; }
-	START_ODB=$(START_ODB) ECO_EDITS=$(RESULTS)/spare_edits.tcl ECO_ODB=$@ \
+	$(METAL_PLAN)
+	START_ODB=$(START_ODB) ECO_EDITS=$(METAL_EDITS) ECO_ODB=$@ \
 	SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" FLOW_TIMING_SDC=constraints/flow.sdc \
 	TEST_MODE_SDC_FILES="$(TEST_MODE_SDC)" NUM_CORES=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(PNR) flow/eco_metal.tcl > $(LOGS)/6_0_eco.log 2>&1 || { grep "^ECO2" $(LOGS)/6_0_eco.log; tail -5 $(LOGS)/6_0_eco.log; rm -f $@; exit 1; }
-	grep "^ECO2 \(start\|pins\|cells\|touched\|routed\|chains\)" $(LOGS)/6_0_eco.log
+	$(PNR) flow/eco_metal.tcl > $(LOGS)/6_0_eco.log 2>&1 || { grep "^METAL" $(LOGS)/6_0_eco.log; tail -5 $(LOGS)/6_0_eco.log; rm -f $@; exit 1; }
+	grep "^METAL \(start\|pins\|cells\|touched\|routed\|chains\)" $(LOGS)/6_0_eco.log
 
 $(FINAL_GDS): $(ECO_FILLED)
 	rm -f $(RESULTS)/6_final.* $(RESULTS)/6_1_merged.gds
@@ -443,7 +475,7 @@ committed-views: $(VIEWS)/fdms.v
 # instance in a small top, with each mode's port budgets as the top would set them. Its port slacks are
 # compared with those of the last sign-off run. A run empties its folder, so point SIGNOFF_REFERENCE at a
 # copy to compare the views with an earlier one.
-SIGNOFF_REFERENCE = build/signoff/$(DESIGN)$(if $(ECO),_$(ECO))$(if $(GRADE),_$(GRADE))
+SIGNOFF_REFERENCE = build/signoff/$(LEVEL)
 READ_BACK = $(BUILD)/read_back
 READ_BACK_CORNERS = slow:$(firstword $(SLOW_LIBS)):slow_1p08V_125C typ:$(firstword $(TYP_LIBS)):typ_1p20V_25C \
 	fast:$(firstword $(FAST_LIBS)):fast_1p32V_m40C
@@ -514,10 +546,10 @@ review: $(VIEWS)/fdms.v flow/review.tcl
 # where the sign-off command fails, and either failure fails the target. The power check writes its report
 # into the views, so the manifest follows the checks, and the views are read back against this run's port
 # slacks.
-# The layouts are built first, one after the other: the ECOs of releases 1.1 and 1.2 edit the routed
-# database before each, and the grades take their pins from the release before. Each level's sign-off,
-# own checks, manifest and read-back then run in its own copy and folder, in four lanes side by side
-# with four, four, four and three threads, and release 2.1's release run follows them.
+# The layouts are built first, one after the other: the ECOs of releases 1.1, 1.2, 1.5 and 2.2 edit the
+# routed database before each, and the grades take their pins from the release before. Each level's
+# sign-off, own checks, manifest and read-back then run in its own copy and folder, in four lanes side by
+# side with four, four, four and three threads, and the release runs of 2.1 and 2.2 follow them.
 # VIEWS_BUILT keeps the lanes from building copies or views again, which two lanes would otherwise do
 # in one folder.
 LANE_THREADS = 4
@@ -530,7 +562,7 @@ LAST_LANE_MAKE = $(MAKE) --no-print-directory THREADS=$(LAST_LANE_THREADS) COMPA
 signoff:
 	@test -n "$$HOME" && test -d "$$HOME" && test -w "$$HOME" || { echo "signoff: HOME must name a writable folder, since the LVS extractor that sign-off runs crashed without one"; exit 1; }
 	$(MAKE) clean
-	$(MAKE) gds views eco-views eco2-views grade-views lp-views wide-views compact-views
+	$(MAKE) gds views eco-views eco2-views grade-views lp-views wide-views compact-views lp-eco3-views compact-eco3-views
 	status=0; \
 	$(LANE_MAKE) signoff-lane-1 > build/signoff_lane_1.log 2>&1 & one=$$!; \
 	$(LANE_MAKE) signoff-lane-2 > build/signoff_lane_2.log 2>&1 & two=$$!; \
@@ -539,37 +571,41 @@ signoff:
 	wait $$one || status=1; wait $$two || status=1; wait $$three || status=1; wait $$four || status=1; \
 	grep -H -E "^SIGNOFF |^make.*Error|^read-back:" build/signoff_lane_*.log; \
 	$(MAKE) --no-print-directory compact-release > build/signoff_release_2_1.log 2>&1 || status=1; \
-	grep -H -E "^SIGNOFF |^make.*Error" build/signoff_release_2_1.log; \
+	$(MAKE) --no-print-directory compact-eco3-release > build/signoff_release_2_2.log 2>&1 || status=1; \
+	grep -H -E "^SIGNOFF |^make.*Error" build/signoff_release_2_1.log build/signoff_release_2_2.log; \
 	exit $$status
 
-# Release 1.4 with its release run, then release 1.0.
+# Releases 1.4 and 1.5 with their release runs.
 signoff-lane-1:
 	status=0; \
 	$(MAKE) lp-signoff || status=1; \
 	$(MAKE) lp-release || status=1; \
-	$(MAKE) base-signoff || status=1; \
+	$(MAKE) lp-eco3-signoff || status=1; \
+	$(MAKE) lp-eco3-release || status=1; \
 	exit $$status
 
-# Release 1.3 with its release run.
+# Release 1.3 with its release run, then release 1.0.
 signoff-lane-2:
 	status=0; \
 	$(MAKE) grade-signoff || status=1; \
 	$(MAKE) grade-release || status=1; \
+	$(MAKE) base-signoff || status=1; \
 	exit $$status
 
-# Release 2.0 with its release run, then release 1.2.
+# Release 2.0 with its release run, then releases 1.2 and 1.1.
 signoff-lane-3:
 	status=0; \
 	$(MAKE) wide-signoff || status=1; \
 	$(MAKE) wide-release || status=1; \
 	$(MAKE) eco2-signoff || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
-# Release 2.1, then release 1.1. Release 2.1's release run ends make signoff, once every lane is done.
+# Releases 2.1 and 2.2. Their release runs end make signoff, once every lane is done.
 signoff-lane-4:
 	status=0; \
 	$(MAKE) compact-signoff || status=1; \
-	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) compact-eco3-signoff || status=1; \
 	exit $$status
 
 base-signoff: $(if $(VIEWS_BUILT),,views)
@@ -1039,6 +1075,137 @@ compact-picture: compact-gds
 compact-function: compact-copy
 	cd $(COMPACT_COPY) && signoff run $(COMPACT_SIGNOFF) --only $(GRADE_FUNCTION) --out build/signoff_function
 
+# RELEASES 1.5 AND 2.2
+# The third ECO's patch gives the APB side's synchronizers of the core's levels no reset and adds a test of
+# the first access after presetn to the bench. One patch applies after release 1.4's patches and another
+# after release 2.1's, each to a copy of its own, whose make ties the synchronizers' resets in the routed
+# database of its part. The patches may change the RTL and the bench, and nothing else.
+ECO3_ALLOWED = rtl/ tb/
+ECO3_SCOPE = $(foreach path,$(ECO3_ALLOWED),--allowed $(path))
+
+.PHONY: eco3-scope eco3-scope-bad-input eco3-plan-bad-input
+
+eco3-scope:
+	python3 flow/patch_scope.py $(LP_ECO3_PATCH) $(ECO3_SCOPE)
+	python3 flow/patch_scope.py $(COMPACT_ECO3_PATCH) $(ECO3_SCOPE)
+
+# A patch that edits the model, and one that edits a released patch, must each fail the scope check (exit 1).
+eco3-scope-bad-input:
+	status=0; \
+	for input in model released; do \
+	  python3 flow/patch_scope.py tests/cases/checks/compact_$$input.patch $(ECO3_SCOPE); \
+	  test $$? -eq 1 || { echo "eco3 scope: compact_$$input.patch was not rejected"; status=1; }; \
+	done; \
+	exit $$status
+
+# The plan must find nothing to tie in release 1.4's own netlist (exit 1). It reads release 1.4's layout,
+# which make signoff builds first.
+eco3-plan-bad-input:
+	@test -f $(LP_COPY)/$(FINAL_DEF) && test -f $(LP_COPY)/$(NETLIST) || { echo "eco3: release 1.4 is not built"; exit 2; }
+	python3 flow/reset_tie_plan.py --def $(LP_COPY)/$(FINAL_DEF) --netlist $(LP_COPY)/$(NETLIST) \
+	  --edits $(BUILD)/eco3_bad_edits.tcl --report $(BUILD)/eco3_bad_plan.txt; test $$? -eq 1
+
+# Release 1.5, on release 1.4's routed database.
+LP_ECO3_COPY = build/$(DESIGN)_$(LP_NAME)_$(ECO3_NAME)
+LP_ECO3_PATCH = eco/$(DESIGN)_$(LP_NAME)_$(ECO3_NAME).patch
+LP_RESULTS = $(LP_COPY)/$(BUILD)/results/ihp-sg13g2/$(DESIGN)/base
+LP_ECO3_MAKE = $(MAKE) --no-print-directory -C $(LP_ECO3_COPY) GRADE=$(LP_NAME) ECO=$(ECO3_NAME) RTL_COMMIT=$(RTL_COMMIT) \
+	ECO_COMMIT=$(ECO_COMMIT) ECO2_COMMIT=$(ECO2_COMMIT) GRADE_COMMIT=$(GRADE_COMMIT) LP_COMMIT=$(LP_COMMIT) \
+	LP_ECO3_COMMIT=$(LP_ECO3_COMMIT) SHIFT_LIBERTY=1 THREADS=$(THREADS) PLAN_DIR=$(abspath $(LP_COPY)/$(PLAN)) \
+	START_ODB=$(abspath $(LP_RESULTS)/6_final.odb) START_DEF=$(abspath $(LP_COPY)/$(FINAL_DEF)) \
+	START_SDC=$(abspath $(LP_RESULTS)/6_final.sdc)
+LP_ECO3_SIGNOFF = signoff/$(DESIGN)_$(LP_NAME)_$(ECO3_NAME).toml
+
+.PHONY: lp-eco3-copy lp-eco3-gds lp-eco3-views lp-eco3-signoff lp-eco3-release lp-eco3-function lp-eco3-committed-views
+
+lp-eco3-copy: eco3-scope
+	@test -n "$(LP_ECO3_COMMIT)" || { echo "eco3: no commit has changed $(LP_ECO3_PATCH)"; exit 1; }
+	rm -rf $(LP_ECO3_COPY).new && mkdir -p $(LP_ECO3_COPY).new $(LP_ECO3_COPY)/build
+	git ls-files -z --cached --others --exclude-standard | xargs -0 cp --parents -t $(LP_ECO3_COPY).new
+	for patch in $(ECO_PATCH) $(ECO2_PATCH) $(GRADE_PATCH) $(LP_PATCH) $(LP_ECO3_PATCH); do \
+	  patch -p1 -s --fuzz=0 -d $(LP_ECO3_COPY).new < $$patch || exit 1; \
+	done
+	rsync -rlc --delete --exclude /build $(LP_ECO3_COPY).new/ $(LP_ECO3_COPY)/
+	rm -rf $(LP_ECO3_COPY).new
+
+lp-eco3-gds: lp-gds lp-eco3-copy
+	$(LP_ECO3_MAKE) gds
+
+lp-eco3-views: lp-gds lp-eco3-copy
+	@git diff --quiet HEAD -- rtl/ eco/ || { echo "views: rtl/ or eco/ differs from its commit"; exit 1; }
+	$(LP_ECO3_MAKE) views
+
+lp-eco3-signoff: $(if $(VIEWS_BUILT),,lp-eco3-views)
+	status=0; \
+	cd $(LP_ECO3_COPY) && signoff run $(LP_ECO3_SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	cd $(CURDIR); \
+	$(LP_ECO3_MAKE) -k checks check-bad-inputs || status=1; \
+	$(MAKE) --no-print-directory eco3-plan-bad-input || status=1; \
+	$(LP_ECO3_MAKE) manifest views-read-back || status=1; \
+	exit $$status
+
+lp-eco3-release:
+	cd $(LP_ECO3_COPY) && signoff run $(LP_ECO3_SIGNOFF) -j $(THREADS) --release --out build/signoff_release
+
+lp-eco3-committed-views: lp-eco3-views
+	$(LP_ECO3_MAKE) committed-views
+	rm -f views/$(DESIGN)_1.5_*
+	cp $(LP_ECO3_COPY)/views/$(DESIGN)_1.5_* views/
+
+lp-eco3-function: lp-eco3-copy
+	cd $(LP_ECO3_COPY) && signoff run $(LP_ECO3_SIGNOFF) --only $(GRADE_FUNCTION) --out build/signoff_function
+
+# Release 2.2, on release 2.1's routed database.
+COMPACT_ECO3_COPY = build/$(DESIGN)_$(COMPACT_NAME)_$(ECO3_NAME)
+COMPACT_ECO3_PATCH = eco/$(DESIGN)_$(COMPACT_NAME)_$(ECO3_NAME).patch
+COMPACT_RESULTS = $(COMPACT_COPY)/$(BUILD)/results/ihp-sg13g2/$(DESIGN)/base
+COMPACT_ECO3_MAKE = $(MAKE) --no-print-directory -C $(COMPACT_ECO3_COPY) GRADE=$(COMPACT_NAME) ECO=$(ECO3_NAME) \
+	RTL_COMMIT=$(RTL_COMMIT) ECO_COMMIT=$(ECO_COMMIT) ECO2_COMMIT=$(ECO2_COMMIT) GRADE_COMMIT=$(GRADE_COMMIT) \
+	LP_COMMIT=$(LP_COMMIT) WIDE_COMMIT=$(WIDE_COMMIT) COMPACT_COMMIT=$(COMPACT_COMMIT) \
+	COMPACT_ECO3_COMMIT=$(COMPACT_ECO3_COMMIT) SHIFT_LIBERTY=1 THREADS=$(COMPACT_THREADS) PLAN_DIR=$(abspath $(COMPACT_COPY)/$(PLAN)) \
+	START_ODB=$(abspath $(COMPACT_RESULTS)/6_final.odb) START_DEF=$(abspath $(COMPACT_COPY)/$(FINAL_DEF)) \
+	START_SDC=$(abspath $(COMPACT_RESULTS)/6_final.sdc)
+COMPACT_ECO3_SIGNOFF = signoff/$(DESIGN)_$(COMPACT_NAME)_$(ECO3_NAME).toml
+
+.PHONY: compact-eco3-copy compact-eco3-gds compact-eco3-views compact-eco3-signoff compact-eco3-release \
+	compact-eco3-function compact-eco3-committed-views
+
+compact-eco3-copy: eco3-scope
+	@test -n "$(COMPACT_ECO3_COMMIT)" || { echo "eco3: no commit has changed $(COMPACT_ECO3_PATCH)"; exit 1; }
+	rm -rf $(COMPACT_ECO3_COPY).new && mkdir -p $(COMPACT_ECO3_COPY).new $(COMPACT_ECO3_COPY)/build
+	git ls-files -z --cached --others --exclude-standard | xargs -0 cp --parents -t $(COMPACT_ECO3_COPY).new
+	for patch in $(COMPACT_RELEASED) $(COMPACT_PATCH) $(COMPACT_ECO3_PATCH); do \
+	  patch -p1 -s --fuzz=0 -d $(COMPACT_ECO3_COPY).new < $$patch || exit 1; \
+	done
+	rsync -rlc --delete --exclude /build $(COMPACT_ECO3_COPY).new/ $(COMPACT_ECO3_COPY)/
+	rm -rf $(COMPACT_ECO3_COPY).new
+
+compact-eco3-gds: compact-gds compact-eco3-copy
+	$(COMPACT_ECO3_MAKE) gds
+
+compact-eco3-views: compact-gds compact-eco3-copy
+	@git diff --quiet HEAD -- rtl/ eco/ || { echo "views: rtl/ or eco/ differs from its commit"; exit 1; }
+	$(COMPACT_ECO3_MAKE) views
+
+compact-eco3-signoff: $(if $(VIEWS_BUILT),,compact-eco3-views)
+	status=0; \
+	cd $(COMPACT_ECO3_COPY) && signoff run $(COMPACT_ECO3_SIGNOFF) -j $(COMPACT_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	cd $(CURDIR); \
+	$(COMPACT_ECO3_MAKE) -k checks check-bad-inputs || status=1; \
+	$(COMPACT_ECO3_MAKE) manifest views-read-back || status=1; \
+	exit $$status
+
+compact-eco3-release:
+	cd $(COMPACT_ECO3_COPY) && signoff run $(COMPACT_ECO3_SIGNOFF) -j $(COMPACT_THREADS) --release --out build/signoff_release
+
+compact-eco3-committed-views: compact-eco3-views
+	$(COMPACT_ECO3_MAKE) committed-views
+	rm -f views/$(DESIGN)_2.2_*
+	cp $(COMPACT_ECO3_COPY)/views/$(DESIGN)_2.2_* views/
+
+compact-eco3-function: compact-eco3-copy
+	cd $(COMPACT_ECO3_COPY) && signoff run $(COMPACT_ECO3_SIGNOFF) --only $(GRADE_FUNCTION) --out build/signoff_function
+
 # STANDARD-CELL AREA BY CLASS
 # The routed layout's cells by class beside another routed DEF (AREA_BEFORE, for example release 2.0's).
 AREA_BEFORE =
@@ -1050,19 +1217,43 @@ area-breakdown: $(FINAL_GDS)
 	  $(if $(AREA_BEFORE),--before $(AREA_BEFORE))
 
 # CHECKS OF THE PLACED DESIGN
+FLOORPLAN_CHECK_ENV = LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" FLOW_CONFIG=flow/config.mk FLOW_LAYERS=flow/layers.tcl \
+	FLOW_PLAN=$(PLAN_DIR)/plan.json UTILIZATION_TARGET=$(UTILIZATION_TARGET) UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE)
+
 check-floorplan: $(PLACED_DEF) flow/check_floorplan.tcl
-	LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" CHECKED_DEF=$(PLACED_DEF) CHECKED_STAGE=placed \
-	FLOW_CONFIG=flow/config.mk FLOW_LAYERS=flow/layers.tcl \
+	$(FLOORPLAN_CHECK_ENV) CHECKED_DEF=$(PLACED_DEF) CHECKED_STAGE=placed \
 	openroad -exit -no_init -no_splash flow/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
 	status=$$?; grep -E "^(FAIL|Utilization|Chain|[0-9]+ checks)" $(LOGS)/check_floorplan.log; exit $$status
+
+# $(call floorplan_bad_input,DEF,STAGE,OUT) flips a memory of the DEF, which the check must report (exit 1).
+floorplan_bad_input = python3 tests/cases/checks/break_floorplan.py $(1) $(3).def \
+	&& { $(FLOORPLAN_CHECK_ENV) CHECKED_DEF=$(3).def CHECKED_STAGE=$(2) \
+	  openroad -exit -no_init -no_splash flow/check_floorplan.tcl > $(3).log 2>&1; \
+	  test $$? -eq 1 && grep "^FAIL .* is placed" $(3).log; }
+
+check-floorplan-bad-input: $(PLACED_DEF) flow/check_floorplan.tcl
+	mkdir -p $(CHECKS)/bad
+	$(call floorplan_bad_input,$(PLACED_DEF),placed,$(CHECKS)/bad/placed_floorplan)
+
+# The routed layout of every level is held to the same floorplan and scan targets, where CI places only
+# releases 1.0 and 2.0.
+check-routed-floorplan:
+	mkdir -p $(CHECKS)
+	$(FLOORPLAN_CHECK_ENV) CHECKED_DEF=$(CHECK_DEF) CHECKED_STAGE=routed \
+	openroad -exit -no_init -no_splash flow/check_floorplan.tcl > $(CHECKS)/check_floorplan.log 2>&1; \
+	status=$$?; grep -E "^(FAIL|Utilization|Chain|[0-9]+ checks)" $(CHECKS)/check_floorplan.log; exit $$status
 
 equivalence: $(PLACED_DEF)
 	$(call prove_equivalence,$(BUILD)/equivalence,$(PLACED_NETLIST),$(STAGES))
 
 early: $(PLACED_DEF)
-	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(BUILD)/signoff_early
+	signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
-ci-flow: place check-floorplan equivalence early
+# A level that CI does not place is held to its constraints on its synthesized netlist, without taps.
+early-netlist: $(NETLIST)
+	signoff run signoff/$(LEVEL).toml --early $(NETLIST) --out $(BUILD)/signoff_early_netlist
+
+ci-flow: place check-floorplan check-floorplan-bad-input equivalence early
 
 # FEED POINTS FOR STATIC DROP
 power-sources: $(PLACED_DEF) flow/power_sources.py
@@ -1103,7 +1294,8 @@ $(BUILD)/routed.png: $(FINAL_GDS) flow/picture.tcl
 	openroad -exit -no_init -no_splash flow/picture.tcl > $(LOGS)/picture_routed.log 2>&1
 
 clean:
-	rm -rf $(BUILD) $(ECO_COPY) $(ECO2_COPY) $(GRADE_COPY) $(LP_COPY) $(WIDE_COPY) $(COMPACT_COPY)
+	rm -rf $(BUILD) $(ECO_COPY) $(ECO2_COPY) $(GRADE_COPY) $(LP_COPY) $(WIDE_COPY) $(COMPACT_COPY) $(LP_ECO3_COPY) \
+	  $(COMPACT_ECO3_COPY)
 
 # CONTINUOUS INTEGRATION
 # The README's test command.
@@ -1112,8 +1304,27 @@ GRADE_FUNCTION = design,bench,coverage,mutants
 
 .PHONY: ci model-test function
 ci: model-test function ci-flow eco-function eco2-function grade-scope grade-scope-bad-input grade-function \
-	lp-scope lp-scope-bad-input lp-function wide-scope wide-scope-bad-input wide-function \
-	compact-scope compact-scope-bad-input compact-function
+	lp-scope lp-scope-bad-input lp-function wide-scope wide-scope-bad-input wide-function wide-ci-flow \
+	compact-scope compact-scope-bad-input compact-function eco3-scope eco3-scope-bad-input lp-eco3-function \
+	compact-eco3-function early-netlists
+
+# CI places releases 1.0 and 2.0, which start from synthesis alone, and checks their floorplans, scan chains,
+# equivalence and constraints. The other levels start from another release's routed layout: their
+# constraints are held to their synthesized netlists here, and their floorplans and chains to their routed
+# layouts in make signoff (check-routed-floorplan).
+.PHONY: wide-ci-flow early-netlists
+
+wide-ci-flow: wide-copy
+	$(WIDE_MAKE) ci-flow
+
+early-netlists: eco-copy eco2-copy grade-copy lp-copy compact-copy lp-eco3-copy compact-eco3-copy
+	$(ECO_MAKE) early-netlist
+	$(ECO2_MAKE) early-netlist
+	$(GRADE_MAKE) early-netlist
+	$(LP_MAKE) early-netlist
+	$(COMPACT_MAKE) early-netlist
+	$(LP_ECO3_MAKE) early-netlist
+	$(COMPACT_ECO3_MAKE) early-netlist
 
 model-test:
 	python3 -m unittest discover -s model
@@ -1131,14 +1342,15 @@ CHECK_SPEF = $(FINAL_SPEF)
 LIBERTY_ARGS = $(foreach f,$(SLOW_LIBS),--liberty $(f))
 LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
-.PHONY: checks check-clock-gating check-reset-x check-scan check-utilization check-topmetal2 check-power \
-	check-bad-inputs check-unloaded-outputs check-spares
+.PHONY: checks check-clock-gating check-reset-x check-scan check-utilization check-topmetal2 check-power check-routed-floorplan \
+	check-bad-inputs check-unloaded-outputs check-spares check-floorplan-bad-input
 
 # From release 1.3 on, no cell but a spare may drive nothing. Releases 1.1 and 1.2 keep the 18 tie cells
 # that the router's repair of release 1.1 left without a load, so the check joins the grade's list only.
 GRADE_CHECKS = $(if $(GRADE),check-unloaded-outputs check-spares)
 
-checks: check-clock-gating check-reset-x check-scan check-utilization check-topmetal2 check-power $(GRADE_CHECKS)
+checks: check-clock-gating check-reset-x check-scan check-utilization check-topmetal2 check-power check-routed-floorplan \
+	$(GRADE_CHECKS)
 
 check-clock-gating:
 	python3 checks/clock_gating.py $(CHECK_NETLIST) $(LIBERTY_ARGS)
@@ -1205,9 +1417,9 @@ measure_option_power = $(call dump_activity,$(CHECK_NETLIST),workload +option=$(
 	status=$$?; rm -f $(CHECKS)/power/$(1).vcd; exit $$status
 
 # From release 1.2 on, the workload also runs with each option bit set alone.
-OPTION_POWER = $(filter 1.2 1.3 1.4 2.0 2.1,$(RELEASE))
+OPTION_POWER = $(filter 1.2 1.3 1.4 1.5 2.0 2.1 2.2,$(RELEASE))
 
-# Release 1.4 idles at no more than release 1.3's 8.06 mW of standard-cell power (make check-power there).
+# Releases 1.4 and 1.5 idle at no more than release 1.3's 8.06 mW of standard-cell power (make check-power there).
 IDLE_POWER_BOUND = $(if $(filter $(LP_NAME),$(GRADE)),8.06)
 
 check-power:
@@ -1244,6 +1456,7 @@ check-bad-inputs:
 	  $(foreach f,$(TECH_LEF) $(CELL_LEFS),--lef $(f)); test $$? -eq 1
 	python3 checks/utilization.py tests/cases/checks/crowded_core.def \
 	  $(foreach f,$(TECH_LEF) $(CELL_LEFS),--lef $(f)); test $$? -eq 1
+	$(call floorplan_bad_input,$(CHECK_DEF),routed,$(CHECKS)/bad/routed_floorplan)
 	$(PYTHON_EXE) tests/cases/checks/add_topmetal2.py $(SRAM_DIR)/gds/$(word 1,$(MACRO_MASTERS)).gds \
 	  $(CHECKS)/bad/topmetal2.gds
 	$(PYTHON_EXE) checks/topmetal2.py --layer-map $(LAYER_MAP) tests/cases/checks/topmetal2_strap.def \

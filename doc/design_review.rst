@@ -320,11 +320,11 @@ Cases found later
        three, and the stage's timing of touched paths left out the rewired chain links.
      - minor
      - The plan describes the chain and its longest path. The stage now times the chain links' pins too.
-     - ``ECO2 timing`` lines of the stage's log; sign-off's slack check in shift mode.
+     - ``METAL timing`` lines of the stage's log; sign-off's slack check in shift mode.
    * - 37
      - At 7.69 ns the bound of 6 ``pclk`` + 2 ``clk`` cycles after a minimum ``rst_n`` pulse is 135.4 ns,
-       past the 16th ``clk`` cycle (123.0 ns), so the promise that every frame start from the 16th cycle on
-       is accepted no longer follows. The section's other figures in nanoseconds were those of 8.70 ns.
+       past 16 ``clk`` periods (123.0 ns), so the promise that every frame start sampled 16 periods after the
+       release is accepted no longer follows. The section's other figures in nanoseconds were those of 8.70 ns.
      - moderate
      - The grade's section gives its reset figures: frame starts accepted when sampled 18 ``clk`` periods
        (138.4 ns) or more after the release, minimum ``rst_n`` 30.76 ns, and 140 ns for software that must

@@ -2005,3 +2005,79 @@ Placing the pins in release 2.0's order spread the RGB outputs and the BIST pins
 took 0.44 mW off the first layout's 113.69 mW. Seventeen other attempts each recovered less than the rest
 of the miss with timing and the electrical rules met (run 78). The power bound is therefore listed as
 open.
+
+Releases 1.5 and 2.2: APB side's view of the core after ``presetn``
+--------------------------------------------------------------------
+
+The APB register file brings two levels of the core into the ``pclk`` domain, the configuration
+acknowledge and ``core_ready``, each through a two-flop synchronizer. Both levels belong to the core, which
+keeps its set and its handshake state through ``presetn`` alone, so the synchronizers take no APB reset.
+Every access that completes after the three ``pclk`` cycles of leaving reset then reads the core's state in
+``CONFIG_STATE`` (interface note, section Registers), and ``transfer_busy`` shows an acknowledge that the
+core still holds. The rule that no transfer starts in the first three cycles after the release stays.
+At power-on both resets are asserted together for at least four ``pclk`` cycles with ``pclk`` running, so
+the two stages hold the core's levels before ``presetn`` releases, and no register reads an unknown value.
+
+Release 1.5 (level ``fdms_130lp_eco3``) carries the change into release 1.4, and release 2.2 (level
+``fdms_wide_compact_eco3``) into release 2.1. Each is a metal-only ECO on the routed database of its part,
+built in a copy that carries the part's patches and one more, ``eco/fdms_130lp_eco3.patch`` or
+``eco/fdms_wide_compact_eco3.patch``. That patch changes the RTL of the register file and adds the test
+of the first access after ``presetn`` to the testbench's ``reset_apb`` run, and nothing else
+(``make eco3-scope``). The copy's synthesized netlist is what equivalence compares the layout with.
+
+ECO stage
+~~~~~~~~~
+
+Synthesis of the changed RTL ties the four registers' ``RESET_B`` pins to a high tie. ``flow/reset_tie_plan.py``
+pairs the registers of that netlist with those of the routed DEF by source name and lists every register
+whose reset pin the netlist ties high while the layout drives it from a reset net. It moves each such pin to
+the high tie of the nearest spare group with a free load, and fails if the netlist needs a reset net that
+the layout lacks, or if it finds nothing to tie. The metal-only stage of release 1.2
+(``flow/eco_metal.tcl``) then rewires the pins, routes the touched nets and checks that every touched net
+keeps a load and at most eight, that every tie keeps a load, and that no cell is added, removed, resized or
+moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.5: spare tie, distance
+     - Release 2.2: spare tie, distance
+   * - ``u_apb_regs.u_acknowledge_sync.stage1``
+     - ``spare_25``, 96 um
+     - ``spare_31``, 88 um
+   * - ``u_apb_regs.u_acknowledge_sync.stage2``
+     - ``spare_27``, 112 um
+     - ``spare_31``, 113 um
+   * - ``u_apb_regs.u_ready_sync.stage1``
+     - ``spare_18``, 127 um
+     - ``spare_31``, 98 um
+   * - ``u_apb_regs.u_ready_sync.stage2``
+     - ``spare_27``, 131 um
+     - ``spare_26``, 159 um
+
+The reset tree's leaves that lose these pins keep their other registers, so no buffer is left without a
+load. A tied reset pin starts no timed path: the four registers lose their recovery and removal checks, and
+the reset leaves drive one to three loads fewer. The registers keep their places in the scan chains. In
+test mode the tester drives ``presetn`` directly, and the four registers are then set only through the
+chains, as every register without a reset is.
+
+ECO targets
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``
+     - 0
+     - a metal-only change
+   * - ``cells_removed``
+     - 0
+     - a metal-only change; every tie keeps a load
+   * - ``nets_rerouted``
+     - at most 40
+     - at most eight touched nets (four reset leaves and four ties), and up to four times as many that the
+       detailed router may rip up around the new wires

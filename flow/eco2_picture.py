@@ -60,6 +60,9 @@ def main():
 
     edits = open(args.edits).read()
     used = set(re.findall(r"^eco::used \{(\S+)\}", edits, re.M))
+    # A change that uses no spare cell, such as a reset moved to a spare tie, marks its rewired cells.
+    if not used:
+        used = set(re.findall(r"^eco::wire \{(\S+)\}", edits, re.M))
     names = set(re.findall(r"^eco::(?:wire \{\S+\} \S+|new_net) \{(\S+)\}", edits, re.M))
     masters = sizes(args.lef)
     text = open(args.eco_def).read()
@@ -67,7 +70,7 @@ def main():
     cells = COMPONENT.findall(text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")])
     segments = wires(text, names, units)
     if not used or not segments:
-        print(f"eco2_picture: {len(used)} used spares and {len(segments)} wire segments found", file=sys.stderr)
+        print(f"eco2_picture: {len(used)} marked cells and {len(segments)} wire segments found", file=sys.stderr)
         return 1
 
     # The picture frames every touched wire with a margin.
@@ -106,7 +109,7 @@ def main():
             x0, y0 = int(x) / units, int(y) / units
             box(x0 - 6, y0 - 6, x0 + 6, y0 + 6, USED)
     write_png(args.out, image)
-    print(f"eco2_picture: {len(used)} used spares, {len(segments)} wire segments of {len(names)} nets, "
+    print(f"eco2_picture: {len(used)} marked cells, {len(segments)} wire segments of {len(names)} nets, "
           f"{right - left:.0f} x {top - bottom:.0f} um")
     return 0
 

@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
   dict set start_status [$inst getName] [$inst getPlacementStatus]
   $inst setPlacementStatus LOCKED
 }
-puts "ECO2 start cells [llength $start_cells]"
+puts "METAL start cells [llength $start_cells]"
 
 source [file join [file dirname [info script]] scan.tcl]
 source $::env(ECO_ROUTE_TCL)
@@ -47,7 +47,7 @@ proc eco::find_inst {name} {
   variable block
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
-    utl::error FLW 980 "ECO2: no instance $name in the start database."
+    utl::error FLW 980 "Metal ECO: no instance $name in the start database."
   }
   return $inst
 }
@@ -60,7 +60,7 @@ proc eco::touch {net} {
 proc eco::new_net {name} {
   variable block
   if {[$block findNet $name] ne "NULL"} {
-    utl::error FLW 981 "ECO2: the new net $name already exists."
+    utl::error FLW 981 "Metal ECO: the new net $name already exists."
   }
   eco::touch [odb::dbNet_create $block $name]
 }
@@ -70,11 +70,11 @@ proc eco::wire {name pin net_name} {
   variable edited
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
-    utl::error FLW 982 "ECO2: no net $net_name."
+    utl::error FLW 982 "Metal ECO: no net $net_name."
   }
   set iterm [[eco::find_inst $name] findITerm $pin]
   if {$iterm eq "NULL"} {
-    utl::error FLW 983 "ECO2: $name has no pin $pin."
+    utl::error FLW 983 "Metal ECO: $name has no pin $pin."
   }
   if {[$iterm getNet] ne "NULL"} {
     eco::touch [$iterm getNet]
@@ -112,7 +112,7 @@ proc eco::thread_after {name after_name} {
   set out [[$flop findITerm Q] getNet]
   set next [eco::chain_pins $out]
   if {[llength $next] != 1} {
-    utl::error FLW 984 "ECO2: $name feeds [llength $next] chain pins."
+    utl::error FLW 984 "Metal ECO: $name feeds [llength $next] chain pins."
   }
   foreach iterm $next {
     $iterm disconnect
@@ -121,7 +121,7 @@ proc eco::thread_after {name after_name} {
   set link [[$after findITerm Q] getNet]
   set follow [eco::chain_pins $link]
   if {[llength $follow] != 1} {
-    utl::error FLW 985 "ECO2: $after_name feeds [llength $follow] chain pins."
+    utl::error FLW 985 "Metal ECO: $after_name feeds [llength $follow] chain pins."
   }
   [$flop findITerm SCD] disconnect
   [$flop findITerm SCD] connect $link
@@ -134,7 +134,7 @@ proc eco::thread_after {name after_name} {
   }
   variable edited
   lappend edited [$flop findITerm SCD] {*}$next {*}$follow
-  puts "ECO2 scan: $name moves after $after_name"
+  puts "METAL scan: $name moves after $after_name"
 }
 
 # A spare flop that joins no function leaves its chain, whose neighbours join, and enters another chain
@@ -147,7 +147,7 @@ proc eco::move_spare {name after} {
   set link [[$after findITerm Q] getNet]
   set follow [eco::chain_pins $link]
   if {[llength $next] != 1 || [llength $follow] != 1} {
-    utl::error FLW 989 "ECO2: $name or [$after getName] is not a plain chain link."
+    utl::error FLW 989 "Metal ECO: $name or [$after getName] is not a plain chain link."
   }
   [lindex $next 0] disconnect
   [lindex $next 0] connect $before
@@ -160,7 +160,7 @@ proc eco::move_spare {name after} {
   }
   variable edited
   lappend edited [$flop findITerm SCD] {*}$next {*}$follow
-  puts "ECO2 scan: spare $name moves after [$after getName]"
+  puts "METAL scan: spare $name moves after [$after getName]"
 }
 
 # Chains are traced from their inputs through buffers, inverters and lockup latches to their output flops.
@@ -190,7 +190,7 @@ proc eco::chains {} {
     while {1} {
       set iterm [eco::next_link $net]
       if {$iterm eq ""} {
-        utl::error FLW 990 "ECO2: chain $chain ends at net [$net getName] without its output flop."
+        utl::error FLW 990 "Metal ECO: chain $chain ends at net [$net getName] without its output flop."
       }
       set inst [$iterm getInst]
       if {[string match scan_out_flop_* [$inst getName]]} {
@@ -224,7 +224,7 @@ proc eco::lengths {chains} {
   return [lmap flops $chains {llength $flops}]
 }
 set chains [eco::chains]
-puts "ECO2 chains before balance: [eco::lengths $chains]"
+puts "METAL chains before balance: [eco::lengths $chains]"
 for {set round 0} {$round < 16} {incr round} {
   set lengths [eco::lengths $chains]
   set longest [lsearch $lengths [tcl::mathfunc::max {*}$lengths]]
@@ -252,21 +252,21 @@ for {set round 0} {$round < 16} {incr round} {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 991 "ECO2: no unused spare flop can move from chain $longest to chain $shortest."
+    utl::error FLW 991 "Metal ECO: no unused spare flop can move from chain $longest to chain $shortest."
   }
   eco::move_spare [[lindex $best 1] getName] [lindex $best 2]
   set chains [eco::chains]
 }
 set lengths [eco::lengths $chains]
-puts "ECO2 chains: $lengths"
+puts "METAL chains: $lengths"
 if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
-  utl::error FLW 992 "ECO2: the chains differ by more than one flop ($lengths)."
+  utl::error FLW 992 "Metal ECO: the chains differ by more than one flop ($lengths)."
 }
 
 foreach inst $kept {
   $inst setDoNotTouch 1
 }
-puts "ECO2 pins rewired [llength $eco::edited], nets touched [dict size $eco::touched], spares used [dict size $eco::used]"
+puts "METAL pins rewired [llength $eco::edited], nets touched [dict size $eco::touched], spares used [dict size $eco::used]"
 
 # CONNECTION CHECKS
 # Every used spare must be driven from outside its ties, every tie must keep a load, and no touched net
@@ -280,7 +280,7 @@ dict for {name function} $eco::used {
     }
     set net [$iterm getNet]
     if {$net eq "NULL"} {
-      puts "ECO2 fault: $name/[[$iterm getMTerm] getName] is open"
+      puts "METAL fault: $name/[[$iterm getMTerm] getName] is open"
       incr faults
       continue
     }
@@ -292,7 +292,7 @@ dict for {name function} $eco::used {
         continue
       }
       if {[string match sg13g2_tie* $master]} {
-        puts "ECO2 fault: $name ($function) still has $pin on a tie"
+        puts "METAL fault: $name ($function) still has $pin on a tie"
         incr faults
       }
     }
@@ -307,7 +307,7 @@ foreach inst [$block getInsts] {
       }
     }
     if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
-      puts "ECO2 fault: tie [$inst getName] has no load"
+      puts "METAL fault: tie [$inst getName] has no load"
       incr faults
     }
   }
@@ -315,16 +315,16 @@ foreach inst [$block getInsts] {
 dict for {name net} $eco::touched {
   set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
   if {$loads > 8} {
-    puts "ECO2 fault: $name has $loads loads"
+    puts "METAL fault: $name has $loads loads"
     incr faults
   }
   if {$loads < 1} {
-    puts "ECO2 fault: $name has no load"
+    puts "METAL fault: $name has no load"
     incr faults
   }
 }
 if {$faults > 0} {
-  utl::error FLW 986 "ECO2: $faults connection faults."
+  utl::error FLW 986 "Metal ECO: $faults connection faults."
 }
 
 # ROUTING
@@ -347,12 +347,12 @@ if {$final_cells ne $start_cells} {
   set after [lmap cell $final_cells {join $cell " "}]
   foreach cell $before {
     if {[lsearch -exact -sorted $after $cell] < 0} {
-      puts "ECO2 changed: $cell"
+      puts "METAL changed: $cell"
     }
   }
-  utl::error FLW 987 "ECO2: cells were added, removed, resized or moved."
+  utl::error FLW 987 "Metal ECO: cells were added, removed, resized or moved."
 }
-puts "ECO2 cells unchanged: [llength $final_cells]"
+puts "METAL cells unchanged: [llength $final_cells]"
 
 # TIMING OF THE TOUCHED PATHS
 # The paths through every rewired pin, in each mode at both corners, on the router's extraction.
@@ -367,7 +367,7 @@ foreach mode {func shift capture} {
         -sort_by_slack]
       foreach path $paths {
         set slack [get_property $path slack]
-        puts [format "ECO2 timing %-8s %-14s %s %8.3f %s -> %s" $mode $scene $delay $slack \
+        puts [format "METAL timing %-8s %-14s %s %8.3f %s -> %s" $mode $scene $delay $slack \
           [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
         if {$delay eq "max" && $slack < $worst_setup} {
           set worst_setup $slack
@@ -381,9 +381,14 @@ foreach mode {func shift capture} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 set_mode func
-puts [format "ECO2 touched paths: setup %.3f hold %.3f" $worst_setup $worst_hold]
+# Pins moved to a tie, such as a reset pin, start no timed path.
+if {$worst_setup == 1e9 && $worst_hold == 1e9} {
+  puts "METAL touched paths: none timed"
+} else {
+  puts [format "METAL touched paths: setup %.3f hold %.3f" $worst_setup $worst_hold]
+}
 
 write_db $::env(ECO_ODB)
 if {$worst_setup < 0 || $worst_hold < 0} {
-  utl::error FLW 988 "ECO2: a touched path misses timing."
+  utl::error FLW 988 "Metal ECO: a touched path misses timing."
 }
