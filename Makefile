@@ -1225,11 +1225,12 @@ check-floorplan: $(PLACED_DEF) flow/check_floorplan.tcl
 	openroad -exit -no_init -no_splash flow/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
 	status=$$?; grep -E "^(FAIL|Utilization|Chain|[0-9]+ checks)" $(LOGS)/check_floorplan.log; exit $$status
 
-# $(call floorplan_bad_input,DEF,STAGE,OUT) flips a memory of the DEF, which the check must report (exit 1).
+# $(call floorplan_bad_input,DEF,STAGE,OUT) flips a memory of the DEF and moves lab2's edge onto a strap,
+# which the check must both report (exit 1).
 floorplan_bad_input = python3 tests/cases/checks/break_floorplan.py $(1) $(3).def \
 	&& { $(FLOORPLAN_CHECK_ENV) CHECKED_DEF=$(3).def CHECKED_STAGE=$(2) \
 	  openroad -exit -no_init -no_splash flow/check_floorplan.tcl > $(3).log 2>&1; \
-	  test $$? -eq 1 && grep "^FAIL .* is placed" $(3).log; }
+	  test $$? -eq 1 && grep "^FAIL .* is placed" $(3).log && grep "^FAIL a TopMetal1 strap runs 0.00 um from lab2" $(3).log; }
 
 check-floorplan-bad-input: $(PLACED_DEF) flow/check_floorplan.tcl
 	mkdir -p $(CHECKS)/bad

@@ -585,7 +585,9 @@ Cases found later
      - moderate
      - The specification gives the reason for the offsets, release 2.0's wider gaps beside the islands,
        and lists ``lab2`` flush with its column as untried.
-     - The floorplan check in CI (strap clearance); the untried place is listed in the specification.
+     - The floorplan check's strap clearance of the islands' edges (``flow/check_floorplan.tcl``), on
+       release 2.0's placed design in CI and on the routed layouts of releases 2.0 to 2.2 in ``make
+       signoff``; the untried place is listed in the specification.
    * - 71
      - Full-load power of 113.69 mW over the 113.0 mW bound was said to be listed as open, but no pending
        row held it.

@@ -6,6 +6,7 @@ set utilization_before_tree 0.06     ; # the tree and hold buffers still to come
 set pin_keepout 30.0
 set edge_keepout 10.0
 set min_column_gap 100.0
+set min_strap_to_corner 7.2          ; # one gcell
 set max_fanout 8
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set pin_edges {
@@ -139,6 +140,35 @@ if {[dict size $macros] == 8} {
     expect {$middle > 0.3 * $core_height && $middle < 0.7 * $core_height} "$island is not at mid-height"
   }
 }
+
+# STRAPS CLEAR OF THE ISLANDS' CORNERS
+# Each TopMetal1 strap drops a via stack to every rail. Beside an island's corner, where the bands'
+# crossing nets turn, a stack takes the tracks that they need, so every island edge and keep-out edge
+# keeps a gcell from each strap's centre.
+set strap_centres {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal1" && [$shape getDY] > [$shape getDX]} {
+        lappend strap_centres [expr {([um [$shape xMin]] + [um [$shape xMax]]) / 2}]
+      }
+    }
+  }
+}
+set strap_centres [lsort -real -unique $strap_centres]
+expect {[llength $strap_centres] > 0} "no upright TopMetal1 strap found"
+foreach island {lab2 count} {
+  if {![dict exists $macros $island] || [llength $strap_centres] == 0} {
+    continue
+  }
+  lassign [dict get $macros $island] x1 y1 x2
+  foreach edge [list [expr {$x1 - $edge_keepout}] $x1 $x2 [expr {$x2 + $edge_keepout}]] {
+    set nearest [tcl::mathfunc::min {*}[lmap centre $strap_centres {expr {abs($edge - $centre)}}]]
+    expect {$nearest >= $min_strap_to_corner} \
+      "a TopMetal1 strap runs [format %.2f $nearest] um from $island's corner at x [format %.2f $edge]"
+  }
+}
+puts "Straps: [llength $strap_centres] upright on TopMetal1"
 
 # KEEP-OUTS
 # No standard cell may overlap the strip along a macro's pin row or the margin round its other edges.
