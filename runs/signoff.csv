@@ -47,6 +47,25 @@ fdms_130lp,setup_slack_ns,0.423591
 fdms_130lp,synth_cells,27825
 fdms_130lp,timed_endpoints,47070
 fdms_130lp,wire_length_um,3.49732e+06
+fdms_130lp_eco3,bench_cycles,47021
+fdms_130lp_eco3,bench_latency_constant_cycles,35
+fdms_130lp_eco3,bench_pixels_per_cycle,1
+fdms_130lp_eco3,cell_area_um2,705831
+fdms_130lp_eco3,core_area_um2,3.36001e+06
+fdms_130lp_eco3,die_area_um2,3.44538e+06
+fdms_130lp_eco3,eco_cells_added,0
+fdms_130lp_eco3,eco_cells_removed,0
+fdms_130lp_eco3,eco_nets_rerouted,7
+fdms_130lp_eco3,excepted_endpoints,3446
+fdms_130lp_eco3,exceptions,21
+fdms_130lp_eco3,hold_slack_ns,0.068881
+fdms_130lp_eco3,max_delays_ns,7.69
+fdms_130lp_eco3,period_ns,7.69
+fdms_130lp_eco3,power_mw,110.906
+fdms_130lp_eco3,setup_slack_ns,0.423591
+fdms_130lp_eco3,synth_cells,28074
+fdms_130lp_eco3,timed_endpoints,47058
+fdms_130lp_eco3,wire_length_um,3.49777e+06
 fdms_eco1,bench_cycles,47015
 fdms_eco1,bench_latency_constant_cycles,35
 fdms_eco1,bench_pixels_per_cycle,1
@@ -117,3 +136,22 @@ fdms_wide_compact,setup_slack_ns,0.731142
 fdms_wide_compact,synth_cells,27837
 fdms_wide_compact,timed_endpoints,47366
 fdms_wide_compact,wire_length_um,3.58348e+06
+fdms_wide_compact_eco3,bench_cycles,47749
+fdms_wide_compact_eco3,bench_latency_constant_cycles,35
+fdms_wide_compact_eco3,bench_pixels_per_cycle,1
+fdms_wide_compact_eco3,cell_area_um2,684005
+fdms_wide_compact_eco3,core_area_um2,4.07828e+06
+fdms_wide_compact_eco3,die_area_um2,4.17489e+06
+fdms_wide_compact_eco3,eco_cells_added,0
+fdms_wide_compact_eco3,eco_cells_removed,0
+fdms_wide_compact_eco3,eco_nets_rerouted,4
+fdms_wide_compact_eco3,excepted_endpoints,3508
+fdms_wide_compact_eco3,exceptions,21
+fdms_wide_compact_eco3,hold_slack_ns,0.087718
+fdms_wide_compact_eco3,max_delays_ns,8.7
+fdms_wide_compact_eco3,period_ns,8.7
+fdms_wide_compact_eco3,power_mw,113.254
+fdms_wide_compact_eco3,setup_slack_ns,0.731142
+fdms_wide_compact_eco3,synth_cells,27947
+fdms_wide_compact_eco3,timed_endpoints,47354
+fdms_wide_compact_eco3,wire_length_um,3.58376e+06
