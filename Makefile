@@ -374,6 +374,13 @@ $(FINAL_GDS): $(ECO_FILLED)
 	cp $(RESULTS)/6_final.gds $(FINAL_GDS)
 	python3 flow/spare_report.py $(FINAL_DEF) > $(REPORTS)/spares.txt
 	head -8 $(REPORTS)/spares.txt
+
+# Picture of the touched nets' wires and the rewired cells.
+.PHONY: metal-picture
+
+metal-picture: $(FINAL_GDS)
+	python3 flow/eco2_picture.py $(FINAL_DEF) $(METAL_EDITS) $(foreach f,$(CELL_LEFS),--lef $(f)) --pixels 700 \
+	  --out $(BUILD)/metal_change.png
 endif
 
 # HAND-OFF VIEWS
@@ -1116,7 +1123,8 @@ LP_ECO3_MAKE = $(MAKE) --no-print-directory -C $(LP_ECO3_COPY) GRADE=$(LP_NAME) 
 	START_SDC=$(abspath $(LP_RESULTS)/6_final.sdc)
 LP_ECO3_SIGNOFF = signoff/$(DESIGN)_$(LP_NAME)_$(ECO3_NAME).toml
 
-.PHONY: lp-eco3-copy lp-eco3-gds lp-eco3-views lp-eco3-signoff lp-eco3-release lp-eco3-function lp-eco3-committed-views
+.PHONY: lp-eco3-copy lp-eco3-gds lp-eco3-views lp-eco3-signoff lp-eco3-release lp-eco3-function lp-eco3-committed-views \
+	lp-eco3-picture
 
 lp-eco3-copy: eco3-scope
 	@test -n "$(LP_ECO3_COMMIT)" || { echo "eco3: no commit has changed $(LP_ECO3_PATCH)"; exit 1; }
@@ -1152,6 +1160,11 @@ lp-eco3-committed-views: lp-eco3-views
 	rm -f views/$(DESIGN)_1.5_*
 	cp $(LP_ECO3_COPY)/views/$(DESIGN)_1.5_* views/
 
+# Picture of the rewired registers and the tie nets' new wires, kept in runs/.
+lp-eco3-picture: lp-eco3-gds
+	$(LP_ECO3_MAKE) metal-picture
+	cp $(LP_ECO3_COPY)/$(BUILD)/metal_change.png runs/release_1_5_ties.png
+
 lp-eco3-function: lp-eco3-copy
 	cd $(LP_ECO3_COPY) && signoff run $(LP_ECO3_SIGNOFF) --only $(GRADE_FUNCTION) --out build/signoff_function
 
@@ -1168,7 +1181,7 @@ COMPACT_ECO3_MAKE = $(MAKE) --no-print-directory -C $(COMPACT_ECO3_COPY) GRADE=$
 COMPACT_ECO3_SIGNOFF = signoff/$(DESIGN)_$(COMPACT_NAME)_$(ECO3_NAME).toml
 
 .PHONY: compact-eco3-copy compact-eco3-gds compact-eco3-views compact-eco3-signoff compact-eco3-release \
-	compact-eco3-function compact-eco3-committed-views
+	compact-eco3-function compact-eco3-committed-views compact-eco3-picture
 
 compact-eco3-copy: eco3-scope
 	@test -n "$(COMPACT_ECO3_COMMIT)" || { echo "eco3: no commit has changed $(COMPACT_ECO3_PATCH)"; exit 1; }
@@ -1202,6 +1215,10 @@ compact-eco3-committed-views: compact-eco3-views
 	$(COMPACT_ECO3_MAKE) committed-views
 	rm -f views/$(DESIGN)_2.2_*
 	cp $(COMPACT_ECO3_COPY)/views/$(DESIGN)_2.2_* views/
+
+compact-eco3-picture: compact-eco3-gds
+	$(COMPACT_ECO3_MAKE) metal-picture
+	cp $(COMPACT_ECO3_COPY)/$(BUILD)/metal_change.png runs/release_2_2_ties.png
 
 compact-eco3-function: compact-eco3-copy
 	cd $(COMPACT_ECO3_COPY) && signoff run $(COMPACT_ECO3_SIGNOFF) --only $(GRADE_FUNCTION) --out build/signoff_function
