@@ -22,6 +22,11 @@ locked, and rows from 67 on come from the review of its specification section (R
 first routed trial (run 76), which worked the narrower gaps at the macros' pin edges, the south edge's
 pins, hold at the fast corner after downsizing, scan shift across the smaller die and an output ECO with
 the kept spare multiplexers.
+Rows 73 and 74 are faults found in released parts, and rows 75 to 78 come from the review of the change
+of releases 1.5 and 2.2, which had the requirements, the specification's sections Resets and Releases 1.5
+and 2.2, the interface and integration notes, both releases' RTL, the patch and the ECO plans, and
+simulated ``presetn`` at 560 points of a transfer, power-on from an unknown state, both resets in four
+orders, and a reset capture in test mode.
 Every fix below is part of the specification.
 
 The last column names the test or run that covers the case. A run of the testbench is written as
@@ -190,7 +195,8 @@ Cases found later
        172 um), no strap comes within 7.2 um of an island's corner, and the strap via stacks are two cuts
        wide. The floorplan script holds these figures fixed.
      - Runs 10 and 12 of the run table (the routes that detailed routing starts from have no overflow).
-       ``make check-floorplan`` holds the channel widths, the floorplan script the strap clearance.
+       ``make check-floorplan`` holds the channel widths and the strap clearance on the placed design, and
+       ``make check-routed-floorplan`` on every routed layout.
    * - 18
      - In ``shift`` one clock drives both domains, so the held configuration bundle from ``pclk`` to ``clk``
        has a hold check that the functional constraints remove. The layout repaired hold under the
@@ -601,4 +607,56 @@ Cases found later
      - moderate
      - Corrected from the release's layout and sign-off.
      - The specification, section Release 2.1, and the run record (runs 76 to 79).
-
+   * - 73
+     - After ``presetn`` alone, with the core holding its set, a read of ``CONFIG_STATE`` that completes at
+       the fourth or fifth ``pclk`` edge after the release returned 0x0, and 0x8 from the sixth on: the
+       synchronizers of ``core_ready`` and of the acknowledge took ``presetn`` and refilled from 0.
+     - moderate
+     - Neither synchronizer takes ``presetn`` (releases 1.5 and 2.2, a metal-only ECO on 1.4 and 2.1).
+     - ``+test=reset_apb``: the first read after ``presetn`` at eight ``clk`` phases fails eight times on
+       1.4 and 2.1 and passes on 1.5 and 2.2 (runs 83 and 85).
+   * - 74
+     - The floorplan and scan check ran only on release 1.0's placement, so no level after it was held to
+       its keep-outs, orientations, pin sides and chains, and row 70 named a strap check that did not
+       exist. Run on the routed layouts, the check failed every release on its own reading of a routed
+       design.
+     - moderate
+     - The check reads routed layouts (the plan's core, clocks through delay cells, inverter pairs, a
+       lockup latch at each change of clock) and holds the islands' strap clearance; it runs on every
+       level's routed layout in ``make signoff``, and CI places release 2.0 and runs the early sign-off
+       on every level.
+     - ``make check-routed-floorplan`` at all nine levels and its bad input (runs 84 and 87); ``make
+       wide-ci-flow`` and ``make early-netlists`` in CI (run 86).
+   * - 75
+     - A reset capture in test mode (``test_mode`` high, ``presetn`` pulsed without a ``pclk`` edge) leaves
+       the four registers at 1 after a shift of ones, where releases 1.4 and 2.1 clear them, so patterns of
+       those parts predict the wrong value. The integration notes called the parts drop-in.
+     - moderate
+     - The specification and the integration notes say that the netlist differs at four reset pins, that
+       the registers have no reset in test mode, and that test patterns must be generated or simulated
+       again.
+     - The specification, section Releases 1.5 and 2.2, and the integration notes, section Releases 1.5
+       and 2.2.
+   * - 76
+     - The specification gave a running ``pclk`` during ``presetn`` as the reason for no unknown read at
+       power-on, and said both resets last four ``pclk`` cycles together, which the 34.8 ns minimum of
+       ``rst_n`` does not give. With ``test_mode`` high and ``pclk`` stopped, the first read is
+       ``0x0000000X``.
+     - minor
+     - The reason is the release synchronizer's two ``pclk`` edges, which also load both stages; in test
+       mode the registers need two ``pclk`` edges or a chain load before the first read.
+     - The specification, section Releases 1.5 and 2.2.
+   * - 77
+     - The interface note gave ``CONFIG_STATE`` a reset value of 0 and a read after ``presetn`` on "cleared
+       registers", and did not say which releases read 0x8 in the first access.
+     - minor
+     - The reset value reads "0, bits 1 and 3 follow the core", and a section of the interface note gives
+       both behaviours by release.
+     - The interface note, sections Registers, Where requests meet, and Releases 1.5 and 2.2.
+   * - 78
+     - The specification said the core keeps its handshake state through ``presetn``, but its
+       acknowledge falls once it sees the cleared request; and with ``rst_n`` released after ``presetn``
+       the first read is 0x2, not 0x0, which the integration notes did not list.
+     - minor
+     - Both are stated.
+     - The specification and the integration notes, sections Releases 1.5 and 2.2.

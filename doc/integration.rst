@@ -1176,9 +1176,50 @@ Against release 2.0, the SRAMs draw the same and the cells 0.27 mW more at full 
 113.0 mW, which release 2.1 does not meet (plan, section Release 2.1, Power); the breakdown beside
 release 2.0's is in the run record of release 2.1 (run 79). The static drop is 0.31% (3.7 mV).
 
+Releases 1.5 and 2.2
+--------------------
+
+Release 1.5 is release 1.4, and release 2.2 is release 2.1, with the APB side's synchronizers of the
+core's acknowledge and ``core_ready`` taken off ``presetn`` (plan, section Releases 1.5 and 2.2). Each is
+a metal-only ECO on the routed database of its part: four reset pins move to spare high ties, and no cell
+is added, removed, resized or moved. They are drop-in parts for releases 1.4 and 2.1 in function, pins and timing, but not for their test
+patterns (below). Their views carry
+the tags ``fdms_1.5_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f_130lp_5863be3_eco3_c6dc953`` and
+``fdms_2.2_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f_130lp_5863be3_wide_cced937_wide_compact_26b454b_eco3_c6dc953``.
+
+What software sees change:
+
+- After ``presetn`` alone, every access reads the core's state in ``CONFIG_STATE``: 0x8 while the core
+  holds its set, from the first access after the release. Releases 1.0 to 1.4, 2.0 and 2.1 read 0x0 in an
+  access that completes at the fourth or fifth ``pclk`` edge after the release, and the core's state from
+  the sixth edge on. Software that serves the older parts reads ``CONFIG_STATE`` twice after ``presetn``,
+  or waits two ``pclk`` cycles more before the first read.
+- After both resets with ``rst_n`` released after ``presetn``, the first access reads 0x2 while the core
+  still holds its acknowledge, where the older parts read 0x0 (interface note, section Releases 1.5 and
+  2.2).
+- Nothing else: registers, reset figures, port budgets, modes, pins and outline are those of releases 1.4
+  and 2.1.
+
+What the chip sees change:
+
+- The LEF and the scan chain description equal those of releases 1.4 and 2.1. The netlist differs at
+  four ``RESET_B`` pins, which now take spare high ties. The four registers keep their places in the
+  chains and in test mode have no reset: a capture that pulses ``presetn`` leaves them as they were, where
+  1.4 and 2.1 clear them. The chip's test patterns must be generated again on the new netlists, or those
+  of 1.4 and 2.1 simulated again on them before use. In test mode the four registers also need two
+  ``pclk`` edges while ``presetn`` is asserted, or a chain load, before the first APB read.
+- The Liberty views differ from those of 1.4 and 2.1 in the fifth decimal place, where the router moved
+  wires beside the four new ones. Sign-off's slack, hold and power figures equal those of the parts:
+  +0.424 and +0.069 ns and 110.9 mW for release 1.5, +0.731 and +0.088 ns and 113.25 mW for release 2.2
+  (run 85).
+- ``presetn`` no longer has recovery and removal checks at the four registers.
+
 Open items and known limits
 ---------------------------
 
+- Releases 1.0 to 1.4, 2.0 and 2.1 read ``CONFIG_STATE`` as 0x0 in the first access after ``presetn``
+  alone (section Releases 1.5 and 2.2). Releases 1.5 and 2.2 do not.
+- Release 2.2 draws release 2.1's 113.25 mW at full load and keeps its open power goal.
 - Release 2.1 draws 113.25 mW at full load by sign-off's figure, over its limit of 113.0 mW, and its
   sign-off ends OPEN on that goal. Its worst setup path is in the median (+0.731 ns), its SRAM reads keep
   +1.08 to +1.39 ns, its worst hold is +0.088 ns at the fast corner and its port skew 0.41 ns (run 79).

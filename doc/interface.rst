@@ -223,7 +223,7 @@ Registers are 32 bits wide, at word addresses. Unused bits read 0 and are ignore
    * - 0x018
      - ``CONFIG_STATE``
      - RO
-     - 0
+     - 0, bits 1 and 3 follow the core
      - bit 0 ``committed_valid``, bit 1 ``transfer_busy``, bit 2 ``transfer_pending``, bit 3 ``core_ready``
    * - 0x01C
      - ``ACTIVE_WIDTH``
@@ -256,7 +256,7 @@ Registers are 32 bits wide, at word addresses. Unused bits read 0 and are ignore
 Staging registers keep every written bit of their field, legal or not; only ``COMMIT`` checks the values.
 Neither option bit has an illegal value. A write to ``OPTION`` sets both bits from ``pwdata[1:0]``. After
 ``presetn`` alone, ``ACTIVE_*`` read 0 and ``CONFIG_STATE`` reads 0x8 while the core still holds its set,
-which keeps its option bits too. In release 1.0, 0x030 and 0x034 are unlisted addresses. In release 1.1, bit
+which keeps its option bits too (releases 1.5 and 2.2; section Releases 1.5 and 2.2 gives the others). In release 1.0, 0x030 and 0x034 are unlisted addresses. In release 1.1, bit
 1 of both reads 0 and is not stored.
 
 With ``MEDIAN_BYPASS`` set in a frame's set, every output pixel of that frame is the centre pixel's
@@ -397,7 +397,8 @@ Where requests meet
        BIST ports. The next frame that starts after ``bist_en`` has fallen is correct without a new commit.
    * - An APB access while ``presetn`` is asserted
      - Not accepted while the reset lasts: ``pready`` stays low, and the access completes after the release
-       (three to eight wait states in all), as a fresh access on the cleared registers.
+       (three to eight wait states in all), as a fresh access on the cleared registers. ``CONFIG_STATE``
+       bits 1 and 3 show the core's state.
    * - An APB access while ``rst_n`` is asserted
      - Accepted as usual. A ``COMMIT`` waits for the core to leave reset, then the set is sent.
    * - Pixels while ``rst_n`` is asserted
@@ -439,3 +440,27 @@ A written width keeps only the bits of its field, so a write of 3000 (0xBB8) sta
 1.4 and 3000 on release 2.0, where ``COMMIT`` rejects it. Writing 0x800 to ``WIDTH`` and reading it back
 gives 0x800 on release 2.0 and 0 on the others, without a bus error on either. Pixel rows are W pixels for
 64 <= W <= 2048, and the latency constant C = 35 holds at every width.
+
+Releases 1.5 and 2.2
+--------------------
+
+Releases 1.5 and 2.2 are releases 1.4 and 2.1 with ``transfer_busy`` and ``core_ready`` of
+``CONFIG_STATE`` kept through ``presetn``. Every other port, register and behaviour above is that of their
+parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Releases 1.0 to 1.4, 2.0 and 2.1
+     - Releases 1.5 and 2.2
+   * - ``CONFIG_STATE`` read in an access that completes at the fourth or fifth ``pclk`` edge after
+       ``presetn`` alone releases, the core holding its set
+     - 0x0
+     - 0x8
+   * - The same read after both resets, ``rst_n`` released after ``presetn``
+     - 0x0
+     - 0x2 while the core holds its acknowledge (section Registers, ``transfer_busy``)
+   * - Any later read
+     - the core's state
+     - the core's state

@@ -2010,13 +2010,17 @@ Releases 1.5 and 2.2: APB side's view of the core after ``presetn``
 --------------------------------------------------------------------
 
 The APB register file brings two levels of the core into the ``pclk`` domain, the configuration
-acknowledge and ``core_ready``, each through a two-flop synchronizer. Both levels belong to the core, which
-keeps its set and its handshake state through ``presetn`` alone, so the synchronizers take no APB reset.
-Every access that completes after the three ``pclk`` cycles of leaving reset then reads the core's state in
-``CONFIG_STATE`` (interface note, section Registers), and ``transfer_busy`` shows an acknowledge that the
-core still holds. The rule that no transfer starts in the first three cycles after the release stays.
-At power-on both resets are asserted together for at least four ``pclk`` cycles with ``pclk`` running, so
-the two stages hold the core's levels before ``presetn`` releases, and no register reads an unknown value.
+acknowledge and ``core_ready``, each through a two-flop synchronizer. Both levels belong to the core, and
+``presetn`` alone changes neither at once: the core keeps its set, and its acknowledge falls only once it
+has seen the cleared request. So the synchronizers take no APB reset. Every access that completes after
+the three ``pclk`` cycles of leaving reset then reads the core's state in ``CONFIG_STATE`` (interface note,
+section Registers), and ``transfer_busy`` shows an acknowledge that the core still holds. The rule that no
+transfer starts in the first three cycles after the release stays.
+
+The APB side leaves reset only after its release synchronizer has seen two ``pclk`` edges, and those
+edges also load the core's levels into both stages, so no read after power-on returns an unknown value,
+whether or not ``pclk`` ran while ``presetn`` was asserted. In test mode ``test_mode`` bypasses the release
+synchronizer: the four registers then need two ``pclk`` edges, or a chain load, before the first read.
 
 Release 1.5 (level ``fdms_130lp_eco3``) carries the change into release 1.4, and release 2.2 (level
 ``fdms_wide_compact_eco3``) into release 2.1. Each is a metal-only ECO on the routed database of its part,
@@ -2060,7 +2064,9 @@ The reset tree's leaves that lose these pins keep their other registers, so no b
 load. A tied reset pin starts no timed path: the four registers lose their recovery and removal checks, and
 the reset leaves drive one to three loads fewer. The registers keep their places in the scan chains. In
 test mode the tester drives ``presetn`` directly, and the four registers are then set only through the
-chains, as every register without a reset is.
+chains, as every register without a reset is. A capture that pulses ``presetn`` leaves them as they were,
+where releases 1.4 and 2.1 clear them, so test patterns of those parts must be generated or simulated
+again on the new netlists, and the four tied reset pins carry no testable fault.
 
 ECO targets
 ~~~~~~~~~~~
