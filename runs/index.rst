@@ -801,3 +801,68 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - 27,837 / 37,851 cells, 65.51%
      - release_2_1.rst
 
+   * - 82
+     - the seven released layouts built again on this machine (two chains side by side, 5 min 48 s and
+       3 min 41 s): DEFs 15056dfac453, 107a69ff1a4a, 7ca1fed2c676, 6bd16386d337, 42c5a4106e4e,
+       9eafa315a22e and dd1278278dfc, as released
+     - as released
+     - as released
+     - as released
+     - as released
+     - 0
+     - as released
+     - release_1_5_2_2.rst
+   * - 83
+     - releases 1.5 and 2.2: the ``reset_apb`` test of the first ``CONFIG_STATE`` read after ``presetn``
+       (8 failures on the unchanged RTL of both parts, none with the change), the reset-tie plan and the
+       metal-only ECO on the routed databases of 1.4 and 2.1 (4 pins, 6 and 4 nets touched), sign-off of
+       the trial layouts
+     - +0.424 / +0.731
+     - 0.000
+     - +0.069 / +0.088
+     - none
+     - 0
+     - 39,399 / 37,851 cells, no cell added or removed
+     - release_1_5_2_2.rst
+   * - 84
+     - the floorplan and scan check on the routed layouts of releases 1.0 to 2.1: reading faults
+       repaired, islands' strap clearance added, all seven pass and the bad input fails; early sign-off
+       on the synthesized netlists of seven levels (2 min), release 2.0 placed with its checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 30,632 to 31,497 checks
+     - release_1_5_2_2.rst
+   * - 85
+     - sign-off of releases 1.5 and 2.2 with ``--record`` on their committed views: SIGNOFF PASS
+       ``fdms_130lp_eco3`` (30 checks), SIGNOFF OPEN ``fdms_wide_compact_eco3`` on release 2.1's power
+       goal alone (29 checks); own checks and read-back; ``make mutant-proofs`` (exit 0)
+     - +0.424 / +0.731
+     - 0.000
+     - +0.069 / +0.088
+     - none
+     - 0
+     - 705,831 / 684,005 um2; 7 and 4 nets rerouted
+     - release_1_5_2_2.rst
+   * - 86
+     - CI: ``.ci/run`` with an empty ``HOME`` in a clean clone of c2e3d28, beside two sign-off runs
+       (23 min 50 s, exit 0)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_5_2_2.rst
+   * - 88
+     - CI: ``.ci/run`` with an empty ``HOME`` in a clean clone of 0882f23, beside ``make signoff`` (22 min
+       30 s, exit 0)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_5_2_2.rst

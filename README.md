@@ -6,20 +6,23 @@ Fukuyamite-DMS is the Bayer demosaic engine of an industrial machine-vision came
 homogeneity maps with an adaptive epsilon, a per-pixel direction select and a 3x3 median of the colour
 differences. It is hardened flat on IHP SG13G2 with eight single-port SRAMs. Release 2.0, the wide-line
 derivative `fdms_wide`, takes lines of up to 2048 pixels on 1024-word SRAMs in an outline of its own, and
-release 2.1, `fdms_wide_compact`, is release 2.0 in an outline 20% smaller.
+release 2.1, `fdms_wide_compact`, is release 2.0 in an outline 20% smaller. Releases 1.5 and 2.2 are the
+parts that go out: releases 1.4 and 2.1 with the APB side's view of the core kept through `presetn`, by a
+metal-only ECO.
 
 ![Routed layout](doc/layout.png)
 
-Six releases are signed off, each with its views in `views/`. Release 2.0 passes sign-off (SIGNOFF PASS
-`fdms_wide` and its release run) and every own check, idle power included (11.9% of full load against
-15%), in one `make signoff` of all six levels from a clean clone (run 74). Release 2.1 is released with
-its views but is not signed off: its sign-off ends OPEN on one goal, full-load power of 113.25 mW against
-113.0 mW, which stands in `signoff/pending` after the attempts of run 78, and its release run fails on that
-row. Every other check of release 2.1 passes, its standard-cell area is 684,005 um2 against release
-2.0's 705,292 um2, and its die 4,174,894 um2 against 5,218,905 um2 (run 79). One `make signoff` of all
-seven levels from a clean clone (run 80, 2 h 21 min) gave SIGNOFF PASS at the six released levels and
-their release runs, SIGNOFF OPEN at release 2.1, and every own check and read-back passing at all seven;
-it ends with an error because release 2.1's release run allows no open row.
+Seven releases are signed off, each with its views in `views/`. Release 1.5 is release 1.4 with the APB
+side's synchronizers of the core's levels kept through `presetn`, so that `CONFIG_STATE` shows the core's
+state from the first access after `presetn` alone, where every earlier release read 0x0 in that access. It
+is a metal-only ECO on release 1.4's routed database (four reset pins moved to spare ties, no cell added
+or removed) and passes sign-off (SIGNOFF PASS `fdms_130lp_eco3`, run 85). Release 2.2 is the same change
+on release 2.1. Releases 2.1 and 2.2 are released with their views but are not signed off: their sign-off
+ends OPEN on one goal, full-load power of 113.25 mW against 113.0 mW, which stands in `signoff/pending`
+after the attempts of run 78, and their release runs fail on that row. Every other check of them passes,
+the standard-cell area is 684,005 um2 against release 2.0's 705,292 um2, and the die 4,174,894 um2 against
+5,218,905 um2 (run 79). One `make signoff` of all nine levels from a clean clone is run 87 (run record of
+releases 1.5 and 2.2).
 
 | Release | Commit | What it is | Views tag | Sign-off runs |
 |---|---|---|---|---|
@@ -30,14 +33,16 @@ it ends with an error because release 2.1's release run allows no open row.
 | 1.4 | 1a67e46 | 1.3 with its power cut to 110.9 mW, laid out again from synthesis (`eco/fdms_130lp.patch`) | `fdms_1.4_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f_130lp_5863be3` | 46, 52, 53 |
 | 2.0 | ad596f2 | the wide-line derivative: 1.4's function for lines of 64 to 2048 pixels with 1024-word SRAMs, at 8.70 ns in an outline of its own (`eco/fdms_wide.patch`) | `fdms_2.0_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f_130lp_5863be3_wide_cced937` | 72, 74 |
 | 2.1 | fa54cfb | the area-recovered derivative: 2.0 laid out again in a 2889.60 x 1444.80 um outline with 2.0's pins in order (`eco/fdms_wide_compact.patch`); not signed off, full-load power open | `fdms_2.1_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f_130lp_5863be3_wide_cced937_wide_compact_26b454b` | 79, 80 |
+| 1.5 | 0048fcf | 1.4 with `CONFIG_STATE` showing the core's state from the first access after `presetn`, in metal only on 1.4's routed database (`eco/fdms_130lp_eco3.patch`, `flow/reset_tie_plan.py`, `flow/eco_metal.tcl`) | `fdms_1.5_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f_130lp_5863be3_eco3_c6dc953` | 85, 87 |
+| 2.2 | 0048fcf | the same change to 2.1, on 2.1's routed database (`eco/fdms_wide_compact_eco3.patch`); not signed off, 2.1's full-load power open | `fdms_2.2_ab7f1da_eco1_d320a57_eco2_e1a21ba_130_d00986f_130lp_5863be3_wide_cced937_wide_compact_26b454b_eco3_c6dc953` | 85, 87 |
 
 Each later release is built in a copy of the checkout under `build/` with the patches applied in order:
-`build/eco1`, `build/eco2`, `build/fdms_130`, `build/fdms_130lp`, `build/fdms_wide` and
-`build/fdms_wide_compact`. Releases 1.1 and 1.2 edit the routed database before them; release 1.3 runs the
+`build/eco1`, `build/eco2`, `build/fdms_130`, `build/fdms_130lp`, `build/fdms_wide`,
+`build/fdms_wide_compact`, `build/fdms_130lp_eco3` and `build/fdms_wide_compact_eco3`. Releases 1.1 and 1.2 edit the routed database before them; release 1.3 runs the
 whole flow in its copy with the pins of release 1.2, its own spare groups and a scan input flop on each
 chain, and release 1.4 does the same with release 1.3's pins. Release 2.0 runs the whole flow in its copy
 from its own floorplan, pins and memories, and release 2.1 from its own floorplan with release 2.0's pin
-order, read from release 2.0's routed DEF.
+order, read from release 2.0's routed DEF. Releases 1.5 and 2.2 rewire the routed databases of 1.4 and 2.1.
 The integration notes are in `doc/integration.rst`, the specification, interface note and design review
 table in `doc/`, and the run table and run records in `runs/`.
 
@@ -93,6 +98,15 @@ order kept on every edge and held by sign-off's `frozen` check; 77 general spare
 the RGB outputs; a scope check on the sixth patch that fails on each kind of bad input
 (`make compact-scope-bad-input`); and `make signoff` of seven levels in four lanes (run 80, 2 h 21 min).
 
+Closed in releases 1.5 and 2.2: `CONFIG_STATE` read as the first access after `presetn` alone shows
+the core's state (0x8 with a set held), with a test in the testbench's `reset_apb` run that reads it at
+eight phases of `clk` and fails on every earlier release; the change as a metal-only ECO on the routed
+databases of 1.4 and 2.1 (`flow/reset_tie_plan.py`, the metal-only stage of release 1.2), with
+sign-off's `frozen` check keeping the base layers and goals of no cell added or removed; the floorplan
+and scan check run on every level's routed layout in `make signoff`, with the islands' strap clearance
+that the design review's row 70 named (`make check-routed-floorplan`); and CI placing release 2.0 and
+running the early sign-off on every level (`make wide-ci-flow`, `make early-netlists`).
+
 ## Targets and results
 
 Figures of release 2.1 are from run 79 (its whole sign-off with `--record`, its own checks and the
@@ -141,7 +155,36 @@ abstract Liberty power model and is an estimate.
 | ECO: cells added, removed, nets rerouted | goals of each ECO's plan | |  |  | | 0, 0, 149 (goals 0, 0, 300) | 854, 18, 1,149 (2,200, 2,000, 2,500) | |
 | ECO or grade: layers, ports, pins, outline | unchanged (`frozen`) | ports and pin order of 2.0 (`frozen`), own outline | own outline, pins and pin order (no `frozen` table) | ports, pins, pin order and outline of 1.3 | ports, pins, pin order and outline of 1.2 | unchanged, base layers included | placement kept but 1,356 fillers | |
 
+Releases 1.5 and 2.2 keep the layouts of 1.4 and 2.1 but for four reset pins, so their figures are those
+of their parts except where this table says otherwise. Figures are from run 85 (each whole sign-off with
+`--record`, the own checks and the read-back in the working copies); run 87 is `make signoff` of all nine
+levels in a clean clone.
+
+| Target | Specification | Release 2.2 | Release 1.5 |
+|---|---|---|---|
+| `CONFIG_STATE` in the first access after `presetn` alone, the core holding its set | 0x8 | 0x8 at eight `clk` phases (`+test=reset_apb`; release 2.1 reads 0x0) | 0x8 at eight `clk` phases (release 1.4 reads 0x0) |
+| Core clock, slow corner | 8.70 ns; 7.69 ns for 1.5 | +0.731 ns | +0.424 ns |
+| Hold, every mode and corner | met; at least 0.05 ns for 2.2 | +0.088 ns (fast) | +0.069 ns (fast, `shift`) |
+| Standard-cell area, outline, utilization | as the part | 684,005 um2, 4,174,894 um2, 65.51% | 705,831 um2, 3,445,380 um2, 54.65% |
+| Power at full load | at most 113.0 mW for 2.2; at most 115 mW for 1.5 | sign-off 113.25 mW, open; own check 113.2 mW (cells 44.9, SRAMs 68.4, estimate) | sign-off 110.9 mW; own check 110.9 mW (cells 53.4, SRAMs 57.5, estimate) |
+| Idle, half-width region of interest | at most 15% and 60% of full load | 11.2% (5.04 of 44.86 mW), 56.1% | 12.6% (6.74 mW, at most 8.06 mW), 57.7% |
+| Static IR drop, port skew | at most 3%, 0.5 ns | 0.31%, 0.41 ns | 0.21%, 0.22 ns |
+| Clock gates, scan | 90%, four chains | 91.5% of 5,966; chains of 1,491 and 1,492, no wrong bit | 91.7% of 5,929; chains of 1,482 and 1,483, no wrong bit |
+| Floorplan and scan check, routed | pass | 31,402 checks, 0 failed | 31,213 checks, 0 failed |
+| DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | 29 of 30 and 20 of 20; the survivor is proved equivalent by `make mutant-proofs` |
+| ECO: cells added, removed, nets rerouted | 0, 0, at most 40 | 0, 0, 4 | 0, 0, 7 |
+| Layers, ports, pins, outline, placement | unchanged (`frozen`) | those of 2.1, base layers included | those of 1.4, base layers included |
+| Views' read-back | within 50 ps of sign-off | PASS | PASS |
+
 Open items and weaknesses that the runs do not show:
+
+- Releases 1.0 to 1.4, 2.0 and 2.1 read `CONFIG_STATE` as 0x0 in the first access after `presetn` alone.
+  Releases 1.5 and 2.2 differ from them in test: a capture that pulses `presetn` leaves the four
+  synchronizer registers as they were, so test patterns must be generated or simulated again on the new
+  netlists, and the four tied reset pins carry no testable fault (integration notes, section Releases 1.5
+  and 2.2).
+- Release 2.2 keeps release 2.1's open power goal (113.25 mW against 113.0 mW).
 
 - Release 2.1's full-load power is 113.25 mW against its limit of 113.0 mW (release 2.0: 112.98 mW), so
   its sign-off ends OPEN and its release run fails. The SRAMs and the clock tree draw what release 2.0's
@@ -215,9 +258,9 @@ Open items and weaknesses that the runs do not show:
 | `tests/cases/` | generated testbench cases, bad inputs of the project's own checks, the top of the views' read-back, the mutants of the equivalence proofs |
 | `constraints/` | SDC for the modes `func`, `shift` and `capture`, and the flow's own SDC |
 | `flow/` | floorplan, macro and pin placement, power grid, scan, clock tree, routing, congestion map and view scripts |
-| `views/` | the text hand-off views of releases 1.0 to 2.1 (LEF, Liberty, SDC, scan chains), generated by `make committed-views`, `make eco-committed-views`, `make eco2-committed-views`, `make grade-committed-views`, `make lp-committed-views`, `make wide-committed-views` and `make compact-committed-views` |
-| `eco/` | the patches of releases 1.1 and 1.2 on the RTL, model and testbench of release 1.0, the speed grade's patch of constraints and flow settings, release 1.4's RTL patch, the wide-line derivative's patch and the area-recovered derivative's patch of floorplan, pins and flow settings, applied in that order |
-| `checks/` | the project's own checks: clock gating, four-state reset, scan shift, utilization, TopMetal2, power, cells that drive nothing |
+| `views/` | the text hand-off views of releases 1.0 to 2.2 (LEF, Liberty, SDC, scan chains), generated by `make committed-views`, `make eco-committed-views`, `make eco2-committed-views`, `make grade-committed-views`, `make lp-committed-views`, `make wide-committed-views`, `make compact-committed-views`, `make lp-eco3-committed-views` and `make compact-eco3-committed-views` |
+| `eco/` | the patches of releases 1.1 and 1.2 on the RTL, model and testbench of release 1.0, the speed grade's patch of constraints and flow settings, release 1.4's RTL patch, the wide-line derivative's patch and the area-recovered derivative's patch of floorplan, pins and flow settings, applied in that order, and the third ECO's patches of the register file and testbench on releases 1.4 and 2.1 |
+| `checks/` | the project's own checks: clock gating, four-state reset, scan shift, utilization, TopMetal2, power, cells that drive nothing (the floorplan and scan check is `flow/check_floorplan.tcl`) |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | the run table and the records of runs that decided something |
 | `doc/` | specification, interface note, design review table, layout picture |
@@ -256,7 +299,14 @@ on a patch that also edits the limits and a released patch (`make wide-scope-bad
 `tests/cases/`, design.json's bench and file entries and the released patches alone (`make compact-scope`),
 sees that check fail on one bad patch of each kind and pass on a patch of the flow alone
 (`make compact-scope-bad-input`), and runs `signoff run signoff/fdms_wide_compact.toml --only
-design,bench,coverage,mutants` in its copy (`make compact-function`). Every copy applies the released
+design,bench,coverage,mutants` in its copy (`make compact-function`). For releases 1.5 and 2.2 it checks
+that the third ECO's two patches change only `rtl/` and `tb/` (`make eco3-scope`), sees that check fail
+on a patch of the model and on one of a released patch (`make eco3-scope-bad-input`), and runs the same
+function checks in both copies (`make lp-eco3-function`, `make compact-eco3-function`). It places release
+2.0 in its copy and runs the floorplan and scan check, its bad input, equivalence and `signoff run
+--early` there (`make wide-ci-flow`), and runs `signoff run --early` on the synthesized netlist of each
+level that it does not place, 1.1 to 1.5, 2.1 and 2.2 (`make early-netlists`); those levels' floorplans
+and chains are checked on their routed layouts in `make signoff`. Every copy applies the released
 patches with no fuzz allowed, so a hunk that no longer matches stops the build.
 
 `make signoff` rebuilds everything from the checkout to GDS and runs the whole sign-off, the project's own
@@ -264,12 +314,15 @@ checks (`make checks`, `make check-bad-inputs`), the manifest of the views and t
 for every level: release 1.0 in the checkout, the ECO of release 1.1 in its patched copy (`signoff/fdms_eco1.toml`
 run from the copy's root), the metal-only ECO of release 1.2 in the copy with both patches
 (`signoff/fdms_eco2.toml`), the speed grade in the copy with three patches (`signoff/fdms_130.toml`) with its
-release run, release 1.4 in the copy with four (`signoff/fdms_130lp.toml`) with its release run, and release
-2.0 in the copy with all five (`signoff/fdms_wide.toml`) with its release run, and release 2.1 in the copy
-with all six (`signoff/fdms_wide_compact.toml`). It builds the seven layouts one after the other, then
-runs the levels' sign-offs and checks in four lanes of four, four, four and three threads side by side
-(`make signoff-lane-1` to `-4`, logs in `build/signoff_lane_*.log`), and ends with release 2.1's release
-run (`build/signoff_release_2_1.log`).
+release run, release 1.4 in the copy with four (`signoff/fdms_130lp.toml`) with its release run, release
+2.0 in the copy with all five (`signoff/fdms_wide.toml`) with its release run, release 2.1 in the copy
+with all six (`signoff/fdms_wide_compact.toml`), and the ECOs of releases 1.5 and 2.2 in their copies
+(`signoff/fdms_130lp_eco3.toml` with its release run, `signoff/fdms_wide_compact_eco3.toml`). The own
+checks include the floorplan and scan check on each routed layout (`make check-routed-floorplan`). It
+builds the nine layouts one after the other, then runs the levels' sign-offs and checks in four lanes of
+four, four, four and three threads side by side (`make signoff-lane-1` to `-4`, logs in
+`build/signoff_lane_*.log`), and ends with the release runs of 2.1 and 2.2
+(`build/signoff_release_2_1.log`, `build/signoff_release_2_2.log`).
 It needs `HOME` set to a writable folder: the layout extractor that sign-off runs
 for LVS crashed (signal 11) in a run with `HOME` unset and passed with it set, so the target stops at
 once without one. CI runs no LVS and gives its tools an empty `HOME` of their own.
@@ -277,7 +330,8 @@ once without one. CI runs no LVS and gives its tools an empty `HOME` of their ow
 the grade, `make lp-gds`, `make lp-committed-views` and `make lp-picture` do the same for release 1.4,
 `make wide-gds`, `make wide-committed-views`, `make wide-picture` and `make wide-power-sources` for release 2.0,
 `make compact-gds`, `make compact-committed-views`, `make compact-picture` and `make compact-power-sources`
-for release 2.1, `make area-breakdown AREA_BEFORE=DEF` lists a layout's standard-cell area by class,
+for release 2.1, `make lp-eco3-gds`, `make lp-eco3-committed-views` and `make lp-eco3-picture` for release
+1.5 and the same `compact-eco3` targets for release 2.2, `make area-breakdown AREA_BEFORE=DEF` lists a layout's standard-cell area by class,
 `make stage-power STAGE=5_1_grt` estimates a stage's power on the testbench's full load, and `make mutant-proofs` runs the proofs of the mutant survivors that the runs call equivalent. `make eco-gds` and `make eco2-gds`
 stop after each ECO's layout, `make eco-picture` and `make eco2-picture` draw them, and
 `make eco2-plan-table` writes the spare cell map of the plan.
