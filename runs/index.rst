@@ -856,6 +856,18 @@ the stage is sign-off. Area is standard-cell area without fill; utilization coun
      - n/a
      - n/a
      - release_1_5_2_2.rst
+   * - 87
+     - ``make signoff`` of nine levels in a clean clone of fdef449 (3 h 17 min): SIGNOFF PASS at 1.0 to 1.5 and 2.0 and
+       at the release runs of 1.3, 1.4, 2.0 and 1.5, SIGNOFF OPEN at 2.1 and 2.2 on power alone, every own
+       check, floorplan check and read-back passing; release 1.1's level by hand beside the lanes, its lane
+       stopped; DEFs as released, 8ceee0c55aa6 (1.5) and d7b17eb53801 (2.2)
+     - +0.424 / +0.731
+     - 0.000
+     - +0.069 / +0.088
+     - as released
+     - 0
+     - 39,399 / 37,851 cells
+     - release_1_5_2_2.rst
    * - 88
      - CI: ``.ci/run`` with an empty ``HOME`` in a clean clone of 0882f23, beside ``make signoff`` (22 min
        30 s, exit 0)

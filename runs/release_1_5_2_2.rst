@@ -139,3 +139,46 @@ check with its two bad inputs, and both new levels' function checks. Later commi
 records, pictures and ``runs/signoff.csv``, which CI does not read, and the picture targets of the
 Makefile. Run 88 repeated CI in a clean clone of 0882f23, which has those targets, beside ``make
 signoff`` (run 87): exit 0 in 22 min 30 s.
+
+make signoff of nine levels (run 87)
+------------------------------------
+
+``make signoff`` in a clean clone of fdef449, with ``HOME`` set, built the nine layouts from the checkout,
+ran the four lanes and ended with the release runs of 2.1 and 2.2, in 3 h 17 min (exit 2). Every DEF came out as before: 15056dfac453, 107a69ff1a4a,
+7ca1fed2c676, 6bd16386d337, 42c5a4106e4e, 9eafa315a22e and dd1278278dfc as released, 8ceee0c55aa6 for
+release 1.5 and d7b17eb53801 for release 2.2, both equal to the working copies' of run 85. Lane 3, with
+releases 2.0, 1.2 and 1.1, would have ended about an hour after the others, since each level's own power
+check took about an hour under this load, so release 1.1's ``make eco-signoff`` ran by hand beside the
+lanes in the same clone (three threads, 49 min, exit 0), and lane 3 was stopped as it started the same
+target again, which emptied that level's sign-off folder (its report had been kept). That lane therefore
+ends with an error. Four lanes of three levels need a fifth lane or fewer power runs to end together.
+
+==========================  ====================  ==============  ===========  ====================
+Level                       Sign-off              Floorplan       Read-back    Release run
+==========================  ====================  ==============  ===========  ====================
+fdms (1.0)                  PASS, 30 checks       30,632, 0 fail  PASS         n/a
+fdms_eco1 (1.1)             PASS, 31 (by hand)    31,097, 0 fail  PASS         n/a
+fdms_eco2 (1.2)             PASS, 31              31,097, 0 fail  PASS         n/a
+fdms_130 (1.3)              PASS, 31              31,163, 0 fail  PASS         PASS
+fdms_130lp (1.4)            PASS, 31              31,213, 0 fail  PASS         PASS
+fdms_130lp_eco3 (1.5)       PASS, 31              31,213, 0 fail  PASS         PASS
+fdms_wide (2.0)             PASS, 30              31,497, 0 fail  PASS         PASS
+fdms_wide_compact (2.1)     OPEN, 30 (power)      31,402, 0 fail  PASS         FAIL (power)
+fdms_wide_compact_eco3      OPEN, 30 (power)      31,402, 0 fail  PASS         FAIL (power)
+==========================  ====================  ==============  ===========  ====================
+
+The release runs of 2.1 and 2.2 end in SIGNOFF FAIL on the power goal alone (30 checks passed each),
+since a release run allows no open row::
+
+   signoff_release_2_1.log:SIGNOFF FAIL fdms_wide_compact (not signed off): 30 passed; failed: goals; ...
+   signoff_release_2_2.log:SIGNOFF FAIL fdms_wide_compact_eco3 (not signed off): 30 passed; failed: goals; ...
+
+Every own check passed at every level and failed on its bad input, the floorplan check's flipped memory
+and strap included, and ``make eco3-plan-bad-input`` failed as it must. In this run release 1.5's mutant
+draw caught 30 of 30, since the equivalence proof of bit 8 of ``125 * x_minus_y`` finished this time.
+
+The own power check reads release 1.5's SRAMs at 14.27 mW in the region-of-interest run against 15.15 mW
+for release 1.4 (full load 57.50 against 57.59 mW), with the cells equal to 0.003 mW, in runs 85 and 87
+alike; release 2.2 against 2.1 reads 17.89 against 17.62 mW. The 1.5 netlist run with release 1.4's
+testbench reads 45.990 mW in that run, 1.4's figure, so the difference comes from the testbench with the
+new test, not from the layout. Sign-off's power is equal (110.906 and 110.905 mW).

@@ -21,8 +21,11 @@ on release 2.1. Releases 2.1 and 2.2 are released with their views but are not s
 ends OPEN on one goal, full-load power of 113.25 mW against 113.0 mW, which stands in `signoff/pending`
 after the attempts of run 78, and their release runs fail on that row. Every other check of them passes,
 the standard-cell area is 684,005 um2 against release 2.0's 705,292 um2, and the die 4,174,894 um2 against
-5,218,905 um2 (run 79). One `make signoff` of all nine levels from a clean clone is run 87 (run record of
-releases 1.5 and 2.2).
+5,218,905 um2 (run 79). One `make signoff` of all nine levels from a clean clone (run 87) gave SIGNOFF PASS
+at the seven signed-off levels and at the release runs of 1.3, 1.4, 2.0 and 1.5, SIGNOFF OPEN at releases
+2.1 and 2.2, and every own check, floorplan check and read-back passing at all nine. Release 1.1's level ran
+by hand beside the lanes of that run to shorten it, and make ends with an error because the release runs
+of 2.1 and 2.2 allow no open row (run record of releases 1.5 and 2.2).
 
 | Release | Commit | What it is | Views tag | Sign-off runs |
 |---|---|---|---|---|
